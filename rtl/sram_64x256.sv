@@ -1,0 +1,10 @@
+// Single-port 64x256 memory behind its macro.
+module sram_64x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata     // valid in the cycle after a read
+);
+endmodule
