@@ -1,0 +1,330 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of
+``sst_lookup``. The table format, the hash and the lookup procedure are in
+:doc:`spec`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Ports
+     - Clock
+     - Budget outside
+   * - commands
+     - north
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[191:0]``
+     - ``clk``
+     - 640 ps
+   * - results (AXI4-Stream)
+     - north
+     - ``res_tvalid``, ``res_tready``, ``res_tdata[255:0]``,
+       ``res_tkeep[31:0]``, ``res_tlast``
+     - ``clk``
+     - 590 ps
+   * - AHB-Lite slave
+     - north
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``, ``ahb_hrdata[31:0]``, ``ahb_hreadyout``,
+       ``ahb_hresp``
+     - ``hclk``
+     - 1.25 ns
+   * - block stream (AXI4-Stream)
+     - south
+     - ``blk_tvalid``, ``blk_tready``, ``blk_tdata[255:0]``,
+       ``blk_tdest[7:0]``, ``blk_tuser``, ``blk_tlast``
+     - ``clk``
+     - 530 ps
+   * - fetch requests
+     - south
+     - ``fetch_valid``, ``fetch_ready``, ``fetch_data[63:0]``
+     - ``clk``
+     - 470 ps
+   * - through bus
+     - west in, east out
+     - ``dma_in[287:0]``, ``dma_out[287:0]``
+     - ``dma_clk``
+     - 400 ps in, 450 ps out
+   * - scan
+     - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - each chain's clock
+     - 30% of the period
+   * - clocks and resets
+     - north (``dma_clk`` west)
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``dma_clk``
+     -
+     - ``hresetn`` 1.25 ns
+
+Every input is registered at the boundary and every output comes from a
+register. A ready input may drive the load enable of its output register.
+A beat moves on a valid/ready port in a cycle where both are high. Once a
+valid is high it stays high, with its data unchanged, until the beat
+moves.
+
+Commands
+--------
+
+.. list-table:: ``cmd_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:0
+     - key, byte ``i`` in bits ``8i+7:8i``, byte 0 first in key order.
+       Bytes at and beyond the key length are ignored. A LOAD_INDEX
+       carries the top-level index block's byte offset in bits 39:0.
+   * - 132:128
+     - key length, 1 to 16 (ignored by LOAD_INDEX)
+   * - 135:133
+     - table, 0 to 7
+   * - 151:136
+     - tag, returned with the result
+   * - 153:152
+     - opcode: 0 LOOKUP, 1 LOAD_INDEX
+   * - 154
+     - prefix flag, reserved, must be zero
+   * - 159:155
+     - prefix length, reserved, must be zero
+   * - 191:160
+     - reserved, must be zero
+
+A command with an opcode of 2 or 3, a reserved bit set, or a LOOKUP with a
+key length of 0 or over 16 completes with ``BAD_COMMAND`` and sets the
+sticky flag ``BAD_COMMAND``. ``cmd_ready`` is low during a core reset and
+afterwards until the first configuration transfer has arrived.
+
+Results
+-------
+
+Each command gives exactly one result packet of one to three beats. The
+first beat is the header. A ``FOUND`` result with a value of ``n`` bytes
+adds ``ceil(n/32)`` value beats. Every other result is the header alone.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 1:0
+     - tag
+   * - 2
+     - status (below), in bits 3:0, upper bits zero
+   * - 3
+     - value length in bytes, 0 to 64 (zero unless ``FOUND``)
+   * - 4
+     - lane that ran the lookup, ``0xff`` for results that no lane produced
+   * - 5
+     - zero
+   * - 7:6
+     - cycles the lookup held its lane, zero for results that no lane
+       produced
+   * - 31:8
+     - zero
+
+The header beat has ``res_tkeep`` of ``0x000000ff``. Value beat ``b``
+carries value bytes ``32b`` to ``32b+31``, byte ``k`` of the beat in bits
+``8k+7:8k``. Its ``res_tkeep`` marks the value bytes present, and bytes
+past the value are zero. ``res_tlast`` marks the packet's last beat.
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ``FOUND``
+     - the key is in the table, and the value follows
+   * - 1
+     - ``NOT_FOUND``
+     - the key is not in the table
+   * - 2
+     - ``BAD_COMMAND``
+     - bad opcode, reserved bit, key length, or LOAD_INDEX of an empty
+       table
+   * - 3
+     - ``CORRUPT_BLOCK``
+     - the search met a malformed block
+   * - 4
+     - ``BLOCK_ERROR``
+     - a block the lookup or index load waited for came flagged or with
+       its last beat misplaced
+   * - 5
+     - ``INDEX_LOADED``
+     - a LOAD_INDEX completed
+   * - 6
+     - ``NOT_LOADED``
+     - the table's top-level index is not loaded
+
+Results leave in completion order, and the tag identifies them. The result
+arbiter takes whole packets in round robin from the lanes and the control
+path (``top_index``), so beats of two packets never interleave. The order
+of two results that complete in the same cycle is free.
+
+Fetch requests
+--------------
+
+.. list-table:: ``fetch_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - request id
+   * - 10:8
+     - table
+   * - 11
+     - 1 for a top-level index block
+   * - 23:12
+     - size less one: bytes for a partition or data block, entries for a
+       top-level index block
+   * - 63:24
+     - byte offset in the table file
+
+.. list-table:: Request id
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - destination: ``4 * lane + buffer`` (buffer 0 filter, 1 index
+       partition, 2 and 3 data buffers), or 31 for the top-level index
+   * - 7:5
+     - sequence, stepped at each request to that destination
+
+Upstream answers each request with one block on the block stream, in any
+order, with ``blk_tdest`` equal to the request id.
+
+Block stream
+------------
+
+Beat ``n`` of a block carries block bytes ``32n`` to ``32n+31``, byte
+``k`` in bits ``8k+7:8k``. A block of ``s`` bytes is ``ceil(s/32)`` beats
+and ``blk_tlast`` marks its last beat. Bytes past the block's end are
+ignored. ``blk_tuser`` on any beat flags the whole block as bad.
+
+The router takes a block's destination from its first beat. A block whose
+``blk_tdest`` no lane or index load is waiting for is accepted and
+discarded, as are the remaining beats of a block whose waiter has stopped
+waiting. A lane waits for a request id from the cycle its request is sent
+until the block's last beat, the error that ends the wait, or a reset.
+
+A block that ends early (``blk_tlast`` before the beat that its size
+gives) or late (no ``blk_tlast`` on that beat) fails with
+``BLOCK_ERROR``. Beats that follow a late block's expected end, up to its
+``blk_tlast``, are discarded.
+
+While ``rst_n`` is low ``blk_tready`` is low, and upstream must drop every
+outstanding request and any partly sent block. A block sent after the
+reset for a request from before it would otherwise be taken for a new
+request with the same id.
+
+The stream runs at full rate into the filter and the top-level index, and
+at half rate into a 128-bit buffer.
+
+Through bus
+-----------
+
+``dma_out`` equals ``dma_in`` delayed by exactly three ``dma_clk`` cycles.
+
+AHB-Lite registers
+------------------
+
+The slave takes word transfers (``ahb_hsize`` of 2) at word addresses. A
+transfer of another size, or to an address that no register has, reads
+zero and writes nothing. ``ahb_hresp`` is always OKAY. A read takes no
+wait state. A descriptor write waits with ``ahb_hreadyout`` low while a
+configuration transfer is pending. ``ahb_hreadyout`` is high in reset, and
+the slave takes a transfer in the first cycle after ``hresetn`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - read
+     - ``0x534c4501``
+     - constant
+   * - ``0x004``
+     - ``LANES``
+     - read
+     - ``LANES``
+     - number of lanes
+   * - ``0x008``
+     - ``CONFIG_STATUS``
+     - read
+     - 0
+     - bit 0: a configuration transfer is pending. Bit 1: the core holds a
+       configuration sent since it or the fabric last left reset.
+   * - ``0x00c``
+     - ``STICKY``
+     - read, write one to clear
+     - 0
+     - bit 0 ``CORRUPT``, bit 1 ``BLOCK_ERROR``, bit 2 ``BAD_COMMAND``,
+       bit 3 ``INDEX_ERROR``, bits 7:4 spare and zero
+   * - ``0x010``
+     - ``LOOKUPS``
+     - read
+     - 0
+     - results sent, of every status, modulo 2^32
+   * - ``0x014``
+     - ``FOUND``
+     - read
+     - 0
+     - ``FOUND`` results sent, modulo 2^32
+   * - ``0x100 + 4t``
+     - ``TABLE_DESC[t]``, ``t`` 0 to 7
+     - read and write
+     - 0
+     - bits 8:0 base slot, bits 25:16 count of separators (0 to 512);
+       other bits read zero
+
+Each write to a ``TABLE_DESC`` register starts a transfer of all eight
+descriptors to the core when its data phase completes. A ``STICKY`` write
+clears the bits written as one, and a bit that a snapshot sets in the same
+cycle stays set. ``LOOKUPS`` and ``FOUND`` follow the core's counters with
+the delay of a status transfer, a few ``hclk`` cycles, and are cleared by
+a core reset (the next snapshot reports zero) and by a fabric reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - results of several lanes ready together
+     - whole packets in round robin; the order is free
+   * - two lookups for one partition
+     - both run in the lane that holds it, in dispatch order; results in
+       completion order
+   * - LOAD_INDEX behind lookups
+     - waits until every earlier command's result has entered the result
+       arbiter
+   * - lookups behind a LOAD_INDEX
+     - wait until it completes, and search the new separators
+   * - a block that nobody waits for
+     - accepted and discarded
+   * - an AHB-Lite descriptor write while a transfer is pending
+     - waits with ``ahb_hreadyout`` low until the transfer completes, then
+       starts another
+   * - a read of ``LOOKUPS``, ``FOUND`` or ``STICKY`` while they change
+     - returns the value before or after the update, never a mix
+   * - a ``STICKY`` clear in the cycle a snapshot sets the same bit
+     - the bit stays set
+   * - a lookup in a table whose descriptor changes
+     - a lookup already past the top-level search completes in its old
+       partition; later lookups see ``NOT_LOADED`` until a LOAD_INDEX

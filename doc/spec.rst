@@ -1,0 +1,519 @@
+SSTable lookup engine specification
+===================================
+
+The engine answers point lookups against sorted string tables for the
+storage offload controller. A lookup names a table and a key of 1 to 16
+bytes. A shared top-level index picks the index and filter partition, a
+dispatcher hands the lookup to one of ``LANES`` identical lanes, and the
+lane tests the partition's filter, searches the index partition for the
+data block, searches that block and returns the value. Blocks that a lane
+does not hold are fetched over the fetch port and arrive, decompressed and
+CRC-checked, on the block stream. A 288-bit bus of the DMA engine crosses
+the block on its own clock and only passes through.
+
+The block is hardened flat as one level, ``sst_lookup``, on ASAP7 at
+850 MHz. ``LANES`` is 3. What is seen at the ports and registers is given
+in :doc:`interface`, and the floorplan in :doc:`floorplan`.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reset
+     - Logic
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - ``rst_n``, asynchronous assertion at the pin, synchronised by
+       ``reset_sync``
+     - everything but the through bus and the AHB-Lite slave
+   * - ``dma_clk``
+     - 1.0 ns
+     - none
+     - ``dma_pipe``
+   * - ``hclk``
+     - 2.5 ns
+     - ``hresetn``, synchronous
+     - ``ahb_regs`` and the fabric halves of ``config_sync`` and
+       ``status_sync``
+
+The three clocks are asynchronous to one another. In scan shift every
+clock runs at 100 MHz and ``scan_mode`` bypasses the reset synchroniser.
+Every register resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The through bus has no reset.
+
+Resets
+------
+
+``rst_n`` must be held low for at least 40 ns (34 ``clk`` cycles and 16
+``hclk`` cycles) with ``clk`` and ``hclk`` running. The length covers the
+two synchroniser flops, the clearing of every core pipeline, and the
+fabric side's sampling of the core-alive flag through its own
+two-flop synchroniser, which it must see low to restart the
+configuration transfer. ``hresetn`` must be held low for at least
+4 ``hclk`` cycles (10 ns) with both clocks running, so that the core sees
+the fabric-alive flag fall.
+
+A reset of the core alone (``rst_n``):
+
+* clears every lane's resident blocks and every table's loaded bit, drops
+  held and running lookups without results, and discards a partly sent
+  result packet (``res_tvalid`` falls);
+* holds ``cmd_ready`` and ``blk_tready`` low during reset and keeps
+  ``cmd_ready`` low afterwards until the fabric side has sent its held
+  table descriptors once more;
+* does not change the AHB-Lite registers. The fabric side sees the
+  core-alive flag fall and rise, and transfers its descriptors again.
+
+Upstream must drop every outstanding fetch request, including a partly
+sent block, while ``rst_n`` is low. Request ids restart after a core
+reset, so a block from before the reset could otherwise match a new
+request (see :doc:`interface`).
+
+A reset of the fabric alone (``hresetn``):
+
+* returns the AHB-Lite registers to their reset values (every table
+  descriptor zero, sticky flags clear, counters zero on the fabric side);
+* makes the fabric send its reset descriptors to the core when it leaves
+  reset. Each table whose descriptor changes by that transfer loses its
+  loaded bit, so a lookup in it returns ``NOT_LOADED``;
+* does not stop lookups that are running, and does not change the core's
+  counters, which the next status transfer reports.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Use
+   * - filter lines
+     - ``fakeram7_64x256``
+     - 2 a lane
+     - ``u_filter_lo`` holds bytes 0 to 31 of each 64-byte line,
+       ``u_filter_hi`` bytes 32 to 63; both are read at one address
+   * - index partition
+     - ``fakeram_256x128``
+     - 1 a lane
+     - ``u_index_ram``
+   * - data buffers
+     - ``fakeram_256x128``
+     - 2 a lane
+     - ``u_data_ram0``, ``u_data_ram1``
+   * - separator keys
+     - ``fakeram_256x128``
+     - 2 shared
+     - ``u_sep_ram0`` holds slots 0 to 255, ``u_sep_ram1`` slots 256 to
+       511
+   * - separator handles
+     - ``fakeram_256x64``
+     - 2 shared
+     - ``u_handle_ram0``, ``u_handle_ram1``, slots as the keys
+
+Every memory is single-port with a one-cycle read (the data is on the
+output in the cycle after the read). A 128-bit word ``w`` of a buffer holds
+block bytes ``16w`` to ``16w+15``, byte ``k`` of the word in bits
+``8k+7:8k``. The timing views are typical only, so the sign-off derates
+them by 10%. Clock to output is 218 ps (240 ps derated).
+
+Table format
+------------
+
+A table is a top-level index block, index partitions, filter partitions
+and data blocks. Every multi-byte number is little-endian. Keys are
+unsigned byte strings of 1 to 16 bytes and compare as such: the first
+differing byte decides, and a key that is a prefix of another sorts first.
+Keys within each block are strictly increasing.
+
+Top-level index block
+~~~~~~~~~~~~~~~~~~~~~
+
+The block holds one 32-byte entry for each partition, in key order, so
+that a block of ``n`` entries is ``32n`` bytes and arrives as ``n`` beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 15
+     - separator key, zero beyond its length
+   * - 16 to 23
+     - handle word (below)
+   * - 24 to 31
+     - zero
+
+.. list-table:: Handle word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - separator length, 1 to 16
+   * - 7:5
+     - zero
+   * - 19:8
+     - index partition size in bytes, less one
+   * - 41:20
+     - index partition offset in the table file, in 4 KB pages
+   * - 63:42
+     - filter partition offset, in 4 KB pages
+
+The separator is the last key of the partition's last data block, or any
+key at or above it and below the next partition's first key. Partition
+``i`` therefore holds the keys above separator ``i-1`` up to separator
+``i``. A LOAD_INDEX writes entry ``e`` of the block to slot
+``base + e`` (modulo 512) of the shared memories, where ``base`` is the
+table's descriptor.
+
+Index partition
+~~~~~~~~~~~~~~~
+
+An index partition is a block (below) with a restart at every entry. Each
+entry's key is the separator of one data block, as above, and its value is
+that block's handle of 7 bytes: the block's byte offset in the table file
+(bytes 0 to 4) and its size in bytes less one (bytes 5 and 6, at most
+4095). Index partitions are at most 4 KB.
+
+Filter partition
+~~~~~~~~~~~~~~~~
+
+A filter partition is exactly 4096 bytes: 64 lines of 64 bytes. Bit ``j``
+of line ``L`` is bit ``j mod 8`` of byte ``64L + j/8``. The filter is built
+by setting, for every key of the partition, the six probe bits of its line
+(below). A lookup whose six probe bits are not all set returns
+``NOT_FOUND`` without searching.
+
+Data block
+~~~~~~~~~~
+
+A data block holds entries, then zero padding to a 16-byte boundary, then
+the restart array and a 4-byte trailer. Blocks are at most 4096 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layout
+   * - entry
+     - shared length (1 byte), unshared length (1 byte), value length
+       (1 byte), the key's last ``unshared`` bytes, the value
+   * - padding
+     - 0 to 15 zero bytes, up to the next multiple of 16 from the block's
+       start
+   * - restart array
+     - ``N`` offsets of 2 bytes, each the start of a restart entry,
+       increasing
+   * - trailer
+     - end of entries (2 bytes, the offset of the first padding byte), then
+       ``N`` (2 bytes)
+
+An entry's key is the first ``shared`` bytes of the previous entry's key
+followed by its own ``unshared`` bytes. A restart entry has a shared length
+of zero. A data block has a restart at least every 16 entries, and an
+index partition at every entry. Values are 0 to 64 bytes. With these
+limits every length is one byte below 128, which keeps each varint of the
+LevelDB layout to a single byte; the restart array and trailer are our
+own, aligned so that the offsets of eight consecutive restarts share one
+memory word.
+
+The worst legal formats set the cycle budget: an index partition of
+minimum entries (a 1-byte key and a 7-byte value) holds 341 restarts, and
+a data block of minimum entries with 16 entries a restart holds 60
+restarts.
+
+Corrupt blocks
+~~~~~~~~~~~~~~
+
+A search stops with ``CORRUPT_BLOCK`` and sets the sticky flag
+``CORRUPT`` when, on its path through a block, it meets:
+
+* a trailer whose ``N`` is zero, or a block size other than the end of
+  entries rounded up to 16, plus ``2N + 4``;
+* a restart offset at or beyond the end of entries;
+* an entry that runs past the end of entries;
+* a key length (shared plus unshared) of zero or over 16, or a value
+  length over 64, which includes every length byte of 128 or more;
+* in an index partition, a shared length other than zero or a value length
+  other than 7; in a data block, a restart entry with a shared length
+  other than zero.
+
+Only what the search reads is checked. An unsorted block is not detected.
+A shared length larger than the previous key's length is not an error: the
+rebuilt key takes the previous key's bytes, which are zero beyond its
+length, so the outcome is defined.
+
+Filter hash
+-----------
+
+The hash ``h`` is the CRC-32 of the IEEE 802.3 polynomial, reflected, with
+an initial value and final inversion of all ones (as zlib's ``crc32``),
+over 17 bytes: the key zero-padded to 16 bytes, then its length. The line
+is ``h[5:0]``. The six probe bits are ``(base + i * step) mod 512`` for
+``i`` from 0 to 5, with ``base = h[14:6]`` and ``step = {h[22:15], 1}``.
+
+.. list-table:: Test vectors
+   :header-rows: 1
+
+   * - Key (hex)
+     - ``h``
+     - Line
+     - Probe bits
+   * - ``61``
+     - ``4aab5d66``
+     - 38
+     - 373, 34, 207, 380, 41, 214
+   * - ``6162``
+     - ``6d43a438``
+     - 56
+     - 144, 415, 174, 445, 204, 475
+   * - ``616200``
+     - ``1a4494ae``
+     - 46
+     - 82, 357, 120, 395, 158, 433
+   * - ``7573657230303030303030303031``
+     - ``8fc17133``
+     - 51
+     - 452, 201, 462, 211, 472, 221
+   * - ``0102030405060708090a0b0c0d0e0f10``
+     - ``050671e3``
+     - 35
+     - 455, 480, 505, 18, 43, 68
+   * - ``ff`` repeated 16 times
+     - ``32e8b555``
+     - 21
+     - 213, 120, 27, 446, 353, 260
+
+Lookup
+------
+
+Commands pass through ``cmd_ingress``, which checks the reserved field,
+the opcode and the key length, to ``top_index``.
+
+Top-level search
+~~~~~~~~~~~~~~~~
+
+A LOOKUP in a table whose loaded bit is clear completes with
+``NOT_LOADED``. Otherwise ``top_index`` binary-searches slots ``base`` to
+``base + count - 1`` of its table for the first separator at or above the
+key, comparing with the separator's own length. Each step reads one key
+word and its handle word and compares in the next cycle, 3 cycles a step
+and at most 10 steps. A key above the table's last separator completes
+with ``NOT_FOUND``. Otherwise the lookup, with its partition handle, goes
+to the dispatcher.
+
+Dispatch
+~~~~~~~~
+
+A partition is resident in one lane at most. The dispatcher holds up to
+four searched lookups, and in each cycle sends the oldest one that a lane
+can take:
+
+* a lookup whose partition a lane holds goes to that lane, into its
+  one-entry next-command register if the register is empty;
+* a lookup whose partition no lane holds goes to the least recently used
+  free lane (no lookup running and the next-command register empty), which
+  claims the partition at once and fetches;
+* when the oldest held lookup misses residency and no lane is free, the
+  least recently used lane is reserved for it: it is sent nothing more
+  until it is free and has taken that lookup. Without this a steady stream
+  of resident lookups could keep every lane busy and starve the miss.
+
+A lane is used when it is sent a lookup, which orders the lanes for least
+recent use. After reset the order is lane 0 first.
+
+Lanes
+~~~~~
+
+A lane runs one lookup at a time:
+
+1. If the partition is not resident, the lane fetches the filter partition
+   and then the index partition, waits for both blocks and builds the
+   index partition's restart cache (below).
+2. The filter unit hashes the key, reads the line and tests the six probe
+   bits. A clear bit completes the lookup with ``NOT_FOUND``. The test
+   overlaps the index search.
+3. The block searcher searches the index partition for the first entry
+   whose key is at or above the lookup key, and reads that entry's block
+   handle. None completes the lookup with ``NOT_FOUND``.
+4. If neither data buffer holds that block (by its offset), the lane
+   fetches it into the buffer used less recently (an invalid one first),
+   waits for it and builds its restart cache.
+5. The searcher finds the last restart whose key is at or below the lookup
+   key (none completes with ``NOT_FOUND``), then scans the entries from
+   there: it rebuilds each key from the one before and compares it with the
+   lookup key, and stops at the first key at or above it, or at the end of
+   the restart interval. An equal key is ``FOUND``, anything else
+   ``NOT_FOUND``.
+6. The value reader copies the value to the lane's result buffer, and the
+   lane is free.
+
+A block that arrives flagged by ``blk_tuser``, or whose last beat does not
+fall where its size says, leaves its buffer invalid, completes the lookup
+with ``BLOCK_ERROR`` and sets the sticky flag ``BLOCK_ERROR``. A LOAD_INDEX
+invalidates every lane's buffers.
+
+Index load
+~~~~~~~~~~
+
+A LOAD_INDEX waits until every earlier command has completed (its result
+has entered the result arbiter), clears its table's loaded bit, makes every
+lane drop its resident blocks, fetches the top-level index block (``count``
+entries of 32 bytes) and writes each beat's separator and handle word to
+the shared memories. After an error-free last beat it sets the table's
+loaded bit and completes with ``INDEX_LOADED``. A flagged block or a last
+beat in the wrong place completes it with ``BLOCK_ERROR``, sets the sticky
+flag ``INDEX_ERROR`` and leaves the table not loaded. Commands behind a
+LOAD_INDEX wait for it. A LOAD_INDEX of a table whose count is zero
+completes with ``BAD_COMMAND``.
+
+Block searcher
+--------------
+
+The searcher keeps a three-word (48-byte) window of the 128-bit buffer, so
+an entry's header and key (at most 19 bytes) are in the window after at
+most three reads, whatever their alignment. The key is aligned out of the
+window and compared with the lookup key by ``key_compare``, which gives the
+ordering and the equality of each byte.
+
+Restart cache
+~~~~~~~~~~~~~
+
+The restart search walks the bits of the restart index from the highest:
+with the restarts below ``cur`` known to be at or below the key, it tests
+restart ``cur + 2^j`` and keeps it if its key is at or below (in an index
+partition, below) the lookup key. For ``j`` of 3 and more the tested
+restart is a multiple of 8, and its offset comes from a register cache
+that holds every eighth restart offset of the buffer: 64 offsets for the
+index partition and 8 for each data buffer. The cache is filled after the
+block is written, by reading the trailer and one word of the restart array
+for each eighth restart (at most 65 reads, outside the lookup's budget).
+Once bit 3 is settled, the eight remaining candidates share one word of
+the restart array, which the searcher reads once and keeps.
+
+Search step
+~~~~~~~~~~~
+
+A step tests one restart in 4 cycles. The offset ``o`` of the tested
+restart is in a register when the step starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Memory
+     - Searcher
+   * - 0
+     - read word ``o/16``
+     -
+   * - 1
+     - read word ``o/16 + 1``
+     - first word arrives, kept in the window
+   * - 2
+     - read word ``o/16 + 2``
+     - second word arrives, kept in the window
+   * - 3
+     - free
+     - third word arrives; the key is aligned and compared; the outcome
+       sets the next restart index and its offset register
+
+The step that follows bit 3 first reads the restart array word of the
+remaining eight candidates, so it takes 5 cycles.
+
+Scan
+~~~~
+
+The scan reads each entry's words as soon as the previous entry's header
+gives its offset, at most three reads an entry. An entry's key is rebuilt
+into the rebuild register in one cycle and compared with the lookup key in
+the next. That compare decides within its cycle whether the scan advances,
+and the advance enable loads the rebuild register with the next key and
+steps the entry pointer. This loop is the block's longest path. The rebuild
+register's bytes beyond the key length are zero after every rebuild.
+
+Cycle budget
+------------
+
+With its blocks resident and values of up to 64 bytes a lookup holds a lane
+for at most 128 cycles, counted from the cycle the lane starts it to the
+cycle its result is in the lane's result buffer. The worst legal format
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - hash, filter line read and probe test, overlapped with the index
+       search
+     - 0 (6)
+   * - index partition: 9 search steps of 4, one of them 5
+     - 37
+   * - index entry's block handle read
+     - 4
+   * - data block: 6 restart search steps of 4, one of them 5
+     - 25
+   * - scan of 15 entries after the restart, at most 3 reads each
+     - 45
+   * - value read and hand-off to the result buffer
+     - 6
+   * - lane control and hand-offs
+     - 6
+   * - total
+     - 123
+
+The top-level search takes at most 30 cycles a lookup, so one unit feeds
+three lanes at about 28 million lookups a second against the 21 million
+that they take. The next-command register hides the dispatch. Three lanes
+at 123 cycles give 20.7 lookups a microsecond.
+
+Configuration and status crossings
+----------------------------------
+
+The table descriptors live in ``hclk`` registers and reach the core by a
+four-phase request and acknowledge handshake in ``config_sync``. The
+fabric side holds the descriptors in a transfer register from the request
+until the synchronised acknowledge has returned low, and the core copies
+them when it sees the request. A descriptor write while a transfer is
+pending waits with ``ahb_hreadyout`` low. When either side leaves reset,
+the handshake restarts from idle and the fabric sends its descriptors once
+more. The core raises ``config_ready`` on the first transfer after its own
+reset, and until then ``cmd_ready`` stays low. A transfer that changes a
+table's descriptor clears that table's loaded bit.
+
+Status returns the same way in ``status_sync``: the core sends a snapshot
+of its lookup and found counters and the sticky events gathered since the
+last snapshot, continuously. While a transfer is pending the core keeps
+counting and ORs new sticky events into the next snapshot. The fabric ORs
+each snapshot's sticky bits into the ``STICKY`` register and copies the
+counters.
+
+Every crossing passes through ``sync_cell`` synchronisers on the request,
+acknowledge and alive flags, and the held registers are sampled only under
+a synchronised request or acknowledge.
+
+Through bus
+-----------
+
+``dma_in`` is registered on ``dma_clk`` in exactly three stages and leaves
+as ``dma_out``, three cycles later. The stages sit at the west edge, in the
+shared channel and at the east edge. The bus has no reset, and its value
+in the first three cycles is undefined.
+
+Scan and clock gating
+---------------------
+
+Register groups with an enable (keys, windows, command and value
+registers) are clocked through ``clock_gate`` wrappers around
+``ICGx1_ASAP7_75t_R``, whose test enable is ``scan_en | scan_mode``. Flops
+are replaced by scan flops after the floorplan and stitched by location
+after global placement into 16 chains that never mix clocks: 13 on
+``clk``, 2 on ``dma_clk`` and 1 on ``hclk``. No chain ends on a
+synchroniser's first stage. The chain order is written to a file that the
+shift simulation reads.
