@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. The table keeps each fault that a case showed, its severity, the fix
+now in the specification, and the bench run or script that covers it. Bench
+runs are named by their plusargs (``test=NAME``) in ``design.json``. A run
+listed here covers the case only once it passes; ``tb/pending`` and
+``signoff/pending`` list what does not yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An entry that starts at byte 14 of a word with a 16-byte unshared
+       key ends in a third word, so a two-word window rebuilds a wrong last
+       byte.
+     - high
+     - A three-word window, with three reads an entry in the budget.
+     - ``test=review``: entries at bytes 14 and 15 of a word in an index
+       partition and a data block
+   * - R2
+     - Small entries give 341 restarts in an index partition and 60 in a
+       data block, so 5-cycle steps take 133 cycles a lookup.
+     - high
+     - Budget from the worst legal format with 4-cycle steps, a cache of
+       every eighth restart offset and the filter test overlapped
+       (123 cycles).
+     - ``test=workload``: worst-format blocks, ``lane_hold_max`` at most
+       128, and the goal ``bench_lookup_mps`` of 19.9 or more
+   * - R3
+     - A lookup right behind a LOAD_INDEX of its table searches before the
+       separators are written, and a block write collides with a search
+       read.
+     - high
+     - LOAD_INDEX waits for every earlier command, loads while no search
+       runs, and holds the commands behind it.
+     - ``test=index``
+   * - R4
+     - Fully registered handshakes send a result beat twice or drop one,
+       and an AHB-Lite read can't be answered in time.
+     - high
+     - Register slices whose load enable is the ready input, and the
+       address phase drives ``ahb_hreadyout``.
+     - ``test=backpressure``, ``test=ahb``
+   * - R5
+     - Toggle crossings miss events one core cycle apart and tear a
+       configuration word written twice in quick succession.
+     - medium
+     - Four-phase request and acknowledge with held registers, OR of
+       sticky events, and descriptor writes that wait while a transfer is
+       pending.
+     - ``test=corrupt`` (back-to-back aborts on two lanes), ``test=ahb``
+   * - R6
+     - A reset of one side leaves the crossing in a state that depends on
+       how many transfers came before.
+     - medium
+     - The handshake restarts from idle when either side leaves reset, and
+       the fabric resends its descriptors.
+     - ``test=reset_core``, ``test=reset_fabric``
+   * - R7
+     - The first AHB-Lite transfer after ``hresetn`` is lost behind a
+       synchroniser.
+     - high
+     - ``hresetn`` is a synchronous reset taken directly, and
+       ``ahb_hreadyout`` is high in reset.
+     - ``test=ahb``
+   * - R8
+     - After a core reset an old block arrives with the destination of a
+       new request and is stored under the new handle.
+     - high
+     - An 8-bit request id with a sequence field, and blocks that nobody
+       waits for are discarded. See also case S1.
+     - ``test=reset_core``
+   * - R9
+     - A flagged block, or one with ``blk_tlast`` early, is stored and
+       reused.
+     - medium
+     - Such a block leaves its buffer invalid and completes the lookup with
+       ``BLOCK_ERROR``.
+     - ``test=corrupt``
+   * - R10
+     - Four lanes with four buffers each and the index load need 17
+       destinations, more than a 4-bit field.
+     - low
+     - A 5-bit destination in the 8-bit request id.
+     - request id layout in :doc:`interface`; a bench run at ``LANES`` of
+       4 has not been made
+   * - R11
+     - A lookup whose lane is busy goes to another lane, which evicts and
+       refetches, and throughput falls far below the target.
+     - medium
+     - A partition is resident in one lane at most, and each lane has a
+       next-command register.
+     - ``test=workload``, ``test=review``
+   * - R12
+     - At two lanes the column stack does not fit the core height, and at
+       four the slices are wider than the core.
+     - medium
+     - The floorplan is derived for the chosen ``LANES`` before RTL freeze.
+     - ``tests/floorplan_check``, and a placed run at the chosen count
+   * - R13
+     - The later prefix stop adds a gate to the compare-and-advance loop
+       on a frozen clock tree with no slack left.
+     - medium
+     - The base holds that loop to 40 ps of setup slack at SS.
+     - path report of the loop in ``runs/``
+   * - R14
+     - Columns fill the core width and a 2 um margin makes the die 1.98
+       to 1.
+     - low
+     - The die is 2 to 1 and the core is derived inside it.
+     - the ``die_aspect`` goal and ``tests/floorplan_check``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset restarts the sequence field, so a block fetched before
+       the reset can match a new request with the same id and be stored as
+       the wrong partition.
+     - high
+     - Upstream drops every outstanding request and partly sent block
+       while ``rst_n`` is low, as the interface now requires.
+     - ``test=reset_core``, whose upstream model keeps that rule; the rule
+       itself is outside the block and no run shows a breach
+   * - S2
+     - A lookup that misses residency waits for ever while resident
+       lookups keep every lane's next-command register full.
+     - high
+     - The least recently used lane is reserved for the oldest held miss.
+     - ``test=review``
+   * - S3
+     - A flagged or interrupted LOAD_INDEX leaves a mixture of old and new
+       separators in use.
+     - high
+     - A loaded bit per table, cleared at reset, at a descriptor change and
+       when a LOAD_INDEX starts, and set after an error-free last beat.
+       Lookups in a table without it complete with ``NOT_LOADED``.
+     - ``test=index``, ``test=reset_core``
+   * - S4
+     - A command taken in the first cycles after a core reset searches
+       empty descriptors.
+     - medium
+     - ``cmd_ready`` stays low until the first configuration transfer
+       after the reset.
+     - ``test=reset_core``
+   * - S5
+     - A value of 128 bytes or more has a two-byte length and is reported
+       as a corrupt block.
+     - medium
+     - No change. The engine's table format limits values to 64 bytes, so
+       a length over 64 is a corrupt block by the format, and a table
+       writer for this engine keeps to it.
+     - ``test=corrupt``
+   * - S6
+     - Separators stored without their length make the key ``ab 00``
+       compare equal to the separator ``ab``, so the lookup picks the wrong
+       partition.
+     - medium
+     - The handle word carries the separator's length and the top-level
+       compare uses both lengths.
+     - ``test=index``
