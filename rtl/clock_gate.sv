@@ -5,4 +5,12 @@ module clock_gate (
   input  logic test_en,
   output logic gclk
 );
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
 endmodule

@@ -15,4 +15,129 @@ module filter_unit (
   output logic         done,           // one-cycle pulse
   output logic         may_contain
 );
+
+  localparam int HASH_BITS  = 23;      // the line, base and step use h[22:0]
+  localparam int DATA_BITS  = 136;     // 16 key bytes and the length byte
+  localparam int ROW_BITS   = DATA_BITS + 1;
+  localparam int PROBES     = 6;
+  localparam logic [31:0] POLY = 32'hedb88320;
+
+  // Each hash bit is the XOR of fixed data bits and a constant, because the
+  // CRC runs over a fixed length. Row k holds bit k's taps, and its top
+  // column, beside the data, is the constant.
+  function automatic logic [32*ROW_BITS-1:0] crc_taps();
+    logic [32*ROW_BITS-1:0] state;
+    logic [ROW_BITS-1:0]    low;
+
+    state = '0;
+    for (int k = 0; k < 32; k++) begin
+      state[k*ROW_BITS+DATA_BITS] = 1'b1;
+    end
+
+    for (int n = 0; n < DATA_BITS / 8; n++) begin
+      for (int i = 0; i < 8; i++) begin
+        state[i*ROW_BITS+8*n+i] = ~state[i*ROW_BITS+8*n+i];
+      end
+      for (int s = 0; s < 8; s++) begin
+        low = state[0 +: ROW_BITS];
+        for (int k = 0; k < 31; k++) begin
+          state[k*ROW_BITS +: ROW_BITS] = state[(k+1)*ROW_BITS +: ROW_BITS] ^ (POLY[k] ? low : '0);
+        end
+        state[31*ROW_BITS +: ROW_BITS] = POLY[31] ? low : '0;
+      end
+    end
+
+    for (int k = 0; k < 32; k++) begin
+      state[k*ROW_BITS+DATA_BITS] = ~state[k*ROW_BITS+DATA_BITS];
+    end
+    return state;
+  endfunction
+
+  localparam logic [32*ROW_BITS-1:0] CRC_TAPS = crc_taps();
+
+  // HASH
+  logic [ROW_BITS-1:0]  crc_in;
+  logic [HASH_BITS-1:0] hash;
+  logic [HASH_BITS-1:0] hash_q;
+  logic                 line_rd_q;
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      crc_in[8*n +: 8] = (5'(n) < key_len) ? key[8*n +: 8] : 8'h00;
+    end
+    crc_in[135:128] = {3'b000, key_len};
+    crc_in[DATA_BITS] = 1'b1;
+
+    for (int k = 0; k < HASH_BITS; k++) begin
+      hash[k] = ^(crc_in & CRC_TAPS[k*ROW_BITS +: ROW_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hash_q <= hash;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_rd_q <= 1'b0;
+    end else begin
+      line_rd_q <= start;
+    end
+  end
+
+  assign line_rd   = line_rd_q;
+  assign line_addr = hash_q[5:0];
+
+  // PROBE POSITIONS
+  logic [8:0]             base;
+  logic [8:0]             step;
+  logic [PROBES-1:0][8:0] probe;
+  logic [PROBES-1:0][8:0] probe_q;
+  logic                   line_valid_q;
+
+  assign base = hash_q[14:6];
+  assign step = {hash_q[22:15], 1'b1};
+
+  always_comb begin
+    for (int i = 0; i < PROBES; i++) begin
+      probe[i] = base + 9'(i) * step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_q <= probe;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid_q <= 1'b0;
+    end else begin
+      line_valid_q <= line_rd_q;
+    end
+  end
+
+  // PROBE TEST
+  logic [PROBES-1:0] probe_bit;
+  logic              done_q;
+  logic              may_contain_q;
+
+  always_comb begin
+    for (int i = 0; i < PROBES; i++) begin
+      probe_bit[i] = line_data[probe_q[i]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q        <= 1'b0;
+      may_contain_q <= 1'b0;
+    end else begin
+      done_q        <= line_valid_q;
+      may_contain_q <= &probe_bit;
+    end
+  end
+
+  assign done        = done_q;
+  assign may_contain = may_contain_q;
+
 endmodule

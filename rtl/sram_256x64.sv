@@ -7,4 +7,14 @@ module sram_256x64 (
   input  logic [63:0] wdata,
   output logic [63:0] rdata     // valid in the cycle after a read
 );
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule

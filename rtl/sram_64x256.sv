@@ -7,4 +7,14 @@ module sram_64x256 (
   input  logic [255:0] wdata,
   output logic [255:0] rdata     // valid in the cycle after a read
 );
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule

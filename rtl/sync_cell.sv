@@ -5,4 +5,20 @@ module sync_cell (
   input  logic d,
   output logic q
 );
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
 endmodule
