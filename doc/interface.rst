@@ -266,8 +266,10 @@ the slave takes a transfer in the first cycle after ``hresetn`` rises.
      - ``CONFIG_STATUS``
      - read
      - 0
-     - bit 0: a configuration transfer is pending. Bit 1: the core holds a
-       configuration sent since it or the fabric last left reset.
+     - bit 0: a configuration transfer is pending (zero while the core is
+       in reset, so that descriptor writes do not wait for the whole
+       reset). Bit 1: the core holds a configuration sent since it or the
+       fabric last left reset.
    * - ``0x00c``
      - ``STICKY``
      - read, write one to clear

@@ -49,13 +49,15 @@ Resets
 ------
 
 ``rst_n`` must be held low for at least 40 ns (34 ``clk`` cycles and 16
-``hclk`` cycles) with ``clk`` and ``hclk`` running. The length covers the
-two synchroniser flops, the clearing of every core pipeline, and the
-fabric side's sampling of the core-alive flag through its own
-two-flop synchroniser, which it must see low to restart the
-configuration transfer. ``hresetn`` must be held low for at least
-4 ``hclk`` cycles (10 ns) with both clocks running, so that the core sees
-the fabric-alive flag fall.
+``hclk`` cycles) with ``clk`` and ``hclk`` running. The fabric must see
+the core-alive flag low through its two-flop synchroniser, and must drop a
+pending request before the core samples it again, which takes
+``Tc + 3Th`` plus three flop delays, about 9 ns. The 40 ns figure leaves a
+margin of four over that. ``hresetn`` must be held low for at least
+4 ``hclk`` cycles (10 ns) with both clocks running. The core must see the
+fabric-alive flag fall and drop its status request and configuration
+acknowledge within three ``clk`` cycles, so two ``hclk`` cycles are the
+least, and four leave a margin of two.
 
 A reset of the core alone (``rst_n``):
 
