@@ -28,4 +28,103 @@ module block_router
   output logic                        blk_last,
   output logic                        blk_user
 );
+
+  // BLOCK ID
+  // Every beat carries the id of its block's first beat.
+  logic       first_q;          // next beat starts a block
+  logic [7:0] block_id_q;
+  logic [7:0] in_id;
+  logic       accept;
+  logic       ready_q;
+
+  assign accept = blk_tvalid & ready_q;
+  assign in_id  = first_q ? blk_tdest : block_id_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_q    <= 1'b1;
+      block_id_q <= 8'd0;
+    end else if (accept) begin
+      first_q <= blk_tlast;
+      if (first_q) begin
+        block_id_q <= blk_tdest;
+      end
+    end
+  end
+
+  // DESTINATION MATCH
+  // The output beat goes to whoever still waits for its id, and is dropped when nobody does.
+  logic             out_valid_q;
+  logic [7:0]       out_id_q;
+  logic [LANES-1:0] lane_match;
+  logic             idx_match;
+  logic             out_taken;
+  logic             out_free;
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_match
+    assign lane_match[l] = (out_id_q[4:2] == 3'(l)) & lane_wait_valid[l][out_id_q[1:0]] & (lane_wait_id[l][out_id_q[1:0]] == out_id_q);
+  end
+
+  assign idx_match      = idx_wait_valid & (idx_wait_id == out_id_q);
+  assign lane_blk_valid = {LANES{out_valid_q}} & lane_match;
+  assign idx_blk_valid  = out_valid_q & idx_match;
+  assign out_taken      = |(lane_blk_valid & lane_blk_ready) | (idx_blk_valid & idx_blk_ready);
+  assign out_free       = ~out_valid_q | out_taken | ~(|lane_match | idx_match);
+
+  // SKID CONTROL
+  logic skid_valid_q;
+  logic out_load;
+  logic skid_load;
+  logic skid_valid_next;
+
+  assign out_load        = out_free & (skid_valid_q | accept);
+  assign skid_load       = accept & ~out_free;
+  assign skid_valid_next = ~out_free & (skid_valid_q | accept);
+  assign blk_tready      = ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q      <= 1'b0;
+      skid_valid_q <= 1'b0;
+      out_valid_q  <= 1'b0;
+    end else begin
+      ready_q      <= ~skid_valid_next;
+      skid_valid_q <= skid_valid_next;
+      if (out_free) begin
+        out_valid_q <= skid_valid_q | accept;
+      end
+    end
+  end
+
+  // BEAT REGISTERS
+  // The output register drives the write ports of every lane and the top index and has no
+  // other load here, so that its fan-out tree can be built from the register alone.
+  logic [255:0] skid_data_q;
+  logic [7:0]   skid_id_q;
+  logic         skid_last_q;
+  logic         skid_user_q;
+  logic [255:0] out_data_q;
+  logic         out_last_q;
+  logic         out_user_q;
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data_q <= blk_tdata;
+      skid_id_q   <= in_id;
+      skid_last_q <= blk_tlast;
+      skid_user_q <= blk_tuser;
+    end
+    if (out_load) begin
+      out_data_q <= skid_valid_q ? skid_data_q : blk_tdata;
+      out_id_q   <= skid_valid_q ? skid_id_q : in_id;
+      out_last_q <= skid_valid_q ? skid_last_q : blk_tlast;
+      out_user_q <= skid_valid_q ? skid_user_q : blk_tuser;
+    end
+  end
+
+  assign blk_buf  = out_id_q[1:0];
+  assign blk_data = out_data_q;
+  assign blk_last = out_last_q;
+  assign blk_user = out_user_q;
+
 endmodule

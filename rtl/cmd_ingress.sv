@@ -1,4 +1,4 @@
-// Command register, reserved-field check and opcode decode.
+// Command port register with a two-entry skid, reserved-field check and opcode decode.
 module cmd_ingress
   import sst_pkg::*;
 (
@@ -14,4 +14,85 @@ module cmd_ingress
   input  logic           out_ready,
   output command_t       out_cmd
 );
+
+  // DECODE
+  command_t     in_cmd;
+  logic [127:0] in_key;
+  logic [1:0]   opcode;
+  logic [4:0]   key_len;
+  logic         key_len_bad;
+  logic         reserved_set;
+
+  assign opcode       = cmd_data[153:152];
+  assign key_len      = cmd_data[132:128];
+  assign key_len_bad  = (key_len == 5'd0) || (key_len > 5'd16);
+  assign reserved_set = |cmd_data[191:154];
+
+  // A LOOKUP key is zeroed beyond its length here, so that every later compare and the
+  // filter hash can use the padded key. A LOAD_INDEX carries its block offset in the key.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      if ((opcode == OP_LOAD_INDEX) || (i < key_len)) begin
+        in_key[8*i +: 8] = cmd_data[8*i +: 8];
+      end else begin
+        in_key[8*i +: 8] = 8'd0;
+      end
+    end
+  end
+
+  always_comb begin
+    in_cmd.opcode          = opcode;
+    in_cmd.bad             = opcode[1] | reserved_set | ((opcode == OP_LOOKUP) & key_len_bad);
+    in_cmd.lookup.tag      = cmd_data[151:136];
+    in_cmd.lookup.table_id = cmd_data[135:133];
+    in_cmd.lookup.key_len  = key_len;
+    in_cmd.lookup.key      = in_key;
+  end
+
+  // SKID CONTROL
+  logic     ready_q;
+  logic     main_valid_q;
+  logic     skid_valid_q;
+  logic     accept;
+  logic     main_free;
+  logic     main_load;
+  logic     skid_load;
+  logic     skid_valid_next;
+  command_t main_q;
+  command_t skid_q;
+
+  assign cmd_ready       = ready_q;
+  assign accept          = cmd_valid & ready_q;
+  assign main_free       = ~main_valid_q | out_ready;
+  assign main_load       = main_free & (skid_valid_q | accept);
+  assign skid_load       = accept & ~main_free;
+  assign skid_valid_next = ~main_free & (skid_valid_q | accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q      <= 1'b0;
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      ready_q      <= config_ready & ~skid_valid_next;
+      skid_valid_q <= skid_valid_next;
+      if (main_free) begin
+        main_valid_q <= skid_valid_q | accept;
+      end
+    end
+  end
+
+  // COMMAND REGISTERS
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_q <= in_cmd;
+    end
+    if (main_load) begin
+      main_q <= skid_valid_q ? skid_q : in_cmd;
+    end
+  end
+
+  assign out_valid = main_valid_q;
+  assign out_cmd   = main_q;
+
 endmodule
