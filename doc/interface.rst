@@ -96,8 +96,10 @@ Commands
      - reserved, must be zero
 
 A command with an opcode of 2 or 3, a reserved bit set, or a LOOKUP with a
-key length of 0 or over 16 completes with ``BAD_COMMAND`` and sets the
-sticky flag ``BAD_COMMAND``. ``cmd_ready`` is low during a core reset and
+key length of 0 or over 16, or a LOAD_INDEX of a table whose count is
+zero, completes with ``BAD_COMMAND`` and sets the sticky flag
+``BAD_COMMAND``. A lookup takes its table's base and count when the top
+index accepts it. ``cmd_ready`` is low during a core reset and
 afterwards until the first configuration transfer has arrived.
 
 Results
