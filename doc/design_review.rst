@@ -29,12 +29,14 @@ First review
      - ``test=review``: entries at bytes 14 and 15 of a word in an index
        partition and a data block
    * - R2
-     - Small entries give 341 restarts in an index partition and 60 in a
+     - Small entries give 341 restarts (314 in our format) in an index
+       partition and 60 in a
        data block, so 5-cycle steps take 133 cycles a lookup.
      - high
      - Budget from the worst legal format with 4-cycle steps, a cache of
        every eighth restart offset and the filter test overlapped
-       (123 cycles).
+       (126 cycles). A data block keeps one restart interval, so short
+       intervals cannot combine with a long scan.
      - ``test=workload``: worst-format blocks, ``lane_hold_max`` at most
        128, and the goal ``bench_lookup_mps`` of 19.9 or more
    * - R3

@@ -218,17 +218,22 @@ the restart array and a 4-byte trailer. Blocks are at most 4096 bytes.
 
 An entry's key is the first ``shared`` bytes of the previous entry's key
 followed by its own ``unshared`` bytes. A restart entry has a shared length
-of zero. A data block has a restart at least every 16 entries, and an
-index partition at every entry. Values are 0 to 64 bytes. With these
-limits every length is one byte below 128, which keeps each varint of the
-LevelDB layout to a single byte; the restart array and trailer are our
-own, aligned so that the offsets of eight consecutive restarts share one
-memory word.
+of zero. A data block has one restart interval of 1 to 16 entries for the
+whole block, as LevelDB's writer keeps it, and only its last interval may
+be shorter. An index partition has a restart at every entry. Values are 0
+to 64 bytes. With these limits every length is one byte below 128, which
+keeps each varint of the LevelDB layout to a single byte. The restart array
+and trailer are our own, aligned so that the offsets of eight consecutive
+restarts share one memory word.
 
-The worst legal formats set the cycle budget: an index partition of
-minimum entries (a 1-byte key and a 7-byte value) holds 341 restarts, and
-a data block of minimum entries with 16 entries a restart holds 60
-restarts.
+The worst legal formats set the cycle budget. An index entry of minimum
+size (a 1-byte key and a 7-byte value) takes 11 bytes and 2 more in the
+restart array, so a 4 KB index partition holds at most 314 restarts. A
+data block of minimum entries with 16 entries a restart holds 60 restarts.
+A block with a shorter interval has more restarts and a shorter scan, and
+the sum of search and scan cycles is largest at 16. A block whose
+intervals vary is outside the format. The engine still answers it
+correctly but may hold its lane for longer than the budget.
 
 Corrupt blocks
 ~~~~~~~~~~~~~~
@@ -242,9 +247,9 @@ A search stops with ``CORRUPT_BLOCK`` and sets the sticky flag
 * an entry that runs past the end of entries;
 * a key length (shared plus unshared) of zero or over 16, or a value
   length over 64, which includes every length byte of 128 or more;
-* in an index partition, a shared length other than zero or a value length
-  other than 7; in a data block, a restart entry with a shared length
-  other than zero.
+* in an index partition, a shared length other than zero, a value length
+  other than 7, or a block handle whose size field is 4096 or more; in a
+  data block, a restart entry with a shared length other than zero.
 
 Only what the search reads is checked. An unsorted block is not detected.
 A shared length larger than the previous key's length is not an error: the
@@ -378,32 +383,65 @@ completes with ``BAD_COMMAND``.
 Block searcher
 --------------
 
-The searcher keeps a three-word (48-byte) window of the 128-bit buffer, so
-an entry's header and key (at most 19 bytes) are in the window after at
-most three reads, whatever their alignment. The key is aligned out of the
-window and compared with the lookup key by ``key_compare``, which gives the
-ordering and the equality of each byte.
+Each lane has one searcher, which reads the index partition or a data buffer
+through a read mux. The words of an entry are rotated by the entry's byte
+alignment as they arrive and written into a 26-byte entry register, so that
+byte ``k`` of the register is block byte ``e + k`` for an entry at offset
+``e``. The register holds the header, the key delta (at most 16 bytes) and,
+for an index entry, the 7-byte handle. An entry's header and key lie within
+two words when it starts at bytes 0 to 13 of a word and within three when it
+starts at byte 14 or 15.
+
+The key is rebuilt from the entry register and the rebuild register (the
+previous key) into the rebuild register, and ``key_compare`` orders it
+against the lookup key and gives the equality of each byte. Bytes of the
+rebuild register beyond the key length are zero after every rebuild.
+
+The corrupt-entry checks read the registered header, never a word in the
+cycle it arrives. In a search they act in the cycle after the compare, before
+its outcome is used, and in the scan they are loaded with the key into the
+rebuild register. A handle whose size field is 4096 or more is treated as a
+corrupt index entry, since such a block cannot be fetched.
 
 Restart cache
 ~~~~~~~~~~~~~
 
-The restart search walks the bits of the restart index from the highest:
-with the restarts below ``cur`` known to be at or below the key, it tests
-restart ``cur + 2^j`` and keeps it if its key is at or below (in an index
-partition, below) the lookup key. For ``j`` of 3 and more the tested
-restart is a multiple of 8, and its offset comes from a register cache
-that holds every eighth restart offset of the buffer: 64 offsets for the
-index partition and 8 for each data buffer. The cache is filled after the
-block is written, by reading the trailer and one word of the restart array
-for each eighth restart (at most 65 reads, outside the lookup's budget).
-Once bit 3 is settled, the eight remaining candidates share one word of
-the restart array, which the searcher reads once and keeps.
+The restart search walks the bits of the restart index from the highest bit
+``j`` with ``2^j`` below ``N``. With restart ``cur`` known, or at first taken,
+to be at or below the lookup key (below, in an index partition), it tests
+restart ``cur + 2^j`` when that restart exists, and moves ``cur`` there if
+that restart's key is at or below (below) the key. Steps whose restart does
+not exist are skipped at no cost. Restart 0 is never tested by the walk. A
+data search scans from restart ``cur``. An index search reads restart
+``cur``, tests restart 0 as one more step when ``cur`` is still 0, and takes
+the entry at restart ``cur`` if its key is at or above the lookup key, or
+else the entry at restart ``cur + 1`` (none when ``cur + 1`` is ``N``).
+
+For ``j`` of 3 and more the tested restart is a multiple of 8. Each buffer
+has a register cache of the offsets of restarts ``8k``: 40 for the index
+partition, which covers partitions of up to 320 restarts, and 8 for each data
+buffer, which covers blocks of up to 64 restarts. An index entry takes at
+least 13 bytes with its restart offset, so a 4 KB index partition holds at
+most 314 restarts. The cache is filled after the block is written: two reads
+for the trailer, then one restart array word for each cache slot (40 or 8
+reads, shifted in as they arrive), then one cycle that works out the
+buffer's first test. This is at most 45 cycles, outside the lookup's budget.
+A restart offset above 4095 is held as 4095, so that the end-of-entries check
+rejects it.
+
+Once bit 3 is settled the remaining candidates share one word of the restart
+array. The first step that needs that word reads it first, and the searcher
+keeps its eight offsets for the steps that follow. A tested restart that is
+in neither the cache nor the kept word (in a data block of more than 64
+restarts) is handled the same way, by reading its restart array word first.
 
 Search step
 ~~~~~~~~~~~
 
-A step tests one restart in 4 cycles. The offset ``o`` of the tested
-restart is in a register when the step starts.
+A step tests one restart in 4 cycles. The offset ``o`` of the tested restart
+is in a register when the step starts, and the offsets that either outcome
+will test next are worked out while the step's words are read, so that the
+compare only selects one of them.
 
 .. list-table::
    :header-rows: 1
@@ -413,67 +451,99 @@ restart is in a register when the step starts.
      - Searcher
    * - 0
      - read word ``o/16``
-     -
+     - both outcomes' next restarts
    * - 1
      - read word ``o/16 + 1``
-     - first word arrives, kept in the window
+     - first word into the entry register; next restarts' sources
    * - 2
      - read word ``o/16 + 2``
-     - second word arrives, kept in the window
+     - second word arrives; key into the rebuild register; the reject
+       outcome's offset
    * - 3
      - free
-     - third word arrives; the key is aligned and compared; the outcome
-       sets the next restart index and its offset register
+     - third word arrives; compare; the keep outcome's offset
+   * - 4
+     - next step's cycle 0
+     - the outcome selects the next offset; a rejected index entry's handle
+       is kept
 
-The step that follows bit 3 first reads the restart array word of the
-remaining eight candidates, so it takes 5 cycles.
+Key bytes 14 and 15 of an entry at byte 14 or 15 are only in the third word,
+so in cycle 3 they go to the compare directly from that word. A step that
+first reads a restart array word takes one more cycle: the word is read in
+its cycle 0 and its offset addresses the entry in the cycle it arrives.
+
+The entry that an index search takes is restart ``cur + 1``, which the walk
+tested and rejected, or restart 0 after its own step. Either way it was the
+last entry rejected, and its handle was kept from the entry register then,
+so the index search needs no read after its last step.
 
 Scan
 ~~~~
 
-The scan reads each entry's words as soon as the previous entry's header
-gives its offset, at most three reads an entry. An entry's key is rebuilt
-into the rebuild register in one cycle and compared with the lookup key in
-the next. That compare decides within its cycle whether the scan advances,
-and the advance enable loads the rebuild register with the next key and
-steps the entry pointer. This loop is the block's longest path. The rebuild
-register's bytes beyond the key length are zero after every rebuild.
+The scan starts at restart ``cur``, or at restart 0 when the walk kept no
+restart, and reads that restart entry again as its first entry. It reads
+the first two words of each entry, or three for an entry at byte 14 or 15,
+and reads the next entry's words as soon as the header gives its offset, so
+an entry takes 2 or 3 cycles.
+
+An entry's key is rebuilt into the rebuild register in the cycle its last
+word arrives, with the bytes of that word taken directly, and is compared
+with the lookup key from the next cycle on. The compare decides within its
+cycle whether the scan advances. The advance enable is the enable of the
+rebuild register's clock gate, which loads the next key and with it the
+entry's value offset, value length and corrupt flag. No other select stands
+in this loop.
+
+The scan stops at the first key at or above the lookup key, or when the next
+entry starts at or beyond the offset of restart ``cur + 1`` (the end of
+entries, after the last restart). That restart was tested and rejected by the
+walk, so its offset is at hand. An equal key is ``FOUND``, anything else
+``NOT_FOUND``. The outcome is registered for one cycle before the value read
+starts.
 
 Cycle budget
 ------------
 
 With its blocks resident and values of up to 64 bytes a lookup holds a lane
-for at most 128 cycles, counted from the cycle the lane starts it to the
-cycle its result is in the lane's result buffer. The worst legal format
-gives:
+for at most 128 cycles, counted from the cycle the lane starts it through
+the cycle its header is written into the lane's result buffer. The header
+reports this count. The worst legal format gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
+   * - start: filter and index search started
+     - 1
    * - hash, filter line read and probe test, overlapped with the index
        search
-     - 0 (6)
-   * - index partition: 9 search steps of 4, one of them 5
-     - 37
-   * - index entry's block handle read
-     - 4
+     - 0 (4)
+   * - index partition: 9 search steps of 4, one of them 5, and the test of
+       restart 0 when no restart is kept
+     - 41
+   * - handle kept and data buffer checked, data search started
+     - 2
    * - data block: 6 restart search steps of 4, one of them 5
      - 25
-   * - scan of 15 entries after the restart, at most 3 reads each
-     - 45
-   * - value read and hand-off to the result buffer
-     - 6
-   * - lane control and hand-offs
-     - 6
+   * - scan: the restart entry and 15 entries of at most 3 cycles, and the
+       last rebuild
+     - 49
+   * - compare, stop, value read of 5 words and header write
+     - 8
    * - total
-     - 123
+     - 126
+
+The worst case is a lookup key at or below the first separator of the
+index partition, the searched interval's entries at byte 14 or 15 and a
+64-byte value spread over five words. The bench's workload run prints the
+largest hold it sees as ``lane_hold_max``.
 
 The top-level search takes at most 30 cycles a lookup, so one unit feeds
 three lanes at about 28 million lookups a second against the 21 million
-that they take. The next-command register hides the dispatch. Three lanes
-at 123 cycles give 20.7 lookups a microsecond.
+that they take. The next-command register hides the dispatch, and the next
+lookup starts in the cycle the header is written. Three lanes at 126 cycles
+give 20.2 lookups a microsecond.
 
 Configuration and status crossings
 ----------------------------------

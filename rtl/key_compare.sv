@@ -1,0 +1,59 @@
+// Orders two keys as unsigned byte strings and reports the equality of each byte.
+module key_compare (
+  input  logic [127:0] a_key,      // zero beyond a_len
+  input  logic [4:0]   a_len,
+  input  logic [127:0] b_key,      // zero beyond b_len
+  input  logic [4:0]   b_len,
+  output logic         a_lt_b,
+  output logic         a_eq_b,
+  output logic [15:0]  byte_eq
+);
+
+  logic [15:0] byte_lt;
+  logic [7:0]  pair_lt;
+  logic [7:0]  pair_eq;
+  logic [3:0]  quad_lt;
+  logic [3:0]  quad_eq;
+  logic [1:0]  half_lt;
+  logic [1:0]  half_eq;
+  logic        key_lt;
+  logic        key_eq;
+
+  // PER-BYTE COMPARE
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      byte_eq[i] = a_key[8*i +: 8] == b_key[8*i +: 8];
+      byte_lt[i] = a_key[8*i +: 8] < b_key[8*i +: 8];
+    end
+  end
+
+  // FIRST DIFFERING BYTE
+  // Byte 0 is the most significant, so each merge lets the lower-numbered
+  // group decide unless it is equal. The tree keeps the depth at four merges.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pair_lt[i] = byte_lt[2*i] | (byte_eq[2*i] & byte_lt[2*i+1]);
+      pair_eq[i] = byte_eq[2*i] & byte_eq[2*i+1];
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      quad_lt[i] = pair_lt[2*i] | (pair_eq[2*i] & pair_lt[2*i+1]);
+      quad_eq[i] = pair_eq[2*i] & pair_eq[2*i+1];
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      half_lt[i] = quad_lt[2*i] | (quad_eq[2*i] & quad_lt[2*i+1]);
+      half_eq[i] = quad_eq[2*i] & quad_eq[2*i+1];
+    end
+
+    key_lt = half_lt[0] | (half_eq[0] & half_lt[1]);
+    key_eq = half_eq[0] & half_eq[1];
+  end
+
+  // LENGTHS
+  // Padding bytes are zero, so equal padded keys differ only in length and
+  // the shorter one is a prefix of the other.
+  assign a_lt_b = key_lt | (key_eq & (a_len < b_len));
+  assign a_eq_b = key_eq & (a_len == b_len);
+
+endmodule
