@@ -40,3 +40,32 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous core reset enters reset_sync, two plain flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes the reset pin past reset_sync so that the tester controls it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.req_q", "u_config_sync.ack_q", "u_config_sync.core_alive_q",
+        "u_status_sync.req_q", "u_status_sync.ack_q", "u_status_sync.fab_alive_q"]
+reason = "four-phase request and acknowledge flags and the alive flags of each side, each into a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.hold_q"]
+reason = "table descriptors held by the fabric from the request until the acknowledge falls, and taken under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.hold_sticky_q", "u_status_sync.hold_lookups_q", "u_status_sync.hold_found_q"]
+reason = "status snapshot held by the core from the request until the acknowledge falls, and taken under the synchronised request"
