@@ -518,7 +518,7 @@ reports this count. The worst legal format gives:
      - 1
    * - hash, filter line read and probe test, overlapped with the index
        search
-     - 0 (4)
+     - 0 (9)
    * - index partition: 9 search steps of 4, one of them 5, and the test of
        restart 0 when no restart is kept
      - 41

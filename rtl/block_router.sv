@@ -6,6 +6,7 @@ module block_router
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_en,
 
   input  logic                        blk_tvalid,
   output logic                        blk_tready,
@@ -106,20 +107,35 @@ module block_router
   logic [255:0] out_data_q;
   logic         out_last_q;
   logic         out_user_q;
+  logic         skid_clk;
+  logic         out_clk;
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_data_q <= blk_tdata;
-      skid_id_q   <= in_id;
-      skid_last_q <= blk_tlast;
-      skid_user_q <= blk_tuser;
-    end
-    if (out_load) begin
-      out_data_q <= skid_valid_q ? skid_data_q : blk_tdata;
-      out_id_q   <= skid_valid_q ? skid_id_q : in_id;
-      out_last_q <= skid_valid_q ? skid_last_q : blk_tlast;
-      out_user_q <= skid_valid_q ? skid_user_q : blk_tuser;
-    end
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (out_load),
+    .test_en (test_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= blk_tdata;
+    skid_id_q   <= in_id;
+    skid_last_q <= blk_tlast;
+    skid_user_q <= blk_tuser;
+  end
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= skid_valid_q ? skid_data_q : blk_tdata;
+    out_id_q   <= skid_valid_q ? skid_id_q : in_id;
+    out_last_q <= skid_valid_q ? skid_last_q : blk_tlast;
+    out_user_q <= skid_valid_q ? skid_user_q : blk_tuser;
   end
 
   assign blk_buf  = out_id_q[1:0];

@@ -4,6 +4,7 @@ module cmd_ingress
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_en,
   input  logic           config_ready,   // first configuration transfer received since reset
 
   input  logic           cmd_valid,
@@ -83,13 +84,29 @@ module cmd_ingress
   end
 
   // COMMAND REGISTERS
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_q <= in_cmd;
-    end
-    if (main_load) begin
-      main_q <= skid_valid_q ? skid_q : in_cmd;
-    end
+  logic skid_clk;
+  logic main_clk;
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  clock_gate u_main_gate (
+    .clk     (clk),
+    .enable  (main_load),
+    .test_en (test_en),
+    .gclk    (main_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= in_cmd;
+  end
+
+  always_ff @(posedge main_clk) begin
+    main_q <= skid_valid_q ? skid_q : in_cmd;
   end
 
   assign out_valid = main_valid_q;

@@ -4,6 +4,7 @@ module fetch_arbiter #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_en,
 
   input  logic [PORTS-1:0]       req_valid,
   output logic [PORTS-1:0]       req_ready,
@@ -57,10 +58,17 @@ module fetch_arbiter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_data_q <= grant_data;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (load),
+    .test_en (test_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= grant_data;
   end
 
   assign fetch_valid = out_valid_q;

@@ -1,10 +1,10 @@
-// Key hash, filter line read and the six probe bits tested in one cycle.
+// Key hash, then one filter line read and one probe bit test a cycle.
 module filter_unit (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         start,
-  input  logic [127:0] key,
+  input  logic [127:0] key,            // zero beyond key_len, taken with start
   input  logic [4:0]   key_len,
 
   // read of the filter line, both halves at one address
@@ -59,13 +59,10 @@ module filter_unit (
   logic [ROW_BITS-1:0]  crc_in;
   logic [HASH_BITS-1:0] hash;
   logic [HASH_BITS-1:0] hash_q;
-  logic                 line_rd_q;
 
   always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      crc_in[8*n +: 8] = (5'(n) < key_len) ? key[8*n +: 8] : 8'h00;
-    end
-    crc_in[135:128] = {3'b000, key_len};
+    crc_in[127:0]     = key;
+    crc_in[135:128]   = {3'b000, key_len};
     crc_in[DATA_BITS] = 1'b1;
 
     for (int k = 0; k < HASH_BITS; k++) begin
@@ -74,70 +71,75 @@ module filter_unit (
   end
 
   always_ff @(posedge clk) begin
-    hash_q <= hash;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_rd_q <= 1'b0;
-    end else begin
-      line_rd_q <= start;
+    if (start) begin
+      hash_q <= hash;
     end
   end
 
-  assign line_rd   = line_rd_q;
-  assign line_addr = hash_q[5:0];
+  // LINE READS
+  // The line is read again for every probe, because the memory gives its data
+  // only in the cycle after a read.
+  logic [2:0] reads_left;
+  logic       first_read;
 
-  // PROBE POSITIONS
-  logic [8:0]             base;
-  logic [8:0]             step;
-  logic [PROBES-1:0][8:0] probe;
-  logic [PROBES-1:0][8:0] probe_q;
-  logic                   line_valid_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_left <= 3'd0;
+    end else if (start) begin
+      reads_left <= 3'(PROBES);
+    end else if (line_rd) begin
+      reads_left <= reads_left - 3'd1;
+    end
+  end
+
+  assign line_rd    = reads_left != 3'd0;
+  assign line_addr  = hash_q[5:0];
+  assign first_read = reads_left == 3'(PROBES);
+
+  // PROBE POSITION
+  logic [8:0] probe_q;
+  logic [8:0] base;
+  logic [8:0] step;
 
   assign base = hash_q[14:6];
   assign step = {hash_q[22:15], 1'b1};
 
-  always_comb begin
-    for (int i = 0; i < PROBES; i++) begin
-      probe[i] = base + 9'(i) * step;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    probe_q <= probe;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_valid_q <= 1'b0;
-    end else begin
-      line_valid_q <= line_rd_q;
+    if (first_read) begin
+      probe_q <= base;
+    end else if (line_rd) begin
+      probe_q <= probe_q + step;
     end
   end
 
   // PROBE TEST
-  logic [PROBES-1:0] probe_bit;
-  logic              done_q;
-  logic              may_contain_q;
+  logic line_valid_q;
+  logic last_valid_q;
+  logic done_q;
+  logic all_set_q;
+  logic probe_set;
 
-  always_comb begin
-    for (int i = 0; i < PROBES; i++) begin
-      probe_bit[i] = line_data[probe_q[i]];
-    end
-  end
+  assign probe_set = line_data[probe_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_q        <= 1'b0;
-      may_contain_q <= 1'b0;
+      line_valid_q <= 1'b0;
+      last_valid_q <= 1'b0;
+      done_q       <= 1'b0;
+      all_set_q    <= 1'b0;
     end else begin
-      done_q        <= line_valid_q;
-      may_contain_q <= &probe_bit;
+      line_valid_q <= line_rd;
+      last_valid_q <= reads_left == 3'd1;
+      done_q       <= last_valid_q;
+      if (start) begin
+        all_set_q <= 1'b1;
+      end else if (line_valid_q) begin
+        all_set_q <= all_set_q & probe_set;
+      end
     end
   end
 
   assign done        = done_q;
-  assign may_contain = may_contain_q;
+  assign may_contain = all_set_q;
 
 endmodule

@@ -148,6 +148,7 @@ module sst_lookup
   cmd_ingress u_cmd_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_en      (test_en),
     .config_ready (config_ready),
     .cmd_valid    (cmd_valid),
     .cmd_ready    (cmd_ready),
@@ -294,6 +295,7 @@ module sst_lookup
   block_router #(.LANES(LANES)) u_block_router (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_en         (test_en),
     .blk_tvalid      (blk_tvalid),
     .blk_tready      (blk_tready),
     .blk_tdata       (blk_tdata),
@@ -317,6 +319,7 @@ module sst_lookup
   fetch_arbiter #(.PORTS(LANES + 1)) u_fetch_arbiter (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_en     (test_en),
     .req_valid   (fetch_req_valid),
     .req_ready   (fetch_req_ready),
     .req_data    (fetch_req_data),
