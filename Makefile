@@ -1,0 +1,100 @@
+export FLOW_HOME ?= /opt/orfs/flow
+
+# RUN SETTINGS
+THREADS ?= 8
+CPUS ?= 0-7
+export LANES ?= 3
+export ASAP7_USE_VT ?= LVT RVT SLVT
+
+# The platform bans every ICG and sets this list itself, so it is given on make's command line. DFFHQx4 has no
+# scan twin. ICGx1 stays usable because the clock_gate wrapper instantiates it.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# After scan replacement the SDFH flops must stay sizeable.
+LAYOUT_DONT_USE := $(filter-out SDF*,$(PLATFORM_DONT_USE))
+
+BUILD := build/flow
+RESULTS := $(BUILD)/results
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/sst_lookup/base
+
+RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
+
+OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  taskset -c $(CPUS) openroad -no_init -no_splash -exit
+
+.PHONY: all synth floorplan pdn taps scan global stitch place ci floorplan-check floorplan-check-bad clean FORCE
+all: place
+
+# HASH STAMPS
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage reruns
+# when the content of an input changes and never for a date alone. A stage's stamp is taken after the stage
+# before it has run.
+$(STAMPS) $(RESULTS) $(LOGS):
+	mkdir -p $@
+
+define stamp
+$(STAMPS)/$(1).sha: FORCE $(4) | $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+SETTINGS := $(LANES) | $(ASAP7_USE_VT) | $(PLATFORM_DONT_USE)
+
+# SYNTHESIS
+$(eval $(call stamp,synth,$(RTL) flow/config.mk flow/synth_keep_lanes.tcl flow/synth_figures.py constraints/func.sdc,$(SETTINGS)))
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.sha | $(RESULTS) $(LOGS)
+	rm -rf $(ORFS_WORK)
+	taskset -c $(CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' synth > $(LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	cp $(ORFS_WORK)/reports/asap7/sst_lookup/base/synth_stat.txt $(RESULTS)/1_synth_stat.txt
+	python3 flow/synth_figures.py $(RESULTS)/1_synth_stat.txt | tee $(RESULTS)/1_synth_figures.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@.tmp && mv $@.tmp $@
+synth: $(RESULTS)/1_synth.v
+
+# OWN STAGES
+# stage(name, script, input, output)
+define stage
+$(eval $(call stamp,$(1),flow/$(2).tcl $(COMMON) $(5) $(RESULTS)/$(3),$(SETTINGS),$(RESULTS)/$(3)))
+$(RESULTS)/$(4): $(STAMPS)/$(1).sha | $(LOGS)
+	$$(OPENROAD) $(abspath flow/$(2).tcl) > $(abspath $(LOGS))/$(basename $(4)).log 2>&1 \
+	  || { tail -20 $(abspath $(LOGS))/$(basename $(4)).log; exit 1; }
+	@grep -h "^FLOORPLAN\|^COLUMN\|^CHANNEL\|^REGION\|^SCAN\|^CHAIN\|^TIMING" $(LOGS)/$(basename $(4)).log || true
+$(1): $(RESULTS)/$(4)
+endef
+
+$(eval $(call stage,floorplan,floorplan,1_synth.v,2_floorplan.odb,flow/macros.tcl flow/pins.tcl flow/regions.tcl))
+$(eval $(call stage,pdn,pdn,2_floorplan.odb,3_pdn.odb))
+$(eval $(call stage,taps,taps,3_pdn.odb,4_taps.odb))
+$(eval $(call stage,scan,scan_replace,4_taps.odb,5_scan.odb))
+$(eval $(call stage,global,global_place,5_scan.odb,6_global.odb))
+$(eval $(call stage,stitch,scan_stitch,6_global.odb,7_stitched.odb))
+$(eval $(call stage,place,detail_place,7_stitched.odb,8_placed.odb))
+
+# FLOORPLAN CHECK
+floorplan-check: $(RESULTS)/8_placed.odb
+	cd $(BUILD) && FLOORPLAN_ODB=$(abspath $<) taskset -c $(CPUS) openroad -no_init -no_splash -exit \
+	  $(abspath tests/floorplan_check.tcl)
+
+# The bad case must fail: one mirrored macro stands upright, and its pins face away from its channel.
+floorplan-check-bad: $(RESULTS)/8_placed.odb
+	mkdir -p $(BUILD)/cases
+	cp $(RESULTS)/1_synth_figures.txt $(RESULTS)/scan_chains.txt $(BUILD)/cases/
+	cd $(BUILD) && FLOORPLAN_ODB=$(abspath $<) BAD_ODB=$(abspath $(BUILD)/cases/bad_orientation.odb) \
+	  taskset -c $(CPUS) openroad -no_init -no_splash -exit $(abspath tests/cases/floorplan_bad_orientation.tcl)
+	cd $(BUILD) && FLOORPLAN_ODB=$(abspath $(BUILD)/cases/bad_orientation.odb) taskset -c $(CPUS) \
+	  openroad -no_init -no_splash -exit $(abspath tests/floorplan_check.tcl) > cases/bad_orientation.log 2>&1; \
+	  status=$$?; grep "^FAIL" cases/bad_orientation.log; \
+	  test $$status -ne 0 && grep -q "^FAIL macro_orientation" cases/bad_orientation.log \
+	  && echo "floorplan check failed on the bad case, as it must"
+
+ci: floorplan-check-bad floorplan-check
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

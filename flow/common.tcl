@@ -1,0 +1,115 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set results_dir $::env(RESULTS_DIR)
+source $flow_dir/settings.tcl
+
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# The first threshold voltage named gives the flops, taps and fillers.
+set vt_tags {}
+foreach vt $::env(ASAP7_USE_VT) {
+  lappend vt_tags [string map {VT {}} $vt]
+}
+set primary_tag [lindex $vt_tags 0]
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram_256x64}
+
+source $platform_dir/liberty_suppressions.tcl
+foreach tag $vt_tags {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_SS_nldm_*.lib*]
+  }
+}
+foreach master $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$master.lib
+}
+
+proc read_physical_libraries {} {
+  global platform_dir vt_tags macro_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+}
+
+# STAGE DATABASES
+proc open_stage {odb} {
+  global results_dir
+  read_db $results_dir/$odb
+  read_constraints
+}
+
+proc read_constraints {} {
+  global project_dir platform_dir signal_layer_bottom signal_layer_top clock_layer_bottom
+  read_sdc $project_dir/constraints/func.sdc
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc save_stage {odb} {
+  global results_dir
+  write_db $results_dir/$odb.tmp
+  file rename -force $results_dir/$odb.tmp $results_dir/$odb
+}
+
+# QUERIES
+proc instances_of_master {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# SUPPLY CHECK
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins are unconnected, first [lrange $open 0 4]"
+  }
+}
+
+# ENDPOINT CHECK
+# OpenSTA's check_setup only prints its findings, so its command is asked for the list. It also names endpoints
+# that have only a setup bound, such as the first reset stage under its set_max_delay, so an endpoint with a
+# finite setup slack is kept out.
+proc check_constrained {} {
+  set lines {}
+  foreach finding [sta::check_timing_cmd 0 0 0 1 1 0 0] {
+    set open {}
+    foreach name [lrange $finding 1 end] {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {![llength $pin] || [get_property $pin slack_max] eq "INF"} {
+        lappend open $name
+      }
+    }
+    if {[llength $open] || [llength $finding] == 1} {
+      lappend lines "[lindex $finding 0] [lrange $open 0 4]"
+    }
+  }
+  if {[llength $lines]} {
+    error [join $lines "; "]
+  }
+}
