@@ -249,9 +249,17 @@ module sst_lookup
   logic [LANES-1:0][STICKY_BITS-1:0] lane_sticky;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
+    logic lane_rst_n;
+
+    // Each lane takes the reset one cycle late from a register of its own, which is placed in its channel, so
+    // that the reset tree does not cross the die within one cycle.
+    always_ff @(posedge clk) begin
+      lane_rst_n <= core_rst_n;
+    end
+
     lane #(.LANE_ID(l)) u_lane (
       .clk          (clk),
-      .rst_n        (core_rst_n),
+      .rst_n        (lane_rst_n),
       .test_en      (test_en),
       .cmd_valid    (lane_cmd_valid[l]),
       .cmd_ready    (lane_cmd_ready[l]),
