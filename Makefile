@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan pdn taps scan global stitch place ci floorplan-check floorplan-check-bad clean FORCE
+.PHONY: all synth floorplan pdn taps scan global stitch place ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad clean FORCE
 all: place
 
 # HASH STAMPS
@@ -92,7 +92,22 @@ floorplan-check-bad: $(RESULTS)/8_placed.odb
 	  test $$status -ne 0 && grep -q "^FAIL macro_orientation" cases/bad_orientation.log \
 	  && echo "floorplan check failed on the bad case, as it must"
 
-ci: floorplan-check-bad floorplan-check
+# SIGNOFF AND OWN CHECKS
+SIGNOFF_CONFIG := signoff/sst_lookup.toml
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci/bench
+
+signoff-early: $(RESULTS)/8_placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-ci/early
+
+reset-x:
+	tests/reset_x/run.sh build/reset_x
+
+reset-x-bad:
+	tests/cases/reset_x_lost_reset.sh build/cases/reset_x_lost_reset
+
+ci: signoff-bench reset-x reset-x-bad floorplan-check-bad floorplan-check signoff-early
 
 clean:
 	rm -rf $(BUILD)
