@@ -135,7 +135,8 @@ module ahb_regs
 
   // READ DATA
   // Reads see the registers as they stand after this edge, so a read right
-  // behind a write returns the written value.
+  // behind a write returns the written value, and a read right behind a
+  // descriptor write sees its transfer pending before config_busy rises.
   table_desc_t read_desc;
   logic [31:0] read_data;
   logic [31:0] hrdata_q;
@@ -148,7 +149,7 @@ module ahb_regs
       case (ahb_haddr[11:2])
         ADDR_ID:            read_data = ID_VALUE;
         ADDR_LANES:         read_data = 32'(LANES);
-        ADDR_CONFIG_STATUS: read_data = {30'd0, config_seen, config_busy};
+        ADDR_CONFIG_STATUS: read_data = {30'd0, config_seen, config_busy | desc_write_done};
         ADDR_STICKY:        read_data = 32'(sticky_next);
         ADDR_LOOKUPS:       read_data = status_lookups;
         ADDR_FOUND:         read_data = status_found;
