@@ -1,0 +1,222 @@
+Verification
+============
+
+The testbench ``sst_lookup_tb`` checks ``sst_lookup`` at its ports against a
+reference model. It was written from :doc:`spec` and :doc:`interface` alone.
+Verilator builds it, and each run below is one plusargs entry of
+``design.json``, started from the project root with ``+period_ns`` added
+last. A run passes when it prints ``BENCH PASS`` as its last line.
+
+Reference model
+---------------
+
+``tb/sst_model_pkg.sv`` builds table images from parameters and answers
+commands as the specification says. It holds the shared separator slots,
+the loaded bits and the core's copy of the table descriptors, and works
+from the bytes of the blocks, not from a list of keys:
+
+* the top-level search takes the first separator at or above the key,
+  compared with the separator's own length;
+* the filter hash is zlib's CRC-32 over the zero-padded key and its
+  length, and the bench checks the six test vectors of the specification at
+  the start of every run;
+* the block search walks the restart index from its top bit, then scans
+  the interval, rebuilding each key from the one before. It checks only
+  what it reads: the trailer, the restart offsets it uses, and each entry
+  it parses. A shared length beyond the previous key takes zero bytes;
+* a block that upstream flags, or whose ``blk_tlast`` is early or late,
+  gives ``BLOCK_ERROR`` to the command that needed it.
+
+The builders cover random tables (keys of 1 to 16 bytes drawn from a few
+common bytes so that prefixes are shared, values of 0 to 64 bytes, restart
+intervals of 1 to 16, separators with trailing zero bytes), the densest
+index partitions, data blocks of minimum entries with 16 entries a restart,
+and blocks whose entries start at a chosen byte of a 16-byte word.
+
+Each command's expected result is computed when the command is accepted,
+in command order. This is exact because a LOAD_INDEX waits for every
+earlier command and holds the later ones. Where the specification allows
+two outcomes, the model gives both.
+
+Bench
+-----
+
+The bench drives the design from the falling edge of each clock and samples
+its outputs there. Verilator resumes bench processes before or after the
+design's flops at a rising edge depending on the build, so work at the
+falling edge is the only race-free choice, in RTL and in netlists alike.
+
+* The command driver issues unique tags, puts random bytes past the key
+  length, and computes the expected result when a command is accepted.
+* The result monitor checks every beat: tag, status, value length, lane
+  byte (``0xff`` and a hold of zero for results that no lane produced),
+  reserved bytes, ``res_tkeep``, value bytes and zero padding,
+  ``res_tlast``, and that a beat that has not moved stays unchanged. Every
+  command must get exactly one result, and a command waiting for more than
+  60 us stops the run.
+* The upstream model checks each fetch request against the table image
+  (block kind, offset, size from the handle, entries from the descriptor,
+  destination range, sequence stepped by one per destination, no id
+  outstanding twice), then answers in random order with random gaps. It
+  can flag a block, end it early or late, and send blocks that nobody asked
+  for. While ``rst_n`` is low it drops every request, and it asserts that
+  no block from before a core reset is sent after it.
+* The AHB-Lite master runs pipelined transfers, counts wait states, checks
+  ``ahb_hresp`` and that ``ahb_hreadyout`` is high in reset, and starts a
+  transfer in the first cycle after ``hresetn`` rises when asked to.
+* The through-bus checker compares ``dma_out`` with ``dma_in`` three
+  ``dma_clk`` cycles earlier, with random data, in every run.
+* ``LOOKUPS``, ``FOUND`` and ``STICKY`` are read back after the traffic of
+  each phase and compared with the results received since the last core
+  reset. ``STICKY`` is then cleared.
+
+Every run starts with both resets at their minimum lengths (40 ns of
+``rst_n``, 4 ``hclk`` cycles of ``hresetn``) and runs the clocks at 1.176 ns,
+1.0 ns and 2.5 ns.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it checks
+     - Review cases
+   * - ``test=workload``
+     - Three worst-format partitions (index partitions of 289 entries,
+       data blocks of 16 entries a restart with 60 and 59 restarts, one
+       entry with a 64-byte value) resident in three lanes. 900 lookups at
+       the end of a restart interval, in rounds of three that visit the
+       partitions in random order, with ``res_tready`` high. Checks that no
+       lookup holds a lane for more than 128 cycles, that no block is
+       fetched, and that a partition always runs in one lane. Prints
+       ``FIGURE lookup_mps`` (results 31 to 900 over their core cycles, at
+       1.176 ns) and ``FIGURE lane_hold_max``.
+     - R2, R11
+   * - ``test=random``
+     - Four random tables, two of them with the same file offsets, one
+       whose slots wrap past 511. 420 mixed commands: keys present, near
+       misses, random keys, keys above every separator, unloaded tables,
+       bad commands, and reloads. More partitions than lanes, so lanes
+       evict. Blocks that nobody asked for are sent in between.
+     -
+   * - ``test=corrupt``
+     - Data blocks with no restarts, a size other than the trailer gives, a
+       restart offset at the end of entries, an entry past the end, key
+       lengths of 0 and 17, value lengths of 65 and 130, an unshared length
+       of 200, a restart entry with a shared length. A legal 64-byte value
+       and a shared length beyond the previous key, which must be found.
+       Index partitions with a shared length, a 6-byte value, no restarts
+       and an offset past the end. Filter, index and data blocks flagged by
+       ``blk_tuser`` or with ``blk_tlast`` early or late. ``STICKY`` after
+       each group, and two corrupt aborts 0 to 3 cycles apart in two lanes.
+     - R5, R9, S5
+   * - ``test=backpressure``
+     - 300 mixed commands with ``res_tready`` and ``fetch_ready`` changing
+       between 0 and 100 percent, long result stalls, and gaps in the block
+       stream and the commands. Every beat is checked as above.
+     - R4
+   * - ``test=index``
+     - Five loads back to back. A load followed at once by lookups in its
+       own table (new separators and values) and in another. A load behind
+       lookups that still fetch (they see the old index, later lookups the
+       new one). Flagged, early and late top-level blocks: ``BLOCK_ERROR``,
+       ``INDEX_ERROR``, then ``NOT_LOADED``. Separators ``ab`` and ``b``
+       with the key ``ab 00``. 300 separators, slots that wrap, an empty
+       table, and bad commands.
+     - R3, S3, S6
+   * - ``test=ahb``
+     - Reset values, unmapped addresses, back-to-back reads without wait
+       states, descriptor fields, a descriptor write behind a pending
+       transfer (wait states), a read right after a write, transfers that
+       write nothing (other sizes, another slave, idle, read-only
+       registers), two writes to one descriptor read back through a lookup,
+       ``STICKY`` write-one-to-clear, and a write and a read in the first
+       cycle after ``hresetn``.
+     - R4, R5, R7
+   * - ``test=reset_core``
+     - ``rst_n`` alone in mid-traffic three times with fetches in flight.
+       The first command waits for ``cmd_ready`` and sees ``NOT_LOADED``;
+       request ids of before the reset are used again and must get the
+       right blocks. Resets after one to four configuration transfers. A
+       reset during a LOAD_INDEX. ``cmd_ready`` stays low while the fabric
+       is held in reset.
+     - R6, R8, S1, S3, S4
+   * - ``test=reset_fabric``
+     - ``hresetn`` alone in mid-traffic three times, with AHB-Lite reads in
+       flight. Lookups around the reset may see ``NOT_LOADED``, later ones
+       must. Descriptors read zero, counters follow the core, and a write
+       and a read in the first cycle after the reset.
+     - R6, R7
+   * - ``test=reset_both``
+     - Both resets together at their minimum lengths from random points of
+       the traffic. ``rst_n`` in each of 32 core cycles after a descriptor
+       write, where the core must end with the written count. ``hresetn``
+       in each of 12 fabric cycles after a descriptor write.
+     - R6
+   * - ``test=dma``
+     - The through bus with random data across a core reset and a fabric
+       reset.
+     -
+   * - ``test=review``
+     - Index partitions whose 16-byte separators start at bytes 14 and 15
+       of a word, data blocks of 16-byte keys at bytes 14, at 15 and at
+       every byte in turn, each looked up twice (the second time resident,
+       with no fetch and holds of 128 cycles or less). The densest index
+       partition (310 entries). A partition whose lane is busy while
+       another lane is free. A miss under steady resident traffic, served
+       within 4,000 cycles. A data block of 260 restarts.
+     - R1, R11, S2
+
+Decisions
+---------
+
+Where the specification left a point open, the bench takes what a user of
+the block would expect.
+
+* An index partition of 341 one-byte-key entries can't be built: there are
+  only 256 one-byte keys, and 341 minimum entries with their restart array
+  need 4,437 bytes. The densest legal partition has 310 entries (256
+  one-byte and 54 two-byte keys). Both need 9 search steps.
+* A data block may have a restart every entry, so a 4 KB block can hold
+  far more than 64 restarts, while the restart cache keeps 8 offsets for
+  each data buffer. The bench expects such a block to be searched like any
+  other.
+* Partition handles carry no table, and tables are separate files that may
+  use the same offsets. The bench expects each lookup to use its own
+  table's blocks.
+* When the filter rejects a key and the index partition is corrupt on the
+  key's path, ``NOT_FOUND`` and ``CORRUPT_BLOCK`` are both accepted, since
+  the filter test overlaps the index search.
+* A failed LOAD_INDEX must set ``INDEX_ERROR``. Whether it also sets
+  ``BLOCK_ERROR`` is left open.
+* A read of ``CONFIG_STATUS`` issued right after a descriptor write must
+  show the transfer pending, since AHB-Lite orders the two transfers.
+* Which entries a search reads depends on its path, so each corrupt lookup
+  is aimed at the entry or offset that every path must read: the entry it
+  finds, the restart it scans from, or the trailer.
+* In the workload, rounds of three lookups visit the three partitions in
+  random order, so that every lane has work. A uniform random stream
+  measures the dispatcher's queueing instead of the lanes.
+* A LOAD_INDEX carries zero in key bits 127:40, and random bits in its key
+  length field, which the interface says is ignored.
+
+Not tested
+----------
+
+* ``LANES`` other than 3, since the bench overrides no parameter (R10).
+* Scan shift and the clock gates' test enable, which the project's own
+  scan shift simulation covers.
+* A ``STICKY`` clear in the same cycle as a snapshot setting the bit, and
+  reads of the counters in the cycle they change. Neither can be placed
+  from the ports.
+* Counters wrapping at 2^32, and the request-id sequence wrapping while
+  eight requests to one destination are outstanding.
+* Tables whose slot ranges overlap, unaligned AHB-Lite addresses, and an
+  upstream that breaks the reset rule.
+* A descriptor written over AHB-Lite while lookups in that table run,
+  other than through a fabric reset.
+* The floorplan cases R12 to R14 and the loop's slack (R13), which belong
+  to the flow.
