@@ -37,6 +37,8 @@ module block_router
   logic [7:0] in_id;
   logic       accept;
   logic       ready_q;
+  logic       skid_valid_q;
+  logic [7:0] skid_id_q;
 
   assign accept = blk_tvalid & ready_q;
   assign in_id  = first_q ? blk_tdest : block_id_q;
@@ -54,26 +56,32 @@ module block_router
   end
 
   // DESTINATION MATCH
-  // The output beat goes to whoever still waits for its id, and is dropped when nobody does.
+  // The id is matched as a beat enters the output register, so the valid outputs leave
+  // flops. A lane drops a beat whose wait has ended since then, and the top index takes
+  // beats only while it waits. Beats that nobody waits for are dropped here.
   logic             out_valid_q;
-  logic [7:0]       out_id_q;
+  logic [1:0]       out_buf_q;
+  logic [LANES-1:0] out_lane_q;     // one-hot destination
+  logic             out_idx_q;
+  logic [7:0]       load_id;
   logic [LANES-1:0] lane_match;
   logic             idx_match;
   logic             out_taken;
   logic             out_free;
 
+  assign load_id = skid_valid_q ? skid_id_q : in_id;
+
   for (genvar l = 0; l < LANES; l++) begin : gen_match
-    assign lane_match[l] = (out_id_q[4:2] == 3'(l)) & lane_wait_valid[l][out_id_q[1:0]] & (lane_wait_id[l][out_id_q[1:0]] == out_id_q);
+    assign lane_match[l]     = (load_id[4:2] == 3'(l)) & lane_wait_valid[l][load_id[1:0]] & (lane_wait_id[l][load_id[1:0]] == load_id);
+    assign lane_blk_valid[l] = out_valid_q & out_lane_q[l];
   end
 
-  assign idx_match      = idx_wait_valid & (idx_wait_id == out_id_q);
-  assign lane_blk_valid = {LANES{out_valid_q}} & lane_match;
-  assign idx_blk_valid  = out_valid_q & idx_match;
+  assign idx_match      = idx_wait_valid & (idx_wait_id == load_id);
+  assign idx_blk_valid  = out_valid_q & out_idx_q & idx_wait_valid;
   assign out_taken      = |(lane_blk_valid & lane_blk_ready) | (idx_blk_valid & idx_blk_ready);
-  assign out_free       = ~out_valid_q | out_taken | ~(|lane_match | idx_match);
+  assign out_free       = ~out_valid_q | out_taken | ~(|lane_blk_valid | idx_blk_valid);
 
   // SKID CONTROL
-  logic skid_valid_q;
   logic out_load;
   logic skid_load;
   logic skid_valid_next;
@@ -98,10 +106,10 @@ module block_router
   end
 
   // BEAT REGISTERS
-  // The output register drives the write ports of every lane and the top index and has no
-  // other load here, so that its fan-out tree can be built from the register alone.
+  // The output data register drives each lane's write register and the top index's write
+  // ports and has no other load here, so that its fan-out tree can be built from the
+  // register alone.
   logic [255:0] skid_data_q;
-  logic [7:0]   skid_id_q;
   logic         skid_last_q;
   logic         skid_user_q;
   logic [255:0] out_data_q;
@@ -133,12 +141,14 @@ module block_router
 
   always_ff @(posedge out_clk) begin
     out_data_q <= skid_valid_q ? skid_data_q : blk_tdata;
-    out_id_q   <= skid_valid_q ? skid_id_q : in_id;
+    out_buf_q  <= load_id[1:0];
+    out_lane_q <= lane_match;
+    out_idx_q  <= idx_match;
     out_last_q <= skid_valid_q ? skid_last_q : blk_tlast;
     out_user_q <= skid_valid_q ? skid_user_q : blk_tuser;
   end
 
-  assign blk_buf  = out_id_q[1:0];
+  assign blk_buf  = out_buf_q;
   assign blk_data = out_data_q;
   assign blk_last = out_last_q;
   assign blk_user = out_user_q;

@@ -30,15 +30,16 @@ module block_searcher
   input  logic [127:0] data0_rdata,
   input  logic [127:0] data1_rdata,
 
-  // value words, rotated right by val_align bytes
+  // value words, rotated right by the value's alignment
   output logic         val_valid,
   output logic [2:0]   val_index,
-  output logic [3:0]   val_align,
+  output logic [15:0]  val_wrap,         // bit k: k plus the value's alignment reaches 16
   output logic [127:0] val_data
 );
 
   localparam int INDEX_SLOTS = 40;       // a legal index partition has at most 314 restarts
   localparam int DATA_SLOTS  = 8;
+  localparam int GROUPS      = 4;        // 4-byte groups of a word, each with its own selects
 
   typedef enum logic [3:0] {
     MODE_IDLE,
@@ -80,6 +81,7 @@ module block_searcher
 
   mode_t        mode;
   logic [1:0]   active_buf;
+  logic [GROUPS-1:0][2:0] active_read;   // one-hot: index, data 0, data 1
   logic         index_search;
 
   // BUFFER DESCRIPTIONS
@@ -135,7 +137,11 @@ module block_searcher
   logic [11:0]  arrive_offset;
   kind_t        arrive_kind;
   logic         arrive_last;
+  logic [GROUPS-1:0][3:0] arrive_fine;   // one-hot alignment bits 1:0
+  logic [GROUPS-1:0][3:0] arrive_coarse; // one-hot alignment bits 3:2
+  logic [15:0]  arrive_wrap;             // bit k: k plus the alignment reaches 16
   logic [127:0] word;
+  logic [127:0] fine;
   logic [127:0] rotated;
   logic         arrive_entry;
   logic         arrive_value;
@@ -175,11 +181,13 @@ module block_searcher
   logic [13:0]  room;                    // bytes of header tail and value left before the interval ends
 
   // COMPARE
-  logic [127:0] compare_key;
+  logic [15:0]  late_bytes;
   logic         late_14;
   logic         late_15;
   logic         key_lt;
   logic         key_eq;
+  logic         test_lt;
+  logic         test_eq;
 
   // RESTART SEARCH
   logic         step_q;                  // a step was decided last cycle
@@ -241,6 +249,9 @@ module block_searcher
   logic [10:0]  lookup_restart;
   logic [1:0]   lookup_source;
   logic [11:0]  lookup_offset;
+  logic [11:0]  index_offset;
+  logic [11:0]  data0_offset;
+  logic [11:0]  data1_offset;
 
   // held restart word, offsets of restarts 8k to 8k+7
   logic [7:0][11:0] restart_q;
@@ -301,15 +312,41 @@ module block_searcher
   assign array_word  = meta_array[meta_slot];
   assign slots       = (active_buf == BUF_INDEX) ? 8'(INDEX_SLOTS) : 8'(DATA_SLOTS);
 
+  // READ MUX AND ROTATION
+  // The words arrive late from the memories, so every select here is a one-hot register,
+  // set up when the read is issued, with a copy for each group of four output bytes.
   always_comb begin
-    case (active_buf)
-      BUF_INDEX: word = index_rdata;
-      BUF_DATA0: word = data0_rdata;
-      default:   word = data1_rdata;
-    endcase
+    for (int k = 0; k < 16; k++) begin
+      word[8*k +: 8] = ({8{active_read[k/4][0]}} & index_rdata[8*k +: 8]) |
+                       ({8{active_read[k/4][1]}} & data0_rdata[8*k +: 8]) |
+                       ({8{active_read[k/4][2]}} & data1_rdata[8*k +: 8]);
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      fine[8*k +: 8] = 8'd0;
+      for (int f = 0; f < 4; f++) begin
+        fine[8*k +: 8] = fine[8*k +: 8] | ({8{arrive_fine[k/4][f]}} & word[8*((k + f) % 16) +: 8]);
+      end
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      rotated[8*k +: 8] = 8'd0;
+      for (int c = 0; c < 4; c++) begin
+        rotated[8*k +: 8] = rotated[8*k +: 8] | ({8{arrive_coarse[k/4][c]}} & fine[8*((k + 4*c) % 16) +: 8]);
+      end
+    end
   end
 
-  assign rotated        = 128'({word, word} >> (8 * arrive_align));
+  // Synthesis would merge the equal copies, so the block is marked to keep them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (mode == MODE_IDLE && (op_fill || op_search)) begin
+      active_read <= {GROUPS{3'(4'd1 << (op_buf - 2'd1))}};
+    end
+    arrive_fine   <= {GROUPS{4'(4'd1 << issue_align[1:0])}};
+    arrive_coarse <= {GROUPS{4'(4'd1 << issue_align[3:2])}};
+  end
+
   assign arrive_entry   = arrive_valid && arrive_kind == KIND_ENTRY;
   assign arrive_value   = arrive_valid && arrive_kind == KIND_VALUE;
   assign arrive_restart = arrive_valid && arrive_kind == KIND_RESTART && mode == MODE_SEARCH;
@@ -322,7 +359,7 @@ module block_searcher
 
   always_comb begin
     for (int j = 0; j < 26; j++) begin
-      entry_pick[j] = arrive_entry && 3'((6'(arrive_align) + 6'(j)) >> 4) == arrive_index;
+      entry_pick[j] = arrive_entry && arrive_index == 3'(j / 16) + 3'(arrive_wrap[j % 16]);
       entry_d[j]    = entry_pick[j] ? rotated[8*(j%16) +: 8] : entry_q[j];
     end
   end
@@ -399,29 +436,26 @@ module block_searcher
 
   // A search step compares in the cycle its third word arrives. Key bytes 14
   // and 15 of an entry at byte 14 or 15 are only in that word, so they are
-  // taken from it directly. The scan never selects them.
+  // taken from it directly. That order is a second output of the compare, and
+  // the scan's advance never sees the arriving word.
   assign test_now = mode == MODE_SEARCH && arrive_entry && arrive_index == 3'd2;
   assign late_14  = test_now && arrive_align == 4'd15 && entry_q[1] >= 8'd15;
   assign late_15  = test_now && arrive_align >= 4'd14 && entry_q[1] >= 8'd16;
 
-  always_comb begin
-    compare_key = key_q;
-    if (late_14) begin
-      compare_key[119:112] = entry_d[17];
-    end
-    if (late_15) begin
-      compare_key[127:120] = entry_d[18];
-    end
-  end
+  assign late_bytes[7:0]  = late_14 ? entry_d[17] : key_q[119:112];
+  assign late_bytes[15:8] = late_15 ? entry_d[18] : key_q[127:120];
 
   key_compare u_key_compare (
-    .a_key   (compare_key),
-    .a_len   (key_len_q),
-    .b_key   (target_key),
-    .b_len   (target_len),
-    .a_lt_b  (key_lt),
-    .a_eq_b  (key_eq),
-    .byte_eq ()
+    .a_key     (key_q),
+    .a_len     (key_len_q),
+    .a_late    (late_bytes),
+    .b_key     (target_key),
+    .b_len     (target_len),
+    .a_lt_b    (key_lt),
+    .a_eq_b    (key_eq),
+    .late_lt_b (test_lt),
+    .late_eq_b (test_eq),
+    .byte_eq   ()
   );
 
   assign scan_ready = mode == MODE_SCAN && arrive_entry && arrive_last;
@@ -547,23 +581,27 @@ module block_searcher
       lookup_source  = option_source[stage_q[2]];
     end
 
-    lookup_offset = 12'd0;
+    index_offset = 12'd0;
+    data0_offset = 12'd0;
+    data1_offset = 12'd0;
+    for (int k = 0; k < INDEX_SLOTS; k++) begin
+      if (lookup_restart[10:3] == 8'(k)) begin
+        index_offset = index_offset | index_slots[k];
+      end
+    end
+    for (int k = 0; k < DATA_SLOTS; k++) begin
+      if (lookup_restart[10:3] == 8'(k)) begin
+        data0_offset = data0_offset | data0_slots[k];
+        data1_offset = data1_offset | data1_slots[k];
+      end
+    end
+
     if (lookup_source == SRC_WORD) begin
       lookup_offset = restart_q[lookup_restart[2:0]];
     end else begin
-      for (int k = 0; k < INDEX_SLOTS; k++) begin
-        if (active_buf == BUF_INDEX && lookup_restart[10:3] == 8'(k)) begin
-          lookup_offset = lookup_offset | index_slots[k];
-        end
-      end
-      for (int k = 0; k < DATA_SLOTS; k++) begin
-        if (active_buf == BUF_DATA0 && lookup_restart[10:3] == 8'(k)) begin
-          lookup_offset = lookup_offset | data0_slots[k];
-        end
-        if (active_buf == BUF_DATA1 && lookup_restart[10:3] == 8'(k)) begin
-          lookup_offset = lookup_offset | data1_slots[k];
-        end
-      end
+      lookup_offset = ({12{active_read[0][0]}} & index_offset) |
+                      ({12{active_read[0][1]}} & data0_offset) |
+                      ({12{active_read[0][2]}} & data1_offset);
     end
   end
 
@@ -808,32 +846,40 @@ module block_searcher
 
   always_ff @(posedge clk) begin
     if (!rst_n || op_abort) begin
-      seq_count <= 6'd0;
+      seq_count    <= 6'd0;
       arrive_valid <= 1'b0;
     end else begin
       arrive_valid <= issue;
 
       if (now_start) begin
-        seq_addr   <= now_addr + 8'd1;
-        seq_count  <= now_count - 6'd1;
-        seq_index  <= 3'd1;
-        seq_align  <= now_align;
-        seq_offset <= now_offset;
-        seq_kind   <= now_kind;
+        seq_count <= now_count - 6'd1;
       end else if (queue_start) begin
-        seq_addr   <= queue_addr;
-        seq_count  <= queue_count;
-        seq_index  <= 3'd0;
-        seq_align  <= queue_align;
-        seq_offset <= queue_offset;
-        seq_kind   <= queue_kind;
+        seq_count <= queue_count;
       end else if (mode == MODE_STOP || (mode == MODE_SCAN && seq_hold)) begin
         seq_count <= 6'd0;
       end else if (seq_issue) begin
-        seq_addr  <= seq_addr + 8'd1;
         seq_count <= seq_count - 6'd1;
-        seq_index <= seq_index + 3'd1;
       end
+    end
+  end
+
+  // read fields, kept out of the reset so that it does not gate their enables
+  always_ff @(posedge clk) begin
+    if (now_start) begin
+      seq_addr   <= now_addr + 8'd1;
+      seq_index  <= 3'd1;
+      seq_align  <= now_align;
+      seq_offset <= now_offset;
+      seq_kind   <= now_kind;
+    end else if (queue_start) begin
+      seq_addr   <= queue_addr;
+      seq_index  <= 3'd0;
+      seq_align  <= queue_align;
+      seq_offset <= queue_offset;
+      seq_kind   <= queue_kind;
+    end else if (seq_issue && mode != MODE_STOP) begin
+      seq_addr  <= seq_addr + 8'd1;
+      seq_index <= seq_index + 3'd1;
     end
   end
 
@@ -843,6 +889,9 @@ module block_searcher
     arrive_offset <= issue_offset;
     arrive_kind   <= issue_kind;
     arrive_last   <= issue_last;
+    for (int k = 0; k < 16; k++) begin
+      arrive_wrap[k] <= 5'(k) + 5'(issue_align) >= 5'd16;
+    end
   end
 
   assign rd_en   = issue;
@@ -901,7 +950,7 @@ module block_searcher
       case (mode)
         MODE_IDLE: begin
           if (op_fill) begin
-            mode  <= MODE_TRAILER;
+            mode       <= MODE_TRAILER;
             active_buf <= op_buf;
           end else if (op_search) begin
             active_buf   <= op_buf;
@@ -945,7 +994,7 @@ module block_searcher
         MODE_SEARCH: begin
           if (test_now) begin
             step_q <= 1'b1;
-            keep_q <= index_search ? key_lt : (key_lt || key_eq);
+            keep_q <= index_search ? test_lt : (test_lt || test_eq);
             bad_q  <= entry_bad;
           end else if (sel_step) begin
             step_q <= 1'b0;
@@ -1044,7 +1093,7 @@ module block_searcher
 
   assign val_valid = arrive_value;
   assign val_index = arrive_index;
-  assign val_align = arrive_align;
+  assign val_wrap  = arrive_wrap;
   assign val_data  = rotated;
 
 endmodule

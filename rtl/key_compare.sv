@@ -2,10 +2,13 @@
 module key_compare (
   input  logic [127:0] a_key,      // zero beyond a_len
   input  logic [4:0]   a_len,
+  input  logic [15:0]  a_late,     // bytes 14 and 15 of a, when they arrive late
   input  logic [127:0] b_key,      // zero beyond b_len
   input  logic [4:0]   b_len,
   output logic         a_lt_b,
   output logic         a_eq_b,
+  output logic         late_lt_b,  // order with a_late in place of a's bytes 14 and 15
+  output logic         late_eq_b,
   output logic [15:0]  byte_eq
 );
 
@@ -18,12 +21,27 @@ module key_compare (
   logic [1:0]  half_eq;
   logic        key_lt;
   logic        key_eq;
+  logic        head_lt;
+  logic        head_eq;
+  logic [1:0]  late_byte_lt;
+  logic [1:0]  late_byte_eq;
+  logic        late_pair_lt;
+  logic        late_pair_eq;
+  logic        late_lt;
+  logic        late_eq;
+  logic        len_lt;
+  logic        len_eq;
 
   // PER-BYTE COMPARE
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       byte_eq[i] = a_key[8*i +: 8] == b_key[8*i +: 8];
       byte_lt[i] = a_key[8*i +: 8] < b_key[8*i +: 8];
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      late_byte_eq[i] = a_late[8*i +: 8] == b_key[8*(14+i) +: 8];
+      late_byte_lt[i] = a_late[8*i +: 8] < b_key[8*(14+i) +: 8];
     end
   end
 
@@ -50,10 +68,26 @@ module key_compare (
     key_eq = half_eq[0] & half_eq[1];
   end
 
+  // LATE BYTES
+  // Bytes 0 to 13 are shared with the full compare, and the late pair takes the place of
+  // pair 7. The full compare keeps its own tree, so the late bytes never reach a_lt_b.
+  always_comb begin
+    head_lt      = half_lt[0] | (half_eq[0] & (quad_lt[2] | (quad_eq[2] & pair_lt[6])));
+    head_eq      = half_eq[0] & quad_eq[2] & pair_eq[6];
+    late_pair_lt = late_byte_lt[0] | (late_byte_eq[0] & late_byte_lt[1]);
+    late_pair_eq = late_byte_eq[0] & late_byte_eq[1];
+    late_lt      = head_lt | (head_eq & late_pair_lt);
+    late_eq      = head_eq & late_pair_eq;
+  end
+
   // LENGTHS
   // Padding bytes are zero, so equal padded keys differ only in length and
   // the shorter one is a prefix of the other.
-  assign a_lt_b = key_lt | (key_eq & (a_len < b_len));
-  assign a_eq_b = key_eq & (a_len == b_len);
+  assign len_lt    = a_len < b_len;
+  assign len_eq    = a_len == b_len;
+  assign a_lt_b    = key_lt | (key_eq & len_lt);
+  assign a_eq_b    = key_eq & len_eq;
+  assign late_lt_b = late_lt | (late_eq & len_lt);
+  assign late_eq_b = late_eq & len_eq;
 
 endmodule

@@ -66,13 +66,11 @@ module lane
   // NEXT COMMAND
   logic        next_valid;
   lane_cmd_t   next_cmd;
-  lane_cmd_t   masked_cmd;
-  logic [127:0] cmd_key;
-  logic [127:0] masked_key;
   logic        next_clk;
   logic        accept;
   logic [24:0] cmd_part;
   logic        claim;
+  logic        claim_q;
 
   // CURRENT LOOKUP
   phase_t      phase;
@@ -105,8 +103,16 @@ module lane
   logic [11:0] fetch_size;
 
   // BLOCK WRITES
+  logic         beat_valid;
+  logic [1:0]   beat_buf;
+  logic [255:0] beat_data;
+  logic         beat_last;
+  logic         beat_user;
+  logic         beat_high;         // high half of a beat into a 128-bit buffer
+  logic         beat_clk;
+  logic         beat_load;
+  logic         beat_live;
   logic [6:0]   blk_beat;
-  logic         blk_phase;         // high half of a beat into a 128-bit buffer
   logic         blk_write;
   logic         blk_take;
   logic [6:0]   blk_expected;
@@ -144,7 +150,7 @@ module lane
   logic [7:0]   rd_addr;
   logic         val_valid;
   logic [2:0]   val_index;
-  logic [3:0]   val_align;
+  logic [15:0]  val_wrap;
   logic [127:0] val_data;
 
   // RESULT
@@ -164,19 +170,10 @@ module lane
   assign accept    = cmd_valid && !next_valid;
   assign cmd_part  = {cmd.lookup.table_id, cmd.part.index_page};
 
-  // a lookup for another partition is only sent to a free lane, which claims it
+  // A lookup for another partition is only sent to a free lane, which claims it. The
+  // partition is taken at once, but the buffers are dropped a cycle later, as the lookup
+  // starts, so that the compare does not steer the buffer state.
   assign claim = accept && !(part_valid && part_id == cmd_part);
-
-  // key bytes at and beyond the length are cleared once, here
-  assign cmd_key = cmd.lookup.key;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      masked_key[8*i +: 8] = (5'(i) < cmd.lookup.key_len) ? cmd_key[8*i +: 8] : 8'd0;
-    end
-    masked_cmd            = cmd;
-    masked_cmd.lookup.key = masked_key;
-  end
 
   clock_gate u_next_gate (
     .clk     (clk),
@@ -186,7 +183,7 @@ module lane
   );
 
   always_ff @(posedge next_clk) begin
-    next_cmd <= masked_cmd;
+    next_cmd <= cmd;
   end
 
   always_ff @(posedge clk) begin
@@ -194,7 +191,10 @@ module lane
       next_valid <= 1'b0;
       part_valid <= 1'b0;
       part_id    <= '0;
+      claim_q    <= 1'b0;
     end else begin
+      claim_q <= claim;
+
       if (accept) begin
         next_valid <= 1'b1;
       end else if (start) begin
@@ -203,7 +203,7 @@ module lane
 
       if (invalidate) begin
         part_valid <= 1'b0;
-      end else if (claim) begin
+      end else if (accept) begin
         part_valid <= 1'b1;
         part_id    <= cmd_part;
       end
@@ -373,8 +373,7 @@ module lane
       end
 
       if (finish && !header_write) begin
-        phase         <= PH_RESULT;
-        result_status <= finish_status;
+        phase <= PH_RESULT;
       end
 
       case (phase)
@@ -395,12 +394,10 @@ module lane
 
         PH_INDEX: begin
           if (op_search) begin
-            phase    <= PH_DATA;
-            data_buf <= hit[1];
-            lru      <= !hit[1];
+            phase <= PH_DATA;
+            lru   <= !hit[1];
           end else if (search_done && !finish) begin
-            phase    <= PH_DATA_FETCH;
-            data_buf <= choice;
+            phase <= PH_DATA_FETCH;
           end
         end
 
@@ -436,6 +433,19 @@ module lane
     end
   end
 
+  // lookup fields, kept out of the reset so that it does not gate their enables
+  always_ff @(posedge clk) begin
+    if (finish && !header_write) begin
+      result_status <= finish_status;
+    end
+
+    if (phase == PH_INDEX && op_search) begin
+      data_buf <= hit[1];
+    end else if (phase == PH_INDEX && search_done && !finish) begin
+      data_buf <= choice;
+    end
+  end
+
   // ------------------------------------------------------------------
   // RESIDENCY AND FETCHES
   // ------------------------------------------------------------------
@@ -452,34 +462,40 @@ module lane
       end
 
       if (fetch_issue) begin
-        fetch_valid          <= 1'b1;
-        fetch_data           <= {fetch_offset, fetch_size, 1'b0, cur_cmd.lookup.table_id,
-                                 sequence_q[fetch_buf], 5'(4 * LANE_ID) + 5'(fetch_buf)};
+        fetch_valid           <= 1'b1;
         wait_valid[fetch_buf] <= 1'b1;
-        wait_id[fetch_buf]    <= {sequence_q[fetch_buf], 5'(4 * LANE_ID) + 5'(fetch_buf)};
         sequence_q[fetch_buf] <= sequence_q[fetch_buf] + 3'd1;
         state[fetch_buf]      <= BS_WAIT;
-        if (fetch_buf[1]) begin
-          data_tag[fetch_buf[0]]  <= fetch_offset;
-          data_size[fetch_buf[0]] <= fetch_size;
-        end
       end
 
       if (blk_fail) begin
-        wait_valid[blk_buf] <= 1'b0;
-        state[blk_buf]      <= BS_INVALID;
+        wait_valid[beat_buf] <= 1'b0;
+        state[beat_buf]      <= BS_INVALID;
       end else if (blk_good) begin
-        wait_valid[blk_buf] <= 1'b0;
-        state[blk_buf]      <= (blk_buf == BUF_FILTER) ? BS_VALID : BS_LOADED;
+        wait_valid[beat_buf] <= 1'b0;
+        state[beat_buf]      <= (beat_buf == BUF_FILTER) ? BS_VALID : BS_LOADED;
       end
 
       if (search_done && (phase == PH_FILL_INDEX || phase == PH_FILL_DATA)) begin
         state[op_buf] <= BS_VALID;
       end
 
-      if (invalidate || claim) begin
+      if (invalidate || claim_q) begin
         state      <= {4{BS_INVALID}};
         wait_valid <= 4'd0;
+      end
+    end
+  end
+
+  // request fields, kept out of the reset so that it does not gate their enables
+  always_ff @(posedge clk) begin
+    if (fetch_issue) begin
+      fetch_data         <= {fetch_offset, fetch_size, 1'b0, cur_cmd.lookup.table_id,
+                             sequence_q[fetch_buf], 5'(4 * LANE_ID) + 5'(fetch_buf)};
+      wait_id[fetch_buf] <= {sequence_q[fetch_buf], 5'(4 * LANE_ID) + 5'(fetch_buf)};
+      if (fetch_buf[1]) begin
+        data_tag[fetch_buf[0]]  <= fetch_offset;
+        data_size[fetch_buf[0]] <= fetch_size;
       end
     end
   end
@@ -488,14 +504,32 @@ module lane
   // BLOCK WRITES
   // ------------------------------------------------------------------
 
-  // A 128-bit buffer takes the low half of a beat while the beat waits and
-  // the high half as it is taken, so the router holds the data for us.
-  assign blk_ready = blk_buf == BUF_FILTER || blk_phase;
-  assign blk_write = blk_valid && wait_valid[blk_buf];
-  assign blk_take  = blk_write && blk_ready;
+  // The beat is taken into the lane's own register, and the memories and the block checks
+  // see registered state only. A 128-bit buffer writes the low half of a beat, then the
+  // high half. A beat whose wait has ended since the router matched it is dropped, as it
+  // arrives or in the register, which includes the cycle in which a claim drops the buffers.
+  assign blk_ready = !beat_valid || beat_buf == BUF_FILTER || beat_high || !beat_live;
+  assign beat_load = blk_valid && blk_ready && wait_valid[blk_buf] && !claim_q;
+  assign beat_live = wait_valid[beat_buf] && !claim_q;
+  assign blk_write = beat_valid && beat_live;
+  assign blk_take  = blk_write && (beat_buf == BUF_FILTER || beat_high);
+
+  clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (beat_load),
+    .test_en (test_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_buf  <= blk_buf;
+    beat_data <= blk_data;
+    beat_last <= blk_last;
+    beat_user <= blk_user;
+  end
 
   always_comb begin
-    case (blk_buf)
+    case (beat_buf)
       BUF_FILTER: blk_expected = 7'd127;
       BUF_INDEX:  blk_expected = cur_cmd.part.index_size_m1[11:5];
       BUF_DATA0:  blk_expected = data_size[0][11:5];
@@ -503,28 +537,30 @@ module lane
     endcase
   end
 
-  assign blk_fail = blk_take && (blk_user || blk_last != (blk_beat == blk_expected));
-  assign blk_good = blk_take && !blk_user && blk_last && blk_beat == blk_expected;
+  assign blk_fail = blk_take && (beat_user || beat_last != (blk_beat == blk_expected));
+  assign blk_good = blk_take && !beat_user && beat_last && blk_beat == blk_expected;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      blk_beat  <= 7'd0;
-      blk_phase <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_high  <= 1'b0;
+      blk_beat   <= 7'd0;
     end else begin
-      blk_phase <= blk_write && blk_buf != BUF_FILTER && !blk_phase;
+      beat_valid <= beat_load || (beat_valid && !blk_ready);
+      beat_high  <= blk_write && beat_buf != BUF_FILTER && !beat_high;
       if (blk_take) begin
-        blk_beat <= (blk_fail || blk_last) ? 7'd0 : blk_beat + 7'd1;
+        blk_beat <= (blk_fail || beat_last) ? 7'd0 : blk_beat + 7'd1;
       end
     end
   end
 
-  assign word_addr    = {blk_beat, blk_phase};
-  assign half         = blk_phase ? blk_data[255:128] : blk_data[127:0];
-  assign filter_lo_we = blk_write && blk_buf == BUF_FILTER && !blk_beat[0];
-  assign filter_hi_we = blk_write && blk_buf == BUF_FILTER && blk_beat[0];
-  assign index_we     = blk_write && blk_buf == BUF_INDEX;
-  assign data_we[0]   = blk_write && blk_buf == BUF_DATA0;
-  assign data_we[1]   = blk_write && blk_buf == BUF_DATA1;
+  assign word_addr    = {blk_beat, beat_high};
+  assign half         = beat_high ? beat_data[255:128] : beat_data[127:0];
+  assign filter_lo_we = blk_write && beat_buf == BUF_FILTER && !blk_beat[0];
+  assign filter_hi_we = blk_write && beat_buf == BUF_FILTER && blk_beat[0];
+  assign index_we     = blk_write && beat_buf == BUF_INDEX;
+  assign data_we[0]   = blk_write && beat_buf == BUF_DATA0;
+  assign data_we[1]   = blk_write && beat_buf == BUF_DATA1;
 
   // ------------------------------------------------------------------
   // MEMORIES
@@ -535,7 +571,7 @@ module lane
     .ce    (filter_lo_we || line_rd),
     .we    (filter_lo_we),
     .addr  (filter_lo_we ? blk_beat[6:1] : line_addr),
-    .wdata (blk_data),
+    .wdata (beat_data),
     .rdata (filter_lo_rdata)
   );
 
@@ -544,7 +580,7 @@ module lane
     .ce    (filter_hi_we || line_rd),
     .we    (filter_hi_we),
     .addr  (filter_hi_we ? blk_beat[6:1] : line_addr),
-    .wdata (blk_data),
+    .wdata (beat_data),
     .rdata (filter_hi_rdata)
   );
 
@@ -617,7 +653,7 @@ module lane
     .data1_rdata (data1_rdata),
     .val_valid   (val_valid),
     .val_index   (val_index),
-    .val_align   (val_align),
+    .val_wrap    (val_wrap),
     .val_data    (val_data)
   );
 
@@ -627,7 +663,7 @@ module lane
     .test_en       (test_en),
     .word_valid    (val_valid),
     .word_index    (val_index),
-    .word_align    (val_align),
+    .word_wrap     (val_wrap),
     .word_data     (val_data),
     .word_len      (search_value_len),
     .header_load   (header_write),

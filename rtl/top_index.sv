@@ -169,6 +169,9 @@ module top_index
   // COMPARE
   // Separators are stored zeroed beyond their length and lookup keys arrive zeroed beyond
   // theirs, so the padded keys decide unless they are equal, and then the longer is above.
+  localparam int GROUPS = 5;           // four 32-bit groups of the key word, then the handle word
+
+  logic [GROUPS-1:0][1:0] bank_q;      // one-hot memory pair of the word read
   logic [127:0] sep_word;
   logic [63:0]  handle_word;
   logic [127:0] sep_number;
@@ -176,20 +179,38 @@ module top_index
   logic         sep_at_or_above;
   logic         ge_q;
 
-  assign sep_word        = slot_q[8] ? sep_rdata1 : sep_rdata0;
-  assign handle_word     = slot_q[8] ? handle_rdata1 : handle_rdata0;
+  // The read words arrive late, so the pair select is a one-hot register with a copy for
+  // each group of loads. Synthesis would merge the equal copies, so the block is marked
+  // to keep them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (read_en) begin
+      bank_q <= {GROUPS{slot_q[8], ~slot_q[8]}};
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      sep_word[32*g +: 32] = ({32{bank_q[g][0]}} & sep_rdata0[32*g +: 32]) |
+                             ({32{bank_q[g][1]}} & sep_rdata1[32*g +: 32]);
+    end
+    handle_word = ({64{bank_q[4][0]}} & handle_rdata0) |
+                  ({64{bank_q[4][1]}} & handle_rdata1);
+  end
+
   assign sep_number      = key_order(sep_word);
   assign key_number      = key_order(cmd_q.lookup.key);
   assign sep_at_or_above = (sep_number > key_number) | ((sep_number == key_number) & (handle_word[4:0] >= cmd_q.lookup.key_len));
 
   // PARTITION HANDLE
   // The handle is kept at every step whose separator is at or above the key, so the last
-  // one kept belongs to the slot that the search ends on.
+  // one kept belongs to the slot that the search ends on. It is taken in the update cycle
+  // from the registered outcome, while the memory still holds the word read for the step.
   logic  part_load;
   logic  part_gclk;
   part_t part_q;
 
-  assign part_load = (state_q == S_SEARCH) & (phase_q == 2'd1) & sep_at_or_above;
+  assign part_load = (state_q == S_SEARCH) & (phase_q == 2'd2) & ge_q;
 
   clock_gate u_part_gate (
     .clk     (clk),

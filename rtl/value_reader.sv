@@ -11,8 +11,8 @@ module value_reader
   // value words from the searcher, written while the buffer is free
   input  logic         word_valid,
   input  logic [2:0]   word_index,
-  input  logic [3:0]   word_align,
-  input  logic [127:0] word_data,       // rotated right by word_align bytes
+  input  logic [15:0]  word_wrap,       // bit k: k plus the value's alignment reaches 16
+  input  logic [127:0] word_data,       // rotated by the value's alignment
   input  logic [6:0]   word_len,        // value length
 
   // header, which fills the buffer
@@ -47,15 +47,16 @@ module value_reader
   logic             beat_taken;
 
   // VALUE BYTES
-  // Byte j of the value is byte (j mod 16) of the rotated word that holds it.
-  // The first word also clears every byte that a later word does not write,
-  // so bytes past the value are zero.
+  // Byte j of the value is byte (j mod 16) of the rotated word that holds it,
+  // word j/16 or, where that byte wraps, the word after it. The first word also
+  // clears every byte that a later word does not write, so bytes past the
+  // value are zero.
   always_comb begin
     for (int j = 0; j < 64; j++) begin
       logic [2:0] holder;
       logic [7:0] byte_in;
 
-      holder  = 3'((7'(word_align) + 7'(j)) >> 4);
+      holder  = 3'(j / 16) + 3'(word_wrap[j % 16]);
       byte_in = (7'(j) < word_len) ? word_data[8*(j%16) +: 8] : 8'd0;
       if (holder == word_index) begin
         value_d[j] = byte_in;
