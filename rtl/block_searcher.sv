@@ -315,26 +315,20 @@ module block_searcher
   // READ MUX AND ROTATION
   // The words arrive late from the memories, so every select here is a one-hot register,
   // set up when the read is issued, with a copy for each group of four output bytes.
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      word[8*k +: 8] = ({8{active_read[k/4][0]}} & index_rdata[8*k +: 8]) |
-                       ({8{active_read[k/4][1]}} & data0_rdata[8*k +: 8]) |
-                       ({8{active_read[k/4][2]}} & data1_rdata[8*k +: 8]);
-    end
+  for (genvar k = 0; k < 16; k++) begin : gen_rotate
+    assign word[8*k +: 8] = (active_read[k/4][0] ? index_rdata[8*k +: 8] : 8'd0) |
+                            (active_read[k/4][1] ? data0_rdata[8*k +: 8] : 8'd0) |
+                            (active_read[k/4][2] ? data1_rdata[8*k +: 8] : 8'd0);
 
-    for (int k = 0; k < 16; k++) begin
-      fine[8*k +: 8] = 8'd0;
-      for (int f = 0; f < 4; f++) begin
-        fine[8*k +: 8] = fine[8*k +: 8] | ({8{arrive_fine[k/4][f]}} & word[8*((k + f) % 16) +: 8]);
-      end
-    end
+    assign fine[8*k +: 8] = (arrive_fine[k/4][0] ? word[8*k +: 8] : 8'd0) |
+                            (arrive_fine[k/4][1] ? word[8*((k + 1) % 16) +: 8] : 8'd0) |
+                            (arrive_fine[k/4][2] ? word[8*((k + 2) % 16) +: 8] : 8'd0) |
+                            (arrive_fine[k/4][3] ? word[8*((k + 3) % 16) +: 8] : 8'd0);
 
-    for (int k = 0; k < 16; k++) begin
-      rotated[8*k +: 8] = 8'd0;
-      for (int c = 0; c < 4; c++) begin
-        rotated[8*k +: 8] = rotated[8*k +: 8] | ({8{arrive_coarse[k/4][c]}} & fine[8*((k + 4*c) % 16) +: 8]);
-      end
-    end
+    assign rotated[8*k +: 8] = (arrive_coarse[k/4][0] ? fine[8*k +: 8] : 8'd0) |
+                               (arrive_coarse[k/4][1] ? fine[8*((k + 4) % 16) +: 8] : 8'd0) |
+                               (arrive_coarse[k/4][2] ? fine[8*((k + 8) % 16) +: 8] : 8'd0) |
+                               (arrive_coarse[k/4][3] ? fine[8*((k + 12) % 16) +: 8] : 8'd0);
   end
 
   // Synthesis would merge the equal copies, so the block is marked to keep them.

@@ -189,14 +189,14 @@ module top_index
     end
   end
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      sep_word[32*g +: 32] = ({32{bank_q[g][0]}} & sep_rdata0[32*g +: 32]) |
-                             ({32{bank_q[g][1]}} & sep_rdata1[32*g +: 32]);
-    end
-    handle_word = ({64{bank_q[4][0]}} & handle_rdata0) |
-                  ({64{bank_q[4][1]}} & handle_rdata1);
+  for (genvar g = 0; g < 4; g++) begin : gen_sep_word
+    assign sep_word[32*g +: 32] = (bank_q[g][0] ? sep_rdata0[32*g +: 32] : 32'd0) |
+                                  (bank_q[g][1] ? sep_rdata1[32*g +: 32] : 32'd0);
   end
+
+  assign handle_word = ({64{bank_q[4][0]}} & handle_rdata0) |
+                       ({64{bank_q[4][1]}} & handle_rdata1);
+
 
   assign sep_number      = key_order(sep_word);
   assign key_number      = key_order(cmd_q.lookup.key);
