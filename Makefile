@@ -26,8 +26,8 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan pdn taps scan global stitch place ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad clean FORCE
-all: place
+.PHONY: all synth floorplan pdn taps scan global stitch place repair ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad clean FORCE
+all: repair
 
 # HASH STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage reruns
@@ -61,9 +61,11 @@ synth: $(RESULTS)/1_synth.v
 define stage
 $(eval $(call stamp,$(1),flow/$(2).tcl $(COMMON) $(5) $(RESULTS)/$(3),$(SETTINGS),$(RESULTS)/$(3)))
 $(RESULTS)/$(4): $(STAMPS)/$(1).sha | $(LOGS)
+	@date +%s > $(LOGS)/$(basename $(4)).start
 	$$(OPENROAD) $(abspath flow/$(2).tcl) > $(abspath $(LOGS))/$(basename $(4)).log 2>&1 \
 	  || { tail -20 $(abspath $(LOGS))/$(basename $(4)).log; exit 1; }
-	@grep -h "^FLOORPLAN\|^COLUMN\|^CHANNEL\|^REGION\|^SCAN\|^CHAIN\|^TIMING" $(LOGS)/$(basename $(4)).log || true
+	@grep -h "^FLOORPLAN\|^COLUMN\|^CHANNEL\|^REGION\|^SCAN\|^CHAIN\|^TIMING\|^CELLS" $(LOGS)/$(basename $(4)).log || true
+	@echo "STAGE $(1) seconds $$$$(( $$$$(date +%s) - $$$$(cat $(LOGS)/$(basename $(4)).start) ))"
 $(1): $(RESULTS)/$(4)
 endef
 
@@ -74,14 +76,15 @@ $(eval $(call stage,scan,scan_replace,4_taps.odb,5_scan.odb))
 $(eval $(call stage,global,global_place,5_scan.odb,6_global.odb))
 $(eval $(call stage,stitch,scan_stitch,6_global.odb,7_stitched.odb))
 $(eval $(call stage,place,detail_place,7_stitched.odb,8_placed.odb))
+$(eval $(call stage,repair,repair_timing,8_placed.odb,9_repaired.odb))
 
 # FLOORPLAN CHECK
-floorplan-check: $(RESULTS)/8_placed.odb
+floorplan-check: $(RESULTS)/9_repaired.odb
 	cd $(BUILD) && FLOORPLAN_ODB=$(abspath $<) taskset -c $(CPUS) openroad -no_init -no_splash -exit \
 	  $(abspath tests/floorplan_check.tcl)
 
 # The bad case must fail: one mirrored macro stands upright, and its pins face away from its channel.
-floorplan-check-bad: $(RESULTS)/8_placed.odb
+floorplan-check-bad: $(RESULTS)/9_repaired.odb
 	mkdir -p $(BUILD)/cases
 	cp $(RESULTS)/1_synth_figures.txt $(RESULTS)/scan_chains.txt $(BUILD)/cases/
 	cd $(BUILD) && FLOORPLAN_ODB=$(abspath $<) BAD_ODB=$(abspath $(BUILD)/cases/bad_orientation.odb) \
@@ -98,7 +101,7 @@ SIGNOFF_CONFIG := signoff/sst_lookup.toml
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci/bench
 
-signoff-early: $(RESULTS)/8_placed.odb
+signoff-early: $(RESULTS)/9_repaired.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-ci/early
 
 reset-x:

@@ -9,10 +9,10 @@ with its own logic channel, and its five memories stand in two columns that
 face that channel. The shared units sit in a wider channel between the
 separator and handle columns.
 
-Everything here is built by ``make place`` from the scripts in ``flow/``,
+Everything here is built by ``make repair`` from the scripts in ``flow/``,
 which find the macros by master and instance name and derive every
-position from the die size. The figures come from run P2, a ``make place``
-on the full RTL with ``LANES`` = 3 (69,769 logic cells).
+position from the die size. The figures come from run P3, a ``make repair``
+on the full RTL with ``LANES`` = 3 (69,496 logic cells).
 
 Sizing
 ------
@@ -27,31 +27,31 @@ site and row grid:
 * the core height is rounded up to whole rows (0.27 um) and the die grows
   with it, so the die stays exactly 2:1.
 
-.. list-table:: Sizes from run P2
+.. list-table:: Sizes from run P3
    :header-rows: 1
 
    * - Figure
      - Value
    * - standard cells after synthesis (``signoff`` count, buffers and ties aside)
-     - 75,933 (69,769)
+     - 75,600 (69,496)
    * - flops, clock gates
      - 12,736, 45
    * - share of cells in SLVT, LVT and RVT after synthesis
-     - 17.5%, 19.2%, 63.3%
+     - 16.9%, 19.1%, 63.9%
    * - standard-cell area after synthesis
-     - 9,746 um2
+     - 9,714 um2
    * - macro area (19 macros)
      - 26,190 um2
    * - core
-     - 397.656 x 196.560 um
+     - 397.116 x 196.290 um
    * - die
-     - 401.760 x 200.880 um
+     - 401.220 x 200.610 um
    * - core margin (west and east, south and north)
      - 2.052 um, 2.160 um
    * - utilization by the rule above
-     - 46.0%
-   * - cell area after scan, port buffers and electrical repair, with macros
-     - 38,453 um2 (49% of the core)
+     - 46.1%
+   * - cell area after scan, port buffers, electrical and timing repair, with macros
+     - 38,411 um2 (49% of the core)
 
 The standard cells came to 60% more than the plan's estimate of about
 6,000 um2, so the die is about 6% wider and taller than the plan's
@@ -66,7 +66,7 @@ column lines its macros up on the edge that faces its channel and hangs
 from the north edge of the core. The rows left south of the shorter
 columns carry the block stream's fan-out to the nineteen write ports.
 
-.. list-table:: Columns from west to east, run P2
+.. list-table:: Columns from west to east, run P3
    :header-rows: 1
 
    * - Column
@@ -80,37 +80,37 @@ columns carry the block stream's fan-out to the nineteen write ports.
    * - lane 0 index and filter
      - ``u_index_ram``, ``u_filter_lo``, ``u_filter_hi``
      - R0
-     - 76.080 to 109.330
+     - 75.972 to 109.222
    * - lane 1 data
      - ``u_data_ram0``, ``u_data_ram1``
      - MY
-     - 109.330 to 126.050
+     - 109.222 to 125.942
    * - lane 1 index and filter
      - ``u_index_ram``, ``u_filter_lo``, ``u_filter_hi``
      - R0
-     - 169.358 to 202.608
+     - 169.142 to 202.392
    * - separator keys
      - ``u_sep_ram0``, ``u_sep_ram1``
      - MY
-     - 202.608 to 219.328
+     - 202.392 to 219.112
    * - handles
      - ``u_handle_ram0``, ``u_handle_ram1``
      - R0
-     - 275.650 to 292.370
+     - 275.272 to 291.992
    * - lane 2 data
      - ``u_data_ram0``, ``u_data_ram1``
      - MY
-     - 292.370 to 309.090
+     - 291.992 to 308.712
    * - lane 2 index and filter
      - ``u_index_ram``, ``u_filter_lo``, ``u_filter_hi``
      - R0
-     - 352.398 to 385.648
+     - 351.912 to 385.162
 
 Columns whose backs meet (a lane's index column and the next data column,
 or the separator column) abut, since neither edge has pins. The index
 macro is narrower than the filter macros below it, which leaves a pocket of
 rows east of it in each lane. Data columns are 168 um tall and index
-columns 177.6 um, against a core of 196.6 um.
+columns 177.6 um, against a core of 196.3 um.
 
 Channels
 --------
@@ -120,7 +120,7 @@ is shared out between the lane channels and the shared channel in the ratio
 40 to 52. Every macro has a 2 um halo, cut from the rows, so the widths
 below are rows of standard cells.
 
-.. list-table:: Channels, run P2
+.. list-table:: Channels, run P3
    :header-rows: 1
 
    * - Channel
@@ -131,12 +131,12 @@ below are rows of standard cells.
      - 12.00
    * - lane 0, 1 and 2
      - the lane's control, searcher, filter unit and value reader
-     - 39.31 each
+     - 39.20 each
    * - shared
      - ``cmd_ingress``, ``top_index``, ``dispatcher``,
        ``result_arbiter``, ``ahb_regs``, the crossings, ``block_router``,
        ``fetch_arbiter``, second through-bus stage
-     - 52.32
+     - 52.16
    * - east edge
      - third through-bus stage
      - 12.00
@@ -178,7 +178,7 @@ flops at half density and is at least ten rows tall. Synthesis names the
 third stage's flops after ``dma_out``, so the scripts take them as the
 pipe's flops of no other stage.
 
-.. list-table:: Stage regions, run P2
+.. list-table:: Stage regions, run P3
    :header-rows: 1
 
    * - Stage
@@ -186,13 +186,13 @@ pipe's flops of no other stage.
      - y (um)
    * - 1
      - 2.052 to 14.052
-     - 91.530 to 109.350
+     - 91.530 to 109.080
    * - 2
-     - 221.328 to 273.650
-     - 98.280 to 102.600
+     - 221.112 to 273.272
+     - 98.280 to 102.330
    * - 3
-     - 387.708 to 399.708
-     - 91.530 to 109.350
+     - 387.168 to 399.168
+     - 91.530 to 109.080
 
 Power grid
 ----------
@@ -227,7 +227,7 @@ Clocks
 ------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. The tree is not
-built yet, and run P2 timed with ideal clocks. We intend it as follows.
+built yet, and run P3 timed with ideal clocks. We intend it as follows.
 
 * ``clk`` enters at the north over the shared channel and reaches about
   12,700 flops, 45 clock gates and the 19 macros. The memories' clock pins
@@ -252,7 +252,7 @@ strip and comes down the east half, so that both ends lie near the scan
 pins. No chain ends on a synchroniser's first stage. The order is written
 to ``build/flow/results/scan_chains.txt``, one flop a line.
 
-.. list-table:: Chains, run P2
+.. list-table:: Chains, run P3
    :header-rows: 1
 
    * - Chains
@@ -271,34 +271,142 @@ to ``build/flow/results/scan_chains.txt``, one flop a line.
 Placed timing
 -------------
 
-Run P2 after detailed placement, at SS with placement parasitics and ideal
-clocks, after port buffering and electrical repair but with no timing
-repair:
+Run P3 was timed at SS with placement parasitics and ideal clocks, once
+after detailed placement (port buffers and electrical repair only) and
+once after the timing repair below:
 
-.. list-table:: Setup at SS, run P2
+.. list-table:: Setup at SS, run P3
    :header-rows: 1
 
    * - Clock
-     - Worst slack
-     - Total negative slack
-     - Failing endpoints
+     - Worst slack, placed
+     - Worst slack, repaired
+     - Total negative slack, placed
+     - Failing endpoints, placed
+     - Failing endpoints, repaired
    * - ``clk``
-     - -235.0 ps
-     - -31.8 ns
-     - 407
+     - -298.8 ps
+     - +49.7 ps
+     - -13.3 ns
+     - 221
+     - 0
    * - ``dma_clk``
-     - +236.3 ps
+     - +237.3 ps
+     - +237.3 ps
+     - 0
      - 0
      - 0
    * - ``hclk``
-     - +639.0 ps
+     - +639.7 ps
+     - +639.7 ps
+     - 0
      - 0
      - 0
 
-The worst path is the core's synchronous reset: it leaves the second
-stage of ``reset_sync`` and crosses the die through ten buffers to lane 0's
-``data_tag`` register, 1,352 ps in all. The worst ``dma_clk`` path is the
-scan input of chain 14.
+Before repair, the worst path ran from lane 0's ``u_searcher.handle``
+register to its ``high_offset`` register through 17 stages. The x1 scan
+flop drove 22 fF at 286 ps of slew, and x1 and x2 cells drove fanouts of 6
+to 10 at 100 to 210 ps a stage. The worst ``dma_clk`` path is the scan
+input of chain 14 and the worst ``hclk`` path runs from the AHB-Lite
+address to the read data register.
+
+Timing repair
+-------------
+
+``flow/repair_timing.tcl`` reads the placed database, runs
+``repair_timing -setup`` with a 50 ps margin and at most 60% utilization,
+and legalizes again. Port buffers and electrical repair were done in the
+placement stage, so ``repair_design`` is not repeated. Hold repair waits
+for the clock tree. The margin covers what ideal clocks and placement
+parasitics leave out: the tree's skew at the flops and the detours of
+routed wires.
+
+The repair may swap cells to LVT and SLVT. The stage prints the share of
+each threshold voltage, counted as in the synthesis figures (standard
+cells by the suffix of their master, taps aside), and the failing
+endpoints summed by module before and after the repair.
+
+.. list-table:: Repair, run P3
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - endpoints inside the 50 ps margin, before repair
+     - 401
+   * - cells resized (to a stronger drive, to a faster threshold voltage)
+     - 152 (33, 119)
+   * - buffers inserted, pins swapped
+     - 8, 5
+   * - standard cells after repair
+     - 81,912
+   * - share of cells in SLVT, LVT and RVT after repair
+     - 15.8%, 21.7%, 62.4%
+   * - cell area with macros, before and after
+     - 38,410 um2, 38,411 um2
+
+SLVT stayed under the specification's 25% cap, so the repair runs with
+every threshold voltage free. The share is lower than the 16.9% after
+synthesis because the 6,300 cells that port buffering and repair add are
+mostly LVT and RVT.
+
+At 8 threads, run P3 took 3.2 minutes of synthesis and 10.1 minutes from
+floorplan to repair: power grid 116 s, global placement 147 s, detailed
+placement 88 s and timing repair 202 s, the other stages under 20 s each.
+
+Paths after repair
+------------------
+
+Every ``clk`` path now has at least 49.7 ps of slack. The families within
+100 ps of failing are these. Distances run from the start cell to the end
+cell (a macro counts from its centre) and stages include the launching
+flop.
+
+.. list-table:: Path families after repair, run P3
+   :header-rows: 1
+
+   * - From, to
+     - Worst slack, placed and repaired
+     - Stages, distance
+     - Cause
+   * - lane 0 ``u_searcher.handle`` to ``high_offset``, ``low_offset``,
+       ``option_*``, ``status``, ``mode``
+     - -298.8 ps, +49.7 ps
+     - 17 to 19, 85 to 144 um
+     - placement: ``handle`` sits at x = 155 um in lane 1's channel and
+       the offsets in and beside lane 0's channel, with 410 to 510 um of
+       wire on the path; the depth also counts
+   * - lane ``filter_done_q`` to ``hold``, ``u_searcher.seq_*``,
+       ``filter_started``
+     - -148.0 ps, +54.7 ps
+     - 13 to 15, under 75 um
+     - RTL: logic depth behind one register with a fanout of 10
+   * - ``u_block_router.out_id_q`` to every lane memory's address and
+       enable, ``blk_beat`` and ``u_status_sync``
+     - -85.5 ps, +55.9 ps
+     - 13 to 19, 150 to 334 um
+     - both: one register with a fanout of 20 to 25, decoded at the south
+       of the shared channel for the write ports of all three lanes
+   * - lane ``u_searcher.val_align``, ``val_index`` and ``rd_buf`` to
+       ``key_q``, ``entry_q``, the key clock gate's enable,
+       ``stop_status_q``, ``pending``
+     - -82.0 ps, +52.0 ps
+     - 18 to 24, under 95 um
+     - RTL: the depth of the compare-and-advance cycle
+   * - a lane's data memory read to its index or data memory address
+     - above 0, +55.6 ps
+     - 15 to 21, 40 to 144 um
+     - RTL: read data to the next address in one cycle, plus the
+       distance between the data and index columns
+   * - ``u_dispatcher.sel_q`` to lane 0's ``next_cmd``
+     - above 0, +68.8 ps
+     - 13, 202 um
+     - placement: lane 0's command register sits at the north of lane 1's
+       channel, the dispatcher's select at the south of the shared one
+
+The lanes are not held to their channels. In P3 half of lane 0's cells lie
+east of x = 104 um (its channel ends at 74 um), its filter unit sits in
+lane 1's channel and the value readers of lanes 0 and 1 sit in the shared
+channel (median x = 228 and 237 um).
 
 Open
 ----
@@ -310,5 +418,8 @@ Open
   column does not fit the core height and the script stops with a
   message, and at four the channel widths are still to be checked against
   the macro pins.
-* Hold is not yet timed at FF, and no timing repair or clock tree follows
-  detailed placement.
+* Hold is not yet timed at FF, and no clock tree follows the timing
+  repair. Hold repair waits for the tree.
+* The lanes have no placement regions, so global placement spreads their
+  logic into the neighbouring channels, and the paths above carry that
+  distance.

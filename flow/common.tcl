@@ -113,3 +113,79 @@ proc check_constrained {} {
     error [join $lines "; "]
   }
 }
+
+# SETUP FIGURES
+# A path list from find_timing_paths lasts only until the next search, so each slack is read at once.
+proc report_setup_by_clock {} {
+  foreach clock {clk dma_clk hclk} {
+    set worst [get_property [lindex [find_timing_paths -path_group $clock -group_path_count 1] 0] slack]
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_group $clock -group_path_count 1000000 -slack_max 0.0] {
+      set total [expr {$total + [get_property $path slack]}]
+      incr count
+    }
+    puts [format "TIMING %-7s setup worst_slack_ps %.1f tns_ps %.1f violating_endpoints %d" $clock $worst $total $count]
+  }
+}
+
+# The module of an endpoint is its kept hierarchy plus the flattened prefix of its leaf name.
+proc endpoint_module {pin_name} {
+  set parts [split [string range $pin_name 0 [string last / $pin_name]-1] /]
+  set leaf [lindex $parts end]
+  set module [join [lrange $parts 0 end-1] /]
+  if {[string last . $leaf] > 0} {
+    set prefix [string range $leaf 0 [string last . $leaf]-1]
+    set module [expr {$module eq "" ? $prefix : "$module/$prefix"}]
+  }
+  return [expr {$module eq "" ? "top" : $module}]
+}
+
+# Failing endpoints are summed by module and the worst are listed by name. Where none fail, the worst of each
+# path group stand in.
+proc report_worst_by_module {count} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+  if {![llength $paths]} {
+    set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1]
+  }
+  set endpoints {}
+  foreach path $paths {
+    set pin [get_full_name [get_property $path endpoint]]
+    lappend endpoints [list [get_property $path slack] [endpoint_module $pin] $pin]
+  }
+  set endpoints [lsort -real -index 0 $endpoints]
+  set modules {}
+  foreach item $endpoints {
+    dict lappend modules [lindex $item 1] $item
+  }
+  dict for {module items} $modules {
+    set total 0.0
+    foreach item $items {
+      set total [expr {$total + min(0.0, [lindex $item 0])}]
+    }
+    puts [format "MODULE %-36s endpoints %4d worst_slack_ps %7.1f tns_ps %9.1f" $module [llength $items] \
+      [lindex $items 0 0] $total]
+  }
+  foreach item [lrange $endpoints 0 $count-1] {
+    puts [format "WORST %-36s %7.1f %s" [lindex $item 1] [lindex $item 0] [lindex $item 2]]
+  }
+}
+
+# THRESHOLD VOLTAGE SHARE
+# Counted as flow/synth_figures.py counts: standard cells by the suffix of their master, taps and fillers aside.
+proc report_vt_share {} {
+  set total 0
+  set by_vt [dict create SL 0 L 0 R 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    dict incr by_vt [lindex [split [$master getName] _] end]
+    incr total
+  }
+  puts "CELLS standard_cells $total"
+  foreach vt {SL L R} {
+    puts [format "CELLS share_%sVT_pct %.1f" $vt [expr {100.0 * [dict get $by_vt $vt] / $total}]]
+  }
+}

@@ -45,3 +45,7 @@ set scan_chains {clk 13 dma_clk 2 hclk 1}
 
 # PLACEMENT
 set place_density 0.55
+
+# TIMING REPAIR
+set setup_margin 50.0                ;# ps, for the clock tree's skew and routed wires
+set repair_utilisation 60            ;# percent of the core
