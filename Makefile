@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan pdn taps scan global stitch place repair ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad clean FORCE
+.PHONY: all synth floorplan pdn taps scan global stitch place repair ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
 all: repair
 
 # HASH STAMPS
@@ -94,6 +94,15 @@ floorplan-check-bad: $(RESULTS)/9_repaired.odb
 	  status=$$?; grep "^FAIL" cases/bad_orientation.log; \
 	  test $$status -ne 0 && grep -q "^FAIL macro_orientation" cases/bad_orientation.log \
 	  && echo "floorplan check failed on the bad case, as it must"
+
+# LAYOUT PICTURE
+# Units in colour over the placed database: the picture in runs/ is made by this target.
+PYTHON_EXE ?= python3
+
+layout-image: $(RESULTS)/9_repaired.odb
+	cd $(BUILD) && LAYOUT_ODB=$(abspath $<) LAYOUT_BOXES=$(abspath $(BUILD)/layout_boxes.txt) \
+	  taskset -c $(CPUS) openroad -no_init -no_splash -exit $(abspath flow/layout_boxes.tcl) > $(abspath $(LOGS))/layout_image.log 2>&1
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/layout_boxes.txt runs/layout.png
 
 # SIGNOFF AND OWN CHECKS
 SIGNOFF_CONFIG := signoff/sst_lookup.toml
