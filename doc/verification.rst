@@ -23,15 +23,17 @@ from the bytes of the blocks, not from a list of keys:
 * the block search walks the restart index from its top bit, then scans
   the interval, rebuilding each key from the one before. It checks only
   what it reads: the trailer, the restart offsets it uses, and each entry
-  it parses. A shared length beyond the previous key takes zero bytes;
+  it parses, with the handle size of an index entry. A shared length beyond
+  the previous key takes zero bytes;
 * a block that upstream flags, or whose ``blk_tlast`` is early or late,
   gives ``BLOCK_ERROR`` to the command that needed it.
 
 The builders cover random tables (keys of 1 to 16 bytes drawn from a few
-common bytes so that prefixes are shared, values of 0 to 64 bytes, restart
-intervals of 1 to 16, separators with trailing zero bytes), the densest
-index partitions, data blocks of minimum entries with 16 entries a restart,
-and blocks whose entries start at a chosen byte of a 16-byte word.
+common bytes so that prefixes are shared, values of 0 to 64 bytes, one
+restart interval of 1 to 16 a block, separators with trailing zero bytes),
+keys that differ from one base in a single byte at every position, the
+densest index partitions, data blocks of minimum entries with 16 entries a
+restart, and blocks whose entries start at a chosen byte of a 16-byte word.
 
 Each command's expected result is computed when the command is accepted,
 in command order. This is exact because a LOAD_INDEX waits for every
@@ -72,7 +74,9 @@ falling edge is the only race-free choice, in RTL and in netlists alike.
 
 Every run starts with both resets at their minimum lengths (40 ns of
 ``rst_n``, 4 ``hclk`` cycles of ``hresetn``) and runs the clocks at 1.176 ns,
-1.0 ns and 2.5 ns.
+1.0 ns and 2.5 ns. ``+seed`` seeds the stimulus, and ``+trace`` prints each
+fetch, block and result. The runs also pass from random register values and
+with other simulator seeds, as the gate-level and mutant checks start them.
 
 Runs
 ----
@@ -85,10 +89,15 @@ Runs
      - What it checks
      - Review cases
    * - ``test=workload``
-     - Three worst-format partitions (index partitions of 289 entries,
-       data blocks of 16 entries a restart with 60 and 59 restarts, one
-       entry with a 64-byte value) resident in three lanes. 900 lookups at
-       the end of a restart interval, in rounds of three that visit the
+     - Three worst-format partitions resident in three lanes. Each has an
+       index partition of 289 entries and two data blocks of 16 entries a
+       restart. The first block, behind the first separator so that the
+       index search also tests restart 0, has 40 restarts of minimum
+       entries, except interval 31, whose entries have 16-byte keys at byte
+       14 or 15 of a word and end in a 64-byte value: the budget's worst
+       case. The second has 59 restarts of minimum entries and one 64-byte
+       value. 900 lookups of the last key of an interval, a third of those
+       in the first block at interval 31, in rounds of three that visit the
        partitions in random order, with ``res_tready`` high. Checks that no
        lookup holds a lane for more than 128 cycles, that no block is
        fetched, and that a partition always runs in one lane. Prints
@@ -96,11 +105,14 @@ Runs
        1.176 ns) and ``FIGURE lane_hold_max``.
      - R2, R11
    * - ``test=random``
-     - Four random tables, two of them with the same file offsets, one
-       whose slots wrap past 511. 420 mixed commands: keys present, near
-       misses, random keys, keys above every separator, unloaded tables,
-       bad commands, and reloads. More partitions than lanes, so lanes
-       evict. Blocks that nobody asked for are sent in between.
+     - Five random tables: two with the same file offsets, one whose slots
+       wrap past 511, and one of keys that differ in a single byte. 480
+       mixed commands (keys present, near misses with one bit changed
+       anywhere or a byte added or dropped, random keys, keys above every
+       separator, unloaded tables, bad commands, reloads), then the first
+       and last key and the separator of every partition. More partitions
+       than lanes, so lanes evict. Blocks that nobody asked for are sent in
+       between.
      -
    * - ``test=corrupt``
      - Data blocks with no restarts, a size other than the trailer gives, a
@@ -108,10 +120,11 @@ Runs
        lengths of 0 and 17, value lengths of 65 and 130, an unshared length
        of 200, a restart entry with a shared length. A legal 64-byte value
        and a shared length beyond the previous key, which must be found.
-       Index partitions with a shared length, a 6-byte value, no restarts
-       and an offset past the end. Filter, index and data blocks flagged by
-       ``blk_tuser`` or with ``blk_tlast`` early or late. ``STICKY`` after
-       each group, and two corrupt aborts 0 to 3 cycles apart in two lanes.
+       Index partitions with a shared length, a 6-byte value, no restarts,
+       an offset past the end, and handles whose size field is 4096 or
+       65535. Filter, index and data blocks flagged by ``blk_tuser`` or with
+       ``blk_tlast`` early or late. ``STICKY`` after each group, and two
+       corrupt aborts 0 to 3 cycles apart in two lanes.
      - R5, R9, S5
    * - ``test=backpressure``
      - 300 mixed commands with ``res_tready`` and ``fetch_ready`` changing
@@ -124,8 +137,8 @@ Runs
        lookups that still fetch (they see the old index, later lookups the
        new one). Flagged, early and late top-level blocks: ``BLOCK_ERROR``,
        ``INDEX_ERROR``, then ``NOT_LOADED``. Separators ``ab`` and ``b``
-       with the key ``ab 00``. 300 separators, slots that wrap, an empty
-       table, and bad commands.
+       with the key ``ab 00``. 300 separators, a single separator, slots
+       that wrap, an empty table, and bad commands.
      - R3, S3, S6
    * - ``test=ahb``
      - Reset values, unmapped addresses, back-to-back reads without wait
@@ -162,13 +175,21 @@ Runs
      -
    * - ``test=review``
      - Index partitions whose 16-byte separators start at bytes 14 and 15
-       of a word, data blocks of 16-byte keys at bytes 14, at 15 and at
-       every byte in turn, each looked up twice (the second time resident,
-       with no fetch and holds of 128 cycles or less). The densest index
+       of a word. Data blocks of 16-byte keys at bytes 14, at 15 and at
+       every byte in turn, looked up twice (the second time resident, with
+       no fetch and holds of 128 cycles or less). The densest index
        partition (310 entries). A partition whose lane is busy while
        another lane is free. A miss under steady resident traffic, served
-       within 4,000 cycles. A data block of 260 restarts.
+       within 4,000 cycles. A data block of 260 restarts. Three index
+       partitions of 289 entries, looked up at once so that each runs in
+       its own lane, and three partitions of keys that differ in one byte,
+       likewise.
      - R1, R11, S2
+
+In the index partitions of ``test=review`` every separator leads to a small
+block of its own, which holds the separator and a key just above the
+separator before it. A lookup is then found only when the index search ends
+at the right entry.
 
 Decisions
 ---------
@@ -176,14 +197,9 @@ Decisions
 Where the specification left a point open, the bench takes what a user of
 the block would expect.
 
-* An index partition of 341 one-byte-key entries can't be built: there are
-  only 256 one-byte keys, and 341 minimum entries with their restart array
-  need 4,437 bytes. The densest legal partition has 310 entries (256
-  one-byte and 54 two-byte keys). Both need 9 search steps.
-* A data block may have a restart every entry, so a 4 KB block can hold
-  far more than 64 restarts, while the restart cache keeps 8 offsets for
-  each data buffer. The bench expects such a block to be searched like any
-  other.
+* An index partition can't reach the 314 restarts that the size bound
+  allows, since there are only 256 one-byte keys. The densest one has 310
+  entries (256 one-byte and 54 two-byte keys), and the bench builds it.
 * Partition handles carry no table, and tables are separate files that may
   use the same offsets. The bench expects each lookup to use its own
   table's blocks.
@@ -218,5 +234,6 @@ Not tested
   upstream that breaks the reset rule.
 * A descriptor written over AHB-Lite while lookups in that table run,
   other than through a fabric reset.
+* The fairness of the fetch arbiter, which the specification does not give.
 * The floorplan cases R12 to R14 and the loop's slack (R13), which belong
   to the flow.

@@ -293,7 +293,8 @@ module sst_lookup_tb;
     keep = (present == 32) ? 32'hffffffff : ((32'h1 << present) - 1);
     last = first + 32 >= receiving.value_length;
     if (res_tkeep !== keep)
-      fail($sformatf("tag %0d value beat %0d: tkeep %08x, expected %08x", receiving.tag, value_beat, res_tkeep, keep));
+      fail($sformatf("tag %0d value beat %0d: tkeep %08x, expected %08x", receiving.tag, value_beat, res_tkeep,
+                     keep));
     mismatch = 0;
     for (int k = 0; k < 32; k++) begin
       byte unsigned wanted;
@@ -432,8 +433,9 @@ module sst_lookup_tb;
     end
     item.plan();
     pending_fetches.push_back(item);
-    if (trace) $display("%0.3f fetch id %02x table %0d offset %0d bytes %0d beats %0d", $realtime, id, item.table_number,
-                        item.offset, item.bytes, item.beats);
+    if (trace)
+      $display("%0.3f fetch id %02x table %0d offset %0d bytes %0d beats %0d", $realtime, id, item.table_number,
+               item.offset, item.bytes, item.beats);
   endfunction
 
   initial begin : fetch_port
@@ -753,8 +755,8 @@ module sst_lookup_tb;
                          tag, command_text(outstanding[tag]), $realtime - outstanding[tag].accepted_at, fetch_count,
                          blocks_sent, pending_fetches.size()));
           if (sending != null)
-            $display("block in progress: id %02x beat %0d of %0d, %0d bytes, blk_tready %0b", sending.id, sending_beat,
-                     sending.beats, sending.bytes, blk_tready);
+            $display("block in progress: id %02x beat %0d of %0d, %0d bytes, blk_tready %0b", sending.id,
+                     sending_beat, sending.beats, sending.bytes, blk_tready);
           $display("BENCH FAIL");
           $finish;
         end
@@ -766,12 +768,14 @@ module sst_lookup_tb;
 
   function automatic string command_text(command item);
     int opcode;
+    int length;
     opcode = item.data[153:152];
     if (item.data[191:154] != 0 || opcode > OPCODE_LOAD_INDEX) return "bad command";
     if (opcode == OPCODE_LOAD_INDEX) return $sformatf("LOAD_INDEX table %0d offset %0d", item.data[135:133],
                                                       item.data[39:0]);
+    length = (item.data[132:128] > 16) ? 16 : item.data[132:128];
     return $sformatf("LOOKUP table %0d key %s", item.data[135:133],
-                     key_text(key_from_command(item.data[127:0], (item.data[132:128] > 16) ? 16 : item.data[132:128])));
+                     key_text(key_from_command(item.data[127:0], length)));
   endfunction
 
   function automatic int take_tag();
@@ -948,7 +952,8 @@ module sst_lookup_tb;
     care = 'hf & ~sticky_unknown;
     if (value[31:4] != 0) fail($sformatf("%s: STICKY %08x has spare bits set", what, value));
     if ((value & care) != (sticky_expected & care))
-      fail($sformatf("%s: STICKY %08x, expected %08x (bits %01x open)", what, value, sticky_expected, sticky_unknown));
+      fail($sformatf("%s: STICKY %08x, expected %08x (bits %01x open)", what, value, sticky_expected,
+                     sticky_unknown));
     if (clear) begin
       write_register(ADDRESS_STICKY, 32'hff);
       sticky_expected = 0;
@@ -1001,14 +1006,19 @@ module sst_lookup_tb;
 
   function automatic key_t near_key(key_t key);
     key_t other;
+    int position;
     other = key;
-    case ($urandom_range(3, 0))
+    case ($urandom_range(4, 0))
       0: if (key.len < 16) other = key_append(key, 8'h00);
       1: if (key.len > 1) begin
         other.data[8*(key.len - 1) +: 8] = 8'h00;
         other.len = key.len - 1;
       end
       2: other.data[8*(key.len - 1) +: 8] = key.data[8*(key.len - 1) +: 8] + 8'd1;
+      3: begin
+        position = $urandom_range(key.len - 1, 0);
+        other.data[8*position +: 8] = key.data[8*position +: 8] ^ (8'h1 << $urandom_range(7, 0));
+      end
       default: other.data[8*(key.len - 1) +: 8] = key.data[8*(key.len - 1) +: 8] - 8'd1;
     endcase
     return other;
@@ -1069,6 +1079,7 @@ module sst_lookup_tb;
     int fetches;
     int hold_max;
     real mps;
+    longint span;
     int skip;
 
     writer = new(model.files[0], 16);
@@ -1103,9 +1114,12 @@ module sst_lookup_tb;
         partition_info partition;
         block_info block;
         int restart;
+        int number;
+        number = $urandom_range(1, 0);
         partition = content.partitions[order[i]];
-        block = partition.blocks[$urandom_range(1, 0)];
+        block = partition.blocks[number];
         restart = $urandom_range(block.pairs.size() / 16 - 1, 0);
+        if (number == 0 && $urandom_range(2, 0) == 0) restart = WORST_RESTART;
         items.push_back(make_lookup(0, block.pairs[16 * restart + 15].key));
       end
     end
@@ -1130,7 +1144,8 @@ module sst_lookup_tb;
     // sustained rate in core cycles, once the first results are out, at the signed-off period
     done_cycles.sort();
     skip = 30;
-    mps = 1000.0 / 1.176 * (done_cycles.size() - 1 - skip) / (done_cycles[done_cycles.size() - 1] - done_cycles[skip]);
+    span = done_cycles[done_cycles.size() - 1] - done_cycles[skip];
+    mps = 1000.0 / 1.176 * (done_cycles.size() - 1 - skip) / span;
     $display("FIGURE lookup_mps %0.2f", mps);
     $display("FIGURE lane_hold_max %0d", hold_max);
     check_counters("workload");
@@ -1147,20 +1162,32 @@ module sst_lookup_tb;
     contents.push_back(random_table(model.files[1], 16, 3, 1, 3, 4, 30));
     contents.push_back(random_table(model.files[2], 64, 3, 1, 2, 1, 40));
     contents.push_back(random_table(model.files[3], 96, 4, 1, 2, 4, 20));
-    numbers = '{0, 1, 2, 3};
+    contents.push_back(one_byte_table(model.files[4], 16));
+    numbers = '{0, 1, 2, 3, 4};
     install_table(0, contents[0], 20);
     install_table(1, contents[1], 100);
     install_table(2, contents[2], 200);
     install_table(3, contents[3], 510);
+    install_table(4, contents[4], 300);
 
     result_ready_percent = 90;
     fetch_ready_percent = 85;
     upstream_gap_max = 2;
     command_gap_max = 3;
-    for (int i = 0; i < 420; i++) begin
+    for (int i = 0; i < 480; i++) begin
       if (i % 140 == 70) items.push_back(make_load(2, contents[2].top_offset));
       items.push_back(mixed_command(contents, numbers));
     end
+
+    // the first and last keys of every partition, and its separator
+    foreach (contents[t])
+      foreach (contents[t].partitions[p]) begin
+        kv_list pairs;
+        pairs = contents[t].partitions[p].pairs;
+        items.push_back(make_lookup(numbers[t], pairs[0].key));
+        items.push_back(make_lookup(numbers[t], pairs[pairs.size() - 1].key));
+        items.push_back(make_lookup(numbers[t], contents[t].partitions[p].separator));
+      end
     foreach (items[i]) begin
       send(items[i]);
       if (i % 100 == 50) inject_block(unused_id(), $urandom_range(4, 1));
@@ -1378,7 +1405,8 @@ module sst_lookup_tb;
     // faulty blocks, with blocks that nobody asked for in between
     items = {};
     for (int c = 0; c < 7; c++)
-      for (int b = 0; b < 4; b++) items.push_back(make_lookup(2, key_of(8'ha0 + c, b, 2 * $urandom_range(11, 0) + 1)));
+      for (int b = 0; b < 4; b++)
+        items.push_back(make_lookup(2, key_of(8'ha0 + c, b, 2 * $urandom_range(11, 0) + 1)));
     foreach (items[i]) begin
       send(items[i]);
       if (i % 5 == 0) inject_block(unused_id(), $urandom_range(5, 1));
@@ -1426,7 +1454,7 @@ module sst_lookup_tb;
     while (outstanding.size() > 0 || command_queue.size() > 0) begin
       int choice;
       choice = $urandom_range(4, 0);
-      result_ready_percent = (choice == 0) ? 0 : ((choice == 1) ? 20 : ((choice == 2) ? 50 : ((choice == 3) ? 80 : 100)));
+      result_ready_percent = (choice == 4) ? 100 : 20 * choice;
       fetch_ready_percent = (choice == 0) ? 100 : 10 + 20 * choice;
       repeat ($urandom_range(400, 50)) @(posedge clk);
     end
@@ -1559,7 +1587,9 @@ module sst_lookup_tb;
     items.push_back(make_load(3, wrapping.top_offset));
     items.push_back(make_load(4, wide.top_offset));
     run_all(items);
-    foreach (items[i]) if (items[i].status != STATUS_INDEX_LOADED) fail($sformatf("load %0d gave %s", i, status_name(items[i].status)));
+    foreach (items[i])
+      if (items[i].status != STATUS_INDEX_LOADED)
+        fail($sformatf("load %0d gave %s", i, status_name(items[i].status)));
     self_check_model(0, version_one);
     self_check_model(1, other);
     self_check_model(2, zeros);
@@ -1586,13 +1616,34 @@ module sst_lookup_tb;
       end
     items.push_back(make_lookup(4, key_of(1, 44)));
     items.push_back(make_lookup(4, key_of(8'hff)));
-    for (int i = 0; i < 24; i++) items.push_back(make_lookup(3, (i % 3 == 0) ? near_key(any_key(wrapping)) : any_key(wrapping)));
+    for (int i = 0; i < 24; i++) begin
+      key_t key;
+      key = any_key(wrapping);
+      items.push_back(make_lookup(3, (i % 3 == 0) ? near_key(key) : key));
+    end
     run_all(items);
+
+    // a table of one partition
+    begin
+      table_content single;
+      single = random_table(model.files[7], 16, 1, 1, 3, 4, 20);
+      install_table(7, single, 400);
+      items = {};
+      for (int i = 0; i < 16; i++) items.push_back(make_lookup(7, (i % 2) ? near_key(any_key(single)) : any_key(single)));
+      items.push_back(make_lookup(7, single.pairs[0].key));
+      items.push_back(make_lookup(7, key_of(0)));
+      items.push_back(make_lookup(7, single.partitions[0].separator));
+      items.push_back(make_lookup(7, above_all_keys()));
+      run_all(items);
+    end
 
     // a load followed at once by lookups in its own table and in another
     items = {};
     items.push_back(make_load(0, version_two.top_offset));
-    for (int i = 0; i < 12; i++) items.push_back(make_lookup(i % 3 == 2 ? 1 : 0, i % 3 == 2 ? any_key(other) : any_key(version_two)));
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 2) items.push_back(make_lookup(1, any_key(other)));
+      else items.push_back(make_lookup(0, any_key(version_two)));
+    end
     run_all(items);
     if (items[0].status != STATUS_INDEX_LOADED) fail("reload of table 0");
 
@@ -1726,7 +1777,11 @@ module sst_lookup_tb;
     self_check_model(0, content);
     begin
       command items[$];
-      for (int i = 0; i < 30; i++) items.push_back(make_lookup(0, (i % 4 == 3) ? near_key(any_key(content)) : any_key(content)));
+      for (int i = 0; i < 30; i++) begin
+        key_t key;
+        key = any_key(content);
+        items.push_back(make_lookup(0, (i % 4 == 3) ? near_key(key) : key));
+      end
       items.push_back(make_lookup(0, content.partitions[3].pairs[0].key));
       run_all(items);
       if (items[items.size() - 1].status != STATUS_FOUND)
@@ -1829,7 +1884,8 @@ module sst_lookup_tb;
       items = {};
       foreach (contents[2].partitions[p]) items.push_back(make_lookup(2, contents[2].partitions[p].pairs[0].key));
       run_all(items);
-      foreach (items[i]) if (items[i].status != STATUS_FOUND) fail($sformatf("after %0d writes: partition %0d not found", writes, i));
+      foreach (items[i])
+        if (items[i].status != STATUS_FOUND) fail($sformatf("after %0d writes: partition %0d not found", writes, i));
     end
 
     // a core reset while a LOAD_INDEX fetches leaves the table not loaded
@@ -2021,26 +2077,17 @@ module sst_lookup_tb;
     table_content densest;
     table_content worst;
     table_content restarts;
+    table_content separators;
+    table_content one_byte;
     command items[$];
     bytes_t no_bytes;
     int fetches;
 
-    // entries at bytes 14 and 15 of a word: index partitions whose separators all lead to one data block
+    // entries at bytes 14 and 15 of a word: index partitions whose separators each lead to a block of their own
     writer = new(model.files[0], 16);
-    for (int alignment = 14; alignment <= 15; alignment++) begin
-      kv_list keys;
-      block_info blocks[$];
-      key_t separators[$];
-      bytes_t handles[$];
-      keys = aligned_index_keys(bytes_of(8'h21 + alignment - 14), alignment, 60);
-      blocks.push_back(writer.add_data_block(keys, 4));
-      foreach (keys[i]) begin
-        separators.push_back(keys[i].key);
-        handles.push_back(handle_bytes(blocks[0].offset, blocks[0].image.request_bytes));
-      end
-      void'(writer.add_partition_layout(layout_block(index_entries(separators, handles)), keys,
-                                        separators[separators.size() - 1], 0));
-    end
+    for (int alignment = 14; alignment <= 15; alignment++)
+      void'(every_separator_partition(writer, aligned_index_keys(bytes_of(8'h21 + alignment - 14), alignment, 60),
+                                      key_of(8'h21 + alignment - 14)));
 
     // data blocks of 16-byte keys at bytes 14, at 15, and at every byte in turn
     for (int pattern = 0; pattern < 3; pattern++) begin
@@ -2056,9 +2103,9 @@ module sst_lookup_tb;
     aligned = writer.content;
     install_table(0, aligned, 0);
 
-    // every key, and a key just above each, twice: the second pass runs with the blocks resident
+    // every key, and a key just above each; the data block partitions run twice, the second time resident
     foreach (aligned.partitions[p]) begin
-      for (int pass = 0; pass < 2; pass++) begin
+      for (int pass = 0; pass < ((p < 2) ? 1 : 2); pass++) begin
         items = {};
         fetches = fetch_count;
         foreach (aligned.partitions[p].pairs[k]) begin
@@ -2069,8 +2116,9 @@ module sst_lookup_tb;
         run_all(items);
         if (pass == 1) begin
           if (fetch_count != fetches) fail($sformatf("aligned partition %0d fetched with its blocks resident", p));
-          foreach (items[i]) if (items[i].hold > HOLD_LIMIT) fail($sformatf("aligned partition %0d: hold of %0d cycles",
-                                                                        p, items[i].hold));
+          foreach (items[i])
+            if (items[i].hold > HOLD_LIMIT)
+              fail($sformatf("aligned partition %0d: hold of %0d cycles", p, items[i].hold));
         end
       end
     end
@@ -2092,7 +2140,8 @@ module sst_lookup_tb;
       run_all(items);
       if (pass == 1) begin
         if (fetch_count != fetches) fail("densest partition fetched with its blocks resident");
-        foreach (items[i]) if (items[i].hold > HOLD_LIMIT) fail($sformatf("densest partition: hold of %0d cycles", items[i].hold));
+        foreach (items[i])
+          if (items[i].hold > HOLD_LIMIT) fail($sformatf("densest partition: hold of %0d cycles", items[i].hold));
       end
     end
 
@@ -2126,11 +2175,13 @@ module sst_lookup_tb;
       drain();
       fetches = fetch_count;
       items = {};
-      for (int i = 0; i < 4; i++) items.push_back(make_lookup(2, worst.partitions[0].blocks[i % 2].pairs[16 * i + 15].key));
+      for (int i = 0; i < 4; i++)
+        items.push_back(make_lookup(2, worst.partitions[0].blocks[i % 2].pairs[16 * i + 15].key));
       later = make_lookup(2, worst.partitions[1].blocks[0].pairs[95].key);
       items.push_back(later);
       run_all(items);
-      for (int i = 0; i < 4; i++) if (items[i].lane != warm[0].lane) fail("a lookup left the lane that holds its partition");
+      for (int i = 0; i < 4; i++)
+        if (items[i].lane != warm[0].lane) fail("a lookup left the lane that holds its partition");
       if (later.lane != warm[2].lane) fail("the second partition changed lanes");
       if (fetch_count != fetches) fail("a busy lane's partition was fetched into another lane");
       if (later.done_cycle >= items[3].done_cycle) fail("a busy lane held up a lookup for another lane");
@@ -2188,8 +2239,39 @@ module sst_lookup_tb;
     items = {};
     for (int i = 0; i < 40; i++) items.push_back(make_lookup(3, restarts.pairs[13 * i].key));
     run_all(items);
-    foreach (items[i]) if (items[i].status != STATUS_FOUND) fail($sformatf("restart %0d of a block with 260 restarts not found",
-                                                                      13 * i / 2));
+    foreach (items[i])
+      if (items[i].status != STATUS_FOUND) fail($sformatf("restart %0d of 260 not found", 13 * i / 2));
+
+    // three dense index partitions, one a lane, whose every separator leads to a block of its own
+    writer = new(model.files[4], 16);
+    for (int p = 0; p < 3; p++)
+      void'(every_separator_partition(writer, densest_index_keys(bytes_of(8'h61 + p)), key_of(8'h61 + p)));
+    void'(writer.add_top_index());
+    separators = writer.content;
+    install_table(4, separators, 400);
+    items = {};
+    for (int i = 0; i < 300; i++) begin
+      partition_info partition;
+      key_t key;
+      partition = separators.partitions[i % 3];
+      key = partition.pairs[$urandom_range(partition.pairs.size() - 1, 0)].key;
+      if (i < 3) key = partition.pairs[0].key;
+      items.push_back(make_lookup(4, (i % 5 == 4) ? near_key(key) : key));
+    end
+    run_all(items);
+
+    // keys that differ in one byte, in three partitions at once so that each lane compares every position
+    one_byte = one_byte_table(model.files[5], 16);
+    install_table(5, one_byte, 450);
+    items = {};
+    for (int i = 0; i < 240; i++) begin
+      kv_list pairs;
+      key_t key;
+      pairs = one_byte.partitions[i % 3].pairs;
+      key = pairs[$urandom_range(pairs.size() - 1, 0)].key;
+      items.push_back(make_lookup(5, (i % 5 >= 3) ? near_key(key) : key));
+    end
+    run_all(items);
     check_counters("review");
     check_sticky("review");
   endtask
@@ -2259,8 +2341,9 @@ module sst_lookup_tb;
     endcase
     drain();
     if (!(command_queue.size() == 0 && outstanding.size() == 0)) fail("commands left without results");
-    $display("%0d results, %0d fetches, %0d blocks sent, %0d through-bus cycles compared, %0.0f ns", results_since_reset,
-             fetch_count, blocks_sent, dma_compared, $realtime);
+    $display("%0d results since the last core reset, %0d fetches, %0d blocks sent, %0d core and %0d fabric resets",
+             results_since_reset, fetch_count, blocks_sent, core_resets, fabric_resets);
+    $display("%0d through-bus cycles compared, %0.0f ns", dma_compared, $realtime);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

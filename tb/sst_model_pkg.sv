@@ -35,6 +35,7 @@ package sst_model_pkg;
   localparam int SLOTS          = 512;
   localparam int PAGE_BYTES     = 4096;
   localparam int DEST_TOP_INDEX = 31;
+  localparam int WORST_RESTART  = 31;   // the walk over 40 restarts takes all six steps to reach it
 
   typedef enum int {
     FAULT_NONE,
@@ -73,10 +74,6 @@ package sst_model_pkg;
     key.len = len;
     for (int i = 0; i < len; i++) key.data[8*i +: 8] = data[8*i +: 8];
     return key;
-  endfunction
-
-  function automatic byte unsigned key_byte(key_t key, int i);
-    return key.data[8*i +: 8];
   endfunction
 
   function automatic key_t key_append(key_t key, byte unsigned value);
@@ -388,7 +385,6 @@ package sst_model_pkg;
 
   class block_info;
     longint offset;
-    int interval;
     kv_list pairs;
     block_layout layout;
     block_image image;
@@ -435,7 +431,6 @@ package sst_model_pkg;
       block = new();
       block.layout = layout;
       block.pairs = pairs;
-      block.interval = interval;
       block.offset = data_cursor;
       block.image = make_image(layout.data, KIND_DATA);
       block.separator = pairs.size() > 0 ? pairs[pairs.size() - 1].key : '0;
@@ -606,6 +601,16 @@ package sst_model_pkg;
     return shape;
   endfunction
 
+  function automatic table_shape even_shape(int partitions, int blocks, int total);
+    table_shape shape;
+    shape = new();
+    for (int b = 0; b < partitions * blocks; b++) begin
+      if (b % blocks == 0) shape.partition_blocks.push_back(blocks);
+      shape.block_keys.push_back((total * (b + 1)) / (partitions * blocks) - (total * b) / (partitions * blocks));
+    end
+    return shape;
+  endfunction
+
   function automatic kv_list random_pairs(int total);
     key_set keys;
     keys = new();
@@ -647,6 +652,48 @@ package sst_model_pkg;
         separators.push_back(block.separator);
       end
       void'(writer.add_partition(blocks, separators, separators[separators.size() - 1]));
+    end
+    void'(writer.add_top_index());
+    return writer.content;
+  endfunction
+
+  // Keys of one 16-byte base that differ from it in a single byte, at every position and every length, so
+  // that each byte of the compare decides some pair of neighbouring keys.
+  function automatic kv_list one_byte_pairs(bytes_t base, int per_position);
+    key_set keys;
+    keys = new();
+    for (int position = 0; position < 16; position++) begin
+      for (int n = 0; n < per_position; n++) begin
+        bytes_t text;
+        int length;
+        length = $urandom_range(16, position + 1);
+        for (int i = 0; i < length; i++) text.push_back(base[i]);
+        if (position > 0) text[position] = $urandom_range(255, 0);
+        void'(keys.insert(make_pair(make_key(text), random_value())));
+      end
+    end
+    return keys.items;
+  endfunction
+
+  // three partitions, each of the keys around its own base, so that every lane sees every byte position decide
+  function automatic table_content one_byte_table(table_image file, longint first_page);
+    table_writer writer;
+    writer = new(file, first_page);
+    for (int p = 0; p < 3; p++) begin
+      bytes_t base;
+      kv_list pairs;
+      block_info blocks[$];
+      key_t separators[$];
+      base = random_bytes(16);
+      base[0] = 8'h20 + 8'h60 * p;
+      pairs = one_byte_pairs(base, 8);
+      for (int b = 0; b < 2; b++) begin
+        kv_list half;
+        for (int i = b * pairs.size() / 2; i < (b + 1) * pairs.size() / 2; i++) half.push_back(pairs[i]);
+        blocks.push_back(writer.add_data_block(half, $urandom_range(16, 1)));
+        separators.push_back(half[half.size() - 1].key);
+      end
+      void'(writer.add_partition(blocks, separators, separators[1]));
     end
     void'(writer.add_top_index());
     return writer.content;
@@ -1238,6 +1285,41 @@ package sst_model_pkg;
     end
   endfunction
 
+  // The cycle budget's worst data block: restarts of minimum entries, except interval slow_restart, whose
+  // entries have 16-byte keys and start at byte 14 or 15 of a word, and whose last entry has a 64-byte value.
+  function automatic block_info worst_hold_block(table_writer writer, bytes_t prefix, int restarts, int slow_restart);
+    kv_list pairs;
+    entry_list entries;
+    bytes_t empty;
+    int offset;
+    for (int r = 0; r < restarts; r++) begin
+      bytes_t text;
+      text = prefix;
+      text.push_back(2 * r + 1);
+      pairs.push_back(make_pair(make_key(text), empty));
+      for (int n = 0; n < 15; n++) begin
+        bytes_t longer;
+        longer = text;
+        longer.push_back(n);
+        if (r == slow_restart) while (longer.size() < 16) longer.push_back(8'h5a);
+        pairs.push_back(make_pair(make_key(longer), empty));
+      end
+    end
+    entries = data_entries(pairs, 16);
+    offset = 0;
+    foreach (entries[i]) begin
+      if (i == 16 * slow_restart + 15) entries[i].value = random_bytes(64);
+      else if ((i + 1) / 16 == slow_restart) begin
+        int target;
+        target = (i % 2 == 0) ? 14 : 15;
+        entries[i].value = random_bytes(((target - (offset + 3 + entries[i].delta.size())) % 16 + 16) % 16);
+      end
+      pairs[i].value = entries[i].value;
+      offset += 3 + entries[i].delta.size() + entries[i].value.size();
+    end
+    return writer.add_data_layout(layout_block(entries), pairs, 16);
+  endfunction
+
   // Worst-format partition: the densest index partition that the key prefix allows, and two data blocks of
   // minimum entries with 16 entries a restart behind two of its separators. The other separators point
   // past the end of the file, since no lookup reaches them.
@@ -1257,9 +1339,14 @@ package sst_model_pkg;
     foreach (targets[b]) begin
       bytes_t block_prefix;
       block_prefix = prefix;
-      if (targets[b] == 0) block_prefix[block_prefix.size() - 1] = prefix[prefix.size() - 1] - 1;
-      else block_prefix.push_back(targets[b] - 1);
-      blocks.push_back(writer.add_data_block(densest_data_pairs(block_prefix, b == 1), 16));
+      if (targets[b] == 0) begin
+        block_prefix[block_prefix.size() - 1] = prefix[prefix.size() - 1] - 1;
+        blocks.push_back(worst_hold_block(writer, block_prefix, 40, WORST_RESTART));
+      end
+      else begin
+        block_prefix.push_back(targets[b] - 1);
+        blocks.push_back(writer.add_data_block(densest_data_pairs(block_prefix, b == 1), 16));
+      end
     end
 
     foreach (separators[i]) begin
@@ -1278,6 +1365,40 @@ package sst_model_pkg;
     foreach (blocks[b]) foreach (blocks[b].pairs[k]) pairs.push_back(blocks[b].pairs[k]);
     partition = writer.add_partition_layout(layout_block(index_entries(keys, handles)), pairs,
                                             keys[keys.size() - 1], 0);
+    partition.blocks = blocks;
+    return partition;
+  endfunction
+
+  // An index partition whose every separator has a small data block of its own, holding the separator and
+  // a key just above the separator before it (for the first, a key below it). A lookup of either key is
+  // found only when the index search ends at that separator.
+  function automatic partition_info every_separator_partition(table_writer writer, kv_list separators,
+                                                              key_t below_first);
+    key_t keys[$];
+    bytes_t handles[$];
+    block_info blocks[$];
+    kv_list pairs;
+    partition_info partition;
+    foreach (separators[i]) begin
+      kv_list block_pairs;
+      key_t lower;
+      block_info block;
+      lower = below_first;
+      if (i > 0) begin
+        lower = '0;
+        if (separators[i - 1].key.len < 16) lower = key_append(separators[i - 1].key, 8'h00);
+      end
+      if (lower.len > 0 && key_compare(lower, separators[i].key) < 0)
+        block_pairs.push_back(make_pair(lower, random_bytes($urandom_range(4, 0))));
+      block_pairs.push_back(make_pair(separators[i].key, random_bytes($urandom_range(4, 0))));
+      block = writer.add_data_block(block_pairs, 1);
+      blocks.push_back(block);
+      keys.push_back(separators[i].key);
+      handles.push_back(handle_bytes(block.offset, block.image.request_bytes));
+      foreach (block_pairs[k]) pairs.push_back(block_pairs[k]);
+    end
+    partition = writer.add_partition_layout(layout_block(index_entries(keys, handles)), pairs, keys[keys.size() - 1],
+                                            0);
     partition.blocks = blocks;
     return partition;
   endfunction
