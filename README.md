@@ -26,8 +26,8 @@ Clock trees, routing, GDS and the full sign-off run are not built yet.
 `runs/README.md` lists the runs behind the figures.
 
 Figures from run P4 (commit `666a855`, the CI flow through placement and
-timing repair at 8 threads) and run B2 (the bench), unless a row says
-otherwise.
+timing repair at 8 threads) unless a row names another run. The RTL has not
+changed since P4; the bench has.
 
 | target (specification) | measured | status |
 | --- | --- | --- |
@@ -37,8 +37,8 @@ otherwise.
 | hold, 8 ps, at SS and FF | not run | open |
 | about 51,000 cells | 68,535 logic cells, 13,707 flops, 48 clock gates after synthesis | open: 34% over the estimate, see below |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | met |
-| 3 lanes, about 20 million lookups a second | 24.35 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | met in simulation |
-| a lookup holds a lane at most 128 cycles | 110 cycles at most in the workload | met in simulation |
+| 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload, run M3), goal 19.9 | met in simulation |
+| a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload (run M3) | met in simulation |
 | SLVT at most 25% of cells | 15.3% after repair (LVT 24.4%, RVT 60.3%) | met at placement |
 | outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um, core 397.656 x 196.560 um, 46.1% | met |
 | pin edges, layers M1 to M7 for signals | floorplan check, 8 of 8 rules | met at placement |
@@ -95,13 +95,13 @@ The full list is in `signoff/pending`. The main items:
 - The locked limits plan 102,000 cells, twice the specification's figure,
   which makes the size check's bound 153,000. The row `lock_cells` in
   `signoff/pending` records this.
-- Mutants: run M2 caught 23 of 30 and 12 of 20 in control logic, below the
-  bars of 85% and 70%.
+- Mutants: run M3 caught 24 of 30 (80%, bar 85%). The control-logic bar
+  is met.
 - Coverage is not measured yet, and the scan shift simulation through every
   chain is not written.
 - The lanes are not held to their own channels. In the picture lane 0
   spreads east into lane 1's channel, and parts of all three lanes sit in
   the shared channel. Placement
-  regions for them failed to legalize in run R1, and the fix is described
-  in `runs/r1_lane_regions.rst`.
+  regions for them failed to legalize in runs R1 and R2, and the next
+  attempt is described in `runs/r2_lane_regions.rst`.
 - The flow is flat, so there is no flat-timing script across levels.

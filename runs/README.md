@@ -11,11 +11,13 @@ netlist; area is standard cells and macros after the stage.
 | S1 | `3a189a7` | synthesis | | | | | | 81,986 | 11,153 cells | first count, LANES = 3 |
 | P2 | `7514688` | detailed placement | -235.0 | -31.8 | not run | not routed | not routed | 69,769 | 38,453 | [p2_placement.rst](p2_placement.rst) |
 | R1 | `7514688` + lane regions | detailed placement, failed | | | | | | 69,769 | | [r1_lane_regions.rst](r1_lane_regions.rst) |
+| R2 | `666a855` + lane regions and buffer groups | detailed placement, stopped | | | | | | 68,535 | | [r2_lane_regions.rst](r2_lane_regions.rst) |
 | P3 | `0d918cb` + repair stage | timing repair | +49.7 (-298.8 before repair) | 0 | not run | not routed | not routed | | 38,411 | [p3_repair.rst](p3_repair.rst) |
 | P4 | `666a855` | timing repair (the CI flow) | +43.7 (-241.7 before repair) | 0 | not run | not routed | not routed | 68,535 | 9,811 cells after synthesis | [p4_ci.rst](p4_ci.rst) |
 | B2 | `7134225` | bench, 11 runs | | | | | | | | lookup_mps 24.35, lane_hold_max 110 |
 | M1 | `0d918cb` | mutants | | | | | | | | 24 of 30 and 13 of 20 caught |
 | M2 | `666a855` | mutants (in the P4 CI run) | | | | | | | | 23 of 30 and 12 of 20 caught |
+| M3 | `332526c` | bench and mutants | | | | | | | | 24 of 30 caught, control bar met; lookup_mps 23.56, lane_hold_max 126 |
 | E1 | `7514688` | early sign-off on P2 | | | | | | | | lock, placement (taps), constrained, exceptions, sdc pass |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
