@@ -2079,6 +2079,7 @@ module sst_lookup_tb;
     table_content restarts;
     table_content separators;
     table_content one_byte;
+    table_content few_entries;
     command items[$];
     bytes_t no_bytes;
     int fetches;
@@ -2255,10 +2256,42 @@ module sst_lookup_tb;
       key_t key;
       partition = separators.partitions[i % 3];
       key = partition.pairs[$urandom_range(partition.pairs.size() - 1, 0)].key;
-      if (i < 3) key = partition.pairs[0].key;
+      if (i % 10 < 3) key = partition.pairs[$urandom_range(4, 0)].key;
       items.push_back(make_lookup(4, (i % 5 == 4) ? near_key(key) : key));
     end
     run_all(items);
+
+    // index partitions of one, two and three entries, three partitions of a size at once, one a lane
+    writer = new(model.files[6], 16);
+    for (int entries = 1; entries <= 3; entries++)
+      for (int copy = 0; copy < 3; copy++) begin
+        block_info blocks[$];
+        key_t block_separators[$];
+        for (int b = 0; b < entries; b++) begin
+          kv_list pairs;
+          for (int k = 0; k < 2 + b; k++)
+            pairs.push_back(make_pair(key_of(8'h10 * entries + copy, 8'h10 * b + 2 * k + 1), random_bytes(k)));
+          blocks.push_back(writer.add_data_block(pairs, $urandom_range(2, 1)));
+          block_separators.push_back(pairs[pairs.size() - 1].key);
+        end
+        void'(writer.add_partition(blocks, block_separators, block_separators[entries - 1]));
+      end
+    void'(writer.add_top_index());
+    few_entries = writer.content;
+    install_table(6, few_entries, 460);
+    for (int entries = 1; entries <= 3; entries++) begin
+      items = {};
+      for (int i = 0; i < 36; i++) begin
+        partition_info partition;
+        key_t key;
+        partition = few_entries.partitions[3 * (entries - 1) + i % 3];
+        key = partition.pairs[$urandom_range(partition.pairs.size() - 1, 0)].key;
+        if (i % 6 >= 3) key = near_key(key);
+        if (i % 12 == 11) key = key_of(8'h10 * entries + i % 3);
+        items.push_back(make_lookup(6, key));
+      end
+      run_all(items);
+    end
 
     // keys that differ in one byte, in three partitions at once so that each lane compares every position
     one_byte = one_byte_table(model.files[5], 16);
