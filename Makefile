@@ -26,8 +26,8 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan pdn taps scan global stitch place repair ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
-all: repair
+.PHONY: floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt route final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
+all: gds
 
 # HASH STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage reruns
@@ -64,7 +64,7 @@ $(RESULTS)/$(4): $(STAMPS)/$(1).sha | $(LOGS)
 	@date +%s > $(LOGS)/$(basename $(4)).start
 	$$(OPENROAD) $(abspath flow/$(2).tcl) > $(abspath $(LOGS))/$(basename $(4)).log 2>&1 \
 	  || { tail -20 $(abspath $(LOGS))/$(basename $(4)).log; exit 1; }
-	@grep -h "^FLOORPLAN\|^COLUMN\|^CHANNEL\|^REGION\|^SCAN\|^CHAIN\|^TIMING\|^CELLS" $(LOGS)/$(basename $(4)).log || true
+	@grep -h "^CLOCK\|^FLOORPLAN\|^COLUMN\|^CHANNEL\|^REGION\|^SCAN\|^CHAIN\|^TIMING\|^CELLS" $(LOGS)/$(basename $(4)).log || true
 	@echo "STAGE $(1) seconds $$$$(( $$$$(date +%s) - $$$$(cat $(LOGS)/$(basename $(4)).start) ))"
 $(1): $(RESULTS)/$(4)
 endef
@@ -77,6 +77,23 @@ $(eval $(call stage,global,global_place,5_scan.odb,6_global.odb))
 $(eval $(call stage,stitch,scan_stitch,6_global.odb,7_stitched.odb))
 $(eval $(call stage,place,detail_place,7_stitched.odb,8_placed.odb))
 $(eval $(call stage,repair,repair_timing,8_placed.odb,9_repaired.odb))
+$(eval $(call stage,cts,clock_tree,9_repaired.odb,10_clocked.odb,flow/late_stages.tcl))
+$(eval $(call stage,grt,global_route,10_clocked.odb,11_global_routed.odb,flow/late_stages.tcl))
+$(eval $(call stage,route,detail_route,11_global_routed.odb,12_routed.odb,flow/late_stages.tcl))
+$(eval $(call stage,final,final,12_routed.odb,final.odb,flow/late_stages.tcl))
+
+# GDS
+# The platform's stream-out runs on the final DEF from the flow's own results folder, so that the technology
+# file finds its LEFs where it expects them. The fakerams have no layout of their own.
+$(eval $(call stamp,gds,$(RESULTS)/final.def,$(SETTINGS),$(RESULTS)/final.odb))
+$(RESULTS)/final.gds: $(STAMPS)/gds.sha | $(LOGS)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(RESULTS)/final.def $(ORFS_RESULTS)/6_final.def
+	taskset -c $(CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds $@.tmp && mv $@.tmp $@
+gds: $(RESULTS)/final.gds
 
 # FLOORPLAN CHECK
 floorplan-check: $(RESULTS)/9_repaired.odb
@@ -94,6 +111,18 @@ floorplan-check-bad: $(RESULTS)/9_repaired.odb
 	  status=$$?; grep "^FAIL" cases/bad_orientation.log; \
 	  test $$status -ne 0 && grep -q "^FAIL macro_orientation" cases/bad_orientation.log \
 	  && echo "floorplan check failed on the bad case, as it must"
+
+# The second bad case swaps RVT cells to SLVT, over the share that the specification allows.
+floorplan-check-bad-slvt: $(RESULTS)/9_repaired.odb
+	mkdir -p $(BUILD)/cases
+	cp $(RESULTS)/1_synth_figures.txt $(RESULTS)/scan_chains.txt $(BUILD)/cases/
+	cd $(BUILD) && FLOORPLAN_ODB=$(abspath $<) BAD_ODB=$(abspath $(BUILD)/cases/bad_slvt.odb) \
+	  taskset -c $(CPUS) openroad -no_init -no_splash -exit $(abspath tests/cases/floorplan_bad_slvt.tcl)
+	cd $(BUILD) && FLOORPLAN_ODB=$(abspath $(BUILD)/cases/bad_slvt.odb) taskset -c $(CPUS) \
+	  openroad -no_init -no_splash -exit $(abspath tests/floorplan_check.tcl) > cases/bad_slvt.log 2>&1; \
+	  status=$$?; grep "^FAIL" cases/bad_slvt.log; \
+	  test $$status -ne 0 && grep -q "^FAIL slvt_share" cases/bad_slvt.log \
+	  && echo "floorplan check failed on the SLVT case, as it must"
 
 # LAYOUT PICTURE
 # Units in colour over the placed database: the picture in runs/ is made by this target.
@@ -119,7 +148,37 @@ reset-x:
 reset-x-bad:
 	tests/cases/reset_x_lost_reset.sh build/cases/reset_x_lost_reset
 
-ci: signoff-bench reset-x reset-x-bad floorplan-check-bad floorplan-check signoff-early
+# POWER SOURCES
+# signoff/power_sources.toml is generated from the power grid and committed. The check target fails when the
+# committed file no longer matches the grid.
+SOURCES_ENV = ASAP7_USE_VT='$(ASAP7_USE_VT)' FLOW_HOME=$(FLOW_HOME)
+
+power-sources: $(RESULTS)/3_pdn.odb
+	cd $(BUILD) && SOURCES_FILE=$(abspath signoff/power_sources.toml) $(OPENROAD) $(abspath flow/power_sources.tcl) \
+	  > $(abspath $(LOGS))/power_sources.log 2>&1 || { tail -5 $(abspath $(LOGS))/power_sources.log; exit 1; }
+
+power-sources-check: $(RESULTS)/3_pdn.odb
+	cd $(BUILD) && SOURCES_FILE=$(abspath $(BUILD))/power_sources.toml $(OPENROAD) $(abspath flow/power_sources.tcl) \
+	  > $(abspath $(LOGS))/power_sources.log 2>&1 || { tail -5 $(abspath $(LOGS))/power_sources.log; exit 1; }
+	diff -u signoff/power_sources.toml $(BUILD)/power_sources.toml
+
+# FULL SIGN-OFF
+# The layout checks and the project's own scripts run on the final database. The design is flat, so there is
+# no timing across a hierarchy to judge.
+floorplan-check-final: $(RESULTS)/final.odb
+	cd $(BUILD) && FLOORPLAN_ODB=$(abspath $<) taskset -c $(CPUS) openroad -no_init -no_splash -exit \
+	  $(abspath tests/floorplan_check.tcl) > $(abspath $(LOGS))/floorplan_check_final.log 2>&1; \
+	  status=$$?; grep "^PASS\|^FAIL" $(abspath $(LOGS))/floorplan_check_final.log; exit $$status
+
+scan-shift: $(RESULTS)/final.odb
+	taskset -c $(CPUS) tests/scan_shift/run.sh $(RESULTS)/final.v $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift
+
+signoff-full: $(RESULTS)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+
+signoff: signoff-full power-sources-check floorplan-check-final scan-shift reset-x reset-x-bad
+
+ci: signoff-bench reset-x reset-x-bad floorplan-check-bad floorplan-check-bad-slvt floorplan-check signoff-early
 
 clean:
 	rm -rf $(BUILD)

@@ -15,14 +15,30 @@ foreach vt $::env(ASAP7_USE_VT) {
 set primary_tag [lindex $vt_tags 0]
 set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram_256x64}
 
-source $platform_dir/liberty_suppressions.tcl
-foreach tag $vt_tags {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_SS_nldm_*.lib*]
-  }
+# Stages before the clock tree read the slow corner alone. From the clock tree on, a stage sets
+# timing_corners to {slow fast} before sourcing this file, so that hold is repaired at the fast corner while
+# setup is judged at the slow one. The fakerams have one view, read at both corners under the SDC's derates.
+# Where the kit has two releases of a library (SIMPLE RVT at FF), the platform's older one is read.
+if {![info exists timing_corners]} {
+  set timing_corners {slow}
 }
-foreach master $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$master.lib
+set corner_files {slow SS fast FF typical TT}
+source $platform_dir/liberty_suppressions.tcl
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  set corner_args [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  set suffix [dict get $corner_files $corner]
+  foreach tag $vt_tags {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${suffix}_nldm_*.lib*]]
+      read_liberty {*}$corner_args [lindex $files 0]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty {*}$corner_args $platform_dir/lib/NLDM/$master.lib
+  }
 }
 
 proc read_physical_libraries {} {

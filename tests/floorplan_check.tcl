@@ -374,5 +374,26 @@ if {![file exists $chain_file]} {
 }
 verdict scan_chains [expr {![llength $problems]}] "$scan_chains [join [lrange $problems 0 9] {; }]"
 
+# THRESHOLD VOLTAGE
+# SLVT cells over every standard cell, with taps, fill and decap left out, held to the specification's 25%.
+set logic_cells 0
+set slvt_cells 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+if {$logic_cells == 0} {
+  verdict slvt_share 0 "no standard cells"
+} else {
+  set share [expr {100.0 * $slvt_cells / $logic_cells}]
+  verdict slvt_share [expr {$share <= 25.0}] [format "%.1f%% of %d cells, at most 25%%" $share $logic_cells]
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -1,0 +1,71 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] late_stages.tcl]
+open_stage 9_repaired.odb
+
+# CLOCK WIRES
+# The platform's clock estimate is 51 ohm/um, while the tree's trunks run on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# MEMORY CLOCK PINS
+# The tree builder would put the 19 macros on a tree of their own and clock them well ahead of their flops,
+# so their pins leave the clock before the tree is built and join the register tree after it.
+set memory_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend memory_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "CLOCK memory_pins_detached [llength $memory_pins]"
+
+# TREES
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets
+
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+foreach item $memory_pins {
+  lassign $item iterm root
+  attach_to_nearest_leaf $iterm $root $memory_clock_buffer
+}
+
+# LEGALISATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets now count from the mean arrival at the registers, so the SDC is read again after the tree.
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
+estimate_parasitics -placement
+report_clock_figures
+report_setup_by_clock
+report_hold_by_clock
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilisation
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin -max_utilization $repair_utilisation \
+  -max_buffer_percent $hold_buffer_percent
+
+# LEGALISATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING AFTER REPAIR
+estimate_parasitics -placement
+report_clock_figures
+report_setup_by_clock
+report_hold_by_clock
+report_vt_share
+report_worst_by_module 20
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -corner fast -fields {slew cap}
+report_design_area
+check_constrained
+
+save_stage 10_clocked.odb

@@ -1,0 +1,17 @@
+set timing_corners {slow fast}
+set clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] late_stages.tcl]
+open_stage 11_global_routed.odb
+set reports_dir [file join [file dirname $results_dir] reports]
+file mkdir $reports_dir
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports_dir/route_drc.rpt -output_maze $reports_dir/maze.log \
+  -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
+
+# ANTENNAS
+# The technology LEF has no antenna rules, so this is expected to find nothing.
+check_antennas -report_file $reports_dir/antennas.rpt
+
+save_stage 12_routed.odb

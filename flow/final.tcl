@@ -1,0 +1,29 @@
+set timing_corners {slow fast}
+set clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] late_stages.tcl]
+open_stage 12_routed.odb
+set reports_dir [file join [file dirname $results_dir] reports]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_placement -verbose
+
+# RESULTS
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage final.odb
+write_def $results_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results_dir/final.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_clock_figures
+report_setup_by_clock
+report_hold_by_clock
+report_vt_share
+report_worst_by_module 20
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -corner fast -fields {slew cap}
+report_design_area

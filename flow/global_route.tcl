@@ -1,0 +1,47 @@
+set timing_corners {slow fast}
+set clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] late_stages.tcl]
+open_stage 10_clocked.odb
+set reports_dir [file join [file dirname $results_dir] reports]
+file mkdir $reports_dir
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
+pin_access
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports_dir/congestion.rpt \
+  -verbose
+
+# TIMING ON ROUTES
+estimate_parasitics -global_routing
+report_setup_by_clock
+report_hold_by_clock
+
+# ELECTRICAL REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilisation
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin \
+  -max_utilization $repair_utilisation -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt
+
+# TIMING AFTER REPAIR
+estimate_parasitics -global_routing
+report_clock_figures
+report_setup_by_clock
+report_hold_by_clock
+report_vt_share
+report_worst_by_module 20
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
+report_design_area
+check_placement -verbose
+check_constrained
+
+save_stage 11_global_routed.odb
