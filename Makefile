@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt route final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
+.PHONY: scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt route final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
 all: gds
 
 # HASH STAMPS
@@ -170,13 +170,19 @@ floorplan-check-final: $(RESULTS)/final.odb
 	  $(abspath tests/floorplan_check.tcl) > $(abspath $(LOGS))/floorplan_check_final.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL" $(abspath $(LOGS))/floorplan_check_final.log; exit $$status
 
+# SCAN SHIFT
 scan-shift: $(RESULTS)/final.odb
 	taskset -c $(CPUS) tests/scan_shift/run.sh $(RESULTS)/final.v $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift
+
+# The bad case must fail: flops 100 and 101 of chain 5 trade places in a copy of the chain file.
+scan-shift-bad: $(RESULTS)/final.odb
+	taskset -c $(CPUS) tests/cases/scan_shift_bad_chain.sh $(RESULTS)/final.v $(RESULTS)/scan_chains.txt \
+	  $(BUILD)/cases/scan_shift_bad_chain
 
 signoff-full: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
-signoff: signoff-full power-sources-check floorplan-check-final scan-shift reset-x reset-x-bad
+signoff: signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad
 
 ci: signoff-bench reset-x reset-x-bad floorplan-check-bad floorplan-check-bad-slvt floorplan-check signoff-early
 

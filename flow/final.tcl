@@ -27,3 +27,14 @@ report_worst_by_module 20
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -corner fast -fields {slew cap}
 report_design_area
+
+# COMPARE-AND-ADVANCE LOOP
+# Each lane's key register through the compare to its own load enable and data inputs.
+set key_registers [get_cells -hierarchical -regexp {.*u_searcher\.key_q\[.*}]
+set key_gates [get_cells -hierarchical -regexp {.*u_searcher\.u_key_gate.*}]
+set key_enables [get_pins -of_objects $key_gates -filter "direction == input && is_clock == 0"]
+puts "LOOP key_registers [llength $key_registers] gate_inputs [llength $key_enables]"
+report_checks -path_delay max -from $key_registers -to $key_enables -group_path_count 3 -endpoint_path_count 1 \
+  -corner slow -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay max -from $key_registers -to $key_registers -group_path_count 3 -endpoint_path_count 1 \
+  -corner slow -format end
