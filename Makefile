@@ -77,10 +77,10 @@ $(eval $(call stage,global,global_place,5_scan.odb,6_global.odb))
 $(eval $(call stage,stitch,scan_stitch,6_global.odb,7_stitched.odb))
 $(eval $(call stage,place,detail_place,7_stitched.odb,8_placed.odb))
 $(eval $(call stage,repair,repair_timing,8_placed.odb,9_repaired.odb))
-$(eval $(call stage,cts,clock_tree,9_repaired.odb,10_clocked.odb,flow/late_stages.tcl))
-$(eval $(call stage,grt,global_route,10_clocked.odb,11_global_routed.odb,flow/late_stages.tcl))
-$(eval $(call stage,route,detail_route,11_global_routed.odb,12_routed.odb,flow/late_stages.tcl))
-$(eval $(call stage,final,final,12_routed.odb,final.odb,flow/late_stages.tcl))
+$(eval $(call stage,cts,clock_tree,9_repaired.odb,10_clocked.odb,flow/late_stages.tcl flow/late_settings.tcl))
+$(eval $(call stage,grt,global_route,10_clocked.odb,11_global_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
+$(eval $(call stage,route,detail_route,11_global_routed.odb,12_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
+$(eval $(call stage,final,final,12_routed.odb,final.odb,flow/late_stages.tcl flow/late_settings.tcl))
 
 # GDS
 # The platform's stream-out runs on the final DEF from the flow's own results folder, so that the technology

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] late_settings.tcl]
+
 # CLOCK LEAVES
 # Nets of a clock's ungated tree, found from its root through buffers and inverters. Gated branches are left
 # out, because a macro on the free-running clock must not join one.

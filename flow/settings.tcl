@@ -49,23 +49,3 @@ set place_density 0.55
 # TIMING REPAIR
 set setup_margin 50.0                ;# ps, for the clock tree's skew and routed wires
 set repair_utilisation 60            ;# percent of the core
-
-# CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_cluster_size 20
-set clock_cluster_diameter 40         ;# um
-set hold_margin 10.0                  ;# ps at the fast corner, against the 8 ps of hold uncertainty
-set hold_buffer_percent 10            ;# of the instances
-
-# GLOBAL ROUTING
-set route_setup_margin 20.0           ;# ps, for detailed routing's detours
-set routing_adjustment 0.25           ;# share of each layer's tracks kept free for detailed routing
-set congestion_iterations 50
-
-# DETAILED ROUTING
-set route_end_iteration 64
-
-# FILL
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
