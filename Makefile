@@ -137,7 +137,7 @@ layout-image: $(RESULTS)/9_repaired.odb
 SIGNOFF_CONFIG := signoff/sst_lookup.toml
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci/bench
 
 signoff-early: $(RESULTS)/9_repaired.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-ci/early

@@ -55,7 +55,8 @@ falling edge is the only race-free choice, in RTL and in netlists alike.
   reserved bytes, ``res_tkeep``, value bytes and zero padding,
   ``res_tlast``, and that a beat that has not moved stays unchanged. Every
   command must get exactly one result, and a command waiting for more than
-  60 us stops the run.
+  60 us stops the run (twice the stall while the fetch port is held in
+  ``test=backpressure``).
 * The upstream model checks each fetch request against the table image
   (block kind, offset, size from the handle, entries from the descriptor,
   destination range, sequence stepped by one per destination, no id
@@ -129,7 +130,9 @@ Runs
    * - ``test=backpressure``
      - 300 mixed commands with ``res_tready`` and ``fetch_ready`` changing
        between 0 and 100 percent, long result stalls, and gaps in the block
-       stream and the commands. Every beat is checked as above.
+       stream and the commands. Every beat is checked as above. Then a
+       lookup that must fetch behind a fetch port stalled for more than
+       65,535 cycles, whose header must report a hold of 65,535.
      - R4
    * - ``test=index``
      - Five loads back to back. A load followed at once by lookups in its
@@ -137,8 +140,16 @@ Runs
        lookups that still fetch (they see the old index, later lookups the
        new one). Flagged, early and late top-level blocks: ``BLOCK_ERROR``,
        ``INDEX_ERROR``, then ``NOT_LOADED``. Separators ``ab`` and ``b``
-       with the key ``ab 00``. 300 separators, a single separator, slots
-       that wrap, an empty table, and bad commands.
+       with the key ``ab 00``. 300 separators, of which only ten have
+       blocks behind them, so near misses keep their partition's two-byte
+       prefix. A single separator, slots that wrap, an empty table, and bad
+       commands. Partitions of 1 to 40 index entries whose separator lies
+       above the last separator of the index partition, with all-ones
+       filters. Keys between the two must give ``NOT_FOUND`` from a lane,
+       after an index search that runs past its last entry. Three
+       partitions whose index entries name blocks that upstream does not
+       hold, one a lane, looked up with keys that their filters reject:
+       ``NOT_FOUND`` with no data block fetched.
      - R3, S3, S6
    * - ``test=ahb``
      - Reset values, unmapped addresses, back-to-back reads without wait
@@ -155,7 +166,9 @@ Runs
        request ids of before the reset are used again and must get the
        right blocks. Resets after one to four configuration transfers. A
        reset during a LOAD_INDEX. ``cmd_ready`` stays low while the fabric
-       is held in reset.
+       is held in reset. A core reset with ``scan_mode`` high, which must
+       bring ``cmd_ready`` and ``blk_tready`` low one edge after ``rst_n``
+       falls, and normal traffic after it.
      - R6, R8, S1, S3, S4
    * - ``test=reset_fabric``
      - ``hresetn`` alone in mid-traffic three times, with AHB-Lite reads in
@@ -191,6 +204,31 @@ block of its own, which holds the separator and a key just above the
 separator before it. A lookup is then found only when the index search ends
 at the right entry.
 
+Coverage
+--------
+
+The coverage check of ``signoff`` counts the RTL lines and branches that the
+runs reach together, and asks for 90% of each. We measure it with
+``signoff run signoff/sst_lookup.toml --only coverage`` and read
+``coverage/uncovered.txt`` in its output folder.
+
+Before the stalled fetch port of ``test=backpressure``, the index search past
+its last entry in ``test=index`` and the ``scan_mode`` reset in
+``test=reset_core`` were added, the runs reached 99.84% of lines and 99.08%
+of branches. The points left were a hold that stops at 65,535, an index
+search that finds no entry, the reset bypass, and the two points below. The
+runs now reach 100% of both (1,260 lines and 541 branches).
+
+Two points cannot be reached and are excluded in ``signoff/sst_lookup.toml``
+with their reasons:
+
+* the default arm of the searcher's mode case, since the four-bit mode
+  register is only loaded with one of its nine named states;
+* the else arm of the top index's start check, which needs a loaded table
+  whose count is zero. A LOAD_INDEX of a zero count is a bad command, and a
+  descriptor change clears the loaded bit at the edge where a command could
+  first take the new count.
+
 Decisions
 ---------
 
@@ -218,13 +256,16 @@ the block would expect.
   measures the dispatcher's queueing instead of the lanes.
 * A LOAD_INDEX carries zero in key bits 127:40, and random bits in its key
   length field, which the interface says is ignored.
+* A lookup that holds its lane for more than 65,535 cycles must report a
+  hold of 65,535. The field cannot count further, and a count that wraps
+  would report a long hold as a short one.
 
 Not tested
 ----------
 
 * ``LANES`` other than 3, since the bench overrides no parameter (R10).
-* Scan shift and the clock gates' test enable, which the project's own
-  scan shift simulation covers.
+* Scan shift, and the clock gates' test enable outside a core reset, which
+  the project's own scan shift simulation covers.
 * A ``STICKY`` clear in the same cycle as a snapshot setting the bit, and
   reads of the counters in the cycle they change. Neither can be placed
   from the ports.

@@ -1,4 +1,4 @@
-include = "signoff/sst_lookup.limits.toml"
+include = ["signoff/sst_lookup.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -69,3 +69,14 @@ reason = "table descriptors held by the fabric from the request until the acknow
 scheme = "qualified"
 from = ["u_status_sync.hold_sticky_q", "u_status_sync.hold_lookups_q", "u_status_sync.hold_found_q"]
 reason = "status snapshot held by the core from the request until the acknowledge falls, and taken under the synchronised request"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "block_searcher"
+text = ["default: begin"]
+reason = "mode is a four-bit register of nine states that is only ever loaded with a named state, so no other code occurs"
+
+[[coverage.exclude]]
+module = "top_index"
+text = ["end else if (!loaded_q[cmd_q.lookup.table_id]) begin"]
+reason = "the else arm needs a loaded table whose count is zero. A LOAD_INDEX of a zero count is a bad command, and a descriptor change clears the loaded bit at the edge where a command could first take the new count."

@@ -8,6 +8,7 @@ module sst_lookup_tb;
   localparam real CORE_RESET_NS     = 40.0;
   localparam int  FABRIC_RESET_HCLK = 4;
   localparam int  HOLD_LIMIT        = 128;
+  localparam int  HOLD_SATURATED    = 65535;   // the header's 16-bit hold field does not wrap
 
   // PORTS
   logic         clk;
@@ -1462,6 +1463,26 @@ module sst_lookup_tb;
     foreach (items[i]) wait_for(items[i]);
     check_counters("backpressure");
     check_sticky("backpressure");
+
+    // hold past its field's range
+    // The reload drops every resident block, so the lookup fetches and holds its lane for the whole stall.
+    begin
+      command stalled;
+      load_table(0, contents[0].top_offset, "before the long stall");
+      fetch_ready_percent = 0;
+      command_timeout_ns = 2.0 * HOLD_SATURATED * clk_period;
+      stalled = make_lookup(0, any_key(contents[0]));
+      send(stalled);
+      repeat (HOLD_SATURATED + 500) @(posedge clk);
+      if (stalled.done) fail("a lookup finished while the fetch port was stalled");
+      fetch_ready_percent = 100;
+      wait_for(stalled);
+      command_timeout_ns = 60000.0;
+      if (!(stalled.status == STATUS_FOUND && stalled.hold == HOLD_SATURATED))
+        fail($sformatf("lookup behind a stalled fetch port: %s with a hold of %0d", status_name(stalled.status),
+                       stalled.hold));
+    end
+    check_counters("long stall");
   endtask
 
   task automatic run_index();
@@ -1608,11 +1629,19 @@ module sst_lookup_tb;
     if (items[0].status != STATUS_FOUND) fail("the key ab00 did not reach the partition of separator b");
 
     // the wide table and the wrapping table
+    // A near key that leaves its two-byte prefix falls behind a separator with no blocks, whose fetch upstream
+    // could not answer, so it is replaced by the prefix alone.
     items = {};
     foreach (wide.partitions[p])
       if (wide.partitions[p].blocks.size() > 0) begin
+        key_t near;
+        key_t source;
         items.push_back(make_lookup(4, wide.partitions[p].pairs[$urandom_range(5, 0)].key));
-        items.push_back(make_lookup(4, near_key(wide.partitions[p].pairs[$urandom_range(5, 0)].key)));
+        source = wide.partitions[p].pairs[$urandom_range(5, 0)].key;
+        near = near_key(source);
+        if (!(near.len >= 2 && near.data[15:0] == source.data[15:0]))
+          near = key_of(source.data[7:0], source.data[15:8]);
+        items.push_back(make_lookup(4, near));
       end
     items.push_back(make_lookup(4, key_of(1, 44)));
     items.push_back(make_lookup(4, key_of(8'hff)));
@@ -1681,6 +1710,91 @@ module sst_lookup_tb;
     for (int kind = 0; kind < 12; kind++) items.push_back(make_bad(kind));
     run_all(items);
     check_sticky("bad commands");
+
+    // index search past its last entry
+    // Each partition separator lies above the last separator of its index partition, so keys between the two
+    // pass the top-level search. All-ones filters keep the filter test from ending these lookups first.
+    begin
+      table_content beyond;
+      int sizes[$];
+      sizes = '{1, 2, 3, 8, 9, 40};
+      writer = new(model.files[6], 16);
+      foreach (sizes[p]) begin
+        block_info blocks[$];
+        key_t block_separators[$];
+        for (int b = 0; b < sizes[p]; b++) begin
+          kv_list block_pairs;
+          for (int k = 0; k < 2; k++)
+            block_pairs.push_back(make_pair(key_of(8'h20 + p, b, 2 * k + 1), random_bytes($urandom_range(40, 0))));
+          blocks.push_back(writer.add_data_block(block_pairs, $urandom_range(2, 1)));
+          block_separators.push_back(block_pairs[1].key);
+        end
+        void'(writer.add_partition(blocks, block_separators, key_of(8'h20 + p, 8'hff, 8'hff), 1));
+      end
+      void'(writer.add_top_index());
+      beyond = writer.content;
+      install_table(6, beyond, 340);
+
+      items = {};
+      foreach (beyond.partitions[p]) begin
+        kv_list partition_pairs;
+        key_t last;
+        partition_pairs = beyond.partitions[p].pairs;
+        last = partition_pairs[partition_pairs.size() - 1].key;
+        items.push_back(make_lookup(6, key_append(last, 8'h00)));
+        items.push_back(make_lookup(6, key_of(8'h20 + p, 8'hff)));
+        items.push_back(make_lookup(6, beyond.partitions[p].separator));
+        items.push_back(make_lookup(6, last));
+        items.push_back(make_lookup(6, partition_pairs[$urandom_range(partition_pairs.size() - 1, 0)].key));
+      end
+      run_all(items);
+      for (int i = 0; i < items.size(); i += 5)
+        for (int k = 0; k < 3; k++)
+          if (!(items[i + k].status == STATUS_NOT_FOUND && items[i + k].lane < lanes))
+            fail($sformatf("%s past the index partition's last entry gave %s in lane %0d",
+                           command_text(items[i + k]), status_name(items[i + k].status), items[i + k].lane));
+    end
+
+    // filter misses fetch no data block
+    // The index entries of these partitions name blocks that upstream does not hold, so a data fetch fails the
+    // run. The three partitions are looked up at once after a drain, so that each takes a lane of its own.
+    begin
+      table_content unstored;
+      int lane_used[int];
+      writer = new(model.files[5], 16);
+      for (int p = 0; p < 3; p++) begin
+        kv_list partition_pairs;
+        key_t block_separators[$];
+        bytes_t handles[$];
+        for (int k = 0; k < 24; k++)
+          partition_pairs.push_back(make_pair(key_of(8'h40 + p, 8 * k + 1), random_bytes(4)));
+        for (int b = 0; b < 3; b++) begin
+          block_separators.push_back(b == 2 ? key_of(8'h40 + p, 8'hff) : key_of(8'h40 + p, 64 * (b + 1)));
+          handles.push_back(handle_bytes((longint'('h3e0000) + 4 * p + b) * PAGE_BYTES, 600));
+        end
+        void'(writer.add_partition_layout(layout_block(index_entries(block_separators, handles)), partition_pairs,
+                                          block_separators[2], 0));
+      end
+      void'(writer.add_top_index());
+      unstored = writer.content;
+      install_table(5, unstored, 420, 0);
+      drain();
+
+      items = {};
+      while (items.size() < 30) begin
+        partition_info partition;
+        key_t key;
+        partition = unstored.partitions[items.size() % 3];
+        key = key_of(8'h40 + items.size() % 3, $urandom_range(254, 0), $urandom_range(255, 0));
+        if (!filter_passes(partition.filter, key)) items.push_back(make_lookup(5, key));
+      end
+      run_all(items);
+      foreach (items[i]) begin
+        if (items[i].status != STATUS_NOT_FOUND) fail($sformatf("filter miss %s", command_text(items[i])));
+        lane_used[items[i].lane] = 1;
+      end
+      if (lane_used.size() != (lanes < 3 ? lanes : 3)) fail($sformatf("three new partitions ran in %0d lanes", lane_used.size()));
+    end
     check_counters("index");
   endtask
 
@@ -1925,6 +2039,35 @@ module sst_lookup_tb;
     run_command(first);
     if (first.status != STATUS_NOT_LOADED) fail("lookup with the reset descriptors");
     check_counters("reset_core");
+
+    // reset through scan_mode
+    // scan_mode takes rst_n past the synchroniser, so the core is in reset after one edge. It rises with rst_n
+    // and falls before it, so that no clock gate is forced open while the core runs.
+    install_table(0, contents[0], 0);
+    drain();
+    @(negedge clk);
+    if (!(cmd_ready && blk_tready)) fail("cmd_ready or blk_tready low before the scan-mode reset");
+    #(clk_period * 0.3);
+    scan_mode = 1;
+    fork
+      assert_core_reset(CORE_RESET_NS);
+      begin
+        @(negedge clk);
+        if (cmd_ready || blk_tready) fail("scan_mode: the core was not in reset one edge after rst_n fell");
+        repeat (4) @(negedge clk);
+        scan_mode = 0;
+      end
+    join
+    first = make_lookup(0, any_key(contents[0]));
+    send(first);
+    wait_command_ready(2000.0, "after a scan-mode reset");
+    expect_status(first, STATUS_NOT_LOADED, "first command after a scan-mode reset");
+    load_table(0, contents[0].top_offset, "after a scan-mode reset");
+    items = {};
+    for (int i = 0; i < 20; i++) items.push_back(make_lookup(0, any_key(contents[0])));
+    run_all(items);
+    foreach (items[i]) if (items[i].status != STATUS_FOUND) fail("lookup after a scan-mode reset");
+    check_counters("after a scan-mode reset");
   endtask
 
   task automatic run_reset_fabric();

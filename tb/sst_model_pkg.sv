@@ -204,6 +204,20 @@ package sst_model_pkg;
     return block;
   endfunction
 
+  // six probe bits of the key's line in a filter partition
+  function automatic bit filter_passes(block_image filter, key_t key);
+    logic [31:0] hash;
+    hash = filter_hash(key);
+    for (int i = 0; i < 6; i++) begin
+      int bit_number;
+      byte unsigned line_byte;
+      bit_number = filter_probe(hash, i);
+      line_byte = filter.at(64 * filter_line(hash) + bit_number / 8);
+      if (line_byte[bit_number % 8] == 1'b0) return 0;
+    end
+    return 1;
+  endfunction
+
   class table_image;
     block_image blocks[longint];   // by byte offset in the table file
 
@@ -1011,7 +1025,6 @@ package sst_model_pkg;
       block_image data;
       block_reader index_reader;
       block_reader data_reader;
-      logic [31:0] hash;
       bit filter_pass;
       int index_status;
       longint block_offset;
@@ -1038,15 +1051,7 @@ package sst_model_pkg;
       end
 
       // the filter test and the index search overlap, so a filter miss may also meet a corrupt index partition
-      hash = filter_hash(key);
-      filter_pass = 1;
-      for (int i = 0; i < 6; i++) begin
-        int bit_number;
-        byte unsigned line_byte;
-        bit_number = filter_probe(hash, i);
-        line_byte = filter.at(64 * filter_line(hash) + bit_number / 8);
-        if (line_byte[bit_number % 8] == 1'b0) filter_pass = 0;
-      end
+      filter_pass = filter_passes(filter, key);
       index_reader = new(index, int'(word[19:8]) + 1, 1);
       index_status = index_reader.search_index(key, block_offset, block_size);
       if (!filter_pass) begin
