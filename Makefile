@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt route final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
+.PHONY: layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt route final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
 all: gds
 
 # HASH STAMPS
@@ -133,6 +133,12 @@ layout-image: $(RESULTS)/9_repaired.odb
 	  taskset -c $(CPUS) openroad -no_init -no_splash -exit $(abspath flow/layout_boxes.tcl) > $(abspath $(LOGS))/layout_image.log 2>&1
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/layout_boxes.txt runs/layout.png
 
+# The routed picture of the full run, from the final database.
+layout-image-final: $(RESULTS)/final.odb
+	cd $(BUILD) && LAYOUT_ODB=$(abspath $<) LAYOUT_BOXES=$(abspath $(BUILD)/layout_boxes_final.txt) \
+	  taskset -c $(CPUS) openroad -no_init -no_splash -exit $(abspath flow/layout_boxes.tcl) > $(abspath $(LOGS))/layout_image_final.log 2>&1
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/layout_boxes_final.txt runs/f1_layout.png
+
 # SIGNOFF AND OWN CHECKS
 SIGNOFF_CONFIG := signoff/sst_lookup.toml
 
@@ -141,6 +147,10 @@ signoff-bench:
 
 signoff-early: $(RESULTS)/9_repaired.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-ci/early
+
+# The sign-off bench runs at the default lane count, and this one at four lanes.
+bench-lanes:
+	taskset -c $(CPUS) tests/lanes/run.sh 4 build/lanes4
 
 reset-x:
 	tests/reset_x/run.sh build/reset_x
@@ -182,7 +192,7 @@ scan-shift-bad: $(RESULTS)/final.odb
 signoff-full: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
-signoff: signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad
+signoff: signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad bench-lanes
 
 ci: signoff-bench reset-x reset-x-bad floorplan-check-bad floorplan-check-bad-slvt floorplan-check signoff-early
 

@@ -95,8 +95,9 @@ First review
        destinations, more than a 4-bit field.
      - low
      - A 5-bit destination in the 8-bit request id.
-     - request id layout in :doc:`interface`; a bench run at ``LANES`` of
-       4 has not been made
+     - request id layout in :doc:`interface`, and ``tests/lanes/run.sh 4``
+       (``make bench-lanes``), which runs the workload, index and review
+       runs with ``LANES`` at 4
    * - R11
      - A lookup whose lane is busy goes to another lane, which evicts and
        refetches, and throughput falls far below the target.
@@ -115,7 +116,8 @@ First review
        on a frozen clock tree with no slack left.
      - medium
      - The base holds that loop to 40 ps of setup slack at SS.
-     - path report of the loop in ``runs/``
+     - the loop's path report in the final stage's log, with the routed
+       figure in ``runs/f1_first_pass.rst``
    * - R14
      - Columns fill the core width and a 2 um margin makes the die 1.98
        to 1.

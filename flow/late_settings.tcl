@@ -9,7 +9,7 @@ set hold_buffer_percent 25            ;# of the instances; the fakeram inputs ne
 # GLOBAL ROUTING
 set route_setup_margin 20.0           ;# ps, for detailed routing's detours
 set routing_adjustment 0.25           ;# share of each layer's tracks kept free for detailed routing
-set congestion_iterations 50
+set congestion_iterations 10
 
 # DETAILED ROUTING
 set route_end_iteration 64

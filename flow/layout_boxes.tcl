@@ -10,7 +10,7 @@ puts $out "die [expr {[$die xMin] / double($micron)}] [expr {[$die yMin] / doubl
 # INSTANCES BY UNIT
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isFiller] || [regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
     continue
   }
   set name [$inst getName]
