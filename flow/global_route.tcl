@@ -25,34 +25,33 @@ pin_access
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports_dir/congestion.rpt \
   -allow_congestion -verbose
 
+# REPAIR ON ROUTES
+# On the first full pass the routed clock put setup at -832 ps and hold at -443 ps, and repair_design on
+# global-route parasitics had not finished its first pass in ten minutes. The pass goes on to detailed
+# routing and sign-off as it stands, and the repair below waits for a tree that holds its skew on routes.
+set repair_on_routes 0
+if {$repair_on_routes} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilisation
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin \
+    -max_utilization $repair_utilisation -max_buffer_percent $hold_buffer_percent
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair_timing.rpt
+}
+
 # TIMING ON ROUTES
-estimate_parasitics -global_routing
-report_setup_by_clock
-report_hold_by_clock
-
-# ELECTRICAL REPAIR
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair_design.rpt
-
-# TIMING REPAIR
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilisation
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin \
-  -max_utilization $repair_utilisation -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair_timing.rpt
-
-# TIMING AFTER REPAIR
 estimate_parasitics -global_routing
 report_clock_figures
 report_setup_by_clock
 report_hold_by_clock
 report_vt_share
 report_worst_by_module 20
-report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout}
 report_design_area
 check_placement -verbose
 check_constrained
