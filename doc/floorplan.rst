@@ -226,8 +226,12 @@ for V8), because the default arrays break the cut spacing rules.
 Clocks
 ------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7. The tree is not
-built yet, and run P3 timed with ideal clocks. We intend it as follows.
+Signals are routed on M2 to M7 and clocks on M4 to M7. The trees are built
+by ``clock_tree_synthesis`` from LVT buffers (BUFx4, BUFx8 and BUFx12f)
+with the clock wires estimated on M5. The macros' clock pins are taken off
+the clock before the tree is built, and each then gets a BUFx12f beside
+its pin, driven from the net above the nearest register leaf. The intent
+and what run F1 found are below.
 
 * ``clk`` enters at the north over the shared channel and reaches about
   12,700 flops, 45 clock gates and the 19 macros. The memories' clock pins
@@ -241,6 +245,14 @@ built yet, and run P3 timed with ideal clocks. We intend it as follows.
 * ``hclk`` enters at the north and stays in the shared channel, with
   ``ahb_regs`` and the fabric halves of ``config_sync`` and
   ``status_sync``.
+
+In run T1 the builder treated the 48 clock gates as macro sinks and padded
+the free register tree by about 150 ps to meet them, so core registers
+arrived 357 to 565 ps after the edge at SS, and the port registers were -42
+to +48 ps (``clk``) and -9 to +124 ps (``dma_clk``) from their means. The
+leaf balance in ``runs/t1_tree_balance.patch`` brings every port register
+within 30 ps and is not applied yet. On routes in run F1, one net of the
+gates' trunk took 240 ps, so the trunk needs buffers at a shorter distance.
 
 Scan
 ----

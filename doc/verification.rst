@@ -263,7 +263,12 @@ the block would expect.
 Not tested
 ----------
 
-* ``LANES`` other than 3, since the bench overrides no parameter (R10).
+* ``LANES`` other than 3 in the sign-off bench, which overrides no
+  parameter. ``tests/lanes/run.sh 4`` builds a copy of the bench with
+  ``LANES`` at 4 and runs the workload, index and review runs (R10). Its
+  first run failed the index run's count of lanes in use, which assumed as
+  many partitions as lanes; the check now allows for three partitions on
+  four lanes, and all three runs pass (run L4).
 * Scan shift, and the clock gates' test enable outside a core reset, which
   the project's own scan shift simulation covers.
 * A ``STICKY`` clear in the same cycle as a snapshot setting the bit, and
@@ -278,3 +283,24 @@ Not tested
 * The fairness of the fetch arbiter, which the specification does not give.
 * The floorplan cases R12 to R14 and the loop's slack (R13), which belong
   to the flow.
+
+Own scripts
+-----------
+
+These run on the final database and netlist in ``make signoff``, and each
+was seen to fail on a bad input.
+
+* ``tests/scan_shift/run.sh`` shifts every chain on its own clock with
+  ``scan_en`` and ``scan_mode`` high, in Verilator over cell models that
+  Yosys builds from the kit's typical Liberty, and checks each
+  ``scan_out`` after exactly the chain's length (with the inversions of the
+  QN-only scan flops) and each flop's place in the chain file. On the
+  repaired netlist all 16 chains passed in 84 s. Its bad case swaps two
+  flops of chain 5 in the chain file and must fail at bit 100. It is
+  two-state and zero-delay, so it shows no unknowns and no shift hold,
+  which timing covers.
+* ``tests/reset_x/run.sh`` is the four-state reset check in Icarus, with a
+  bad case that removes one reset.
+* ``tests/floorplan_check.tcl`` holds the database to the floorplan and
+  scan rules, utilization and the SLVT share, with bad cases for a macro's
+  orientation and for an SLVT share over 25%.

@@ -1,0 +1,98 @@
+Run F1: first full pass
+=======================
+
+Run F1 took commit ``48331e3`` from synthesis through the clock trees,
+global routing and detailed routing with every miss left in, as the
+baseline that closure works from. Synthesis through timing repair and the
+tree ran at 8 threads on cores 0 to 7, routing at 14 threads on cores 0 to
+13. The placed stages repeat run P4 exactly (+43.7 ps on clk after repair).
+
+Clock trees
+-----------
+
+The 19 macro clock pins leave the clock before ``clock_tree_synthesis`` and
+each gets a BUFx12f beside its pin after it (run T1 has the variants). The
+tree stage then repairs setup at SS and hold at FF over placement
+parasitics::
+
+    [INFO RSZ-0032] Inserted 7235 hold buffers.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    TIMING clk     setup worst_slack_ps 11.3 tns_ps 0.0 violating_endpoints 0
+    TIMING clk     hold worst_slack_ps -88.4 tns_ps -4385.3 violating_endpoints 232
+    TIMING dma_clk hold worst_slack_ps -64.6 tns_ps -524.9 violating_endpoints 15
+    CELLS standard_cells 100170
+    CELLS share_SLVT_pct 12.8
+
+A first attempt stopped at the 10% buffer cap (RSZ-0060, 9,445 buffers,
+-122.8 ps left), so the cap is now 25% of the instances. Most of the hold
+buffers sit on the fakeram inputs, which need 50 ps of hold, and on scan-in
+pins between neighbours clocked up to 150 ps apart.
+
+Global routing
+--------------
+
+The first global route ran 25 of its 50 overflow iterations in 25 minutes
+and was stopped. The second restarted its overflow loop after dropping each
+clock net's non-default rule (GRT-0273), about ten minutes a net, and was
+stopped too. The 123 rules are now removed before routing, the loop ends
+after 10 iterations, and routing goes on through the overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1445116        369257           25.55%             2 /  0 / 53
+    M4             1452741        325276           22.39%             3 /  0 / 184
+    M6             1396193        423559           30.34%             2 /  0 / 587
+    Total          9247999       2468047           26.69%             9 /  3 / 832
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Of the 828 overflowed edges' overflow, 748 lie in the shared channel's upper
+half (x 200 to 250 um, y 100 to 200 um), all horizontal, where the
+command and result pins of the north edge, the top index's separator
+memories and the parts of every lane that left their channels meet.
+
+Timing on global-route parasitics, both corners::
+
+    TIMING clk     setup worst_slack_ps -831.6 tns_ps -325214.0 violating_endpoints 1647
+    TIMING dma_clk setup worst_slack_ps 39.7 tns_ps 0.0 violating_endpoints 0
+    TIMING hclk    setup worst_slack_ps 632.3 tns_ps 0.0 violating_endpoints 0
+    TIMING clk     hold worst_slack_ps -442.9 tns_ps -373447.8 violating_endpoints 4282
+    TIMING dma_clk hold worst_slack_ps -182.0 tns_ps -14927.2 violating_endpoints 425
+
+The worst setup path starts at lane 0's searcher ``handle[7]``, whose flop
+drives 61 fF at a 689 ps slew, and whose clock comes 240 ps late from one
+net of the clock gates' trunk (``clkbuf_1_0_0_clk``), which the tree builder
+had sized against the M5 estimate. Lane 0 holds the worst 391 endpoints:
+the picture shows most of it placed in lane 1's channel and in the shared
+channel, while its own channel is nearly empty.
+
+``repair_design`` on global-route parasitics had not finished its first pass
+after ten minutes, so the pass skips repair on routes and goes to detailed
+routing as it stands.
+
+Detailed routing
+----------------
+
+Detailed routing at 14 threads took 18 minutes and up to 40 GB for its
+first iteration, which ended with about 42,000 violations; the second
+iteration was at 16,970 with 80% done when this record was written. The
+run went on after this landing; its outcome, the GDS and the sign-off run
+are not part of this record.
+
+Three classes of violation
+--------------------------
+
+1. Placement. The lanes leave their channels (lane 0 in lane 1's channel,
+   all three in the shared channel), which gives the long lane wires behind
+   the -832 ps setup and most of the 832 overflow in the shared channel.
+2. The clock tree on routes. The gates' subtrees are balanced coarsely and
+   the gates' trunk is long, so skew reads 626 ps for setup on routes, and
+   port registers were -42 to +48 ps (clk) and -9 to +124 ps (dma_clk) from
+   the mean at the tree stage.
+3. Hold. 4,282 endpoints at FF on routes (-443 ps), after 7,235 hold
+   buffers: fakeram inputs, scan-in pins between neighbours and input
+   ports, made worse by the skew of the second class.
+
+Unrepaired slews (a flop at 689 ps) and the scan enable, one buffer to
+13,709 pins, will also show as electrical misses.
+
+Not run at this landing: the end of detailed routing, fill, the GDS, the
+sign-off run, the scan shift simulation on the final netlist, and IR.
