@@ -71,11 +71,25 @@ routing as it stands.
 Detailed routing
 ----------------
 
-Detailed routing at 14 threads took 18 minutes and up to 40 GB for its
-first iteration, which ended with about 42,000 violations; the second
-iteration was at 16,970 with 80% done when this record was written. The
-run went on after this landing; its outcome, the GDS and the sign-off run
-are not part of this record.
+The first detailed route at 14 threads took 18 minutes and up to 40 GB for
+its first iteration, which ended with about 42,000 violations. It would not
+have finished with sign-off inside the session, so it was stopped in its
+second iteration and restarted with a cap (``-droute_end_iter 3``, which
+runs iterations 0 to 3). That run took 60 minutes (peak 42.8 GB)::
+
+    iteration 2: [INFO DRT-0199]   Number of violations = 9019.
+    iteration 3: [INFO DRT-0199]   Number of violations = 2135.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     81      0     52      0      7      0      2      0
+    EOL                  0     50      0     67      0     67      0     18      0      3      0      0
+    Metal Spacing        3     48      0    152      0     56      0     13      0      3      0      0
+    Short                0    212     10    142      3    123      0     21      1     11      0      1
+    eolKeepOut           0    237      0    232      0    355      0     75      0     15      0      3
+    Total wire length = 1425807 um.
+    Total number of vias = 1229607.
+
+The violations fell by three quarters in the last iteration, so more
+iterations would have gone on lowering them; the first pass keeps them.
 
 Three classes of violation
 --------------------------

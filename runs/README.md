@@ -22,7 +22,8 @@ netlist; area is standard cells and macros after the stage.
 | T1 | `f650d1b` | clock tree variants, before repair | | | -148.9 ps, 5,748 endpoints (flow's tree); 4,323 with the leaf balance | | | | | [t1_tree_study.rst](t1_tree_study.rst) |
 | C1 | `2b0ffdb` | bench, coverage, mutants | | | | | | | | coverage 100% lines and branches; 24 of 30 and 15 of 20 caught; lookup_mps 23.56, lane_hold_max 126 |
 | L4 | `48331e3` | bench at LANES = 4 (`tests/lanes`) | | | | | | | | workload, index and review pass |
-| F1 | `48331e3` + capped detailed routing | clock tree | +11.3 | 0 | -88.4 ps, 232 endpoints (FF, placement parasitics) | | | 100,170 standard cells | 39,969 | [f1_first_pass.rst](f1_first_pass.rst) |
+| F1 | `48331e3`, routing at `d320e1e` | clock tree | +11.3 | 0 | -88.4 ps, 232 endpoints (FF, placement parasitics) | | | 100,170 standard cells | 39,969 | [f1_first_pass.rst](f1_first_pass.rst) |
 | F1 | | global route | -831.6 | -325.2 | -442.9 ps, 4,282 endpoints | 832 | | | | as above |
+| F1 | | detailed route, 4 iterations | | | | | 2,135 router violations | | | as above |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
