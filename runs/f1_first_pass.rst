@@ -91,6 +91,10 @@ runs iterations 0 to 3). That run took 60 minutes (peak 42.8 GB)::
 The violations fell by three quarters in the last iteration, so more
 iterations would have gone on lowering them; the first pass keeps them.
 
+The router was still in its post-processing (DRT-0180) 18 minutes after
+the last iteration, at the end of the session, so ``12_routed.odb`` was not
+written.
+
 Three classes of violation
 --------------------------
 
@@ -108,5 +112,5 @@ Three classes of violation
 Unrepaired slews (a flop at 689 ps) and the scan enable, one buffer to
 13,709 pins, will also show as electrical misses.
 
-Not run at this landing: the end of detailed routing, fill, the GDS, the
-sign-off run, the scan shift simulation on the final netlist, and IR.
+Not run: the routed database's save, fill, the GDS, the sign-off run, the
+scan shift simulation on the final netlist, power and IR.

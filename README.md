@@ -24,9 +24,10 @@ The design is **not signed off**. Run F1 took the design through the clock
 trees, global routing and detailed routing for the first time, with the
 misses left in so that closure can work from them: 2,135 router violations
 after four detailed-routing iterations, 832 global-route overflow, and
-setup and hold far from met on routes. Fill, the GDS and the whole
-`signoff` run had not finished when this was written, so no sign-off check
-after placement has a verdict yet. `runs/README.md` lists the runs behind the figures, and
+setup and hold far from met on routes. The router was still in its post-processing
+after its last iteration when this was written, so the routed database,
+fill, the GDS and the whole `signoff` run are not made yet, and no sign-off
+check after placement has a verdict. `runs/README.md` lists the runs behind the figures, and
 `signoff/pending` every open item with its figure.
 
 **RTL freeze.** The RTL is frozen as of commit `5888d76`, the last commit
