@@ -6,6 +6,14 @@ open_stage 12_routed.odb
 set reports_dir [file join [file dirname $results_dir] reports]
 
 # FILL
+# Each threshold voltage has its own implant, so the fillers and decaps of every flavour in use are given, or the
+# filler placement stops at the first row gap between cells of a flavour it has none of (DPL-0050).
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${master}_ASAP7_75t_$tag
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_supplies
@@ -18,7 +26,13 @@ write_def $results_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results_dir/final.v
 
 # TIMING ON EXTRACTED WIRES
+# Run F1's report, timed straight after extract_parasitics with two corners defined, read +110 ps of setup on
+# clk where sign-off read -892 ps at SS. The extraction is now written out and read back for each corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $results_dir/final.spef
+}
 report_clock_figures
 report_setup_by_clock
 report_hold_by_clock

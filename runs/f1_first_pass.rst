@@ -92,8 +92,15 @@ The violations fell by three quarters in the last iteration, so more
 iterations would have gone on lowering them; the first pass keeps them.
 
 The router was still in its post-processing (DRT-0180) 18 minutes after
-the last iteration, at the end of the session, so ``12_routed.odb`` was not
-written.
+the last iteration, at the end of that session, so ``12_routed.odb`` was not
+written. The route stage ran again in the next session (same four
+iterations, same 2,135 violations, 61 minutes, peak 43.0 GB). The
+post-processing and the stage's ``check_antennas`` then took 42 minutes
+together on one thread. A stack sample during it
+(``gdb -batch -ex "thread apply all bt"``) showed that thread in the
+antenna checker's ``wiresToPolygonSetMap``; the scan enable's one net of
+13,709 pins is the likely cause, and run F2 buffers it in placement. The
+check found nothing, as the kit has no antenna rules.
 
 Three classes of violation
 --------------------------
@@ -112,5 +119,48 @@ Three classes of violation
 Unrepaired slews (a flop at 689 ps) and the scan enable, one buffer to
 13,709 pins, will also show as electrical misses.
 
-Not run: the routed database's save, fill, the GDS, the sign-off run, the
-scan shift simulation on the final netlist, power and IR.
+Final stage, GDS and sign-off
+-----------------------------
+
+The final stage first stopped in filler placement (``DPL-0050 No fillers
+found for RVTN``): each threshold voltage has its own implant, and only the
+LVT fillers were given. With every flavour's fillers and decaps it placed
+187,698 fill cells, and the platform's stream-out wrote the GDS.
+
+The stage's own timing report on the extraction, taken straight after
+``extract_parasitics`` with both corners defined, read +110.4 ps of setup on
+clk, where sign-off read -892 ps at SS. The final stage now writes the
+SPEF and reads it back for each corner; the figures below are sign-off's.
+
+``make -k signoff`` ran ``signoff run signoff/sst_lookup.toml -j 7 --record``
+on cores 8 to 14. It was stopped after 40 minutes, before drc, mutants,
+rtl, goals and the record had reported, because detailed routing of run F2
+had started beside it and the two would have outgrown the machine's 47 GB.
+What had reported (``signoff 1.6d``):
+
+* passed: lock, design, coverage, bench, constrained, exceptions, sdc;
+* failed only because their pending rows no longer had anything under them:
+  antenna, size, placement, grid, equiv, power, parasitics, corners, macros,
+  gatesim;
+* structure: ``ahb_hresp`` is a constant output, and 16 AHB-Lite inputs are
+  unread (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, 13 write-data bits). Each
+  is by the specification and now has an ``[[allow]]`` entry with its
+  reason;
+* crossings: the shift-mode entry for ``rst_n`` matched nothing, since
+  sign-off does not search the shift mode. It is removed;
+* slack: setup at SS -892.3 ps (1,746 of 30,708 endpoints), at TT -422.2 ps;
+  hold at FF -419.3 ps (4,393 endpoints), worst on scan-in pins between the
+  dispatcher and lane 1; output hold -44.9 ps at FF on 66 of 694 outputs;
+* clocks: port registers up to 336 ps from the mean on clk at SS (806 of
+  1,257 over 58.8 ps) and 232 ps on dma_clk (312 of 576 over 50 ps);
+  clock-pin slew up to 414.6 ps at TT (380 pins over 60 ps);
+* electrical: slew up to 355.7 ns on scan-enable pins (17,218 pins over at
+  SS), and 70 pins over 46.08 fF;
+* ir: 3.65% on VDD (25.5 mV) and 4.37% on VSS (30.6 mV), against 3%, worst
+  at a dma_clk buffer at (311.7, 100.2) um; the lowest M1 voltages cluster
+  round the east through-bus band and the through bus's clock buffers at
+  mid-height;
+* lvs: 174 shorts, from the router's unresolved violations;
+* routing: 2,064 markers in sign-off's own check.
+
+Not run in F1: the scan shift simulation on the final netlist.
