@@ -24,6 +24,7 @@ puts "CLOCK memory_pins_detached [llength $memory_pins]"
 # TREES
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
   -repair_clock_nets
 
 set memory_clock_buffer BUFx12f_ASAP7_75t_L

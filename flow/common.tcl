@@ -92,6 +92,30 @@ proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# LANE REGIONS
+# The lane regions guide global placement alone. The legalizer failed on them (DPL-0017, or with a wide search
+# it moved the cells to the regions' edges for 51% more wire), so they go before the first legalisation, and
+# the lanes' cells then move only as far as legalisation takes them.
+proc release_lane_regions {} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach group [$block getGroups] {
+    if {![string match lane* [$group getName]]} {
+      continue
+    }
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr released
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+  }
+  puts "REGION lane_cells_released $released"
+}
+
 # SUPPLY CHECK
 proc check_supplies {} {
   set open {}

@@ -1,10 +1,19 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 7_stitched.odb
 
+# LANE REGIONS
+release_lane_regions
+
+# SCAN ENABLE
+# Case analysis holds the scan enable at 0, and buffer_ports and repair_design pass over a constant input, which
+# left one buffer driving its 13,709 pins in run F1. The case analysis is lifted for port buffering and electrical
+# repair, and comes back with the SDC after them.
+unset_case_analysis [get_ports scan_en]
+
 # PORT BUFFERS
-# buffer_ports passes over inputs under case analysis, so the scan controls get theirs by insert_buffer.
+# buffer_ports passes over inputs under case analysis, so the scan mode gets its buffer by insert_buffer.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
-foreach port {scan_en scan_mode} {
+foreach port {scan_mode} {
   insert_buffer -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] -buffer_cell BUFx2_ASAP7_75t_$primary_tag \
     -buffer_name ${port}_buffer
 }
@@ -12,6 +21,7 @@ foreach port {scan_en scan_mode} {
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+read_sdc $project_dir/constraints/func.sdc
 
 # LEGALISATION
 global_connect

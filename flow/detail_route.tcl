@@ -7,10 +7,10 @@ set reports_dir [file join [file dirname $results_dir] reports]
 file mkdir $reports_dir
 
 # DETAILED ROUTE
-# The first full pass routes through the global router's overflow and stops after three iterations, so
-# that the routed database and its violations reach sign-off in the time of one session.
-set first_pass_iterations 3
-detailed_route -output_drc $reports_dir/route_drc.rpt -output_maze $reports_dir/maze.log \
+# The pass routes through the global router's overflow and stops after iteration 8, so that the routed
+# database and its violations reach sign-off in the time of one session (run F1 stopped after iteration 3).
+set first_pass_iterations 8
+detailed_route -output_drc $reports_dir/route_drc.rpt \
   -droute_end_iter [expr {min($route_end_iteration, $first_pass_iterations)}] -drc_report_iter_step 1 -verbose 1
 
 # ANTENNAS

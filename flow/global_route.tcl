@@ -9,6 +9,7 @@ file mkdir $reports_dir
 # CLOCK NET RULES
 # The tree's nets carry a non-default rule. Under overflow the router drops those rules one net at a time
 # and restarts its overflow loop after each (GRT-0273, about ten minutes a net here), so they go first.
+set over_macro_adjustment 0.10
 set rule_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -20,15 +21,20 @@ puts "ROUTE non_default_rules_removed $rule_nets"
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
+# M6 is the only horizontal layer over the macro columns, which the lanes' buses to the shared channel must
+# cross, and it has no pins to reach there. With the lanes in their channels (run F2) 1,307 of the 1,838
+# overflow stood on M6 over the separator column, so M6 keeps fewer tracks back.
+set_global_routing_layer_adjustment M6 $over_macro_adjustment
 pin_access
 # The first full pass routes through its overflow, so that detailed routing and sign-off show where it lies.
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports_dir/congestion.rpt \
   -allow_congestion -verbose
 
 # REPAIR ON ROUTES
-# On the first full pass the routed clock put setup at -832 ps and hold at -443 ps, and repair_design on
-# global-route parasitics had not finished its first pass in ten minutes. The pass goes on to detailed
-# routing and sign-off as it stands, and the repair below waits for a tree that holds its skew on routes.
+# On the first full pass repair_design on global-route parasitics had not finished its first pass in ten
+# minutes, with the scan enable's 13,709 pins on one buffer. With the enable buffered (run F2) the repair ran,
+# but the legalisation between the incremental route's start and end crashed (signal 11 in
+# GlobalRouter::addDirtyNet), so repair on routes stays off and the routed database is repaired by ECO.
 set repair_on_routes 0
 if {$repair_on_routes} {
   repair_design

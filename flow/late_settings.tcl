@@ -3,6 +3,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40         ;# um
+set clock_macro_cluster_size 4        ;# clock gates in one cluster of the gates' tree
+set clock_macro_cluster_diameter 40   ;# um; at the builder's own 168 um, one gates' net took 192 ps on routes
 set hold_margin 10.0                  ;# ps at the fast corner, against the 8 ps of hold uncertainty
 set hold_buffer_percent 25            ;# of the instances; the fakeram inputs need 50 ps of hold each
 

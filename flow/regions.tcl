@@ -33,3 +33,37 @@ dict for {stage channel} $stage_channel {
   }
   puts [format "REGION dma_stage%d %d flops in x %.3f to %.3f, y %.3f to %.3f" $stage [llength $flops] $x1 $x2 $y1 $y2]
 }
+
+# LANE REGIONS
+# Each lane's cells are held to its own channel over the full height of the core. Left free, the placer drew
+# them out of their channels, lane 0 into lane 1's and every lane into the shared channel (run F1), which
+# stretched the lanes' nets across the die. The rows south of the columns stay free for the block stream's
+# fan-out and the shared units.
+set lane_members [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![regexp {^gen_lane\\?\[([0-9]+)\\?\]\.u_lane/} [$inst getName] -> lane]} {
+    continue
+  }
+  dict lappend lane_members $lane $inst
+}
+if {[dict size $lane_members] != $lanes} {
+  error "found cells of [dict size $lane_members] lanes, expected $lanes"
+}
+# A region's edges stand on the site grid.
+dict for {lane members} $lane_members {
+  lassign [dict get $channel_spans $lane] x1 x2
+  set x1 [expr {$core_lx + ceil(($x1 - $core_lx) / $site_width - 1e-6) * $site_width}]
+  set x2 [expr {$core_lx + floor(($x2 - $core_lx) / $site_width + 1e-6) * $site_width}]
+  set region [odb::dbRegion_create $block lane$lane]
+  odb::dbBox_create $region [dbu $x1] [dbu $core_ly] [dbu $x2] [dbu $core_uy]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region lane$lane]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  puts [format "REGION lane%d %d cells of %.0f um2 in x %.3f to %.3f, y %.3f to %.3f, %.0f%% of its area" $lane \
+    [llength $members] $area $x1 $x2 $core_ly $core_uy [expr {100.0 * $area / (($x2 - $x1) * ($core_uy - $core_ly))}]]
+}
