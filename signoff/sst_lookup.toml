@@ -36,6 +36,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "ahb_hresp is always OKAY (doc/interface.rst): the register block never inserts an error response, so the output is tied low in ahb_regs.sv"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "the registers are word-addressed: only ahb_haddr[11:2] select one"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken when ahb_htrans[1] is set (NONSEQ or SEQ); bit 0 tells only SEQ from NONSEQ and IDLE from BUSY, which the registers don't need"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[9]",
+         "ahb_hwdata[10]",
+         "ahb_hwdata[11]",
+         "ahb_hwdata[12]",
+         "ahb_hwdata[13]",
+         "ahb_hwdata[14]",
+         "ahb_hwdata[15]",
+         "ahb_hwdata[26]",
+         "ahb_hwdata[27]",
+         "ahb_hwdata[28]",
+         "ahb_hwdata[29]",
+         "ahb_hwdata[30]",
+         "ahb_hwdata[31]"]
+reason = "no register field of the specification's register map holds these write-data bits: a table descriptor takes bits 8:0 and 25:16, the sticky-flag clear bits 7:0"
+
 # POWER
 [power]
 mode = "func"
@@ -47,12 +80,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous core reset enters reset_sync, two plain flops"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_mode takes the reset pin past reset_sync so that the tester controls it"
 
 [[crossing]]
 scheme = "synchroniser"
