@@ -256,6 +256,11 @@ the block would expect.
   measures the dispatcher's queueing instead of the lanes.
 * A LOAD_INDEX carries zero in key bits 127:40, and random bits in its key
   length field, which the interface says is ignored.
+* A fabric reset must not drop a status snapshot that the core has sent
+  but the fabric has not taken: a sticky event must show in ``STICKY``
+  before the reset or after it. The specification sends snapshots
+  continuously and ORs each one into ``STICKY``, which we read as no
+  event being lost.
 * A lookup that holds its lane for more than 65,535 cycles must report a
   hold of 65,535. The field cannot count further, and a count that wraps
   would report a long hold as a short one.

@@ -1753,6 +1753,30 @@ module sst_lookup_tb;
           if (!(items[i + k].status == STATUS_NOT_FOUND && items[i + k].lane < lanes))
             fail($sformatf("%s past the index partition's last entry gave %s in lane %0d",
                            command_text(items[i + k]), status_name(items[i + k].status), items[i + k].lane));
+
+      // past the last entry in a lane that has just claimed the partition
+      // The reload drops every resident block, so each lookup claims the least recently used lane and the five
+      // partitions of two or more entries visit every lane. Each may fetch its filter and index partition only,
+      // whatever handle its lane kept from the lookup before.
+      load_table(6, beyond.top_offset, "before the past-the-end claims");
+      begin
+        int lane_used[int];
+        for (int p = 1; p < sizes.size(); p++) begin
+          command item;
+          int fetches;
+          drain();
+          fetches = fetch_count;
+          item = make_lookup(6, key_of(8'h20 + p, 8'hff));
+          run_command(item);
+          drain();
+          if (!(item.status == STATUS_NOT_FOUND && fetch_count - fetches == 2))
+            fail($sformatf("%s past the last entry of a new claim in lane %0d: %s after %0d fetches",
+                           command_text(item), item.lane, status_name(item.status), fetch_count - fetches));
+          lane_used[item.lane] = 1;
+        end
+        if (lane_used.size() != lanes)
+          fail($sformatf("past-the-end claims reached %0d of %0d lanes", lane_used.size(), lanes));
+      end
     end
 
     // filter misses fetch no data block
@@ -2119,6 +2143,43 @@ module sst_lookup_tb;
       check_counters("after a fabric reset");
       check_sticky("after a fabric reset");
     end
+
+    // sticky events around a fabric reset
+    // The reset may clear a flag that STICKY has already shown, but no snapshot may be dropped, so an event must
+    // show in STICKY before the reset or after it. STICKY is read in every fabric cycle up to the reset, and the
+    // reset follows the event by 0 to 31 core cycles, which covers every phase of the status handshake.
+    settle_status();
+    write_register(ADDRESS_STICKY, 32'hff);
+    sticky_expected = 0;
+    sticky_unknown = 0;
+    for (int lead = 0; lead < 32; lead++) begin
+      ahb_list watch;
+      command bad;
+      logic [31:0] value;
+      bit seen;
+      for (int i = 0; i < 40; i++) watch.push_back(read_item(ADDRESS_STICKY));
+      foreach (watch[i]) ahb_queue.push_back(watch[i]);
+      repeat (2) @(posedge hclk);
+      bad = make_bad(lead);
+      send(bad);
+      while (!bad.accepted) @(posedge clk);
+      repeat (lead) @(posedge clk);
+      pulse_fabric_reset();
+      wait_configuration("sticky event before a fabric reset");
+      follow_fabric_descriptors();
+      wait_for(bad);
+      foreach (watch[i]) while (!watch[i].finished()) @(posedge hclk);
+      settle_status();
+      read_register(ADDRESS_STICKY, value);
+      seen = (value & STICKY_BAD_COMMAND) != 0;
+      foreach (watch[i]) if (watch[i].done && (watch[i].rdata & STICKY_BAD_COMMAND) != 0) seen = 1;
+      if (!seen)
+        fail($sformatf("a BAD_COMMAND event %0d core cycles before hresetn never reached STICKY", lead));
+      write_register(ADDRESS_STICKY, 32'hff);
+      sticky_expected = 0;
+      sticky_unknown = 0;
+    end
+    check_counters("sticky events around a fabric reset");
   endtask
 
   task automatic run_reset_both();
