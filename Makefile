@@ -133,11 +133,12 @@ layout-image: $(RESULTS)/9_repaired.odb
 	  taskset -c $(CPUS) openroad -no_init -no_splash -exit $(abspath flow/layout_boxes.tcl) > $(abspath $(LOGS))/layout_image.log 2>&1
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/layout_boxes.txt runs/layout.png
 
-# The routed picture of the full run, from the final database.
+# The routed picture of a full run, from the final database, named after the run (make layout-image-final RUN=f2).
+RUN ?= run
 layout-image-final: $(RESULTS)/final.odb
 	cd $(BUILD) && LAYOUT_ODB=$(abspath $<) LAYOUT_BOXES=$(abspath $(BUILD)/layout_boxes_final.txt) \
 	  taskset -c $(CPUS) openroad -no_init -no_splash -exit $(abspath flow/layout_boxes.tcl) > $(abspath $(LOGS))/layout_image_final.log 2>&1
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/layout_boxes_final.txt runs/f1_layout.png
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/layout_boxes_final.txt runs/$(RUN)_layout.png
 
 # SIGNOFF AND OWN CHECKS
 SIGNOFF_CONFIG := signoff/sst_lookup.toml
@@ -164,11 +165,11 @@ reset-x-bad:
 SOURCES_ENV = ASAP7_USE_VT='$(ASAP7_USE_VT)' FLOW_HOME=$(FLOW_HOME)
 
 power-sources: $(RESULTS)/3_pdn.odb
-	cd $(BUILD) && SOURCES_FILE=$(abspath signoff/power_sources.toml) $(OPENROAD) $(abspath flow/power_sources.tcl) \
+	export SOURCES_FILE=$(abspath signoff/power_sources.toml); $(OPENROAD) $(abspath flow/power_sources.tcl) \
 	  > $(abspath $(LOGS))/power_sources.log 2>&1 || { tail -5 $(abspath $(LOGS))/power_sources.log; exit 1; }
 
 power-sources-check: $(RESULTS)/3_pdn.odb
-	cd $(BUILD) && SOURCES_FILE=$(abspath $(BUILD))/power_sources.toml $(OPENROAD) $(abspath flow/power_sources.tcl) \
+	export SOURCES_FILE=$(abspath $(BUILD))/power_sources.toml; $(OPENROAD) $(abspath flow/power_sources.tcl) \
 	  > $(abspath $(LOGS))/power_sources.log 2>&1 || { tail -5 $(abspath $(LOGS))/power_sources.log; exit 1; }
 	diff -u signoff/power_sources.toml $(BUILD)/power_sources.toml
 

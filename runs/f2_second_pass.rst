@@ -108,3 +108,91 @@ The worst setup path runs from lane 2's ``data_buf`` to the enable of its
 register's at 767 ps: the free register tree is padded by seven delay
 buffers at its root, and one leaf net took 203 ps on routes. The clock tree
 on routes is the next class to close.
+
+Detailed routing, final stage and GDS
+-------------------------------------
+
+Detailed routing ran iterations 0 to 8 at 14 threads in about 55 minutes
+(peak 40.6 GB)::
+
+    iteration:  0      1      2     3     4     5    6    7    8
+    violations: 39584  10779  9419  2709  1784  1291  949  880  791
+
+Its post-processing took about two minutes, against run F1's 42, which
+points at the scan enable's single net as F1's cause. The final stage
+placed 185,514 fill cells and read its extraction back for each corner::
+
+    TIMING clk     setup worst_slack_ps -236.2 tns_ps -27939.2 violating_endpoints 487
+    TIMING dma_clk setup worst_slack_ps 148.7
+    TIMING hclk    setup worst_slack_ps 485.0
+    TIMING clk     hold worst_slack_ps -167.0 tns_ps -130790.1 violating_endpoints 3592
+    TIMING dma_clk hold worst_slack_ps -121.5 tns_ps -19331.3 violating_endpoints 380
+
+Sign-off
+--------
+
+``make -k signoff THREADS=14 CPUS=0-13`` ran the whole ``signoff run`` with
+``--record`` (``runs/signoff.csv``) and the own scripts on the final
+database. Verdict ``SIGNOFF FAIL``. By check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run F1
+     - Run F2
+   * - setup, SS
+     - -892.3 ps, 1,746 endpoints
+     - -276.3 ps, 548 endpoints (TNS -30.2 ns)
+   * - hold, FF
+     - -419.3 ps, 4,393 endpoints
+     - -167.0 ps, 3,300 endpoints
+   * - port registers from the mean, clk at SS
+     - 336 ps, 806 of 1,257 over
+     - 102 ps, 121 of 1,260 over
+   * - port registers, dma_clk at SS
+     - 232 ps, 312 of 576 over
+     - 208 ps, 109 of 576 over
+   * - slew, SS
+     - 17,218 pins over, worst 355.7 ns
+     - 1,035 pins over, worst 0.83 ns
+   * - routing markers
+     - 2,064
+     - 784
+   * - LVS shorts
+     - 174
+     - 97
+   * - DRC markers in judged rules
+     - not reached
+     - 20 in 5 rules
+   * - IR drop, VDD and VSS
+     - 3.65%, 4.37%
+     - 3.41%, 3.18%
+   * - power
+     - not reached
+     - 134.3 mW
+
+Lock, design, bench, coverage, constrained, exceptions and sdc pass. The
+rows of ``signoff/pending`` under which nothing failed any more were
+removed, which is what made antenna, size, placement, grid, equiv, power,
+parasitics, corners, macros, gatesim, structure, crossings, goals and record
+fail in this run. The worst setup path now starts at ``blk_tdest[0]``: 530
+ps of input budget, then 790 ps through the block router's lane select and
+five long-wire buffers to ``out_lane_q[2]``. New in this run, the rtl check
+found four registers that synthesis merged with equal ones
+(``fetch_req_data[66]`` and ``[131]``, ``wait_id`` bits of lanes 1 and 2),
+which are not yet listed.
+
+The routing markers and the DRC and LVS faults sit in two places: lane 0's
+channel beside its index column's pins (x 63 to 69 um, y 84 to 92 um),
+where the fakeram inputs' hold buffers crowd, and the north end of the
+separator column (x 217 to 220 um, y 192 to 195 um), where AHB-Lite and
+result pins meet.
+
+Own scripts: the scan shift simulation passes on the final netlist (16
+chains, 22,890 shift edges, two seeds, no mismatch) and fails on its
+swapped chain file; the four-state reset check passes and fails on its bad
+case; the floorplan check passes on the final database. The bump-point
+check failed in this run on a recipe fault (the supply-file variable was
+set for ``cd`` alone); fixed, it passes, and it fails when one bump point
+in the committed file is moved by 1 um.

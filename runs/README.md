@@ -25,5 +25,14 @@ netlist; area is standard cells and macros after the stage.
 | F1 | `48331e3`, routing at `d320e1e` | clock tree | +11.3 | 0 | -88.4 ps, 232 endpoints (FF, placement parasitics) | | | 100,170 standard cells | 39,969 | [f1_first_pass.rst](f1_first_pass.rst) |
 | F1 | | global route | -831.6 | -325.2 | -442.9 ps, 4,282 endpoints | 832 | | | | as above |
 | F1 | | detailed route, 4 iterations | | | | | 2,135 router violations | | | as above |
+| F1 | routing and final stage at `93befaf` + the fill fix of `0aebe65` | sign-off, stopped before drc | -892.3 (SS) | -387.0 | -419.3 ps at FF, 4,393 endpoints | | 2,064 markers, 174 LVS shorts | | | as above; IR 3.65% VDD, 4.37% VSS |
+| F2 | `f895089` | clock tree | -93.3 | -0.1 | +8.1 ps (FF, placement parasitics), 14,369 hold buffers | | | 98,658 standard cells | | [f2_second_pass.rst](f2_second_pass.rst) |
+| F2 | | global route | -201.5 | -10.8 | -160.7 ps, 3,590 endpoints | 284 | | | | as above |
+| F2 | | detailed route, 9 iterations, and sign-off | -276.3 (SS) | -30.2 | -167.0 ps at FF, 3,300 endpoints | | 791 router violations; 784 routing markers, 20 DRC markers, 97 LVS shorts | 98,658 standard cells | 13,573 cells | as above; IR 3.41% VDD, 3.18% VSS; 134.3 mW; `signoff.csv` |
+| M4 | `aa0c262` | bench and mutants, `--only bench,mutants` | | | | | | | | 25 of 30 and 15 of 20 caught (status_sync resend and control survivor 111 newly caught) |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
+
+`signoff.csv` holds the figures of the last full sign-off run. It is
+written by `make signoff` (`signoff run --record`) and committed with it.
+
