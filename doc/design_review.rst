@@ -117,7 +117,7 @@ First review
      - medium
      - The base holds that loop to 40 ps of setup slack at SS.
      - the loop's path report in the final stage's log, with the routed
-       figure in ``runs/f1_first_pass.rst``
+       figure (+221.3 ps at SS in run F2) in ``runs/f2_second_pass.rst``
    * - R14
      - Columns fill the core width and a 2 um margin makes the die 1.98
        to 1.

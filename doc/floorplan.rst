@@ -252,7 +252,9 @@ arrived 357 to 565 ps after the edge at SS, and the port registers were -42
 to +48 ps (``clk``) and -9 to +124 ps (``dma_clk``) from their means. The
 leaf balance in ``runs/t1_tree_balance.patch`` brings every port register
 within 30 ps and is not applied yet. On routes in run F1, one net of the
-gates' trunk took 240 ps, so the trunk needs buffers at a shorter distance.
+gates' trunk took 240 ps, so since run F2 the gates are clustered within
+40 um. In run F2's sign-off the port registers were still up to 102 ps
+(``clk``) and 208 ps (``dma_clk``) from their means at SS.
 
 Scan
 ----
@@ -415,10 +417,16 @@ flop.
      - placement: lane 0's command register sits at the north of lane 1's
        channel, the dispatcher's select at the south of the shared one
 
-The lanes are not held to their channels. In P3 half of lane 0's cells lie
-east of x = 104 um (its channel ends at 74 um), its filter unit sits in
-lane 1's channel and the value readers of lanes 0 and 1 sit in the shared
-channel (median x = 228 and 237 um).
+In P3 the lanes were not held to their channels: half of lane 0's cells
+lay east of x = 104 um (its channel ends at 74 um), its filter unit sat in
+lane 1's channel and the value readers of lanes 0 and 1 sat in the shared
+channel (median x = 228 and 237 um). Since run F2, each lane has a region
+over its own channel, the full height of the core, for global placement.
+The legalizer fails on these regions, so they are removed before the first
+legalisation, and the lanes stay where global placement put them. With the
+lanes in their channels, every bus between lanes 0 and 1 and the shared
+units crosses the separator column, where M6 is the only horizontal layer,
+so global routing keeps back 10% of M6's tracks instead of 25%.
 
 Open
 ----
@@ -432,6 +440,6 @@ Open
   the macro pins.
 * Hold is not yet timed at FF, and no clock tree follows the timing
   repair. Hold repair waits for the tree.
-* The lanes have no placement regions, so global placement spreads their
-  logic into the neighbouring channels, and the paths above carry that
-  distance.
+* The shared units gather at the north end of the shared channel, under
+  the command and result pins, so the lanes' buses cross the separator
+  column mostly in its upper half.

@@ -128,6 +128,10 @@ placed 185,514 fill cells and read its extraction back for each corner::
     TIMING clk     hold worst_slack_ps -167.0 tns_ps -130790.1 violating_endpoints 3592
     TIMING dma_clk hold worst_slack_ps -121.5 tns_ps -19331.3 violating_endpoints 380
 
+The compare-and-advance loop (review R13), from a lane's key register to
+its key gate's enable, has +221.3 ps at SS in the same report (lane 1),
+against the 40 ps that the later prefix stop needs.
+
 Sign-off
 --------
 
