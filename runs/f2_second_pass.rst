@@ -200,3 +200,22 @@ case; the floorplan check passes on the final database. The bump-point
 check failed in this run on a recipe fault (the supply-file variable was
 set for ``cd`` alone); fixed, it passes, and it fails when one bump point
 in the committed file is moved by 1 um.
+
+Repair on routes without the incremental route (run G1)
+-------------------------------------------------------
+
+A scratch session (``/var/cache``, not committed, 7 threads) repeated F2's
+global route from ``10_clocked.odb``, which gave the same figures to
+0.1 ps, and then repaired on global-route parasitics without
+``global_route -start_incremental``::
+
+    repair_design:  313 slew and 1 capacitance violations; 510 buffers, 163 resized
+    repair_timing -setup:  433 endpoints, WNS -201.5 to -188.4 ps, endpoint TNS -10,688 to -260.9 ps,
+                           3 endpoints left (the block router's lane select and lane 2's cur_gate enable)
+    repair_timing -hold:   4,864 endpoints; no iteration past the first in 20 minutes
+
+It was stopped there, so the legalisation and the second full route that
+were to follow did not run. Setup and electrical repair on routes work
+without the incremental route; hold repair on routes at this count does
+not finish in the time of a stage, and belongs to an ECO on the routed
+database after the tree is balanced.
