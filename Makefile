@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt route final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
+.PHONY: layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt route eco final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
 all: gds
 
 # HASH STAMPS
@@ -78,9 +78,11 @@ $(eval $(call stage,stitch,scan_stitch,6_global.odb,7_stitched.odb))
 $(eval $(call stage,place,detail_place,7_stitched.odb,8_placed.odb))
 $(eval $(call stage,repair,repair_timing,8_placed.odb,9_repaired.odb))
 $(eval $(call stage,cts,clock_tree,9_repaired.odb,10_clocked.odb,flow/late_stages.tcl flow/late_settings.tcl))
-$(eval $(call stage,grt,global_route,10_clocked.odb,11_global_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
+$(eval $(call stage,grt_repair,route_repair,10_clocked.odb,11_route_repaired.odb,flow/late_stages.tcl flow/late_settings.tcl))
+$(eval $(call stage,grt,global_route,11_route_repaired.odb,11_global_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
 $(eval $(call stage,route,detail_route,11_global_routed.odb,12_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
-$(eval $(call stage,final,final,12_routed.odb,final.odb,flow/late_stages.tcl flow/late_settings.tcl))
+$(eval $(call stage,eco,route_eco,12_routed.odb,12_eco.odb,flow/late_stages.tcl flow/late_settings.tcl))
+$(eval $(call stage,final,final,12_eco.odb,final.odb,flow/late_stages.tcl flow/late_settings.tcl))
 
 # GDS
 # The platform's stream-out runs on the final DEF from the flow's own results folder, so that the technology

@@ -21,20 +21,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "CLOCK memory_pins_detached [llength $memory_pins]"
 
+# LEAF LEVEL
+# The builder takes clock gates for macros and balances their trees against the free registers' by padding, which
+# left the free registers 100 ps later than the gated ones on routes (run F2). Here each gate is copied until it
+# drives a leaf's worth of registers, the free registers get buffers of the same fan-out, and the builder makes
+# one tree a clock down to these leaf drivers.
+clone_clock_gates $clock_gate_sinks $leaf_span $clock_gate_master
+add_leaf_drivers {clk dma_clk hclk} $clock_gate_sinks $leaf_span $leaf_driver_master
+detailed_placement -max_displacement $legalise_displacement
+set leaf_sinks [detach_leaf_sinks]
+
 # TREES
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
-  -repair_clock_nets
+  -distance_between_buffers $clock_buffer_distance -no_insertion_delay -repair_clock_nets
+attach_sinks $leaf_sinks
 
+# MEMORY CLOCKS AND LEAF BALANCE
+# The memories are clocked ahead of their registers, since their inputs need 50 ps of hold and their outputs are
+# late.
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 foreach item $memory_pins {
   lassign $item iterm root
   attach_to_nearest_leaf $iterm $root $memory_clock_buffer
 }
+balance_leaves $clock_balance_buffer $clock_balance_step 4 $memory_clock_advance
 
 # LEGALISATION
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 optimize_mirroring
 check_placement -verbose
 
@@ -46,6 +60,7 @@ estimate_parasitics -placement
 report_clock_figures
 report_setup_by_clock
 report_hold_by_clock
+report_hold_classes $hold_margin
 
 # TIMING REPAIR
 repair_design
@@ -54,7 +69,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin 
   -max_buffer_percent $hold_buffer_percent
 
 # LEGALISATION
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 optimize_mirroring
 check_placement -verbose
 
@@ -67,6 +82,7 @@ report_vt_share
 report_worst_by_module 20
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -corner fast -fields {slew cap}
 report_design_area
+report_channel_density
 check_constrained
 
 save_stage 10_clocked.odb

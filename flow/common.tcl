@@ -92,17 +92,16 @@ proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# LANE REGIONS
-# The lane regions guide global placement alone. The legalizer failed on them (DPL-0017, or with a wide search
-# it moved the cells to the regions' edges for 51% more wire), so they go before the first legalisation, and
-# the lanes' cells then move only as far as legalisation takes them.
-proc release_lane_regions {} {
+# PLACEMENT REGIONS
+# The lane and through-bus regions guide global placement alone. The legalizer failed on the lane regions
+# (DPL-0017, or with a wide search it moved the cells to the regions' edges for 51% more wire), and it keeps every
+# other cell out of a region, which pushed the through bus's port buffers and later its clock buffers up to 45 um
+# from their flops (run F2). The regions go before the first legalisation, and the cells then move only as far as
+# legalisation takes them.
+proc release_regions {} {
   set block [ord::get_db_block]
   set released 0
   foreach group [$block getGroups] {
-    if {![string match lane* [$group getName]]} {
-      continue
-    }
     set region [$group getRegion]
     foreach inst [$group getInsts] {
       $group removeInst $inst
@@ -113,7 +112,7 @@ proc release_lane_regions {} {
       odb::dbRegion_destroy $region
     }
   }
-  puts "REGION lane_cells_released $released"
+  puts "REGION cells_released $released"
 }
 
 # SUPPLY CHECK

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 7_stitched.odb
 
-# LANE REGIONS
-release_lane_regions
+# PLACEMENT REGIONS
+release_regions
 
 # SCAN ENABLE
 # Case analysis holds the scan enable at 0, and buffer_ports and repair_design pass over a constant input, which
@@ -26,7 +26,7 @@ read_sdc $project_dir/constraints/func.sdc
 # LEGALISATION
 global_connect
 check_supplies
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 optimize_mirroring
 check_placement -verbose
 

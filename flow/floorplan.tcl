@@ -19,18 +19,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # DIE AND CORE
-# The die is twice as wide as tall, and the core sits core_margin inside it:
-# (2h - 2m)(h - 2m) = core area, solved for the die height h.
-set core_target [expr {($cell_area + $macro_area) / $utilisation}]
+# The die was sized at RTL freeze from that netlist's area at 46% utilization and a 2:1 outline, and it stays
+# fixed since: later RTL and ECO revisions keep the outline. The core sits core_margin inside it, on the site
+# and row grid.
+set die_height $frozen_die_height
+set die_width $frozen_die_width
 set m $core_margin
-set die_height [expr {(6.0 * $m + sqrt(36.0 * $m * $m - 8.0 * (4.0 * $m * $m - $core_target))) / 4.0}]
-
-# The core starts on the site and row grid and takes whole rows, and the die grows with it to stay exactly 2:1.
 set core_x [expr {ceil($m / $site_width) * $site_width}]
 set core_y [expr {ceil($m / $row_height) * $row_height}]
-set core_height [expr {ceil(($die_height - 2.0 * $core_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_y}]
-set die_width [expr {$die_aspect * $die_height}]
+set core_height [expr {floor(($die_height - 2.0 * $core_y) / $row_height) * $row_height}]
 set core_width [expr {floor(($die_width - 2.0 * $core_x) / $site_width) * $site_width}]
 
 set die_height [format %.3f $die_height]

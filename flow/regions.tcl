@@ -1,6 +1,8 @@
 # THROUGH-BUS STAGES
-# Each stage's flops are held to a band of its channel at mid-height, where the bus crosses the macros. The band is
-# sized for the flops after scan replacement (SDFH, 0.3645 um2) at half density, and no smaller than 10 rows.
+# Each stage's flops are held to a band of its channel at mid-height, where the bus crosses the macros. The edge
+# stages take the middle half of their edge, as their pins do. At half density in 18 um, the east stage drew the
+# worst IR drop and pushed its clock buffers 45 um away (run F2). The shared stage's band holds its flops after
+# scan replacement (SDFH, 0.3645 um2) at a quarter of the band's area, and no band is under 10 rows.
 # Synthesis names the third stage's flops after the output port, so they are the pipe's flops of no other stage.
 set stage_channel {1 west 2 shared 3 east}
 set stage_flops [dict create 1 {} 2 {} 3 {}]
@@ -20,7 +22,10 @@ dict for {stage channel} $stage_channel {
     error "no flops found for through-bus stage $stage"
   }
   lassign [dict get $channel_spans $channel] x1 x2
-  set height [expr {max(10 * $row_height, 2.0 * 0.3645 * [llength $flops] / ($x2 - $x1))}]
+  set height [expr {max(10 * $row_height, 4.0 * 0.3645 * [llength $flops] / ($x2 - $x1))}]
+  if {$channel ne "shared"} {
+    set height [expr {max($height, 0.5 * ($core_uy - $core_ly))}]
+  }
   set y1 [expr {floor(($middle - $height / 2.0 - $core_ly) / $row_height) * $row_height + $core_ly}]
   set y2 [expr {ceil(($middle + $height / 2.0 - $core_ly) / $row_height) * $row_height + $core_ly}]
 

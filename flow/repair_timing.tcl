@@ -11,7 +11,7 @@ report_worst_by_module 20
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilisation
 
 # LEGALISATION
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 optimize_mirroring
 check_placement -verbose
 

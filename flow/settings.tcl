@@ -1,11 +1,13 @@
 # FLOORPLAN
 set utilisation 0.46                 ;# standard cells and macros over the core
 set die_aspect 2.0                   ;# die width over die height
+set frozen_die_width 401.760         ;# um, fixed at RTL freeze
+set frozen_die_height 200.880        ;# um
 set core_margin 2.0                  ;# um between die and core, for pins
 set macro_halo 2.0                   ;# um of keep-out round every macro
 set edge_channel 12.0                ;# um, west and east channels of the through bus's first and third stages
-set lane_channel_weight 40.0         ;# relative width of a lane channel between its two columns
-set shared_channel_weight 52.0       ;# relative width of the shared channel
+set lane_channel_weight 47.0         ;# relative width of a lane channel between its two columns
+set shared_channel_weight 45.0       ;# relative width of the shared channel
 set row_height 0.270
 set site_width 0.054
 
@@ -45,6 +47,7 @@ set scan_chains {clk 13 dma_clk 2 hclk 1}
 
 # PLACEMENT
 set place_density 0.55
+set legalise_displacement {60 60}   ;# um; repair buffers over the macro columns must reach a channel
 
 # TIMING REPAIR
 set setup_margin 50.0                ;# ps, for the clock tree's skew and routed wires
