@@ -183,3 +183,36 @@ Second review
      - The handle word carries the separator's length and the top-level
        compare uses both lengths.
      - ``test=index``
+
+After run F2
+------------
+
+Run F2's port paths showed one more fault once the block had been placed
+and routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Run F2's worst setup path at SS (-30.6 ps) starts at
+       ``blk_tdest[0]``. After its 530 ps input budget it runs through the
+       request id match to ``out_lane_q[2]``, 156.8 um from the pin. Every
+       ``blk_*`` and ``cmd_*`` input has logic before its first register,
+       and ``res_tready`` runs back through the lane ready to lane 0.
+     - high
+     - Pin registers with no logic in front on every ``blk_*`` and
+       ``cmd_*`` input, with the id match and the command decode a cycle
+       later. ``res_tready`` reaches only flops, and a skid register beside
+       the result output register keeps the port at one beat a cycle.
+     - ``test=backpressure`` (``res_tready`` from 0 to 100 percent with
+       long stalls, gaps in the block stream and the commands),
+       ``test=workload`` (``res_tready`` high, ``bench_lookup_mps``),
+       ``test=random`` (blocks that nobody waits for), ``test=reset_core``
+       (``cmd_ready`` and ``blk_tready`` low in reset), and
+       ``make port-paths`` in run P5

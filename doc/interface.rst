@@ -68,6 +68,66 @@ A beat moves on a valid/ready port in a cycle where both are high. Once a
 valid is high it stays high, with its data unchanged, until the beat
 moves.
 
+Port registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Register at the pins
+     - Logic between pin and register
+   * - commands
+     - ``cmd_valid`` and ``cmd_data`` into the pin flops of
+       ``cmd_ingress``, ``cmd_ready`` from a flop
+     - none
+   * - block stream
+     - every ``blk_*`` input into the pin flops of ``block_router``,
+       ``blk_tready`` from a flop
+     - none
+   * - results
+     - every ``res_*`` output from the output register of
+       ``result_arbiter``
+     - ``res_tready`` reaches only flops: the enables of the output and
+       skid registers, their valid flags and the completion count
+   * - fetch requests
+     - every ``fetch_*`` output from the output register of
+       ``fetch_arbiter``
+     - ``fetch_ready`` reaches only the flop of ``fetch_valid``
+   * - through bus
+     - ``dma_in`` into the first stage, ``dma_out`` from the third
+     - none
+   * - AHB-Lite
+     - the address-phase register, ``ahb_hreadyout`` and the read data
+       register, ``ahb_hrdata`` from a flop
+     - address decode, the read select and the descriptor write
+
+The pin flops of the command and block stream ports take the pins
+directly, with no reset, and are loaded through a clock gate. They hold a
+beat that cannot move on, and a skid register and an output register
+follow them, so each port still moves one beat a cycle with its ready
+taken from a flop. A command is decoded, and a block's request id is
+matched, in the cycle after the pin flops take the beat. The ready output
+is lowered a cycle ahead whenever the skid register and the pin flops
+could both be full.
+
+The result port moves one beat a cycle within a packet. The next packet is
+granted in the cycle after a packet's last beat is taken, so
+``res_tvalid`` can be low for one cycle between packets. A skid register
+stands beside the output register, and the lanes and the control path are
+stalled only while the skid register is full, so ``res_tready`` reaches
+neither them nor the arbiter's grant. A beat taken in a cycle where the
+output register is held goes into the skid register, and the output
+register takes it the next time ``res_tready`` is high. The fetch port
+still takes a request only into an empty output register and sends at most
+one request in two cycles.
+
+The AHB-Lite inputs keep their logic because a read takes no wait state.
+The read data must be selected by the address phase and registered at its
+end, and a read right behind a descriptor write returns the value written
+in the data phase of that same cycle. These paths stay inside the shared
+channel and run on the 400 MHz fabric clock.
+
 Commands
 --------
 

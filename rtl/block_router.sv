@@ -1,4 +1,4 @@
-// Block stream register, request id match and fan-out to the lanes' and the top index's write ports.
+// Block stream registers at the pins, request id match and fan-out to the lanes' and the top index's write ports.
 module block_router
   import sst_pkg::*;
 #(
@@ -30,27 +30,66 @@ module block_router
   output logic                        blk_user
 );
 
+  // PIN REGISTERS
+  // The stream's inputs go straight into flops with no reset and no logic in front, and
+  // every decision on a beat, the id match among them, is taken a cycle later from these
+  // flops. They hold their beat while it cannot move on.
+  logic         ready_q;
+  logic         pin_load;
+  logic         pin_clk;
+  logic         pin_valid_q;
+  logic         pin_ready_q;      // blk_tready in the cycle the flops were loaded
+  logic [255:0] pin_data_q;
+  logic [7:0]   pin_dest_q;
+  logic         pin_user_q;
+  logic         pin_last_q;
+  logic         pin_full;
+  logic         pin_move;
+
+  clock_gate u_pin_gate (
+    .clk     (clk),
+    .enable  (pin_load),
+    .test_en (test_en),
+    .gclk    (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_valid_q <= blk_tvalid;
+    pin_data_q  <= blk_tdata;
+    pin_dest_q  <= blk_tdest;
+    pin_user_q  <= blk_tuser;
+    pin_last_q  <= blk_tlast;
+  end
+
+  assign pin_full = pin_valid_q & pin_ready_q;
+  assign pin_load = ready_q | pin_move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_ready_q <= 1'b0;
+    end else if (pin_load) begin
+      pin_ready_q <= ready_q;
+    end
+  end
+
   // BLOCK ID
   // Every beat carries the id of its block's first beat.
   logic       first_q;          // next beat starts a block
   logic [7:0] block_id_q;
   logic [7:0] in_id;
-  logic       accept;
-  logic       ready_q;
   logic       skid_valid_q;
   logic [7:0] skid_id_q;
 
-  assign accept = blk_tvalid & ready_q;
-  assign in_id  = first_q ? blk_tdest : block_id_q;
+  assign in_id = first_q ? pin_dest_q : block_id_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_q    <= 1'b1;
       block_id_q <= 8'd0;
-    end else if (accept) begin
-      first_q <= blk_tlast;
+    end else if (pin_move) begin
+      first_q <= pin_last_q;
       if (first_q) begin
-        block_id_q <= blk_tdest;
+        block_id_q <= pin_dest_q;
       end
     end
   end
@@ -82,13 +121,19 @@ module block_router
   assign out_free       = ~out_valid_q | out_taken | ~(|lane_blk_valid | idx_blk_valid);
 
   // SKID CONTROL
+  // The pin flops' beat goes to the output register, or to the skid register when the
+  // output is held. blk_tready rises only when the pin flops will be able to pass their
+  // next beat on, counting a beat as arriving whenever blk_tready is high.
   logic out_load;
   logic skid_load;
   logic skid_valid_next;
+  logic pin_full_next;
 
-  assign out_load        = out_free & (skid_valid_q | accept);
-  assign skid_load       = accept & ~out_free;
-  assign skid_valid_next = ~out_free & (skid_valid_q | accept);
+  assign pin_move        = pin_full & (~skid_valid_q | out_free);
+  assign out_load        = out_free & (skid_valid_q | pin_full);
+  assign skid_load       = pin_full & (skid_valid_q ? out_free : ~out_free);
+  assign skid_valid_next = skid_valid_q ? (~out_free | pin_full) : (pin_full & ~out_free);
+  assign pin_full_next   = pin_load ? ready_q : pin_full;
   assign blk_tready      = ready_q;
 
   always_ff @(posedge clk) begin
@@ -97,10 +142,10 @@ module block_router
       skid_valid_q <= 1'b0;
       out_valid_q  <= 1'b0;
     end else begin
-      ready_q      <= ~skid_valid_next;
+      ready_q      <= ~(skid_valid_next & pin_full_next);
       skid_valid_q <= skid_valid_next;
       if (out_free) begin
-        out_valid_q <= skid_valid_q | accept;
+        out_valid_q <= skid_valid_q | pin_full;
       end
     end
   end
@@ -133,19 +178,19 @@ module block_router
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data_q <= blk_tdata;
+    skid_data_q <= pin_data_q;
     skid_id_q   <= in_id;
-    skid_last_q <= blk_tlast;
-    skid_user_q <= blk_tuser;
+    skid_last_q <= pin_last_q;
+    skid_user_q <= pin_user_q;
   end
 
   always_ff @(posedge out_clk) begin
-    out_data_q <= skid_valid_q ? skid_data_q : blk_tdata;
+    out_data_q <= skid_valid_q ? skid_data_q : pin_data_q;
     out_buf_q  <= load_id[1:0];
     out_lane_q <= lane_match;
     out_idx_q  <= idx_match;
-    out_last_q <= skid_valid_q ? skid_last_q : blk_tlast;
-    out_user_q <= skid_valid_q ? skid_user_q : blk_tuser;
+    out_last_q <= skid_valid_q ? skid_last_q : pin_last_q;
+    out_user_q <= skid_valid_q ? skid_user_q : pin_user_q;
   end
 
   assign blk_buf  = out_buf_q;

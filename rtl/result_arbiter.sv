@@ -62,6 +62,8 @@ module result_arbiter #(
   logic [31:0]  beat_keep;
   logic         beat_last;
   logic         beat_valid;
+  logic         tvalid_q;
+  logic         skid_valid_q;
 
   always_comb begin
     beat_data  = grant_q[LANES] ? ctl_data : '0;
@@ -78,14 +80,15 @@ module result_arbiter #(
     end
   end
 
-  assign load_en    = ~res_tvalid | res_tready;
+  // The lanes are stalled from the skid flag alone, so res_tready reaches only flops. A
+  // beat taken while the output register is held goes to the skid register.
+  assign load_en    = ~skid_valid_q;
   assign take       = beat_valid & load_en;
   assign lane_ready = grant_q[LANES-1:0] & {LANES{load_en}};
   assign ctl_ready  = grant_q[LANES] & load_en;
 
   // Header beats are marked so that the packet's status can be counted when it leaves.
   logic started_q;
-  logic tvalid_q;
   logic first_q;
 
   always_ff @(posedge clk) begin
@@ -106,31 +109,61 @@ module result_arbiter #(
     end
   end
 
-  // OUTPUT REGISTER
+  // OUTPUT AND SKID REGISTERS
+  logic         out_free;
+  logic         out_load;
+  logic         skid_load;
   logic         out_gclk;
+  logic         skid_gclk;
   logic [255:0] tdata_q;
   logic [31:0]  tkeep_q;
   logic         tlast_q;
+  logic [255:0] skid_data_q;
+  logic [31:0]  skid_keep_q;
+  logic         skid_last_q;
+  logic         skid_first_q;
+
+  assign out_free  = ~tvalid_q | res_tready;
+  assign out_load  = out_free & (skid_valid_q | take);
+  assign skid_load = take & ~out_free;
 
   clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (take),
+    .enable  (out_load),
     .test_en (test_en),
     .gclk    (out_gclk)
   );
 
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .test_en (test_en),
+    .gclk    (skid_gclk)
+  );
+
+  always_ff @(posedge skid_gclk) begin
+    skid_data_q  <= beat_data;
+    skid_keep_q  <= beat_keep;
+    skid_last_q  <= beat_last;
+    skid_first_q <= ~started_q;
+  end
+
   always_ff @(posedge out_gclk) begin
-    tdata_q <= beat_data;
-    tkeep_q <= beat_keep;
-    tlast_q <= beat_last;
-    first_q <= ~started_q;
+    tdata_q <= skid_valid_q ? skid_data_q : beat_data;
+    tkeep_q <= skid_valid_q ? skid_keep_q : beat_keep;
+    tlast_q <= skid_valid_q ? skid_last_q : beat_last;
+    first_q <= skid_valid_q ? skid_first_q : ~started_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tvalid_q <= 1'b0;
-    end else if (load_en) begin
-      tvalid_q <= take;
+      tvalid_q     <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (out_free) begin
+      tvalid_q     <= skid_valid_q | take;
+      skid_valid_q <= 1'b0;
+    end else if (take) begin
+      skid_valid_q <= 1'b1;
     end
   end
 

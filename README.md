@@ -36,6 +36,14 @@ of standard cells (68,535 logic cells, 13,707 flops, 48 clock gates) and
 the 19 macros take 26,190.4 um2. At 46% utilization and a 2:1 outline the
 core is 397.656 x 196.560 um and the die 401.760 x 200.880 um.
 
+After freeze, run F2's port path report
+([runs/p5_port_registers.rst](runs/p5_port_registers.rst)) led to
+registers at the pins of the command and block stream inputs, and to a
+skid register on the result port, whose ready then reaches only flops.
+Synthesis then gives 10,092.2 um2 of standard cells (70,012 logic cells,
+14,460 flops, 51 clock gates). The floorplan still derives the die from
+that area, so it no longer gives the frozen die.
+
 Figures are from run F2 (flow at commit `f895089`, sign-off configuration
 at `b4bbbc1`; 8 threads to the global route, 14 for detailed routing and
 sign-off) unless a row names another run.

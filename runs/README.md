@@ -31,6 +31,8 @@ netlist; area is standard cells and macros after the stage.
 | F2 | | detailed route, 9 iterations, and sign-off | -276.3 (SS) | -30.2 | -167.0 ps at FF, 3,300 endpoints | | 791 router violations; 784 routing markers, 20 DRC markers, 97 LVS shorts | 98,658 standard cells | 13,573 cells | as above; IR 3.41% VDD, 3.18% VSS; 134.3 mW; `signoff.csv` |
 | G1 | `69ff2dc` + repair on F2's global route in a scratch session | setup repair on routes, stopped in hold repair | -188.4 | -0.26 (endpoint TNS) | 4,864 hold endpoints, no progress in 20 min | | | | | [f2_second_pass.rst](f2_second_pass.rst) |
 | M4 | `aa0c262` | bench and mutants, `--only bench,mutants` | | | | | | | | 25 of 30 and 15 of 20 caught (status_sync resend and control survivor 111 newly caught) |
+| P5 | `48d80f0` + port registers | timing repair, one thread | +50.5 (-101.0 before repair) | 0 | not run | not routed | not routed | 70,012 | 10,092 cells after synthesis | [p5_port_registers.rst](p5_port_registers.rst); ports of F2 in `f2_port_paths.txt` |
+| C2 | `48d80f0` + port registers | bench, coverage, four-state reset | | | | | | | | coverage 100% lines and branches; lookup_mps 23.56, lane_hold_max 126; `tests/reset_x` passes |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
