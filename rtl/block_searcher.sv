@@ -15,12 +15,15 @@ module block_searcher
   input  logic [127:0] target_key,       // zero beyond target_len, held through a search
   input  logic [4:0]   target_len,
   input  logic         value_go,         // result buffer empty
+  input  logic         value_room,       // result buffer takes the next word of a long value
 
   output logic         busy,
   output logic         done,             // one-cycle pulse
   output logic [3:0]   status,           // ST_FOUND, ST_NOT_FOUND or ST_CORRUPT_BLOCK
   output logic [55:0]  handle,           // value of the index entry found
-  output logic [6:0]   value_len,
+  output logic [11:0]  value_len,
+  output logic [3:0]   value_align,      // value offset within its first word
+  output logic         value_busy,       // value words still to read after done
 
   // buffer reads
   output logic         rd_en,
@@ -31,8 +34,9 @@ module block_searcher
   input  logic [127:0] data1_rdata,
 
   // value words, rotated right by the value's alignment
+  output logic         val_read,         // a value word is read, to arrive in the next cycle
   output logic         val_valid,
-  output logic [2:0]   val_index,
+  output logic         val_last,
   output logic [15:0]  val_wrap,         // bit k: k plus the value's alignment reaches 16
   output logic [127:0] val_data
 );
@@ -98,7 +102,7 @@ module block_searcher
 
   // READ SEQUENCER
   logic [7:0]   seq_addr;
-  logic [5:0]   seq_count;
+  logic [8:0]   seq_count;
   logic [2:0]   seq_index;
   logic [3:0]   seq_align;
   logic [11:0]  seq_offset;
@@ -109,7 +113,7 @@ module block_searcher
   // a group of reads that starts in this cycle
   logic         now_start;
   logic [7:0]   now_addr;
-  logic [5:0]   now_count;
+  logic [8:0]   now_count;
   logic [3:0]   now_align;
   logic [11:0]  now_offset;
   kind_t        now_kind;
@@ -117,7 +121,7 @@ module block_searcher
   // a group of reads that starts from the sequencer in the next cycle
   logic         queue_start;
   logic [7:0]   queue_addr;
-  logic [5:0]   queue_count;
+  logic [8:0]   queue_count;
   logic [3:0]   queue_align;
   logic [11:0]  queue_offset;
   kind_t        queue_kind;
@@ -156,9 +160,12 @@ module block_searcher
   logic [25:0]      entry_pick;
   logic             entry_clk;
   logic [7:0]       head_unshared;
-  logic [7:0]       head_value;
+  logic             head_wide;           // value length is a two-byte varint
+  logic [13:0]      head_length;         // value length
+  logic [11:0]      stop_base;           // first byte after the header
   logic [11:0]      entry_stop;          // first byte after the entry
   logic             head_now;
+  logic             scan_extend;         // an entry at byte 13 with a wide header needs a third word
   logic [183:0]     entry_tail;
 
   // REBUILD REGISTER
@@ -166,19 +173,26 @@ module block_searcher
   logic [4:0]   key_len_q;
   logic         key_bad_q;
   logic [11:0]  key_value_q;             // value offset
-  logic [6:0]   key_vlen_q;
+  logic [11:0]  key_vlen_q;
   logic         key_clk;
   logic         key_load;
   logic         restart_entry;
   logic [7:0]   shared_used;
   logic [8:0]   rebuild_len;
+  logic         rebuild_wide;            // key delta starts at byte 4
+  logic [3:0]   shift;
+  logic         take_next;               // restart entry with a wide header, delta moved down a byte
   logic [127:0] delta;
+  logic [127:0] delta_next;
   logic [127:0] placed;
   logic [127:0] rebuild;
+  logic         entry_wide;
+  logic [13:0]  entry_length;
   logic         entry_bad;
-  logic [12:0]  entry_end;
+  logic [14:0]  entry_end;
   logic [8:0]   entry_key_len;
-  logic [13:0]  room;                    // bytes of header tail and value left before the interval ends
+  logic [15:0]  room;                    // bytes of header tail and value left before the interval ends
+  logic [15:0]  room_left;               // the same after a two-byte value length
 
   // COMPARE
   logic [15:0]  late_bytes;
@@ -188,6 +202,9 @@ module block_searcher
   logic         key_eq;
   logic         test_lt;
   logic         test_eq;
+  logic         test_again;              // the key is complete only with the third word
+  logic         again_q;
+  logic         search_load;
 
   // RESTART SEARCH
   logic         step_q;                  // a step was decided last cycle
@@ -282,7 +299,9 @@ module block_searcher
   logic         scan_stop;
   logic [3:0]   stop_status_q;
   logic         value_start;
-  logic [5:0]   value_words;
+  logic [8:0]   value_words;
+  logic         value_long;
+  logic         header_pending;          // done not yet given for the value being read
 
   // FILL
   logic [15:0]  trailer_end;
@@ -369,17 +388,30 @@ module block_searcher
     entry_q <= entry_d;
   end
 
+  // value length varint, one or two bytes
   assign head_unshared = entry_d[1];
-  assign head_value    = entry_d[2];
-  assign entry_stop    = arrive_offset + 12'd3 + 12'(head_unshared) + 12'(head_value);
+  assign head_wide     = entry_d[2][7];
+  assign head_length   = head_wide ? {entry_d[3][6:0], entry_d[2][6:0]} : {7'd0, entry_d[2][6:0]};
+
+  // The header's own length is a late select between two early sums, so that
+  // the arriving bytes meet no more adder inputs than with a one-byte length.
+  assign stop_base  = head_wide ? arrive_offset + 12'd4 : arrive_offset + 12'd3;
+  assign entry_stop = stop_base + 12'(head_unshared) + head_length[11:0];
 
   // The next entry is beyond the interval when its offset reaches the next
   // restart. Only the header's lengths are left for the cycle they arrive.
-  assign room = 14'(high_offset) - 14'(arrive_offset) - 14'd3;
+  assign room      = 16'(high_offset) - 16'(arrive_offset) - 16'd3;
+  assign room_left = head_wide ? room - 16'd1 : room;
 
-  // the header is complete with word 0 unless it starts at byte 14 or 15
-  assign head_now = arrive_entry && ((arrive_index == 3'd0 && arrive_align <= 4'd13) ||
-                                     (arrive_index == 3'd1 && arrive_align >= 4'd14));
+  // The header is complete with word 0 unless it starts at byte 14 or 15, or at
+  // byte 13 with a two-byte value length.
+  assign head_now = arrive_entry &&
+                    ((arrive_index == 3'd0 && (arrive_align <= 4'd12 || (arrive_align == 4'd13 && !head_wide))) ||
+                     (arrive_index == 3'd1 && (arrive_align >= 4'd14 || (arrive_align == 4'd13 && head_wide))));
+
+  // A scan entry at byte 13 is read as two words. A two-byte value length found
+  // in its first word adds a third, so that a 16-byte key delta is complete.
+  assign scan_extend = mode == MODE_SCAN && arrive_entry && arrive_index == 3'd0 && arrive_align == 4'd13 && head_wide;
 
   // ------------------------------------------------------------------
   // KEY REBUILD
@@ -391,23 +423,35 @@ module block_searcher
   assign shared_used   = restart_entry ? 8'd0 : entry_q[0];
   assign rebuild_len   = 9'(shared_used) + 9'(head_unshared);
 
+  // A two-byte value length moves the key delta up a byte. The shift then takes
+  // one byte less, and a restart entry, which is not shifted, takes the delta
+  // from byte 4 instead. Both selects come from the registered header to keep
+  // them off the arriving word's path. A search step at byte 14 or 15 loads its
+  // key before that byte is registered, so it assumes a one-byte length there
+  // and loads the key again with its third word when the length is wide.
+  assign rebuild_wide = entry_q[2][7] && !(mode == MODE_SEARCH && arrive_index == 3'd1 && arrive_align >= 4'd14);
+  assign shift        = shared_used[3:0] - 4'(rebuild_wide);
+  assign take_next    = rebuild_wide && shared_used == 8'd0;
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      delta[8*i +: 8] = entry_d[3+i];
+      delta[8*i +: 8]      = entry_d[3+i];
+      delta_next[8*i +: 8] = entry_d[4+i];
     end
   end
 
-  assign placed = delta << (8 * shared_used[3:0]);
+  assign placed = delta << (8 * shift);
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      if (9'(i) < 9'(shared_used)) begin
-        rebuild[8*i +: 8] = key_q[8*i +: 8];
-      end else if (9'(i) < rebuild_len) begin
-        rebuild[8*i +: 8] = placed[8*i +: 8];
-      end else begin
-        rebuild[8*i +: 8] = 8'd0;
-      end
+      logic previous_byte;
+      logic new_byte;
+
+      previous_byte     = 9'(i) < 9'(shared_used);
+      new_byte          = !previous_byte && 9'(i) < rebuild_len;
+      rebuild[8*i +: 8] = ({8{previous_byte}} & key_q[8*i +: 8]) |
+                          ({8{new_byte && !take_next}} & placed[8*i +: 8]) |
+                          ({8{new_byte && take_next}} & delta_next[8*i +: 8]);
     end
   end
 
@@ -415,12 +459,14 @@ module block_searcher
   // The checks read the registered header only. A search acts on them a
   // cycle after its compare, and in the scan the header is always in the
   // register by the time the key is rebuilt.
-  assign entry_end     = 13'(arrive_offset) + 13'd3 + 13'(entry_q[1]) + 13'(entry_q[2]);
+  assign entry_wide    = entry_q[2][7];
+  assign entry_length  = entry_wide ? {entry_q[3][6:0], entry_q[2][6:0]} : {7'd0, entry_q[2][6:0]};
+  assign entry_end     = 15'(arrive_offset) + 15'd3 + 15'(entry_wide) + 15'(entry_q[1]) + 15'(entry_length);
   assign entry_key_len = 9'(shared_used) + 9'(entry_q[1]);
   assign entry_bad     = entry_key_len == 9'd0 ||
                          entry_key_len > 9'd16 ||
-                         entry_q[2] > 8'd64 ||
-                         entry_end > 13'(entries_end) ||
+                         (entry_wide && entry_q[3][7]) ||
+                         entry_end > 15'(entries_end) ||
                          (restart_entry && entry_q[0] != 8'd0) ||
                          (index_search && entry_q[2] != 8'd7);
 
@@ -435,6 +481,11 @@ module block_searcher
   assign test_now = mode == MODE_SEARCH && arrive_entry && arrive_index == 3'd2;
   assign late_14  = test_now && arrive_align == 4'd15 && entry_q[1] >= 8'd15;
   assign late_15  = test_now && arrive_align >= 4'd14 && entry_q[1] >= 8'd16;
+
+  // A two-byte value length at byte 13 to 15 puts more key bytes in the third
+  // word than the two late ones. Such a step loads the whole key with that word
+  // and compares in the next cycle, which makes it one cycle longer.
+  assign test_again = test_now && entry_q[2][7] && arrive_align >= 4'd13;
 
   assign late_bytes[7:0]  = late_14 ? entry_d[17] : key_q[119:112];
   assign late_bytes[15:8] = late_15 ? entry_d[18] : key_q[127:120];
@@ -457,8 +508,9 @@ module block_searcher
 
   // The scan loop. The compare of the rebuilt key decides in its own cycle
   // whether the next entry is rebuilt into the register.
-  assign advance  = scan_ready && (scan_first || (key_lt && !key_bad_q));
-  assign key_load = advance || (mode == MODE_SEARCH && arrive_entry && arrive_index == 3'd1);
+  assign advance     = scan_ready && (scan_first || (key_lt && !key_bad_q));
+  assign search_load = mode == MODE_SEARCH && arrive_entry && (arrive_index == 3'd1 || test_again);
+  assign key_load    = advance || search_load;
 
   assign stop_bad  = scan_live && key_bad_q;
   assign stop_key  = scan_live && !key_bad_q && !key_lt;
@@ -476,8 +528,8 @@ module block_searcher
     key_q       <= rebuild;
     key_len_q   <= rebuild_len[4:0];
     key_bad_q   <= entry_bad;
-    key_value_q <= arrive_offset + 12'd3 + 12'(head_unshared);
-    key_vlen_q  <= head_value[6:0];
+    key_value_q <= stop_base + 12'(head_unshared);
+    key_vlen_q  <= head_length[11:0];
   end
 
   // ------------------------------------------------------------------
@@ -748,20 +800,21 @@ module block_searcher
   // READ ISSUE
   // ------------------------------------------------------------------
 
-  assign value_words = 6'((7'(key_value_q[3:0]) + key_vlen_q + 7'd15) >> 4);
-  assign value_start = mode == MODE_STOP && stop_status_q == ST_FOUND && key_vlen_q != 7'd0;
+  assign value_words = 9'((13'(key_value_q[3:0]) + 13'(key_vlen_q) + 13'd15) >> 4);
+  assign value_start = mode == MODE_STOP && stop_status_q == ST_FOUND && key_vlen_q != 12'd0;
+  assign value_long  = key_vlen_q > 12'd64;
 
   always_comb begin
     now_start  = 1'b1;
     now_addr   = 8'd0;
-    now_count  = 6'd3;
+    now_count  = 9'd3;
     now_align  = 4'd0;
     now_offset = 12'd0;
     now_kind   = KIND_ENTRY;
 
     if (sel_read) begin
       now_addr  = sel_word;
-      now_count = 6'd1;
+      now_count = 9'd1;
       now_kind  = KIND_RESTART;
     end else if (sel_test) begin
       now_addr   = sel_offset[11:4];
@@ -769,7 +822,7 @@ module block_searcher
       now_offset = sel_offset;
     end else if (sel_scan) begin
       now_addr   = scan_offset[11:4];
-      now_count  = (scan_offset[3:0] >= 4'd14) ? 6'd3 : 6'd2;
+      now_count  = (scan_offset[3:0] >= 4'd14) ? 9'd3 : 9'd2;
       now_align  = scan_offset[3:0];
       now_offset = scan_offset;
     end else if (arrive_restart) begin
@@ -785,7 +838,7 @@ module block_searcher
   always_comb begin
     queue_start  = 1'b1;
     queue_addr   = 8'd0;
-    queue_count  = 6'd2;
+    queue_count  = 9'd2;
     queue_align  = 4'd0;
     queue_offset = 12'd0;
     queue_kind   = KIND_ENTRY;
@@ -796,7 +849,7 @@ module block_searcher
       queue_offset = trailer_at;
     end else if (mode == MODE_CHECK && !trailer_bad) begin
       queue_addr  = trailer_round[11:4];
-      queue_count = 6'(slots);
+      queue_count = 9'(slots);
       queue_kind  = KIND_CACHE;
     end else if (value_start) begin
       queue_addr  = key_value_q[11:4];
@@ -805,7 +858,7 @@ module block_searcher
       queue_kind  = KIND_VALUE;
     end else if (mode == MODE_SCAN && head_now) begin
       queue_addr   = entry_stop[11:4];
-      queue_count  = (entry_stop[3:0] >= 4'd14) ? 6'd3 : 6'd2;
+      queue_count  = (entry_stop[3:0] >= 4'd14) ? 9'd3 : 9'd2;
       queue_align  = entry_stop[3:0];
       queue_offset = entry_stop;
     end else begin
@@ -813,10 +866,12 @@ module block_searcher
     end
   end
 
-  // an entry read of the scan waits for its offset to be known inside the interval
-  assign seq_hold  = (seq_kind == KIND_VALUE && !value_go) ||
+  // Value words before the header wait for an empty result buffer, and the later
+  // words of a long value for room as its beats leave. An entry read of the scan
+  // waits for its offset to be known inside the interval.
+  assign seq_hold  = (seq_kind == KIND_VALUE && !(header_pending ? value_go : value_room)) ||
                      (mode == MODE_SCAN && seq_kind == KIND_ENTRY && seq_index == 3'd0 && no_more);
-  assign seq_issue = seq_count != 6'd0 && !seq_hold && !op_abort;
+  assign seq_issue = seq_count != 9'd0 && !seq_hold && !op_abort;
 
   always_comb begin
     if (now_start) begin
@@ -826,7 +881,7 @@ module block_searcher
       issue_align  = now_align;
       issue_offset = now_offset;
       issue_kind   = now_kind;
-      issue_last   = now_count == 6'd1;
+      issue_last   = now_count == 9'd1;
     end else begin
       issue        = seq_issue;
       issue_addr   = seq_addr;
@@ -834,25 +889,25 @@ module block_searcher
       issue_align  = seq_align;
       issue_offset = seq_offset;
       issue_kind   = seq_kind;
-      issue_last   = seq_count == 6'd1;
+      issue_last   = seq_count == 9'd1 && !scan_extend;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || op_abort) begin
-      seq_count    <= 6'd0;
+      seq_count    <= 9'd0;
       arrive_valid <= 1'b0;
     end else begin
       arrive_valid <= issue;
 
       if (now_start) begin
-        seq_count <= now_count - 6'd1;
+        seq_count <= now_count - 9'd1;
       end else if (queue_start) begin
         seq_count <= queue_count;
       end else if (mode == MODE_STOP || (mode == MODE_SCAN && seq_hold)) begin
-        seq_count <= 6'd0;
+        seq_count <= 9'd0;
       end else if (seq_issue) begin
-        seq_count <= seq_count - 6'd1;
+        seq_count <= seq_count - 9'(!scan_extend);
       end
     end
   end
@@ -916,8 +971,10 @@ module block_searcher
     end else if (mode == MODE_STOP && !value_start) begin
       finish        = 1'b1;
       finish_status = stop_status_q;
-    end else if (mode == MODE_VALUE && seq_issue && seq_count == 6'd1) begin
-      // done rises with the last value word
+    end else if (mode == MODE_VALUE && header_pending && seq_issue &&
+                 (seq_count == 9'd1 || (value_long && seq_index == 3'd3))) begin
+      // Done rises with the last value word, or with the fourth word of a value
+      // over 64 bytes, whose header must leave before its later words fit.
       finish        = 1'b1;
       finish_status = ST_FOUND;
     end
@@ -925,16 +982,19 @@ module block_searcher
 
   always_ff @(posedge clk) begin
     if (!rst_n || op_abort) begin
-      mode          <= MODE_IDLE;
-      step_q        <= 1'b0;
-      stage_q       <= 3'd0;
-      restart_valid <= 1'b0;
-      scan_first    <= 1'b0;
-      pending       <= 1'b0;
-      no_more       <= 1'b0;
-      done_q        <= 1'b0;
+      mode           <= MODE_IDLE;
+      step_q         <= 1'b0;
+      stage_q        <= 3'd0;
+      restart_valid  <= 1'b0;
+      scan_first     <= 1'b0;
+      pending        <= 1'b0;
+      no_more        <= 1'b0;
+      done_q         <= 1'b0;
+      again_q        <= 1'b0;
+      header_pending <= 1'b0;
     end else begin
       done_q  <= finish;
+      again_q <= test_again;
       stage_q <= (mode == MODE_IDLE) ? 3'd0 : {stage_q[1:0], sel_step};
 
       if (finish) begin
@@ -986,12 +1046,15 @@ module block_searcher
         end
 
         MODE_SEARCH: begin
-          if (test_now) begin
+          if ((test_now && !test_again) || again_q) begin
             step_q <= 1'b1;
             keep_q <= index_search ? test_lt : (test_lt || test_eq);
-            bad_q  <= entry_bad;
           end else if (sel_step) begin
             step_q <= 1'b0;
+          end
+
+          if (test_now) begin
+            bad_q <= entry_bad;
           end
 
           if (sel_step) begin
@@ -1037,7 +1100,7 @@ module block_searcher
           pending <= (issue && issue_kind == KIND_ENTRY && issue_index == 3'd0) || (pending && !advance);
 
           if (head_now) begin
-            no_more <= $signed({5'd0, 9'(head_unshared) + 9'(head_value)}) >= $signed(room);
+            no_more <= $signed(16'(head_unshared) + 16'(head_length)) >= $signed(room_left);
           end
 
           // The outcome is registered before it steers the sequencer, so that
@@ -1056,7 +1119,8 @@ module block_searcher
 
         MODE_STOP: begin
           if (value_start) begin
-            mode <= MODE_VALUE;
+            mode           <= MODE_VALUE;
+            header_pending <= 1'b1;
           end else begin
             mode <= MODE_IDLE;
           end
@@ -1064,6 +1128,9 @@ module block_searcher
 
         MODE_VALUE: begin
           if (finish) begin
+            header_pending <= 1'b0;
+          end
+          if (seq_issue && seq_count == 9'd1) begin
             mode <= MODE_IDLE;
           end
         end
@@ -1079,14 +1146,17 @@ module block_searcher
   // OUTPUTS
   // ------------------------------------------------------------------
 
-  assign busy      = mode != MODE_IDLE;
-  assign done      = done_q;
-  assign status    = status_q;
-  assign handle    = handle_q;
-  assign value_len = key_vlen_q;
+  assign busy        = mode != MODE_IDLE;
+  assign done        = done_q;
+  assign status      = status_q;
+  assign handle      = handle_q;
+  assign value_len   = key_vlen_q;
+  assign value_align = key_value_q[3:0];
+  assign value_busy  = mode == MODE_VALUE;
 
+  assign val_read  = issue && issue_kind == KIND_VALUE;
   assign val_valid = arrive_value;
-  assign val_index = arrive_index;
+  assign val_last  = arrive_last;
   assign val_wrap  = arrive_wrap;
   assign val_data  = rotated;
 

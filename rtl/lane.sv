@@ -45,7 +45,7 @@ module lane
   output logic [STICKY_BITS-1:0] sticky_event
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PH_IDLE,
     PH_ACQUIRE,                    // partition blocks fetched, index cache built
     PH_FILL_INDEX,
@@ -53,7 +53,8 @@ module lane
     PH_DATA_FETCH,
     PH_FILL_DATA,
     PH_DATA,                       // restart search, scan and value read
-    PH_RESULT
+    PH_RESULT,
+    PH_STREAM                      // header written, later words of a long value still read
   } phase_t;
 
   typedef enum logic [1:0] {
@@ -144,12 +145,15 @@ module lane
   logic         search_done;
   logic [3:0]   search_status;
   logic [55:0]  search_handle;
-  logic [6:0]   search_value_len;
+  logic [11:0]  search_value_len;
+  logic [3:0]   search_value_align;
+  logic         search_streaming;
   logic         rd_en;
   logic [1:0]   rd_buf;
   logic [7:0]   rd_addr;
+  logic         val_read;
   logic         val_valid;
-  logic [2:0]   val_index;
+  logic         val_last;
   logic [15:0]  val_wrap;
   logic [127:0] val_data;
 
@@ -159,6 +163,7 @@ module lane
   logic [3:0]   final_status;
   logic         header_write;
   logic         result_free;
+  logic         result_room;
   logic         filter_done;
   logic         may_contain;
 
@@ -216,8 +221,9 @@ module lane
   // LOOKUP CONTROL
   // ------------------------------------------------------------------
 
-  // the next lookup starts in the cycle the result of this one is written
-  assign start = next_valid && (phase == PH_IDLE || header_write);
+  // The next lookup starts in the cycle the result of this one is written, or,
+  // after a long value, once the searcher has read its last word.
+  assign start = next_valid && !search_streaming && (phase == PH_IDLE || phase == PH_STREAM || header_write);
 
   clock_gate u_cur_gate (
     .clk     (clk),
@@ -418,7 +424,13 @@ module lane
         end
       endcase
 
-      if (header_write) begin
+      if (phase == PH_STREAM && !search_streaming) begin
+        phase <= PH_IDLE;
+      end
+
+      if (header_write && search_streaming) begin
+        phase <= PH_STREAM;
+      end else if (header_write) begin
         phase <= PH_IDLE;
       end
 
@@ -640,19 +652,23 @@ module lane
     .target_key  (cur_cmd.lookup.key),
     .target_len  (cur_cmd.lookup.key_len),
     .value_go    (result_free),
+    .value_room  (result_room),
     .busy        (search_busy),
     .done        (search_done),
     .status      (search_status),
     .handle      (search_handle),
     .value_len   (search_value_len),
+    .value_align (search_value_align),
+    .value_busy  (search_streaming),
     .rd_en       (rd_en),
     .rd_buf      (rd_buf),
     .rd_addr     (rd_addr),
     .index_rdata (index_rdata),
     .data0_rdata (data0_rdata),
     .data1_rdata (data1_rdata),
+    .val_read    (val_read),
     .val_valid   (val_valid),
-    .val_index   (val_index),
+    .val_last    (val_last),
     .val_wrap    (val_wrap),
     .val_data    (val_data)
   );
@@ -661,15 +677,18 @@ module lane
     .clk           (clk),
     .rst_n         (rst_n),
     .test_en       (test_en),
+    .word_read     (val_read),
     .word_valid    (val_valid),
-    .word_index    (val_index),
+    .word_last     (val_last),
     .word_wrap     (val_wrap),
     .word_data     (val_data),
     .word_len      (search_value_len),
+    .word_align    (search_value_align),
+    .word_room     (result_room),
     .header_load   (header_write),
     .header_tag    (cur_cmd.lookup.tag),
     .header_status (final_status),
-    .header_len    ((final_status == ST_FOUND) ? search_value_len : 7'd0),
+    .header_len    ((final_status == ST_FOUND) ? search_value_len : 12'd0),
     .header_hold   (hold),
     .free          (result_free),
     .res_valid     (res_valid),
