@@ -75,7 +75,8 @@
       "+test=reset_fabric +seed=7",
       "+test=reset_both +seed=8",
       "+test=dma +seed=9",
-      "+test=review +seed=10"
+      "+test=review +seed=10",
+      "+test=long_values +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

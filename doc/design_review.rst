@@ -168,13 +168,29 @@ Second review
        after the reset.
      - ``test=reset_core``
    * - S5
-     - A value of 128 bytes or more has a two-byte length and is reported
-       as a corrupt block.
+     - A legal data block with a 200-byte value (length varint ``C8 01``)
+       gives ``CORRUPT_BLOCK`` for that key and for every key that the scan
+       reaches past it. The requirement makes values of up to 64 bytes the
+       condition of the 128-cycle bound, not a limit on what a table
+       stores. The change meets three more cases: a long packet holds the
+       result port and delays other lanes past 128 cycles, a handle can
+       name a block over 4 KB, and an entry at byte 13 with a two-byte
+       varint and a 16-byte key ends in a third word.
      - medium
-     - No change. The engine's table format limits values to 64 bytes, so
-       a length over 64 is a corrupt block by the format, and a table
-       writer for this engine keeps to it.
-     - ``test=corrupt``
+     - The searcher decodes value-length varints of one and two bytes, and
+       a varint of three bytes or more is corrupt. A value over 64 bytes
+       streams from its data buffer after the header, in as many beats as
+       it needs (packets of 1 to 129 beats), with its length in header
+       bytes 3 and 5. The bound and the throughput are stated for traffic
+       of values of up to 64 bytes, with the delay a long packet causes. A
+       handle size field of 4096 or more stays corrupt before any fetch,
+       and the read count follows the decoded header length.
+     - ``test=long_values``: values of 65, 200, 1,000, 4,000 and 4,075
+       bytes, scans past long values, two-byte varints of short values,
+       three-byte varints, a block over 4 KB, entries at bytes 13 to 15
+       with two-byte varints in scans and at restarts, and mixed traffic
+       on three lanes; ``test=corrupt`` (a value length of 65 over the
+       entries behind it); ``test=workload`` for the bound
    * - S6
      - Separators stored without their length make the key ``ab 00``
        compare equal to the separator ``ab``, so the lookup picks the wrong

@@ -105,9 +105,11 @@ afterwards until the first configuration transfer has arrived.
 Results
 -------
 
-Each command gives exactly one result packet of one to three beats. The
-first beat is the header. A ``FOUND`` result with a value of ``n`` bytes
-adds ``ceil(n/32)`` value beats. Every other result is the header alone.
+Each command gives exactly one result packet. The first beat is the
+header. A ``FOUND`` result with a value of ``n`` bytes adds ``ceil(n/32)``
+value beats, and every other result is the header alone. A value can take
+up to 4075 bytes of a 4 KB block, so a packet is 1 to 129 beats. Values of
+up to 64 bytes give packets of at most three beats.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -119,11 +121,11 @@ adds ``ceil(n/32)`` value beats. Every other result is the header alone.
    * - 2
      - status (below), in bits 3:0, upper bits zero
    * - 3
-     - value length in bytes, 0 to 64 (zero unless ``FOUND``)
+     - value length in bytes, bits 7:0 (zero unless ``FOUND``)
    * - 4
      - lane that ran the lookup, ``0xff`` for results that no lane produced
    * - 5
-     - zero
+     - value length in bytes, bits 15:8 (zero unless ``FOUND``)
    * - 7:6
      - cycles the lookup held its lane, zero for results that no lane
        produced
@@ -168,7 +170,17 @@ past the value are zero. ``res_tlast`` marks the packet's last beat.
 Results leave in completion order, and the tag identifies them. The result
 arbiter takes whole packets in round robin from the lanes and the control
 path (``top_index``), so beats of two packets never interleave. The order
-of two results that complete in the same cycle is free.
+of two results that complete in the same cycle is free. Results of one lane
+leave in the order that it ran the lookups, so the lane results of
+lookups in one partition leave in command order.
+
+A packet keeps the port from its header to its last beat. The value beats
+of a value over 64 bytes stream from the lane's 128-bit data buffer, and
+``res_tvalid`` may be low between them. Results of other lanes wait behind
+such a packet until its last beat has moved, which is at least one cycle a
+beat and a few hundred cycles for a 4 KB value, plus every cycle with
+``res_tready`` low. The 128-cycle hold bound of :doc:`spec` applies to
+traffic whose values are all of up to 64 bytes.
 
 Fetch requests
 --------------
@@ -312,6 +324,9 @@ Where requests meet
      - Outcome
    * - results of several lanes ready together
      - whole packets in round robin; the order is free
+   * - a long value's packet while other lanes have results
+     - the packet keeps the port to its last beat, and the other results
+       follow it in round robin
    * - two lookups for one partition
      - both run in the lane that holds it, in dispatch order; results in
        completion order

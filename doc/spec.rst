@@ -180,8 +180,12 @@ Index partition
 An index partition is a block (below) with a restart at every entry. Each
 entry's key is the separator of one data block, as above, and its value is
 that block's handle of 7 bytes: the block's byte offset in the table file
-(bytes 0 to 4) and its size in bytes less one (bytes 5 and 6, at most
-4095). Index partitions are at most 4 KB.
+(bytes 0 to 4) and its size in bytes less one (bytes 5 and 6). A data
+buffer holds 4 KB, so the size field must be at most 4095. The field has
+16 bits and can name a larger block, for example one that a table writer
+built around a single value too long to share a block. Such an entry is
+corrupt (below), and a lookup that needs its block ends with
+``CORRUPT_BLOCK`` before any fetch. Index partitions are at most 4 KB.
 
 Filter partition
 ~~~~~~~~~~~~~~~~
@@ -205,7 +209,8 @@ the restart array and a 4-byte trailer. Blocks are at most 4096 bytes.
      - Layout
    * - entry
      - shared length (1 byte), unshared length (1 byte), value length
-       (1 byte), the key's last ``unshared`` bytes, the value
+       (a varint of 1 or 2 bytes), the key's last ``unshared`` bytes, the
+       value
    * - padding
      - 0 to 15 zero bytes, up to the next multiple of 16 from the block's
        start
@@ -220,11 +225,19 @@ An entry's key is the first ``shared`` bytes of the previous entry's key
 followed by its own ``unshared`` bytes. A restart entry has a shared length
 of zero. A data block has one restart interval of 1 to 16 entries for the
 whole block, as LevelDB's writer keeps it, and only its last interval may
-be shorter. An index partition has a restart at every entry. Values are 0
-to 64 bytes. With these limits every length is one byte below 128, which
-keeps each varint of the LevelDB layout to a single byte. The restart array
-and trailer are our own, aligned so that the offsets of eight consecutive
-restarts share one memory word.
+be shorter. An index partition has a restart at every entry. The restart
+array and trailer are our own, aligned so that the offsets of eight
+consecutive restarts share one memory word.
+
+The value length is a LevelDB varint32 of one or two bytes. Each byte
+carries 7 bits, the low group first, and bit 7 set means that another byte
+follows. A two-byte varint gives lengths of 0 to 16383, and the value must
+still end within the end of entries. A two-byte varint of a length below
+128 (``80 00`` for an empty value, say) is legal and means its decoded
+length. A value therefore takes whatever room its block has, up to 4075
+bytes after a one-byte key in a 4 KB block. The shared and unshared
+lengths stay single bytes, since keys are at most 16 bytes. In an index
+partition the value length is always the single byte 7.
 
 The worst legal formats set the cycle budget. An index entry of minimum
 size (a 1-byte key and a 7-byte value) takes 11 bytes and 2 more in the
@@ -245,11 +258,14 @@ A search stops with ``CORRUPT_BLOCK`` and sets the sticky flag
   entries rounded up to 16, plus ``2N + 4``;
 * a restart offset at or beyond the end of entries;
 * an entry that runs past the end of entries;
-* a key length (shared plus unshared) of zero or over 16, or a value
-  length over 64, which includes every length byte of 128 or more;
+* a key length (shared plus unshared) of zero or over 16, which includes
+  every shared or unshared length byte of 128 or more;
+* a value-length varint of three bytes or more, that is, one whose second
+  byte has bit 7 set;
 * in an index partition, a shared length other than zero, a value length
-  other than 7, or a block handle whose size field is 4096 or more; in a
-  data block, a restart entry with a shared length other than zero.
+  other than the single byte 7 (so a two-byte varint of 7 is corrupt), or
+  a block handle whose size field is 4096 or more; in a data block, a
+  restart entry with a shared length other than zero.
 
 Only what the search reads is checked. An unsorted block is not detected.
 A shared length larger than the previous key's length is not an error: the
@@ -358,8 +374,12 @@ A lane runs one lookup at a time:
    lookup key, and stops at the first key at or above it, or at the end of
    the restart interval. An equal key is ``FOUND``, anything else
    ``NOT_FOUND``.
-6. The value reader copies the value to the lane's result buffer, and the
-   lane is free.
+6. The value reader copies a value of up to 64 bytes to the lane's result
+   buffer with its header, and the lane is free. A longer value is not
+   copied. The header is written to the result buffer first, and the value
+   beats then stream from the data buffer to the result port. The lane
+   stays busy, and keeps that data buffer, until the last value beat has
+   been read from it.
 
 A block that arrives flagged by ``blk_tuser``, or whose last beat does not
 fall where its size says, leaves its buffer invalid, completes the lookup
@@ -374,9 +394,13 @@ has entered the result arbiter), clears its table's loaded bit, makes every
 lane drop its resident blocks, fetches the top-level index block (``count``
 entries of 32 bytes) and writes each beat's separator and handle word to
 the shared memories. After an error-free last beat it sets the table's
-loaded bit and completes with ``INDEX_LOADED``. A flagged block or a last
-beat in the wrong place completes it with ``BLOCK_ERROR``, sets the sticky
-flag ``INDEX_ERROR`` and leaves the table not loaded. Commands behind a
+loaded bit and completes with ``INDEX_LOADED``. A lookup that streams a
+long value has completed for this rule once its header has entered the
+result arbiter. Its value beats still come from the data buffer, which the
+load leaves unwritten, since it drops only the lanes' residency tags. A
+flagged block or a last beat in the wrong place completes it with
+``BLOCK_ERROR``, sets the sticky flag ``INDEX_ERROR`` and leaves the table
+not loaded. Commands behind a
 LOAD_INDEX wait for it. A LOAD_INDEX of a table whose count is zero
 completes with ``BAD_COMMAND``.
 
@@ -388,9 +412,15 @@ through a read mux. The words of an entry are rotated by the entry's byte
 alignment as they arrive and written into a 26-byte entry register, so that
 byte ``k`` of the register is block byte ``e + k`` for an entry at offset
 ``e``. The register holds the header, the key delta (at most 16 bytes) and,
-for an index entry, the 7-byte handle. An entry's header and key lie within
-two words when it starts at bytes 0 to 13 of a word and within three when it
-starts at byte 14 or 15.
+for an index entry, the 7-byte handle. The header is 3 bytes, or 4 when the
+value length is a two-byte varint, and the first byte of the varint decides
+which. With a 16-byte key delta the header and key take 19 or 20 bytes, so
+they lie within two words when the entry starts at bytes 0 to 13 of a word
+(0 to 12 with a two-byte varint) and within three otherwise. The searcher's
+read count follows the decoded header length, in data blocks and at restart
+points alike. The varint's first byte is in the entry's first word for an
+entry at bytes 0 to 13, and an entry at byte 14 or 15 always takes three
+reads, so the count is known from the first word.
 
 The key is rebuilt from the entry register and the rebuild register (the
 previous key) into the rebuild register, and ``key_compare`` orders it
@@ -467,8 +497,10 @@ compare only selects one of them.
      - the outcome selects the next offset; a rejected index entry's handle
        is kept
 
-Key bytes 14 and 15 of an entry at byte 14 or 15 are only in the third word,
-so in cycle 3 they go to the compare directly from that word. A step that
+Key bytes that lie in the third word go to the compare directly from that
+word in cycle 3. For an entry at byte ``a`` with an ``h``-byte header these
+are key bytes ``32 - a - h`` to 15, for example byte 15 alone at byte 13
+with a two-byte varint, and bytes 13 to 15 at byte 15 with one. A step that
 first reads a restart array word takes one more cycle: the word is read in
 its cycle 0 and its offset addresses the entry in the cycle it arrives.
 
@@ -482,9 +514,11 @@ Scan
 
 The scan starts at restart ``cur``, or at restart 0 when the walk kept no
 restart, and reads that restart entry again as its first entry. It reads
-the first two words of each entry, or three for an entry at byte 14 or 15,
-and reads the next entry's words as soon as the header gives its offset, so
-an entry takes 2 or 3 cycles.
+the first two words of each entry, or three when its header and key can
+reach a third word (above), and reads the next entry's words as soon as the
+header gives its offset, so an entry takes 2 or 3 cycles. The offset of
+the next entry is the value's start plus its decoded length, so a long
+value costs the scan no more cycles than a short one.
 
 An entry's key is rebuilt into the rebuild register in the cycle its last
 word arrives, with the bytes of that word taken directly, and is compared
@@ -507,7 +541,9 @@ Cycle budget
 With its blocks resident and values of up to 64 bytes a lookup holds a lane
 for at most 128 cycles, counted from the cycle the lane starts it through
 the cycle its header is written into the lane's result buffer. The header
-reports this count. The worst legal format gives:
+reports this count. The bound and the throughput below are stated for
+traffic whose values are all of up to 64 bytes. The worst legal format
+gives:
 
 .. list-table::
    :header-rows: 1
@@ -544,6 +580,27 @@ three lanes at about 28 million lookups a second against the 21 million
 that they take. The next-command register hides the dispatch, and the next
 lookup starts in the cycle the header is written. Three lanes at 126 cycles
 give 20.2 lookups a microsecond.
+
+Long values
+~~~~~~~~~~~
+
+The hold count of a lookup that returns a value of more than 64 bytes ends
+by the same rule, in the cycle its header is written into the result
+buffer. That write comes before the value streams, so the count does not
+include the streaming. The lane then stays busy while the value streams
+from its data buffer.
+
+The packet of an ``n``-byte value keeps the result port from its header to
+its last beat, which is at least ``1 + ceil(n/32)`` cycles. Its value beats
+leave at the rate that the lane reads them from the 128-bit data buffer,
+where a word is half a beat, so a 4,075-byte value holds the port for a few
+hundred cycles. Every cycle with ``res_tready`` low adds to it. The result
+arbiter takes whole packets, so results of other lanes wait behind a long
+packet for that long. A lane whose result is still waiting cannot write its
+next header, so in traffic that mixes long values the holds of other lanes
+can also exceed 128 cycles and the throughput falls below the figure above.
+Within one lane results still leave in the order that the lane ran its
+lookups.
 
 Configuration and status crossings
 ----------------------------------

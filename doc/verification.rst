@@ -23,8 +23,10 @@ from the bytes of the blocks, not from a list of keys:
 * the block search walks the restart index from its top bit, then scans
   the interval, rebuilding each key from the one before. It checks only
   what it reads: the trailer, the restart offsets it uses, and each entry
-  it parses, with the handle size of an index entry. A shared length beyond
-  the previous key takes zero bytes;
+  it parses, with the handle size of an index entry. It decodes the value
+  length as a varint of one or two bytes, places the key after a 3- or
+  4-byte header, and takes a varint of three bytes or more as corrupt. A
+  shared length beyond the previous key takes zero bytes;
 * a block that upstream flags, or whose ``blk_tlast`` is early or late,
   gives ``BLOCK_ERROR`` to the command that needed it.
 
@@ -34,6 +36,13 @@ restart interval of 1 to 16 a block, separators with trailing zero bytes),
 keys that differ from one base in a single byte at every position, the
 densest index partitions, data blocks of minimum entries with 16 entries a
 restart, and blocks whose entries start at a chosen byte of a 16-byte word.
+Every entry can write its value length in a chosen number of bytes, so the
+builders also write two-byte varints of short values (``80 00`` for an
+empty one) and padded three-byte varints. Long values take lengths around
+the varint and beat boundaries (65, 96, 97, 127 to 129, 200, 255, 256) or
+of 500, 1,000 and 2,000 bytes, and pairs with long values are cut into
+blocks that fit 4 KB. Every run but ``test=long_values`` keeps one-byte
+lengths and values of up to 64 bytes in its legal blocks.
 
 Each command's expected result is computed when the command is accepted,
 in command order. This is exact because a LOAD_INDEX waits for every
@@ -50,7 +59,8 @@ falling edge is the only race-free choice, in RTL and in netlists alike.
 
 * The command driver issues unique tags, puts random bytes past the key
   length, and computes the expected result when a command is accepted.
-* The result monitor checks every beat: tag, status, value length, lane
+* The result monitor checks every beat: tag, status, the 16-bit value
+  length of header bytes 3 and 5, lane
   byte (``0xff`` and a hold of zero for results that no lane produced),
   reserved bytes, ``res_tkeep``, value bytes and zero padding,
   ``res_tlast``, and that a beat that has not moved stays unchanged. Every
@@ -118,9 +128,11 @@ Runs
    * - ``test=corrupt``
      - Data blocks with no restarts, a size other than the trailer gives, a
        restart offset at the end of entries, an entry past the end, key
-       lengths of 0 and 17, value lengths of 65 and 130, an unshared length
-       of 200, a restart entry with a shared length. A legal 64-byte value
-       and a shared length beyond the previous key, which must be found.
+       lengths of 0 and 17, a value-length varint ``82 13`` (2,434 bytes,
+       past the end of entries), an unshared length of 200, a restart entry
+       with a shared length. A legal 64-byte value, a value length of 65
+       that takes the bytes of the entries behind it, and a shared length
+       beyond the previous key, which must be found.
        Index partitions with a shared length, a 6-byte value, no restarts,
        an offset past the end, and handles whose size field is 4096 or
        65535. Filter, index and data blocks flagged by ``blk_tuser`` or with
@@ -198,6 +210,29 @@ Runs
        its own lane, and three partitions of keys that differ in one byte,
        likewise.
      - R1, R11, S2
+   * - ``test=long_values``
+     - Values of 65, 96, 127, 128, 129, 200, 300, 500 and 1,000 bytes
+       between short ones in one interval and at restart entries, short
+       values with two-byte lengths, and a key above each, so that scans
+       pass every long value. Values of 4,000 and 3,900 bytes (a key
+       behind the 3,900) and of 4,075 bytes, the 129-beat packet, with
+       ``res_tready`` at 100 and 30 percent. Three-byte varints at a
+       scanned entry and at a restart, a length of 16383, a two-byte
+       length one byte past the end of entries, a 200-byte value that ends
+       at the end of entries, an index entry whose length 7 is a two-byte
+       varint, and a 4,102-byte block behind a handle, which must give
+       ``CORRUPT_BLOCK`` after only the filter and index fetches. Entries
+       at bytes 13, 14 and 15 with two-byte lengths and 16-byte keys, in a
+       block scanned in one interval, in a block of restarts only and in a
+       block with long values; the short-value blocks are looked up again
+       resident, with no fetch and holds of 128 cycles or less. Then 360
+       lookups in rounds of three over a partition with long values and two
+       with short values, a lane each, with ``res_tready`` between 30 and
+       100 percent; every result is checked, results of one partition must
+       leave in command order, and all three lanes must be used. Last, a
+       LOAD_INDEX right behind a 4,000-byte value, and a core reset in the
+       middle of a 4,075-byte packet.
+     - S5
 
 In the index partitions of ``test=review`` every separator leads to a small
 block of its own, which holds the separator and a key just above the
@@ -264,6 +299,15 @@ the block would expect.
 * A lookup that holds its lane for more than 65,535 cycles must report a
   hold of 65,535. The field cannot count further, and a count that wraps
   would report a long hold as a short one.
+* A lookup that returns a value over 64 bytes only has to report a hold
+  that is not zero. The specification ends its count at the header write,
+  whose cycle the design chooses, and the streaming that follows is not
+  counted. Holds are held to 128 cycles only in blocks whose values are all
+  of up to 64 bytes, and not in mixed traffic, where a long packet delays
+  the other lanes.
+* The time that a long packet keeps the result port is printed for the
+  4,075-byte value and not checked, since the specification fixes only its
+  least value of one cycle a beat.
 
 Not tested
 ----------

@@ -231,7 +231,7 @@ module sst_lookup_tb;
     expected candidate;
     tag = res_tdata[15:0];
     status = res_tdata[19:16];
-    value_length = res_tdata[31:24];
+    value_length = {res_tdata[47:40], res_tdata[31:24]};
     lane = res_tdata[39:32];
     hold = res_tdata[63:48];
     if (!outstanding.exists(tag)) begin
@@ -250,7 +250,7 @@ module sst_lookup_tb;
       candidate = item.outcome;
     end
     if (res_tkeep !== 32'h000000ff) fail($sformatf("tag %0d: header tkeep %08x", tag, res_tkeep));
-    if (!(res_tdata[255:64] == '0 && res_tdata[47:40] == 8'h00 && res_tdata[23:20] == 4'h0))
+    if (!(res_tdata[255:64] == '0 && res_tdata[23:20] == 4'h0))
       fail($sformatf("tag %0d: nonzero reserved header bytes", tag));
     if (value_length != ((status == STATUS_FOUND) ? candidate.value.size() : 0))
       fail($sformatf("tag %0d (%s): value length %0d, expected %0d", tag, command_text(item), value_length,
@@ -268,6 +268,7 @@ module sst_lookup_tb;
     item.hold = hold;
     item.matched = candidate;
     item.value_length = value_length;
+    item.header_cycle = cycle;
     if (value_length > 0) begin
       if (res_tlast) fail($sformatf("tag %0d: tlast on the header of a packet with a value", tag));
       if (res_tlast) complete(item);
@@ -1251,7 +1252,7 @@ module sst_lookup_tb;
         end
         6: begin
           layout.set_byte(layout.entry_offset[9] + 2, 65);
-          names.push_back("value length 65");
+          names.push_back("value length 65, over the entries behind it");
         end
         7: begin
           layout.set_byte(layout.entry_offset[9] + 1, 200);
@@ -1267,7 +1268,7 @@ module sst_lookup_tb;
         end
         default: begin
           layout.set_byte(layout.entry_offset[9] + 2, 130);
-          names.push_back("value length byte 130");
+          names.push_back("value-length varint 82 13, past the end of entries");
         end
       endcase
       block = writer.add_data_layout(layout, pairs, 4);
@@ -1275,7 +1276,7 @@ module sst_lookup_tb;
       blocks.push_back(block);
       separators.push_back(pairs[19].key);
       targets.push_back(pairs[target].key);
-      intended.push_back(c == 9 ? STATUS_FOUND : STATUS_CORRUPT_BLOCK);
+      intended.push_back((c == 6 || c == 9) ? STATUS_FOUND : STATUS_CORRUPT_BLOCK);
     end
 
     // shared length beyond the previous key: "ab", then shared 4 and "c" gives "ab\0\0c"
@@ -2513,6 +2514,375 @@ module sst_lookup_tb;
     check_sticky("review");
   endtask
 
+  // Long values and two-byte value lengths. Holds are held to the bound only in blocks whose values are all of
+  // up to 64 bytes, since the bound is stated for that traffic alone.
+  task automatic run_long_values();
+    table_writer writer;
+    table_content directed;
+    table_content aligned;
+    table_content mixed;
+    key_t targets[$];
+    int intended[$];
+    string names[$];
+    command items[$];
+    kv_list none;
+    int fetches;
+
+    // DIRECTED VALUES
+    writer = new(model.files[0], 16);
+
+    // partition 0: long values inside one restart interval, and at restart entries, between short values
+    // written with one- and two-byte lengths
+    begin
+      int lengths[$];
+      int sizes[$];
+      kv_list pairs;
+      block_info blocks[$];
+      key_t separators[$];
+      lengths = '{5, 65, 3, 200, 0, 96, 127, 128, 64, 1000, 7, 0, 129, 33};
+      sizes = '{0, 0, 2, 0, 2, 0, 0, 0, 2, 0, 0, 0, 0, 2};
+      foreach (lengths[i]) begin
+        kv_pair pair;
+        pair = make_pair(key_of(8'h20, 2 * i + 1), random_bytes(lengths[i]));
+        pair.length_size = sizes[i];
+        pairs.push_back(pair);
+      end
+      blocks.push_back(writer.add_data_block(pairs, 16));
+      separators.push_back(pairs[pairs.size() - 1].key);
+      pairs = {};
+      lengths = '{9, 1, 4, 2, 300, 6, 2, 8, 3, 500, 0, 64, 5, 129, 1, 11};
+      foreach (lengths[i]) begin
+        kv_pair pair;
+        pair = make_pair(key_of(8'h20, 8'h80, 2 * i + 1), random_bytes(lengths[i]));
+        pair.length_size = (i % 3 == 1) ? 2 : 0;
+        pairs.push_back(pair);
+      end
+      blocks.push_back(writer.add_data_block(pairs, 4));
+      separators.push_back(pairs[pairs.size() - 1].key);
+      void'(writer.add_partition(blocks, separators, separators[1]));
+    end
+
+    // partition 1: values that fill most of a block; 4,075 bytes is the longest that a 4 KB block holds
+    begin
+      kv_list pairs;
+      block_info blocks[$];
+      key_t separators[$];
+      int lengths[3];
+      lengths = '{4000, 3900, 4075};
+      for (int b = 0; b < 3; b++) begin
+        pairs = {};
+        if (b == 1) pairs.push_back(make_pair(key_of(8'h21, 8'h10), random_bytes(10)));
+        pairs.push_back(make_pair(b == 2 ? key_of(8'h22) : key_of(8'h21, 8'h11 * b + 1), random_bytes(lengths[b])));
+        if (b == 1) pairs.push_back(make_pair(key_of(8'h21, 8'h13), random_bytes(40)));
+        blocks.push_back(writer.add_data_block(pairs, 16));
+        separators.push_back(pairs[pairs.size() - 1].key);
+      end
+      if (blocks[2].image.request_bytes != 4086) fail("the 4,075-byte value's block is not 4,086 bytes");
+      void'(writer.add_partition(blocks, separators, separators[2]));
+    end
+
+    // partition 2: data blocks of 20 entries, one fault each, restarts every four entries
+    begin
+      block_info blocks[$];
+      key_t separators[$];
+      for (int c = 0; c < 5; c++) begin
+        kv_list pairs;
+        block_layout layout;
+        int target;
+        for (int i = 0; i < 20; i++) pairs.push_back(make_pair(key_of(8'h30 + c, 2 * i + 1), random_bytes(8)));
+        target = 9;
+        case (c)
+          0: begin
+            pairs[9].length_size = 3;
+            names.push_back("three-byte value length");
+          end
+          1: begin
+            pairs[8].length_size = 3;
+            target = 8;
+            names.push_back("three-byte value length at a restart");
+          end
+          2: begin
+            pairs[9].length_size = 2;
+            names.push_back("value length 16383");
+          end
+          3: begin
+            pairs[19].length_size = 2;
+            target = 19;
+            names.push_back("two-byte value length one past the end of entries");
+          end
+          default: begin
+            pairs[19].value = random_bytes(200);
+            target = 19;
+            names.push_back("200-byte value that ends at the end of entries");
+          end
+        endcase
+        layout = layout_block(data_entries(pairs, 4));
+        if (c == 2) begin
+          layout.set_byte(layout.entry_offset[9] + 2, 8'hff);
+          layout.set_byte(layout.entry_offset[9] + 3, 8'h7f);
+        end
+        if (c == 3) layout.set_byte(layout.entry_offset[19] + 2, 8'h89);
+        blocks.push_back(writer.add_data_layout(layout, pairs, 4));
+        separators.push_back(pairs[19].key);
+        targets.push_back(pairs[target].key);
+        intended.push_back(c == 4 ? STATUS_FOUND : STATUS_CORRUPT_BLOCK);
+      end
+      void'(writer.add_partition(blocks, separators, separators[4]));
+    end
+
+    // partition 3: an index entry whose value length 7 is written in two bytes
+    begin
+      key_t index_keys[$];
+      bytes_t handles[$];
+      entry_list entries;
+      for (int i = 0; i < 16; i++) begin
+        index_keys.push_back(key_of(8'h38, i));
+        handles.push_back(handle_bytes(40'hfc_0000_0000 + 4096 * i, 4096));
+      end
+      entries = index_entries(index_keys, handles);
+      entries[7].length_size = 2;
+      void'(writer.add_partition_layout(layout_block(entries), none, index_keys[15], 1));
+      targets.push_back(key_of(8'h38, 7));
+      intended.push_back(STATUS_CORRUPT_BLOCK);
+      names.push_back("index entry with a two-byte value length");
+    end
+
+    // partition 4: a block over 4 KB, one 4,090-byte value that its writer did not split
+    begin
+      kv_list pairs;
+      block_info blocks[$];
+      key_t separators[$];
+      pairs.push_back(make_pair(key_of(8'h39, 8'h20), random_bytes(4090)));
+      blocks.push_back(writer.add_data_block(pairs, 16));
+      separators.push_back(key_of(8'h39, 8'h20));
+      if (blocks[0].image.request_bytes <= PAGE_BYTES) fail("the oversized block fits 4 KB");
+      void'(writer.add_partition(blocks, separators, separators[0], 1));
+    end
+    void'(writer.add_top_index());
+    directed = writer.content;
+    install_table(0, directed, 0, 0);
+    for (int p = 0; p < 2; p++)
+      foreach (directed.partitions[p].pairs[k]) begin
+        expected outcome;
+        outcome = model.lookup(0, directed.partitions[p].pairs[k].key);
+        if (outcome.status != STATUS_FOUND || outcome.value != directed.partitions[p].pairs[k].value)
+          fail($sformatf("reference model: key %s gives %s", key_text(directed.partitions[p].pairs[k].key),
+                         outcome.describe()));
+      end
+    foreach (targets[i]) begin
+      expected outcome;
+      outcome = model.lookup(0, targets[i]);
+      if (outcome.status != intended[i])
+        fail($sformatf("reference model: %s gives %s", names[i], outcome.describe()));
+    end
+
+    // every key of partitions 0 and 1 and a key just above each, which scans past every long value before it
+    result_ready_percent = 100;
+    fetch_ready_percent = 100;
+    upstream_gap_max = 1;
+    for (int p = 0; p < 2; p++) begin
+      items = {};
+      foreach (directed.partitions[p].pairs[k]) begin
+        items.push_back(make_lookup(0, directed.partitions[p].pairs[k].key));
+        items.push_back(make_lookup(0, key_append(directed.partitions[p].pairs[k].key, 8'h00)));
+      end
+      run_all(items);
+      foreach (items[i])
+        if (items[i].status != ((i % 2 == 0) ? STATUS_FOUND : STATUS_NOT_FOUND))
+          fail($sformatf("%s gave %s", command_text(items[i]), status_name(items[i].status)));
+    end
+
+    // the longest packet, with res_tready high and then at 30%
+    for (int pass = 0; pass < 2; pass++) begin
+      command item;
+      result_ready_percent = (pass == 0) ? 100 : 30;
+      item = make_lookup(0, key_of(8'h22));
+      run_command(item);
+      if (!(item.status == STATUS_FOUND && item.value_length == 4075))
+        fail($sformatf("4,075-byte value: %s with %0d bytes", status_name(item.status), item.value_length));
+      else $display("4,075-byte value: 129 beats in %0d cycles with res_tready at %0d%%, hold %0d",
+                    item.done_cycle - item.header_cycle + 1, result_ready_percent, item.hold);
+    end
+    result_ready_percent = 100;
+
+    // faults, all in flight together
+    items = {};
+    foreach (targets[i]) items.push_back(make_lookup(0, targets[i]));
+    run_all(items);
+    check_sticky("long-value faults");
+
+    // the oversized block's handle ends the lookup before any data fetch
+    load_table(0, directed.top_offset, "before the oversized block");
+    drain();
+    fetches = fetch_count;
+    begin
+      command item;
+      item = make_lookup(0, key_of(8'h39, 8'h20));
+      run_command(item);
+      drain();
+      if (!(item.status == STATUS_CORRUPT_BLOCK && fetch_count - fetches == 2))
+        fail($sformatf("oversized block: %s after %0d fetches", status_name(item.status), fetch_count - fetches));
+    end
+    check_sticky("oversized block");
+
+    // ALIGNMENT
+    // Two-byte lengths and 16-byte keys make a 20-byte header and key, which crosses into a third word from
+    // byte 13 on. Each alignment has a block scanned in one interval, a block of restarts only, and a block
+    // with long values.
+    writer = new(model.files[1], 16);
+    for (int alignment = 13; alignment <= 15; alignment++)
+      for (int shape = 0; shape < 3; shape++) begin
+        int alignments[$];
+        block_info blocks[$];
+        key_t separators[$];
+        for (int i = 0; i < 40; i++) alignments.push_back(alignment);
+        blocks.push_back(aligned_data_block(writer, bytes_of(8'h40 + 4 * (alignment - 13) + shape), alignments,
+                                            shape == 0 ? 16 : (shape == 1 ? 1 : 4), 1, shape == 2));
+        separators.push_back(blocks[0].pairs[blocks[0].pairs.size() - 1].key);
+        void'(writer.add_partition(blocks, separators, separators[0]));
+      end
+    void'(writer.add_top_index());
+    aligned = writer.content;
+    install_table(1, aligned, 64);
+
+    // every key and one just above it; the short-value blocks run twice, the second time resident
+    foreach (aligned.partitions[p]) begin
+      for (int pass = 0; pass < ((p % 3 == 2) ? 1 : 2); pass++) begin
+        int wanted[$];
+        items = {};
+        fetches = fetch_count;
+
+        // the key above the last entry would belong to the next partition, which would have to be fetched
+        foreach (aligned.partitions[p].pairs[k]) begin
+          key_t above;
+          above = aligned.partitions[p].pairs[k].key;
+          above.data[8*15 +: 8] = 8'h5b;
+          items.push_back(make_lookup(1, aligned.partitions[p].pairs[k].key));
+          wanted.push_back(STATUS_FOUND);
+          if (k + 1 < aligned.partitions[p].pairs.size()) begin
+            items.push_back(make_lookup(1, above));
+            wanted.push_back(STATUS_NOT_FOUND);
+          end
+        end
+        run_all(items);
+        foreach (items[i])
+          if (items[i].status != wanted[i])
+            fail($sformatf("aligned partition %0d: %s gave %s", p, command_text(items[i]),
+                           status_name(items[i].status)));
+        if (pass == 1) begin
+          if (fetch_count != fetches) fail($sformatf("aligned partition %0d fetched with its block resident", p));
+          foreach (items[i])
+            if (items[i].hold > HOLD_LIMIT)
+              fail($sformatf("aligned partition %0d: hold of %0d cycles", p, items[i].hold));
+        end
+      end
+    end
+    check_sticky("aligned two-byte lengths");
+
+    // MIXED TRAFFIC
+    // Long values in one partition, short ones in two more, a lane each. Results of one partition must leave
+    // in command order, and every other result is checked beat by beat behind the long packets.
+    writer = new(model.files[2], 16);
+    begin
+      kv_list pairs;
+      pairs = random_pairs(180);
+      for (int p = 0; p < 3; p++) begin
+        kv_list part;
+        block_info blocks[$];
+        key_t separators[$];
+        for (int i = 60 * p; i < 60 * (p + 1); i++) begin
+          if (p == 0 && $urandom_range(99, 0) < 40) pairs[i].value = long_value();
+          else if ($urandom_range(99, 0) < 20) pairs[i].length_size = 2;
+          part.push_back(pairs[i]);
+        end
+        fitting_data_blocks(writer, part, $urandom_range(16, 1), blocks, separators);
+        void'(writer.add_partition(blocks, separators, separators[separators.size() - 1]));
+      end
+    end
+    void'(writer.add_top_index());
+    mixed = writer.content;
+    install_table(2, mixed, 200);
+
+    items = {};
+    for (int round = 0; round < 120; round++) begin
+      int order[$];
+      order = '{0, 1, 2};
+      order.shuffle();
+      foreach (order[i]) begin
+        kv_list pairs;
+        key_t key;
+        pairs = mixed.partitions[order[i]].pairs;
+        key = pairs[$urandom_range(pairs.size() - 1, 0)].key;
+        items.push_back(make_lookup(2, ($urandom_range(3, 0) == 0) ? near_key(key) : key));
+      end
+    end
+    foreach (items[i]) send(items[i]);
+    while (outstanding.size() > 0 || command_queue.size() > 0) begin
+      result_ready_percent = 30 + 35 * $urandom_range(2, 0);
+      repeat ($urandom_range(300, 50)) @(posedge clk);
+    end
+    result_ready_percent = 100;
+    foreach (items[i]) wait_for(items[i]);
+    begin
+      longint last_done[logic [63:0]];
+      int lane_used[int];
+      int long_results;
+      long_results = 0;
+      foreach (items[i]) begin
+        if (items[i].lane >= lanes) continue;
+        if (last_done.exists(items[i].outcome.partition))
+          if (items[i].done_cycle <= last_done[items[i].outcome.partition])
+            fail($sformatf("tag %0d (%s) left before an earlier lookup of its partition", items[i].tag,
+                           command_text(items[i])));
+        last_done[items[i].outcome.partition] = items[i].done_cycle;
+        lane_used[items[i].lane] = 1;
+        if (items[i].value_length > 64) long_results++;
+      end
+      if (lane_used.size() != (lanes < 3 ? lanes : 3))
+        fail($sformatf("mixed traffic ran in %0d lanes", lane_used.size()));
+      if (long_results < 20) fail($sformatf("mixed traffic returned only %0d long values", long_results));
+    end
+    check_counters("mixed long values");
+    check_sticky("mixed long values");
+
+    // a LOAD_INDEX right behind a 4,000-byte value, and lookups behind it
+    items = {};
+    items.push_back(make_lookup(0, key_of(8'h21, 8'h01)));
+    items.push_back(make_load(0, directed.top_offset));
+    items.push_back(make_lookup(0, key_of(8'h22)));
+    items.push_back(make_lookup(0, key_of(8'h20, 7)));
+    run_all(items);
+    if (!(items[0].status == STATUS_FOUND && items[1].status == STATUS_INDEX_LOADED && items[2].status == STATUS_FOUND))
+      fail("LOAD_INDEX behind a 4,000-byte value");
+
+    // a core reset in the middle of a long packet
+    begin
+      command item;
+      result_ready_percent = 20;
+      item = make_lookup(0, key_of(8'h22));
+      send(item);
+      while (!(receiving == item && value_beat >= 10) && !item.finished()) @(posedge clk);
+      if (item.finished())
+        fail($sformatf("the 4,075-byte lookup ended as %s before its tenth value beat", status_name(item.status)));
+      pulse_core_reset();
+      if (!item.dropped) fail("the packet cut by a core reset was not dropped");
+      result_ready_percent = 100;
+      item = make_lookup(0, key_of(8'h22));
+      send(item);
+      wait_command_ready(2000.0, "after a reset in a long packet");
+      expect_status(item, STATUS_NOT_LOADED, "first command after a reset in a long packet");
+      load_table(0, directed.top_offset, "after a reset in a long packet");
+      items = {};
+      items.push_back(make_lookup(0, key_of(8'h22)));
+      items.push_back(make_lookup(0, key_of(8'h20, 19)));
+      items.push_back(make_lookup(0, key_of(8'h21, 8'h13)));
+      run_all(items);
+      foreach (items[i]) if (items[i].status != STATUS_FOUND) fail("lookup after a reset in a long packet");
+    end
+    check_counters("long_values");
+    check_sticky("long_values");
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -2574,6 +2944,7 @@ module sst_lookup_tb;
       "reset_both":   run_reset_both();
       "dma":          run_dma();
       "review":       run_review();
+      "long_values":  run_long_values();
       default:        fail({"no run named ", test_name});
     endcase
     drain();

@@ -237,10 +237,12 @@ package sst_model_pkg;
   class kv_pair;
     key_t key;
     bytes_t value;
+    int length_size;   // bytes of the value-length varint, 0 for the shortest form
 
     function new(key_t key, bytes_t value);
       this.key = key;
       this.value = value;
+      this.length_size = 0;
     endfunction
   endclass
 
@@ -257,7 +259,22 @@ package sst_model_pkg;
     bytes_t delta;
     bytes_t value;
     bit restart;
+    int length_size;   // bytes of the value-length varint, 0 for the shortest form
   endclass
+
+  // LevelDB varint32 of the value length, padded with continuation bytes to size when size is given
+  function automatic bytes_t varint_bytes(int value, int size = 0);
+    bytes_t text;
+    int rest;
+    rest = value;
+    do begin
+      text.push_back(rest & 'h7f);
+      rest = rest >> 7;
+    end while (rest != 0);
+    while (text.size() < size) text.push_back(8'h00);
+    for (int i = 0; i + 1 < text.size(); i++) text[i] = text[i] | 8'h80;
+    return text;
+  endfunction
 
   typedef entry entry_list[$];
 
@@ -289,13 +306,15 @@ package sst_model_pkg;
 
   function automatic block_layout layout_block(entry_list entries);
     block_layout layout;
+    bytes_t length;
     layout = new();
     foreach (entries[i]) begin
       layout.entry_offset.push_back(layout.data.size());
       if (entries[i].restart) layout.restart_offset.push_back(layout.data.size());
       layout.data.push_back(entries[i].shared);
       layout.data.push_back(entries[i].delta.size());
-      layout.data.push_back(entries[i].value.size());
+      length = varint_bytes(entries[i].value.size(), entries[i].length_size);
+      foreach (length[b]) layout.data.push_back(length[b]);
       foreach (entries[i].delta[b]) layout.data.push_back(entries[i].delta[b]);
       foreach (entries[i].value[b]) layout.data.push_back(entries[i].value[b]);
     end
@@ -314,7 +333,8 @@ package sst_model_pkg;
     total = 0;
     restarts = 0;
     foreach (entries[i]) begin
-      total += 3 + entries[i].delta.size() + entries[i].value.size();
+      total += 2 + varint_bytes(entries[i].value.size(), entries[i].length_size).size() + entries[i].delta.size() +
+               entries[i].value.size();
       restarts += entries[i].restart;
     end
     return ((total + 15) / 16) * 16 + 2 * restarts + 4;
@@ -326,6 +346,7 @@ package sst_model_pkg;
     item.shared = shared;
     item.restart = restart;
     item.value = value;
+    item.length_size = 0;
     for (int b = shared; b < key.len; b++) item.delta.push_back(key.data[8*b +: 8]);
     return item;
   endfunction
@@ -340,6 +361,7 @@ package sst_model_pkg;
       restart = (i % interval) == 0;
       entries.push_back(make_entry(restart ? 0 : common_prefix(previous, pairs[i].key), pairs[i].key,
                                    pairs[i].value, restart));
+      entries[i].length_size = pairs[i].length_size;
       previous = pairs[i].key;
     end
     return entries;
@@ -792,26 +814,36 @@ package sst_model_pkg;
     function void parse(int offset, key_t previous, bit restart_entry);
       int shared;
       int unshared;
+      int header;
+      byte unsigned low;
+      byte unsigned high;
       if (offset + 3 > end_of_entries) begin
         corrupt = 1;
         return;
       end
       shared = block.at(offset);
       unshared = block.at(offset + 1);
-      value_length = block.at(offset + 2);
-      if (shared + unshared == 0 || shared + unshared > 16 || value_length > 64) corrupt = 1;
-      if (is_index && (shared != 0 || value_length != 7)) corrupt = 1;
+
+      // value-length varint of one or two bytes
+      low = block.at(offset + 2);
+      high = block.at(offset + 3);
+      header = low[7] ? 4 : 3;
+      value_length = low[7] ? (int'(low[6:0]) | (int'(high) << 7)) : int'(low);
+      if (low[7] && high[7]) corrupt = 1;
+
+      if (shared + unshared == 0 || shared + unshared > 16) corrupt = 1;
+      if (is_index && (shared != 0 || low != 7)) corrupt = 1;
       if (is_index && block.le16(offset + 3 + unshared + 5) >= PAGE_BYTES) corrupt = 1;
       if (!is_index && restart_entry && shared != 0) corrupt = 1;
-      if (offset + 3 + unshared + value_length > end_of_entries) corrupt = 1;
+      if (offset + header + unshared + value_length > end_of_entries) corrupt = 1;
       if (corrupt) return;
 
       // bytes of the previous key beyond its length are zero, so a long shared length has one outcome
       entry_key = '0;
       for (int i = 0; i < shared; i++) entry_key.data[8*i +: 8] = previous.data[8*i +: 8];
-      for (int i = 0; i < unshared; i++) entry_key.data[8*(shared + i) +: 8] = block.at(offset + 3 + i);
+      for (int i = 0; i < unshared; i++) entry_key.data[8*(shared + i) +: 8] = block.at(offset + header + i);
       entry_key.len = shared + unshared;
-      value_start = offset + 3 + unshared;
+      value_start = offset + header + unshared;
       next_offset = value_start + value_length;
     endfunction
 
@@ -1107,6 +1139,7 @@ package sst_model_pkg;
     realtime accepted_at;
     realtime done_at;
     longint done_cycle;
+    longint header_cycle;
 
     function new(logic [191:0] data, int tag);
       this.data = data;
@@ -1409,12 +1442,15 @@ package sst_model_pkg;
   endfunction
 
   // 16-byte keys, each entry starting at the byte of its word that alignments names; value lengths fill the
-  // gaps, and every entry has its whole key unshared.
+  // gaps, and every entry has its whole key unshared. With two_byte_lengths every value length is a two-byte
+  // varint, so header and key take 20 bytes, and with long_values every seventh value is 128 bytes longer.
   function automatic block_info aligned_data_block(table_writer writer, bytes_t prefix, int alignments[$],
-                                                   int interval);
+                                                   int interval, bit two_byte_lengths = 0, bit long_values = 0);
     kv_list pairs;
     entry_list entries;
     int offset;
+    int header;
+    header = two_byte_lengths ? 4 : 3;
     offset = 0;
     foreach (alignments[i]) begin
       bytes_t text;
@@ -1426,15 +1462,61 @@ package sst_model_pkg;
       text.push_back(i % 256);
       while (text.size() < 16) text.push_back(8'h5a);
       next_alignment = alignments[(i + 1) % alignments.size()];
-      value_length = ((next_alignment - (offset + 19)) % 16 + 16) % 16;
+      value_length = ((next_alignment - (offset + header + 16)) % 16 + 16) % 16;
       if (i % 3 == 1) value_length += 16;
       if (i % 5 == 2) value_length += 32;
+      if (long_values && i % 7 == 3) value_length += 128;
       pair = make_pair(make_key(text), random_bytes(value_length));
+      pair.length_size = two_byte_lengths ? 2 : 0;
       pairs.push_back(pair);
       entries.push_back(make_entry(0, pair.key, pair.value, (i % interval) == 0));
-      offset += 19 + value_length;
+      entries[i].length_size = pair.length_size;
+      offset += header + 16 + value_length;
     end
+    if (block_bytes(entries) > PAGE_BYTES) $fatal(1, "aligned data block of %0d bytes", block_bytes(entries));
     return writer.add_data_layout(layout_block(entries), pairs, interval);
+  endfunction
+
+  // LONG VALUES
+
+  // lengths around the varint and beat boundaries, and a few that fill much of a block
+  function automatic bytes_t long_value();
+    int lengths[12];
+    lengths = '{65, 96, 97, 127, 128, 129, 200, 255, 256, 500, 1000, 2000};
+    return random_bytes(lengths[$urandom_range(11, 0)]);
+  endfunction
+
+  // Random pairs of which about long_percent have long values and two_byte_percent write a short value's
+  // length as a two-byte varint.
+  function automatic kv_list random_long_pairs(int total, int long_percent, int two_byte_percent);
+    kv_list pairs;
+    pairs = random_pairs(total);
+    foreach (pairs[i]) begin
+      if ($urandom_range(99, 0) < long_percent) pairs[i].value = long_value();
+      else if ($urandom_range(99, 0) < two_byte_percent) pairs[i].length_size = 2;
+    end
+    return pairs;
+  endfunction
+
+  // sorted pairs cut into data blocks of at most 4 KB, in order
+  function automatic void fitting_data_blocks(table_writer writer, kv_list pairs, int interval,
+                                              ref block_info blocks[$], ref key_t separators[$]);
+    kv_list block_pairs;
+    foreach (pairs[i]) begin
+      kv_list trial;
+      trial = block_pairs;
+      trial.push_back(pairs[i]);
+      if (block_pairs.size() > 0 && block_bytes(data_entries(trial, interval)) > PAGE_BYTES) begin
+        blocks.push_back(writer.add_data_block(block_pairs, interval));
+        separators.push_back(block_pairs[block_pairs.size() - 1].key);
+        block_pairs = {};
+      end
+      block_pairs.push_back(pairs[i]);
+    end
+    if (block_pairs.size() > 0) begin
+      blocks.push_back(writer.add_data_block(block_pairs, interval));
+      separators.push_back(block_pairs[block_pairs.size() - 1].key);
+    end
   endfunction
 
   // Index separators whose 16-byte keys start at byte alignment of a word, with shorter keys between them
