@@ -482,3 +482,101 @@ proc report_hold_classes {margin} {
     report_checks -path_delay min -corner fast -to $pin -format full_clock_expanded
   }
 }
+
+# SCAN CHAINS BY LEAF
+# Each chain keeps its flops, but the flops of one leaf now follow each other, in the order in which the chain
+# first reaches the leaf, so that most scan inputs come from a flop on the same leaf. Ordered by location alone,
+# 4,456 scan inputs missed the hold margin after the tree.
+proc chain_leaf {flop} {
+  return [[[$flop findITerm CLK] getNet] getName]
+}
+
+# The next flop of a chain, on the net or behind the buffers that repair put on it.
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_load [[$inst findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+proc restitch_by_leaf {chain_file} {
+  set block [ord::get_db_block]
+  set lines [split [string trim [read [set handle [open $chain_file]]]] \n]
+  close $handle
+  set clocks [dict create]
+  foreach line [lrange $lines 1 end] {
+    dict set clocks [lindex $line 0] [lindex $line 1]
+  }
+
+  # Chains as the database holds them, from each scan input's buffer to the scan output's.
+  set chains [dict create]
+  dict for {index clock} $clocks {
+    set buffer [$block findInst scan_in_buffer_$index]
+    set net [[$buffer findITerm Y] getNet]
+    set flops {}
+    while {[set flop [scan_load $net]] ne "NULL"} {
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    set expected [llength [lsearch -all -index 0 [lrange $lines 1 end] $index]]
+    if {[llength $flops] != $expected} {
+      error "chain $index holds [llength $flops] flops in the database and $expected in $chain_file"
+    }
+    dict set chains $index $flops
+  }
+  set output [open $chain_file.tmp w]
+  puts $output [lindex $lines 0]
+  set hops 0
+  dict for {index flops} $chains {
+    set groups [dict create]
+    foreach flop $flops {
+      dict lappend groups [chain_leaf $flop] $flop
+    }
+    set order [concat {*}[dict values $groups]]
+    if {[first_stage [lindex $order end]]} {
+      for {set other [expr {[llength $order] - 2}]} {$other >= 0 && [first_stage [lindex $order $other]]} {incr other -1} {}
+      set last [lindex $order end]
+      lset order end [lindex $order $other]
+      lset order $other $last
+    }
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    set out_pin [[$block findInst scan_out_buffer_$index] findITerm A]
+    foreach flop $order {
+      [$flop findITerm SI] disconnect
+    }
+    $out_pin disconnect
+    set position 0
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_chain_${index}_leaf_$position]
+        [$flop findITerm QN] connect $previous
+      }
+      if {$position && [chain_leaf $flop] ne [chain_leaf [lindex $order [expr {$position - 1}]]]} {
+        incr hops
+      }
+      puts $output "$index [dict get $clocks $index] $position [string map {\\ {}} [$flop getName]]"
+      incr position
+    }
+    $out_pin connect $previous
+  }
+  close $output
+  file rename -force $chain_file.tmp $chain_file
+  puts "SCAN chains_restitched [dict size $chains] leaf_changes $hops"
+}
+
+proc first_stage {inst} {
+  return [regexp {_sync.*stage1_q} [$inst getName]]
+}
