@@ -31,11 +31,11 @@ report_hold_by_clock
 # REPAIR ON ROUTES
 # Repair inside the incremental route crashed in its legalisation (signal 11 in GlobalRouter::addDirtyNet), so
 # the repairs run on this route's parasitics, the cells are legalised, and the next stage routes afresh.
+# Hold repair here made no progress in 35 minutes on 1,646 endpoints (run E2), as in run G1, so the hold misses
+# that routing adds wait for the ECO stage.
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilisation
 report_hold_classes $hold_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin -max_utilization $repair_utilisation \
-  -max_buffer_percent $hold_buffer_percent
 report_setup_by_clock
 report_hold_by_clock
 detailed_placement -max_displacement $legalise_displacement
