@@ -33,6 +33,8 @@ netlist; area is standard cells and macros after the stage.
 | M4 | `aa0c262` | bench and mutants, `--only bench,mutants` | | | | | | | | 25 of 30 and 15 of 20 caught (status_sync resend and control survivor 111 newly caught) |
 | P5 | `48d80f0` + port registers | timing repair, one thread | +50.5 (-101.0 before repair) | 0 | not run | not routed | not routed | 70,012 | 10,092 cells after synthesis | [p5_port_registers.rst](p5_port_registers.rst); ports of F2 in `f2_port_paths.txt` |
 | C2 | `48d80f0` + port registers | bench, coverage, four-state reset | | | | | | | | coverage 100% lines and branches; lookup_mps 23.56, lane_hold_max 126; `tests/reset_x` passes |
+| T2 | `03a8e61` + leaf-level trees, scratch sessions on F2's repaired database | clock tree, before repair | | | -58.9 ps, 1,865 endpoints (balanced to the 95th percentile); 8,818 hold buffers | | | 96,230 standard cells | | [t2_leaf_level_tree.rst](t2_leaf_level_tree.rst) |
+| T3 | `ee0ff5e` on F2's netlist | first global route, stopped in hold repair | -207.2 (before repair on routes) | -0.56 | -104.2 ps, 1,050 endpoints; 7,816 hold buffers at the tree | 457, at the north end of the separator column | | 95,550 standard cells | 39,878 | as above |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
