@@ -36,7 +36,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -no_insertion_delay -repair_clock_nets
 attach_sinks $leaf_sinks
-restitch_by_leaf $results_dir/scan_chains.txt
+restitch_by_leaf $results_dir/scan_chains.txt $results_dir/scan_chains_leaf.txt
 
 # MEMORY CLOCKS AND LEAF BALANCE
 # The memories are clocked ahead of their registers, since their inputs need 50 ps of hold and their outputs are

@@ -510,7 +510,7 @@ proc scan_load {net} {
   return NULL
 }
 
-proc restitch_by_leaf {chain_file} {
+proc restitch_by_leaf {chain_file leaf_file} {
   set block [ord::get_db_block]
   set lines [split [string trim [read [set handle [open $chain_file]]]] \n]
   close $handle
@@ -535,7 +535,7 @@ proc restitch_by_leaf {chain_file} {
     }
     dict set chains $index $flops
   }
-  set output [open $chain_file.tmp w]
+  set output [open $leaf_file.tmp w]
   puts $output [lindex $lines 0]
   set hops 0
   dict for {index flops} $chains {
@@ -573,7 +573,7 @@ proc restitch_by_leaf {chain_file} {
     $out_pin connect $previous
   }
   close $output
-  file rename -force $chain_file.tmp $chain_file
+  file rename -force $leaf_file.tmp $leaf_file
   puts "SCAN chains_restitched [dict size $chains] leaf_changes $hops"
 }
 

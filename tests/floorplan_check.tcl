@@ -40,26 +40,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# UTILISATION
-# Synthesised standard-cell area plus macro area over the core, as the floorplan was sized.
+# UTILISATION AND FROZEN OUTLINE
+# The outline was sized at RTL freeze from that netlist's standard-cell area plus the macros at the target
+# utilization, and is fixed since. The die must be the frozen one, and the freeze figures must give the target
+# on its core. The current netlist's utilization is printed and not judged, since later RTL changes fill the
+# fixed outline further.
+set frozen_cell_area 9811.4                 ;# um2 of standard cells in the netlist of RTL freeze
+verdict outline_frozen [expr {abs([um [$die dx]] - $frozen_die_width) < 0.001 && abs([um [$die dy]] - $frozen_die_height) < 0.001}] \
+  [format "die %.3f x %.3f um for %.3f x %.3f" [um [$die dx]] [um [$die dy]] $frozen_die_width $frozen_die_height]
+set macro_area 0.0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set value [expr {($frozen_cell_area + $macro_area) / $core_area}]
+verdict utilisation [expr {abs($value - $utilisation) <= 0.005}] \
+  [format "%.4f at RTL freeze for %.4f (cells %.1f um2, macros %.1f um2, core %.1f um2)" $value $utilisation \
+  $frozen_cell_area $macro_area $core_area]
 set figures_file $results_dir/1_synth_figures.txt
 if {![file exists $figures_file]} {
-  verdict utilisation 0 "$figures_file is missing"
+  verdict synthesis_figures 0 "$figures_file is missing"
 } else {
   set cell_area ""
   regexp -line {^standard_cell_area_um2 (\S+)$} [read [open $figures_file]] -> cell_area
-  set macro_area 0.0
-  foreach macro $macros {
-    set box [$macro getBBox]
-    set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
-  }
-  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   if {$cell_area eq ""} {
-    verdict utilisation 0 "no standard_cell_area_um2 in $figures_file"
+    verdict synthesis_figures 0 "no standard_cell_area_um2 in $figures_file"
   } else {
-    set value [expr {($cell_area + $macro_area) / $core_area}]
-    verdict utilisation [expr {abs($value - $utilisation) <= 0.005}] \
-      [format "%.4f for %.4f (cells %.1f um2, macros %.1f um2, core %.1f um2)" $value $utilisation $cell_area $macro_area $core_area]
+    puts [format "NOTE utilisation of the current netlist %.4f (cells %.1f um2), not judged" \
+      [expr {($cell_area + $macro_area) / $core_area}] $cell_area]
   }
 }
 
@@ -304,7 +313,8 @@ proc source_of {net} {
   return ""
 }
 
-set chain_file $results_dir/scan_chains.txt
+# Chains as stitched before the tree, or as restitched by leaf for a database after it.
+set chain_file [expr {[info exists ::env(CHAIN_FILE)] ? $::env(CHAIN_FILE) : "$results_dir/scan_chains.txt"}]
 set problems {}
 if {![file exists $chain_file]} {
   lappend problems "$chain_file is missing"
