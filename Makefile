@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt route final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
+.PHONY: eco-a-tree eco-b-tree eco-a-bench eco-b-bench layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt route final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
 all: gds
 
 # HASH STAMPS
@@ -159,6 +159,26 @@ reset-x:
 reset-x-bad:
 	tests/cases/reset_x_lost_reset.sh build/cases/reset_x_lost_reset
 
+# ECO REVISIONS
+# A revision is the frozen sources with its patch applied in a copy under build/eco_NAME. The patch must apply
+# with no fuzz and no rejected hunk, so that a change of the base sources stops here rather than in the bench.
+ECO_SOURCES := design.json rtl tb models constraints
+
+define eco_revision
+eco-$(1)-tree:
+	rm -rf build/eco_$(1)
+	mkdir -p build/eco_$(1)
+	cp -r $(ECO_SOURCES) build/eco_$(1)/
+	patch -d build/eco_$(1) -p1 --fuzz=0 --batch --no-backup-if-mismatch --quiet < eco/$(1)/eco_$(1).patch
+	python3 eco/tree_paths.py build/eco_$(1)
+
+eco-$(1)-bench: eco-$(1)-tree
+	signoff run signoff/sst_lookup_eco_$(1).toml --only lock,design,bench --out build/signoff-ci/eco_$(1)
+endef
+
+$(eval $(call eco_revision,a))
+$(eval $(call eco_revision,b))
+
 # POWER SOURCES
 # signoff/power_sources.toml is generated from the power grid and committed. The check target fails when the
 # committed file no longer matches the grid.
@@ -195,7 +215,7 @@ signoff-full: $(RESULTS)/final.gds
 
 signoff: signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad bench-lanes
 
-ci: signoff-bench reset-x reset-x-bad floorplan-check-bad floorplan-check-bad-slvt floorplan-check signoff-early
+ci: signoff-bench eco-a-bench eco-b-bench reset-x reset-x-bad floorplan-check-bad floorplan-check-bad-slvt floorplan-check signoff-early
 
 clean:
 	rm -rf $(BUILD)

@@ -89,17 +89,19 @@ Commands
    * - 153:152
      - opcode: 0 LOOKUP, 1 LOAD_INDEX
    * - 154
-     - prefix flag, reserved, must be zero
+     - prefix flag in ECO A, reserved in the base revision and ECO B
    * - 159:155
-     - prefix length, reserved, must be zero
+     - prefix length in ECO A, reserved in the base revision and ECO B
    * - 191:160
      - reserved, must be zero
 
 A command with an opcode of 2 or 3, a reserved bit set, or a LOOKUP with a
 key length of 0 or over 16, or a LOAD_INDEX of a table whose count is
 zero, completes with ``BAD_COMMAND`` and sets the sticky flag
-``BAD_COMMAND``. A lookup takes its table's base and count when the top
-index accepts it. ``cmd_ready`` is low during a core reset and
+``BAD_COMMAND``. Reserved bits must be zero, so a prefix command of ECO A
+sent to the base revision or to ECO B is a ``BAD_COMMAND``. ECO A's rules
+for bits 159:154 are under `Revisions`_. A lookup takes its table's base
+and count when the top index accepts it. ``cmd_ready`` is low during a core reset and
 afterwards until the first configuration transfer has arrived.
 
 Results
@@ -277,7 +279,8 @@ the slave takes a transfer in the first cycle after ``hresetn`` rises.
      - read, write one to clear
      - 0
      - bit 0 ``CORRUPT``, bit 1 ``BLOCK_ERROR``, bit 2 ``BAD_COMMAND``,
-       bit 3 ``INDEX_ERROR``, bits 7:4 spare and zero
+       bit 3 ``INDEX_ERROR``, bit 4 ``SHARED`` in ECO B, other bits up to
+       7 spare and zero
    * - ``0x010``
      - ``LOOKUPS``
      - read
@@ -332,3 +335,69 @@ Where requests meet
    * - a lookup in a table whose descriptor changes
      - a lookup already past the top-level search completes in its old
        partition; later lookups see ``NOT_LOADED`` until a LOAD_INDEX
+
+Revisions
+---------
+
+The base revision and two ECO revisions share these ports and registers.
+ECO A adds the prefix lookup to the command field. ECO B adds a flag to
+``STICKY`` and reports an entry whose shared length is too large as
+``CORRUPT_BLOCK`` (:doc:`spec`, Revisions). Nothing else differs at the
+ports.
+
+ECO A
+~~~~~
+
+Bit 154 of ``cmd_data`` is the prefix flag and bits 159:155 the prefix
+length. A prefix lookup reports the first key of the table that begins with
+the first ``prefix length`` bytes of its key (:doc:`spec`, Revisions). Key
+bytes from the prefix length on are ignored.
+
+.. list-table:: Commands with bits 159:154
+   :header-rows: 1
+
+   * - Prefix flag
+     - Prefix length
+     - Command
+     - Outcome
+   * - 0
+     - 0
+     - any
+     - as in the base revision
+   * - 0
+     - 1 to 31
+     - any
+     - ``BAD_COMMAND``
+   * - 1
+     - 0
+     - LOOKUP
+     - ``BAD_COMMAND``
+   * - 1
+     - 1 to the key length
+     - LOOKUP with a key length of 1 to 16
+     - prefix lookup
+   * - 1
+     - above the key length, which includes 17 to 31
+     - LOOKUP
+     - ``BAD_COMMAND``
+   * - 1
+     - any
+     - LOAD_INDEX
+     - ``BAD_COMMAND``
+
+A ``BAD_COMMAND`` sets the sticky flag ``BAD_COMMAND``, as in the base
+revision, and bits 191:160 stay reserved. A prefix lookup gives one of the
+statuses of a full lookup. Its header is that of a full lookup, with the
+value length of the entry found, and the key found is not returned. A lane
+holds a prefix lookup for at most 129 cycles with its blocks resident and
+values of up to 64 bytes, one more than a full lookup.
+
+ECO B
+~~~~~
+
+``STICKY`` bit 4 is ``SHARED``. It is set, with ``CORRUPT``, when a lookup
+ends with ``CORRUPT_BLOCK`` at an entry whose shared length is larger than
+the length of the key before it (zero at a restart entry). It is read and
+cleared by writing one like the other bits, and a bit that a snapshot sets
+in the cycle of the clear stays set. A fabric reset clears it and a core
+reset leaves it. Bits 7:5 stay spare and zero.

@@ -252,9 +252,10 @@ A search stops with ``CORRUPT_BLOCK`` and sets the sticky flag
   data block, a restart entry with a shared length other than zero.
 
 Only what the search reads is checked. An unsorted block is not detected.
-A shared length larger than the previous key's length is not an error: the
-rebuilt key takes the previous key's bytes, which are zero beyond its
-length, so the outcome is defined.
+In the base revision a shared length larger than the previous key's length
+is not an error. The rebuilt key takes the previous key's bytes, which are
+zero beyond its length, so the outcome is defined. ECO B makes such an entry
+corrupt (see `Revisions`_).
 
 Filter hash
 -----------
@@ -301,7 +302,8 @@ Lookup
 ------
 
 Commands pass through ``cmd_ingress``, which checks the reserved field,
-the opcode and the key length, to ``top_index``.
+the opcode and the key length, to ``top_index``. The prefix lookup of ECO A
+is given under `Revisions`_.
 
 Top-level search
 ~~~~~~~~~~~~~~~~
@@ -589,3 +591,202 @@ after global placement into 16 chains that never mix clocks: 13 on
 ``clk``, 2 on ``dma_clk`` and 1 on ``hclk``. No chain ends on a
 synchroniser's first stage. The chain order is written to a file that the
 shift simulation reads.
+
+Revisions
+---------
+
+The base revision described above is frozen and laid out. Two functional
+ECOs then go onto its routed database as separate revisions, each applied
+to the base and not to the other. The frozen sources stay as they are, so
+that make rebuilds the base database, and each ECO is a patch that make
+applies to a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Change
+     - Patch
+     - Patched sources
+     - Sign-off configuration
+     - Layout
+   * - base
+     -
+     -
+     - the repository
+     - ``signoff/sst_lookup.toml``
+     - ``build/flow/results/final.odb``
+   * - ECO A
+     - prefix lookup
+     - ``eco/a/eco_a.patch``
+     - ``build/eco_a``
+     - ``signoff/sst_lookup_eco_a.toml``
+     - ``build/eco_a/flow/results/final.odb``
+   * - ECO B
+     - shared-length check, B0 stepping
+     - ``eco/b/eco_b.patch``
+     - ``build/eco_b``
+     - ``signoff/sst_lookup_eco_b.toml``
+     - ``build/eco_b/flow/results/final.odb``
+
+``make eco-a-tree`` copies ``design.json``, ``rtl/``, ``tb/``, ``models/``
+and ``constraints/`` to ``build/eco_a``, applies the patch with no fuzz and
+fails on any hunk that does not apply exactly. It then names the copied
+files by their place in ``build/eco_a`` in the copy's ``design.json``,
+because ``signoff`` reads those paths from the project root.
+``make eco-a-bench`` runs the revision's design and bench checks, and
+``eco-b-tree`` and ``eco-b-bench`` do the same for ECO B. Each revision's
+netlist, GDS and the ECO's own synthesised netlist go under
+``build/eco_NAME/flow/results`` with the names of the base flow.
+
+The specification and interface of all three revisions stand in these
+documents, with each revision's changes in its own section, and the patches
+hold only RTL, the testbench and ``design.json``. We chose this because the
+documents are not part of the frozen sources, a reader then finds the
+command and register layouts of every revision in one place, and a patch
+that touches only sources is smaller to rebase onto later base changes.
+
+ECO A: prefix lookup
+~~~~~~~~~~~~~~~~~~~~
+
+A LOOKUP with the prefix flag set and a prefix length ``p`` of 1 to 16
+(:doc:`interface`) asks for the first key of the table that begins with the
+first ``p`` bytes of the command's key, called the cut key below.
+``cmd_ingress`` cuts the key, so that its bytes from ``p`` on are zero and
+its length is ``p``, and the flag travels with the command to the lane. From
+there the lookup is searched as a full lookup of the cut key:
+
+* the top-level search, the index partition search and the restart search
+  use the full ordering, so they find the block and the restart interval in
+  which the cut key would stand;
+* the filter answer is ignored, because the filter holds whole keys only
+  (the filter unit still runs);
+* the scan passes every key below the cut key and stops at the first key at
+  or above it, as a full lookup does;
+* that key gives ``FOUND`` with its value when it is at least ``p`` bytes
+  long and its first ``p`` bytes equal the cut key's, and ``NOT_FOUND``
+  otherwise;
+* the scan does not stop at the end of its interval but reads on into the
+  first entry of the next one. The restart search tested that restart and
+  found its key above the cut key, so the scan stops there at the latest.
+  The first key of a prefix range is often such a restart key.
+
+Keys before the prefix range in the scanned interval are below the cut key,
+since every key that begins with the cut key is at or above it. They never
+stop the scan. A key at or above the cut key either begins with it or lies
+above the whole range, so the first key whose leading bytes differ from the
+cut key's, above the range, is exactly where the ordering stops the scan.
+Taken literally, a stop at the first key whose leading bytes differ would
+end the scan at the interval's restart entry whenever that entry lies below
+the range, and the lookup would miss every key of the range. The ordering
+therefore stays the stop term of the compare-and-advance loop, and the
+prefix term only selects the outcome. The advance enable is unchanged. The
+prefix equality is a mask from the key length and one AND tree over the
+per-byte equality of ``key_compare``, and it feeds only the registered
+outcome, so ECO A uses none of the 40 ps reserve of review case R13.
+
+.. list-table:: Prefix lookup outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a key of at least ``p`` bytes whose first ``p`` bytes equal the cut
+       key's
+     - ``FOUND`` at the first such key, with its value
+   * - a key shorter than ``p``
+     - never matches. One whose bytes equal the cut key's, where the cut
+       key ends in zero bytes, is below the cut key and is passed
+   * - keys before the range in the interval
+     - passed
+   * - the range starts at the next restart's key
+     - ``FOUND`` at that key
+   * - no key of the table begins with the cut key
+     - ``NOT_FOUND`` at the first key above the range, or from the
+       top-level search when the cut key is above the table's last
+       separator
+   * - ``p`` equal to the key length, up to 16
+     - the whole key is the prefix, and the first key that begins with it
+       is found
+
+The header of a prefix lookup is that of a full lookup: the status, the
+value length of the entry found, the lane and the hold. The key that was
+found is not returned, and header bytes 31:8 stay zero. Returning it would
+need the next restart's key kept from the restart search, 16 bytes a lane.
+A table that needs the key back can store it in the value.
+
+The engine reads one data block a lookup, so a prefix lookup finds the
+first key of the range only when that key lies in the block that the full
+ordering picks. This holds unless a separator ``S`` of the index partition
+or the top-level index, with ``L`` the last key that it covers and ``F``
+the first key after it, has ``L`` below the cut key, the cut key at or below
+``S``, and ``F`` beginning with the cut key. The block's last key and
+LevelDB's shortest separator (``L`` up to its first byte that differs from
+``F``, with that byte raised by one and still below ``F``'s) always keep
+this rule. A separator with trailing zero bytes can break it (``L`` of
+``ab``, ``S`` of ``ab 00``, ``F`` of ``ab 00 01`` and the cut key
+``ab 00``), and the lookup then gives ``NOT_FOUND``.
+
+A prefix lookup may read one entry more than a full lookup, the next
+restart's entry, which takes 2 or 3 cycles. In the worst format of the cycle
+budget this gives 129 cycles, one over the specification's 128, and the
+bench measures 129 on a block built for that case. Full lookups keep their
+bound of 126 cycles. The bound of 128 for prefix lookups could be kept by
+holding the next restart's value position from the restart search, but in
+a plain Yosys and ABC mapping of the searcher that came to about 190 cells a
+lane against about 40 for the scheme above, which is beyond the ECO's 300
+added cells for three lanes. The 129-cycle bound goes to the customer with
+the command field for approval.
+
+ECO B: shared-length check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the B0 stepping an entry whose shared length is larger than the length
+of the key before it is corrupt. The lookup ends with ``CORRUPT_BLOCK`` and
+sets the sticky flags ``CORRUPT`` and ``SHARED`` (``STICKY`` bit 4). The
+length of the key before a restart entry is taken as zero, since the
+restart entry begins a new key. A restart entry is the first entry of every
+restart interval, and every entry of an index partition is one, so a shared
+length other than zero there stays ``CORRUPT_BLOCK`` as in the base
+revision and now also sets ``SHARED``.
+
+.. list-table:: Shared length of an entry that the search reads
+   :header-rows: 1
+
+   * - Entry
+     - Shared length
+     - Base revision and ECO A
+     - ECO B
+   * - restart entry of a data block, or index partition entry
+     - zero
+     - legal
+     - legal
+   * - restart entry of a data block, or index partition entry
+     - other than zero
+     - ``CORRUPT_BLOCK``, ``CORRUPT``
+     - ``CORRUPT_BLOCK``, ``CORRUPT`` and ``SHARED``
+   * - other data block entry
+     - up to the previous key's length
+     - legal
+     - legal
+   * - other data block entry
+     - above the previous key's length
+     - legal, the rebuilt key takes zero bytes
+     - ``CORRUPT_BLOCK``, ``CORRUPT`` and ``SHARED``
+
+The check is one more corrupt-entry check and acts like the others. It
+reads the registered header and the length of the key in the rebuild
+register. In a search step it acts in the cycle after the compare, and in
+the scan it is loaded with the key into the rebuild register, so the
+compare-and-advance loop is unchanged. Only entries that the search reads
+are checked. An entry that also fails another check still sets ``SHARED``.
+A filter miss decides first, as for every corrupt block, and then no flag is
+set.
+
+``SHARED`` reaches the fabric in the status snapshot with the other flags.
+A reset of the fabric alone clears it, with the rest of ``STICKY``. A reset
+of the core alone leaves it as it is, and an event that the core has not
+yet sent in a snapshot when ``rst_n`` falls is lost with the core's other
+state. Bits 7:4 of ``STICKY``, of its crossing and of the snapshot are
+flops in the base layout already, so ECO B adds three flops to each searcher,
+which keep the cause beside the rebuilt key, beside a search step's bad flag
+and beside the status, and the gates that drive bit 4.

@@ -309,3 +309,151 @@ was seen to fail on a bad input.
 * ``tests/floorplan_check.tcl`` holds the database to the floorplan and
   scan rules, utilization and the SLVT share, with bad cases for a macro's
   orientation and for an SLVT share over 25%.
+
+Revisions
+---------
+
+Each ECO's patch changes the model and the bench in its own copy and adds
+one run, so that a revision's bench has the eleven runs above and its own.
+``make eco-a-bench`` and ``make eco-b-bench`` build the copy and run
+``signoff run signoff/sst_lookup_eco_NAME.toml --only lock,design,bench``,
+and ``make ci`` runs both.
+
+In ECO A's copy the model decodes the prefix field, cuts the key, ignores
+the filter for a prefix lookup, and lets the scan read on past the end of
+its interval to the first key at or above the cut key. In ECO B's copy the
+model compares each shared length that it parses with the previous key's
+length (zero at a restart entry) and expects ``SHARED`` with ``CORRUPT``.
+``test=corrupt`` there expects ``CORRUPT_BLOCK`` for the two lookups of the
+block whose shared length runs beyond the previous key, which the base
+revision answers, and every ``STICKY`` check covers bit 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Run
+     - Revision
+     - What it checks
+   * - ``test=prefix``
+     - ECO A
+     - A table of directed cases: a key shorter than the cut key whose
+       padding equals the cut key's zero byte, a shorter key below the cut
+       key followed by a key above the range, keys before the range in the
+       interval, a range that starts at the next restart's key (one of them
+       behind a 64-byte value), a stop at the next restart's key, an empty
+       range inside an interval, a range that starts at the first key of
+       the next block behind a last-key separator, a separator inside the
+       range (``NOT_FOUND``), a cut key above every separator, and prefix
+       lengths 1 to 16, each once found and once stopped. Every case has
+       its outcome written in the bench, and the model must agree. Flag
+       with a length of 0, 17 and 17 to 31, a length above the key length,
+       a length without the flag, the flag on a LOAD_INDEX and on a key
+       length of 0, and reserved bits 191:160: ``BAD_COMMAND``. 192 prefix
+       lookups of keys and near misses at every length in the one-byte
+       table, whose separators are last keys, where the model must give the
+       first key that begins with the cut key, found by going through the
+       sorted keys. 48 full lookups of the same table. Prefix lookups of
+       the longest case, a worst-format index partition whose first block
+       has interval 31 of 16-byte keys at byte 14 or 15 below the cut key
+       and restart 32 beginning with it: no hold above 129 cycles, full
+       lookups in the same block no hold above 128, and ``FIGURE
+       prefix_hold_max``.
+   * - ``test=shared``
+     - ECO B
+     - A shared length equal to the previous key's length (found), one
+       beyond it in the scan, 16 after a 3-byte key (also a key length of
+       17), one beyond it after the scan's stop (found, no flag), a restart
+       entry with a shared length tested by the restart search and read
+       first by the scan, and an index entry with a shared length, each with
+       ``STICKY`` after it, then all at once. ``SHARED`` and ``CORRUPT``
+       read and cleared each on its own. A core reset alone, after which
+       ``STICKY`` still holds both flags and a new abort sets them again.
+       A fabric reset alone, with a read of ``STICKY`` in the first cycle
+       after it (zero), then a new abort.
+
+Both copies passed ``signoff run ... --only lock,design,bench`` on one core
+(17 items each, 102 s for ECO A and 100 s for ECO B). The Verilator build
+takes almost all of that time, and the twelve runs of each copy take under
+5 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``lookup_mps``
+     - ``lane_hold_max``
+     - ``prefix_hold_max``
+   * - ECO A
+     - 23.56
+     - 126
+     - 129
+   * - ECO B
+     - 23.56
+     - 126
+     -
+
+Each new run was seen to fail on a bad design. We built each copy's bench
+over the base RTL, and over the revision's RTL with one part of the change
+taken out, and ran the new run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - First failure
+   * - ``test=prefix``
+     - base RTL
+     - a prefix lookup gets ``BAD_COMMAND``
+   * - ``test=prefix``
+     - the scan stops at the end of its interval
+     - the range that starts at the next restart's key gives ``NOT_FOUND``
+   * - ``test=prefix``
+     - the filter answer is used
+     - a cut key that is not a key gives ``NOT_FOUND``
+   * - ``test=prefix``
+     - ``FOUND`` only on an equal key
+     - a cut key that is not a key gives ``NOT_FOUND``
+   * - ``test=prefix``
+     - the key is not cut
+     - a longer key gives ``NOT_FOUND``
+   * - ``test=shared``
+     - base RTL
+     - the shared length beyond the previous key is not ``CORRUPT_BLOCK``
+   * - ``test=shared``
+     - no ``SHARED`` event in the lane
+     - ``STICKY`` reads ``CORRUPT`` alone
+   * - ``test=shared``
+     - no check at a restart entry
+     - a restart entry with a shared length is found
+   * - ``test=shared``
+     - no cause from a search step
+     - the restart search's abort leaves ``SHARED`` clear
+   * - ``test=shared``
+     - no cause from the scan
+     - the scan's abort leaves ``SHARED`` clear
+
+The ECO configurations draw mutants from the units that their patch
+changes, and list every other unit under ``mutants.keep``: ECO A from
+``cmd_ingress``, ``top_index``, ``lane``, ``block_searcher`` and
+``key_compare``, and ECO B from ``block_searcher``, ``lane``,
+``status_sync`` and ``ahb_regs``. The top, ``sst_lookup``, is drawn from
+in both, since ``signoff`` refuses to keep the top. The draw is made from the
+text of those whole units, not from the patched lines alone. ECO B keeps
+``top_index``, and with it the separator handle memory ``sram_256x64``, which
+only ``top_index`` holds, so that wrapper is not listed, since ``signoff``
+fails a keep entry for a module that the drawn design does not contain.
+
+With ``--only mutants`` on one core, ECO A's draw caught 25 of 30 (3 others
+proved equivalent), one short of the bar of 26, and 16 of 20 in control
+logic. No mutant fell on the patched lines. The five survivors are in logic
+that ECO A leaves as it is: the index partition's restart cache read (6),
+the top bit of the data block size (26), the lane's partition register
+enable stuck at one (27), and two in the top-level index load (2 and 32).
+They need better tests in the base bench.
+ECO B's draw passed, with 26 of 30 caught, one more that hangs the bench,
+and 16 of 20 in control logic, again with none on the patched lines. Its
+control survivors include the fabric's snapshot capture inverted (94), which
+loads the held snapshot in every other cycle instead, and that snapshot does
+not change while a transfer is pending.

@@ -1,0 +1,494 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -75,7 +75,8 @@
+       "+test=reset_fabric +seed=7",
+       "+test=reset_both +seed=8",
+       "+test=dma +seed=9",
+-      "+test=review +seed=10"
++      "+test=review +seed=10",
++      "+test=shared +seed=11"
+     ]
+   },
+   "spec": "doc/spec.rst",
+diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
+--- a/rtl/block_searcher.sv
++++ b/rtl/block_searcher.sv
+@@ -19,6 +19,7 @@
+   output logic         busy,
+   output logic         done,             // one-cycle pulse
+   output logic [3:0]   status,           // ST_FOUND, ST_NOT_FOUND or ST_CORRUPT_BLOCK
++  output logic         status_shared,    // the corrupt entry's shared length is beyond the previous key
+   output logic [55:0]  handle,           // value of the index entry found
+   output logic [6:0]   value_len,
+ 
+@@ -165,6 +166,7 @@
+   logic [127:0] key_q;
+   logic [4:0]   key_len_q;
+   logic         key_bad_q;
++  logic         key_shared_q;
+   logic [11:0]  key_value_q;             // value offset
+   logic [6:0]   key_vlen_q;
+   logic         key_clk;
+@@ -176,6 +178,7 @@
+   logic [127:0] placed;
+   logic [127:0] rebuild;
+   logic         entry_bad;
++  logic         shared_over;             // shared length beyond the previous key, or any at a restart
+   logic [12:0]  entry_end;
+   logic [8:0]   entry_key_len;
+   logic [13:0]  room;                    // bytes of header tail and value left before the interval ends
+@@ -193,6 +196,7 @@
+   logic         step_q;                  // a step was decided last cycle
+   logic         keep_q;
+   logic         bad_q;
++  logic         bad_shared_q;
+   logic         first_q;                 // no restart tested yet
+   logic         zero_q;                  // the step decided tested restart 0
+   logic [2:0]   stage_q;                 // option stage 2, then stage 3 for each outcome
+@@ -295,11 +299,13 @@
+   // RESULT
+   logic         done_q;
+   logic [3:0]   status_q;
++  logic         status_shared_q;
+   logic [55:0]  handle_q;
+   logic         handle_clk;
+   logic         handle_load;
+   logic         finish;
+   logic [3:0]   finish_status;
++  logic         finish_shared;
+ 
+   // ------------------------------------------------------------------
+   // BUFFER SELECT
+@@ -385,8 +391,8 @@
+   // KEY REBUILD
+   // ------------------------------------------------------------------
+ 
+-  // A shared length above the previous key's length takes that key's zero
+-  // bytes, so its outcome is defined without a check.
++  // A shared length above the previous key's length marks the entry corrupt.
++  // The rebuild still takes that key's zero bytes, so the register is defined.
+   assign restart_entry = mode == MODE_SEARCH || scan_first;
+   assign shared_used   = restart_entry ? 8'd0 : entry_q[0];
+   assign rebuild_len   = 9'(shared_used) + 9'(head_unshared);
+@@ -417,11 +423,12 @@
+   // register by the time the key is rebuilt.
+   assign entry_end     = 13'(arrive_offset) + 13'd3 + 13'(entry_q[1]) + 13'(entry_q[2]);
+   assign entry_key_len = 9'(shared_used) + 9'(entry_q[1]);
++  assign shared_over   = entry_q[0] > (restart_entry ? 8'd0 : 8'(key_len_q));
+   assign entry_bad     = entry_key_len == 9'd0 ||
+                          entry_key_len > 9'd16 ||
+                          entry_q[2] > 8'd64 ||
+                          entry_end > 13'(entries_end) ||
+-                         (restart_entry && entry_q[0] != 8'd0) ||
++                         shared_over ||
+                          (index_search && entry_q[2] != 8'd7);
+ 
+   // ------------------------------------------------------------------
+@@ -476,6 +483,7 @@
+     key_q       <= rebuild;
+     key_len_q   <= rebuild_len[4:0];
+     key_bad_q   <= entry_bad;
++    key_shared_q <= shared_over;
+     key_value_q <= arrive_offset + 12'd3 + 12'(head_unshared);
+     key_vlen_q  <= head_value[6:0];
+   end
+@@ -899,6 +907,7 @@
+   always_comb begin
+     finish        = 1'b0;
+     finish_status = ST_NOT_FOUND;
++    finish_shared = 1'b0;
+ 
+     if (mode == MODE_IDLE && op_search && meta_bad[op_slot]) begin
+       finish        = 1'b1;
+@@ -910,12 +919,14 @@
+     end else if (sel_bad) begin
+       finish        = 1'b1;
+       finish_status = ST_CORRUPT_BLOCK;
++      finish_shared = bad_shared_q;
+     end else if (sel_index_end) begin
+       finish        = 1'b1;
+       finish_status = (sel_answer >= count) ? ST_NOT_FOUND : ST_FOUND;
+     end else if (mode == MODE_STOP && !value_start) begin
+       finish        = 1'b1;
+       finish_status = stop_status_q;
++      finish_shared = key_shared_q;
+     end else if (mode == MODE_VALUE && seq_issue && seq_count == 6'd1) begin
+       // done rises with the last value word
+       finish        = 1'b1;
+@@ -938,7 +949,8 @@
+       stage_q <= (mode == MODE_IDLE) ? 3'd0 : {stage_q[1:0], sel_step};
+ 
+       if (finish) begin
+-        status_q <= finish_status;
++        status_q        <= finish_status;
++        status_shared_q <= finish_shared;
+       end
+ 
+       case (mode)
+@@ -990,6 +1002,7 @@
+             step_q <= 1'b1;
+             keep_q <= index_search ? test_lt : (test_lt || test_eq);
+             bad_q  <= entry_bad;
++            bad_shared_q <= shared_over;
+           end else if (sel_step) begin
+             step_q <= 1'b0;
+           end
+@@ -1082,6 +1095,7 @@
+   assign busy      = mode != MODE_IDLE;
+   assign done      = done_q;
+   assign status    = status_q;
++  assign status_shared = status_shared_q;
+   assign handle    = handle_q;
+   assign value_len = key_vlen_q;
+ 
+diff -ruN a/rtl/lane.sv b/rtl/lane.sv
+--- a/rtl/lane.sv
++++ b/rtl/lane.sv
+@@ -145,6 +145,7 @@
+   logic [3:0]   search_status;
+   logic [55:0]  search_handle;
+   logic [6:0]   search_value_len;
++  logic         search_shared;
+   logic         rd_en;
+   logic [1:0]   rd_buf;
+   logic [7:0]   rd_addr;
+@@ -643,6 +644,7 @@
+     .busy        (search_busy),
+     .done        (search_done),
+     .status      (search_status),
++    .status_shared (search_shared),
+     .handle      (search_handle),
+     .value_len   (search_value_len),
+     .rd_en       (rd_en),
+@@ -684,6 +686,7 @@
+     sticky_event                     = '0;
+     sticky_event[STICKY_BLOCK_ERROR] = blk_fail;
+     sticky_event[STICKY_CORRUPT]     = header_write && final_status == ST_CORRUPT_BLOCK;
++    sticky_event[STICKY_SHARED]      = header_write && final_status == ST_CORRUPT_BLOCK && search_shared;
+   end
+ 
+ endmodule
+diff -ruN a/rtl/sst_pkg.sv b/rtl/sst_pkg.sv
+--- a/rtl/sst_pkg.sv
++++ b/rtl/sst_pkg.sv
+@@ -69,5 +69,6 @@
+   localparam int STICKY_BLOCK_ERROR  = 1;
+   localparam int STICKY_BAD_COMMAND  = 2;
+   localparam int STICKY_INDEX_ERROR  = 3;
++  localparam int STICKY_SHARED       = 4;
+ 
+ endpackage
+diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
+--- a/tb/sst_lookup_tb.sv
++++ b/tb/sst_lookup_tb.sv
+@@ -329,7 +329,7 @@
+           receiving = null;
+           results_since_reset = 0;
+           found_since_reset = 0;
+-          sticky_unknown = 'hf;
++          sticky_unknown = 'h1f;
+         end
+         core_in_reset = 1;
+         reset_edges++;
+@@ -950,10 +950,10 @@
+     int care;
+     settle_status();
+     read_register(ADDRESS_STICKY, value);
+-    care = 'hf & ~sticky_unknown;
+-    if (value[31:4] != 0) fail($sformatf("%s: STICKY %08x has spare bits set", what, value));
++    care = 'h1f & ~sticky_unknown;
++    if (value[31:5] != 0) fail($sformatf("%s: STICKY %08x has spare bits set", what, value));
+     if ((value & care) != (sticky_expected & care))
+-      fail($sformatf("%s: STICKY %08x, expected %08x (bits %01x open)", what, value, sticky_expected,
++      fail($sformatf("%s: STICKY %08x, expected %08x (bits %02x open)", what, value, sticky_expected,
+                      sticky_unknown));
+     if (clear) begin
+       write_register(ADDRESS_STICKY, 32'hff);
+@@ -1278,7 +1278,7 @@
+       intended.push_back(c == 9 ? STATUS_FOUND : STATUS_CORRUPT_BLOCK);
+     end
+ 
+-    // shared length beyond the previous key: "ab", then shared 4 and "c" gives "ab\0\0c"
++    // shared length beyond the previous key: "ab", then shared 4 and "c", a corrupt entry in this revision
+     begin
+       entry_list entries;
+       kv_list pairs;
+@@ -1297,10 +1297,10 @@
+       blocks.push_back(block);
+       separators.push_back(key_of('h62));
+       targets.push_back(key_of('h61, 'h62, 0, 0, 'h63));
+-      intended.push_back(STATUS_FOUND);
++      intended.push_back(STATUS_CORRUPT_BLOCK);
+       names.push_back("shared length beyond the previous key");
+       targets.push_back(key_of('h61, 'h62, 0, 0));
+-      intended.push_back(STATUS_NOT_FOUND);
++      intended.push_back(STATUS_CORRUPT_BLOCK);
+       names.push_back("shared length beyond the previous key, shorter key");
+     end
+     void'(writer.add_partition(blocks, separators, separators[separators.size() - 1], 1));
+@@ -2513,6 +2513,178 @@
+     check_sticky("review");
+   endtask
+ 
++  // SHARED-LENGTH CHECK
++
++  localparam int STICKY_BOTH = STICKY_CORRUPT | STICKY_SHARED;
++
++  // Data blocks of 12 entries with a restart every four entries. Key 9 extends key 8, so its shared length
++  // equals the previous key's length. One length byte is changed in each block.
++  function automatic block_info shared_block(table_writer writer, int c, output kv_list pairs);
++    block_layout layout;
++    pairs = {};
++    for (int i = 0; i < 12; i++) begin
++      key_t key;
++      key = (i == 9) ? key_of(8'h60 + c, 17, 5) : key_of(8'h60 + c, 2 * i + 1);
++      pairs.push_back(make_pair(key, random_bytes(4 + i)));
++    end
++    layout = layout_block(data_entries(pairs, 4));
++    case (c)
++      1: layout.set_byte(layout.entry_offset[9], 3);
++      2: layout.set_byte(layout.entry_offset[10], 16);
++      3: layout.set_byte(layout.entry_offset[11], 5);
++      4: layout.set_byte(layout.entry_offset[8], 1);
++      5: layout.set_byte(layout.entry_offset[0], 1);
++      default: begin
++      end
++    endcase
++    return writer.add_data_layout(layout, pairs, 4);
++  endfunction
++
++  task automatic expect_sticky(logic [31:0] wanted, string what);
++    settle_status();
++    expect_register(ADDRESS_STICKY, wanted, what);
++  endtask
++
++  task automatic run_shared();
++    table_writer writer;
++    table_content content;
++    block_info blocks[$];
++    key_t separators[$];
++    kv_list block_pairs[6];
++    command items[$];
++    int intended[$];
++    int flags[$];
++    string names[$];
++    command item;
++    ahb_list first_cycle;
++
++    writer = new(model.files[3], 16);
++    for (int c = 0; c < 6; c++) begin
++      blocks.push_back(shared_block(writer, c, block_pairs[c]));
++      separators.push_back(block_pairs[c][11].key);
++    end
++    void'(writer.add_partition(blocks, separators, separators[5], 1));
++    begin
++      key_t index_keys[$];
++      bytes_t handles[$];
++      block_layout layout;
++      kv_list none;
++      for (int i = 0; i < 16; i++) begin
++        index_keys.push_back(key_of(8'h70, i));
++        handles.push_back(handle_bytes(40'hfd_0000_0000 + 4096 * i, 4096));
++      end
++      layout = layout_block(index_entries(index_keys, handles));
++      layout.set_byte(layout.entry_offset[7], 1);
++      void'(writer.add_partition_layout(layout, none, index_keys[15], 1));
++    end
++    void'(writer.add_top_index());
++    content = writer.content;
++    install_table(3, content, 300, 0);
++
++    items.push_back(make_lookup(3, block_pairs[0][9].key));
++    intended.push_back(STATUS_FOUND);
++    flags.push_back(0);
++    names.push_back("shared length equal to the previous key's length");
++    items.push_back(make_lookup(3, block_pairs[1][9].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_BOTH);
++    names.push_back("shared length one beyond the previous key, in the scan");
++    items.push_back(make_lookup(3, block_pairs[2][10].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_BOTH);
++    names.push_back("shared length 16 after a 3-byte key, a key length of 17 as well");
++    items.push_back(make_lookup(3, block_pairs[3][9].key));
++    intended.push_back(STATUS_FOUND);
++    flags.push_back(0);
++    names.push_back("shared length beyond the previous key after the scan's stop");
++    items.push_back(make_lookup(3, block_pairs[4][1].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_BOTH);
++    names.push_back("restart entry with a shared length, tested in the restart search");
++    items.push_back(make_lookup(3, block_pairs[5][1].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_BOTH);
++    names.push_back("restart entry with a shared length, first entry of the scan");
++    items.push_back(make_lookup(3, key_of(8'h70, 7)));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_BOTH);
++    names.push_back("index entry with a shared length, in the index search");
++
++    foreach (items[i]) begin
++      expected outcome;
++      outcome = model.execute(items[i].data);
++      if (!(outcome.status == intended[i] && outcome.sticky == flags[i]))
++        fail($sformatf("reference model: %s gives %s with flags %02x", names[i], outcome.describe(),
++                       outcome.sticky));
++    end
++
++    // one at a time, each with its flags
++    foreach (items[i]) begin
++      run_command(items[i]);
++      if (!(items[i].done && items[i].status == intended[i]))
++        fail($sformatf("%s: %s", names[i], items[i].done ? status_name(items[i].status) : "no result"));
++      check_sticky(names[i]);
++    end
++
++    // all at once, in every lane
++    items = {};
++    for (int c = 0; c < 6; c++) items.push_back(make_lookup(3, block_pairs[c][(c == 2) ? 10 : 9].key));
++    items.push_back(make_lookup(3, key_of(8'h70, 7)));
++    run_all(items);
++    check_sticky("shared-length aborts together");
++
++    // the flag is read and cleared over AHB-Lite by itself
++    run_command(make_lookup(3, block_pairs[1][9].key));
++    expect_sticky(STICKY_BOTH, "STICKY after a shared-length abort");
++    write_register(ADDRESS_STICKY, 0);
++    expect_register(ADDRESS_STICKY, STICKY_BOTH, "STICKY after writing zero");
++    write_register(ADDRESS_STICKY, STICKY_SHARED);
++    expect_register(ADDRESS_STICKY, STICKY_CORRUPT, "STICKY after clearing the shared-length flag");
++    run_command(make_lookup(3, block_pairs[1][9].key));
++    expect_sticky(STICKY_BOTH, "STICKY after a second abort");
++    write_register(ADDRESS_STICKY, STICKY_CORRUPT);
++    expect_register(ADDRESS_STICKY, STICKY_SHARED, "STICKY after clearing the corrupt flag");
++    write_register(ADDRESS_STICKY, STICKY_SHARED);
++    expect_register(ADDRESS_STICKY, 0, "STICKY after clearing both");
++    sticky_expected = 0;
++    sticky_unknown = 0;
++
++    // rst_n alone leaves the flag set, and the check works again after it
++    run_command(make_lookup(3, block_pairs[2][10].key));
++    expect_sticky(STICKY_BOTH, "STICKY before a core reset");
++    pulse_core_reset();
++    wait_command_ready(2000.0, "after a core reset");
++    expect_register(ADDRESS_STICKY, STICKY_BOTH, "STICKY after a core reset");
++    write_register(ADDRESS_STICKY, 32'hff);
++    sticky_expected = 0;
++    sticky_unknown = 0;
++    load_table(3, content.top_offset, "after a core reset");
++    item = make_lookup(3, block_pairs[5][1].key);
++    run_command(item);
++    if (item.status != STATUS_CORRUPT_BLOCK) fail("shared-length abort after a core reset");
++    check_sticky("shared-length abort after a core reset");
++
++    // hresetn alone clears it, with a read in the first cycle after the reset
++    run_command(make_lookup(3, block_pairs[4][1].key));
++    expect_sticky(STICKY_BOTH, "STICKY before a fabric reset");
++    first_cycle.push_back(read_item(ADDRESS_STICKY));
++    pulse_fabric_reset(first_cycle);
++    while (!first_cycle[0].finished()) @(posedge hclk);
++    if (first_cycle[0].rdata != 0) fail($sformatf("STICKY reads %08x in the first cycle after hresetn",
++                                                  first_cycle[0].rdata));
++    wait_configuration("after a fabric reset");
++    follow_fabric_descriptors();
++    expect_sticky(0, "STICKY after a fabric reset");
++    sticky_unknown = 0;
++    write_descriptor(3, 300, content.partitions.size());
++    load_table(3, content.top_offset, "after a fabric reset");
++    item = make_lookup(3, block_pairs[1][9].key);
++    run_command(item);
++    if (item.status != STATUS_CORRUPT_BLOCK) fail("shared-length abort after a fabric reset");
++    check_sticky("shared-length abort after a fabric reset");
++    check_counters("shared");
++  endtask
++
+   // MAIN
+ 
+   initial begin : main
+@@ -2574,6 +2746,7 @@
+       "reset_both":   run_reset_both();
+       "dma":          run_dma();
+       "review":       run_review();
++      "shared":       run_shared();
+       default:        fail({"no run named ", test_name});
+     endcase
+     drain();
+diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
+--- a/tb/sst_model_pkg.sv
++++ b/tb/sst_model_pkg.sv
+@@ -19,6 +19,7 @@
+   localparam int STICKY_BLOCK_ERROR = 2;
+   localparam int STICKY_BAD_COMMAND = 4;
+   localparam int STICKY_INDEX_ERROR = 8;
++  localparam int STICKY_SHARED      = 16;
+ 
+   // REGISTERS
+   localparam int ADDRESS_ID            = 'h000;
+@@ -759,6 +760,7 @@
+     int size;
+     bit is_index;
+     bit corrupt;
++    bit shared_fault;     // a shared length beyond the previous key, or any at a restart entry
+     int end_of_entries;
+     int restarts;
+     int array_start;
+@@ -772,6 +774,7 @@
+       this.size = size;
+       this.is_index = is_index;
+       corrupt = 0;
++      shared_fault = 0;
+       if (size < 4) begin
+         corrupt = 1;
+         return;
+@@ -803,10 +806,13 @@
+       if (is_index && (shared != 0 || value_length != 7)) corrupt = 1;
+       if (is_index && block.le16(offset + 3 + unshared + 5) >= PAGE_BYTES) corrupt = 1;
+       if (!is_index && restart_entry && shared != 0) corrupt = 1;
++      if (shared > (restart_entry ? 0 : previous.len)) begin
++        corrupt = 1;
++        shared_fault = 1;
++      end
+       if (offset + 3 + unshared + value_length > end_of_entries) corrupt = 1;
+       if (corrupt) return;
+ 
+-      // bytes of the previous key beyond its length are zero, so a long shared length has one outcome
+       entry_key = '0;
+       for (int i = 0; i < shared; i++) entry_key.data[8*i +: 8] = previous.data[8*i +: 8];
+       for (int i = 0; i < unshared; i++) entry_key.data[8*(shared + i) +: 8] = block.at(offset + 3 + i);
+@@ -1018,6 +1024,10 @@
+       return lane_lookup(table_number, slot_word[found_slot], key);
+     endfunction
+ 
++    function int corrupt_flags(block_reader reader);
++      return reader.shared_fault ? STICKY_CORRUPT | STICKY_SHARED : STICKY_CORRUPT;
++    endfunction
++
+     function expected lane_lookup(int table_number, logic [63:0] word, key_t key);
+       expected outcome;
+       block_image filter;
+@@ -1059,13 +1069,13 @@
+         if (index_status == STATUS_CORRUPT_BLOCK) begin
+           outcome.alternative = new(STATUS_CORRUPT_BLOCK, 1);
+           outcome.alternative.partition = outcome.partition;
+-          outcome.alternative.sticky = STICKY_CORRUPT;
++          outcome.alternative.sticky = corrupt_flags(index_reader);
+         end
+         return outcome;
+       end
+       if (index_status != STATUS_FOUND) begin
+         outcome.status = index_status;
+-        if (index_status == STATUS_CORRUPT_BLOCK) outcome.sticky = STICKY_CORRUPT;
++        if (index_status == STATUS_CORRUPT_BLOCK) outcome.sticky = corrupt_flags(index_reader);
+         return outcome;
+       end
+ 
+@@ -1083,7 +1093,7 @@
+       data_status = data_reader.search_data(key, value);
+       outcome.status = data_status;
+       if (data_status == STATUS_FOUND) outcome.value = value;
+-      if (data_status == STATUS_CORRUPT_BLOCK) outcome.sticky = STICKY_CORRUPT;
++      if (data_status == STATUS_CORRUPT_BLOCK) outcome.sticky = corrupt_flags(data_reader);
+       return outcome;
+     endfunction
+   endclass

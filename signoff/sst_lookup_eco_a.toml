@@ -1,0 +1,194 @@
+include = ["signoff/sst_lookup.limits.toml", "signoff/power_sources.toml"]
+design = "build/eco_a/design.json"
+patience = 4
+
+# The revision's layout is the base revision's routed database with the ECO applied, written beside its
+# patched sources.
+[files]
+synth = "build/eco_a/flow/results/1_synth.v"
+odb = "build/eco_a/flow/results/final.odb"
+gds = "build/eco_a/flow/results/final.gds"
+
+# ECO
+[frozen]
+start = "build/flow/results/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+except = ["*u_cmd_ingress.main_q[155]*", "*u_cmd_ingress.skid_q[155]*", "*u_top_index.cmd_q[155]*",
+          "*u_dispatcher.gen_slot*entry_q[208]*", "*u_lane*next_cmd[208]*", "*u_lane*cur_cmd[208]*"]
+reason = "ECO A goes onto the base revision's routed database with its macros, pins, supply mesh (M8, M9) and clock tree in place. The prefix flag adds one bit to each command register, dispatcher slot and lane command register, and these flops join the clock-gate leaves of their registers, so they are the only new clock-tree sinks."
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 1500
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["build/eco_a/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco_a/constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/eco_a/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco_a/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco_a/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "ahb_hresp is always OKAY (doc/interface.rst): the register block never inserts an error response, so the output is tied low in ahb_regs.sv"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "the registers are word-addressed: only ahb_haddr[11:2] select one"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken when ahb_htrans[1] is set (NONSEQ or SEQ); bit 0 tells only SEQ from NONSEQ and IDLE from BUSY, which the registers don't need"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[9]",
+         "ahb_hwdata[10]",
+         "ahb_hwdata[11]",
+         "ahb_hwdata[12]",
+         "ahb_hwdata[13]",
+         "ahb_hwdata[14]",
+         "ahb_hwdata[15]",
+         "ahb_hwdata[26]",
+         "ahb_hwdata[27]",
+         "ahb_hwdata[28]",
+         "ahb_hwdata[29]",
+         "ahb_hwdata[30]",
+         "ahb_hwdata[31]"]
+reason = "no register field of the specification's register map holds these write-data bits: a table descriptor takes bits 8:0 and 25:16, the sticky-flag clear bits 7:0"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous core reset enters reset_sync, two plain flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.req_q", "u_config_sync.ack_q", "u_config_sync.core_alive_q",
+        "u_status_sync.req_q", "u_status_sync.ack_q", "u_status_sync.fab_alive_q"]
+reason = "four-phase request and acknowledge flags and the alive flags of each side, each into a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.hold_q"]
+reason = "table descriptors held by the fabric from the request until the acknowledge falls, and taken under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.hold_sticky_q", "u_status_sync.hold_lookups_q", "u_status_sync.hold_found_q"]
+reason = "status snapshot held by the core from the request until the acknowledge falls, and taken under the synchronised request"
+
+
+# MUTANTS
+[[mutants.keep]]
+module = "sram_64x256"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "sram_256x128"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "sram_256x64"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "sync_cell"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "filter_unit"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "value_reader"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "dispatcher"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "block_router"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "fetch_arbiter"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "result_arbiter"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "ahb_regs"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "config_sync"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "status_sync"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+[[mutants.keep]]
+module = "dma_pipe"
+reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "block_searcher"
+text = ["default: begin"]
+reason = "mode is a four-bit register of nine states that is only ever loaded with a named state, so no other code occurs"
+
+[[coverage.exclude]]
+module = "top_index"
+text = ["end else if (!loaded_q[cmd_q.lookup.table_id]) begin"]
+reason = "the else arm needs a loaded table whose count is zero. A LOAD_INDEX of a zero count is a bad command, and a descriptor change clears the loaded bit at the edge where a command could first take the new count."

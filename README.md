@@ -85,6 +85,8 @@ The project needs the machine's installed tools and no others:
 | `make ci` | what CI runs (below) |
 | `make layout-image-final RUN=f2` | the picture `runs/f2_layout.png` from the final database |
 | `make power-sources` | regenerates `signoff/power_sources.toml`, the bump points, from the grid |
+| `make eco-a-tree`, `make eco-b-tree` | the ECO A (prefix lookup) or ECO B (shared-length check) sources: a copy in `build/eco_a` or `build/eco_b` with `eco/a/eco_a.patch` or `eco/b/eco_b.patch` applied, which fails unless every hunk applies exactly |
+| `make eco-a-bench`, `make eco-b-bench` | the revision's copy, then `signoff run` with its configuration `--only lock,design,bench` |
 
 `build/` may be a link to a cache folder. Every stage redoes itself when the
 content of its inputs changes. `make -k signoff` goes on to the own scripts
@@ -103,6 +105,7 @@ Throughput is the bench's `bench_lookup_mps` goal in `signoff`.
 
 CI runs `bash .ci/run`, which calls `make ci`: `signoff run
 signoff/sst_lookup.toml --only lock,design,bench,mutants,coverage`, the
+design and bench checks of both ECO revisions, the
 flow through timing repair after placement, `signoff run --early` on the
 placed database, the floorplan check with its two bad cases, and the
 four-state reset check with its bad case.
