@@ -68,6 +68,66 @@ A beat moves on a valid/ready port in a cycle where both are high. Once a
 valid is high it stays high, with its data unchanged, until the beat
 moves.
 
+Port registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Register at the pins
+     - Logic between pin and register
+   * - commands
+     - ``cmd_valid`` and ``cmd_data`` into the pin flops of
+       ``cmd_ingress``, ``cmd_ready`` from a flop
+     - none
+   * - block stream
+     - every ``blk_*`` input into the pin flops of ``block_router``,
+       ``blk_tready`` from a flop
+     - none
+   * - results
+     - every ``res_*`` output from the output register of
+       ``result_arbiter``
+     - ``res_tready`` reaches only flops: the enables of the output and
+       skid registers, their valid flags and the completion count
+   * - fetch requests
+     - every ``fetch_*`` output from the output register of
+       ``fetch_arbiter``
+     - ``fetch_ready`` reaches only the flop of ``fetch_valid``
+   * - through bus
+     - ``dma_in`` into the first stage, ``dma_out`` from the third
+     - none
+   * - AHB-Lite
+     - the address-phase register, ``ahb_hreadyout`` and the read data
+       register, ``ahb_hrdata`` from a flop
+     - address decode, the read select and the descriptor write
+
+The pin flops of the command and block stream ports take the pins
+directly, with no reset, and are loaded through a clock gate. They hold a
+beat that cannot move on, and a skid register and an output register
+follow them, so each port still moves one beat a cycle with its ready
+taken from a flop. A command is decoded, and a block's request id is
+matched, in the cycle after the pin flops take the beat. The ready output
+is lowered a cycle ahead whenever the skid register and the pin flops
+could both be full.
+
+The result port moves one beat a cycle within a packet. The next packet is
+granted in the cycle after a packet's last beat is taken, so
+``res_tvalid`` can be low for one cycle between packets. A skid register
+stands beside the output register, and the lanes and the control path are
+stalled only while the skid register is full, so ``res_tready`` reaches
+neither them nor the arbiter's grant. A beat taken in a cycle where the
+output register is held goes into the skid register, and the output
+register takes it the next time ``res_tready`` is high. The fetch port
+still takes a request only into an empty output register and sends at most
+one request in two cycles.
+
+The AHB-Lite inputs keep their logic because a read takes no wait state.
+The read data must be selected by the address phase and registered at its
+end, and a read right behind a descriptor write returns the value written
+in the data phase of that same cycle. These paths stay inside the shared
+channel and run on the 400 MHz fabric clock.
+
 Commands
 --------
 
@@ -107,9 +167,11 @@ afterwards until the first configuration transfer has arrived.
 Results
 -------
 
-Each command gives exactly one result packet of one to three beats. The
-first beat is the header. A ``FOUND`` result with a value of ``n`` bytes
-adds ``ceil(n/32)`` value beats. Every other result is the header alone.
+Each command gives exactly one result packet. The first beat is the
+header. A ``FOUND`` result with a value of ``n`` bytes adds ``ceil(n/32)``
+value beats, and every other result is the header alone. A value can take
+up to 4075 bytes of a 4 KB block, so a packet is 1 to 129 beats. Values of
+up to 64 bytes give packets of at most three beats.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -121,11 +183,11 @@ adds ``ceil(n/32)`` value beats. Every other result is the header alone.
    * - 2
      - status (below), in bits 3:0, upper bits zero
    * - 3
-     - value length in bytes, 0 to 64 (zero unless ``FOUND``)
+     - value length in bytes, bits 7:0 (zero unless ``FOUND``)
    * - 4
      - lane that ran the lookup, ``0xff`` for results that no lane produced
    * - 5
-     - zero
+     - value length in bytes, bits 15:8 (zero unless ``FOUND``)
    * - 7:6
      - cycles the lookup held its lane, zero for results that no lane
        produced
@@ -170,7 +232,17 @@ past the value are zero. ``res_tlast`` marks the packet's last beat.
 Results leave in completion order, and the tag identifies them. The result
 arbiter takes whole packets in round robin from the lanes and the control
 path (``top_index``), so beats of two packets never interleave. The order
-of two results that complete in the same cycle is free.
+of two results that complete in the same cycle is free. Results of one lane
+leave in the order that it ran the lookups, so the lane results of
+lookups in one partition leave in command order.
+
+A packet keeps the port from its header to its last beat. The value beats
+of a value over 64 bytes stream from the lane's 128-bit data buffer, and
+``res_tvalid`` may be low between them. Results of other lanes wait behind
+such a packet until its last beat has moved, which is at least one cycle a
+beat and a few hundred cycles for a 4 KB value, plus every cycle with
+``res_tready`` low. The 128-cycle hold bound of :doc:`spec` applies to
+traffic whose values are all of up to 64 bytes.
 
 Fetch requests
 --------------
@@ -315,6 +387,9 @@ Where requests meet
      - Outcome
    * - results of several lanes ready together
      - whole packets in round robin; the order is free
+   * - a long value's packet while other lanes have results
+     - the packet keeps the port to its last beat, and the other results
+       follow it in round robin
    * - two lookups for one partition
      - both run in the lane that holds it, in dispatch order; results in
        completion order
