@@ -463,7 +463,10 @@ bytes from the prefix length on are ignored.
 A ``BAD_COMMAND`` sets the sticky flag ``BAD_COMMAND``, as in the base
 revision, and bits 191:160 stay reserved. A prefix lookup gives one of the
 statuses of a full lookup. Its header is that of a full lookup, with the
-value length of the entry found, and the key found is not returned. A lane
+value length of the entry found in bytes 3 and 5, and the key found is not
+returned. The prefix fields are checked in the decode behind the command
+pin flops, so ``cmd_ready`` and the port timing are as in the base
+revision. A lane
 holds a prefix lookup for at most 129 cycles with its blocks resident and
 values of up to 64 bytes, one more than a full lookup.
 

@@ -709,9 +709,10 @@ ECO A: prefix lookup
 A LOOKUP with the prefix flag set and a prefix length ``p`` of 1 to 16
 (:doc:`interface`) asks for the first key of the table that begins with the
 first ``p`` bytes of the command's key, called the cut key below.
-``cmd_ingress`` cuts the key, so that its bytes from ``p`` on are zero and
-its length is ``p``, and the flag travels with the command to the lane. From
-there the lookup is searched as a full lookup of the cut key:
+``cmd_ingress`` cuts the key in its decode behind the pin flops, so that
+its bytes from ``p`` on are zero and its length is ``p``, and the flag
+travels with the command to the lane. From there the lookup is searched as
+a full lookup of the cut key:
 
 * the top-level search, the index partition search and the restart search
   use the full ordering, so they find the block and the restart interval in
@@ -741,6 +742,11 @@ prefix term only selects the outcome. The advance enable is unchanged. The
 prefix equality is a mask from the key length and one AND tree over the
 per-byte equality of ``key_compare``, and it feeds only the registered
 outcome, so ECO A uses none of the 40 ps reserve of review case R13.
+
+The prefix equality reads the rebuilt key, so the header's length does not
+reach it. A two-byte value length moves only the key delta, which the
+rebuild already places, and the entry found returns its value of up to 4075
+bytes as a full lookup does.
 
 .. list-table:: Prefix lookup outcomes
    :header-rows: 1
@@ -836,6 +842,9 @@ register. In a search step it acts in the cycle after the compare, and in
 the scan it is loaded with the key into the rebuild register, so the
 compare-and-advance loop is unchanged. Only entries that the search reads
 are checked. An entry that also fails another check still sets ``SHARED``.
+The shared length is the header's first byte with either size of value
+length, and a two-byte varint moves only the key delta, so the check is the
+same for both.
 A filter miss decides first, as for every corrupt block, and then no flag is
 set.
 

@@ -358,7 +358,11 @@ Revisions
 ---------
 
 Each ECO's patch changes the model and the bench in its own copy and adds
-one run, so that a revision's bench has the eleven runs above and its own.
+one test. A bench holds at most twelve runs and the base revision has
+twelve, so the revision's test follows the through-bus test in the run
+``test=dma`` (``+also=prefix`` in ECO A, ``+also=shared`` in ECO B), after
+``STICKY`` has been cleared. The test can still be run alone with
+``+test=prefix`` or ``+test=shared``.
 ``make eco-a-bench`` and ``make eco-b-bench`` build the copy and run
 ``signoff run signoff/sst_lookup_eco_NAME.toml --only lock,design,bench``,
 and ``make ci`` runs both.
@@ -379,7 +383,7 @@ revision answers, and every ``STICKY`` check covers bit 4.
    * - Run
      - Revision
      - What it checks
-   * - ``test=prefix``
+   * - ``also=prefix``
      - ECO A
      - A table of directed cases: a key shorter than the cut key whose
        padding equals the cut key's zero byte, a shorter key below the cut
@@ -388,7 +392,11 @@ revision answers, and every ``STICKY`` check covers bit 4.
        behind a 64-byte value), a stop at the next restart's key, an empty
        range inside an interval, a range that starts at the first key of
        the next block behind a last-key separator, a separator inside the
-       range (``NOT_FOUND``), a cut key above every separator, and prefix
+       range (``NOT_FOUND``), an empty range between two blocks, a cut key
+       above every separator, a block of long values and two-byte value
+       lengths (a restart entry with a two-byte length, entries with 200-
+       and 130-byte values, a two-byte length inside an interval, and a stop
+       at the next restart's key with a two-byte length), and prefix
        lengths 1 to 16, each once found and once stopped. Every case has
        its outcome written in the bench, and the model must agree. Flag
        with a length of 0, 17 and 17 to 31, a length above the key length,
@@ -403,23 +411,24 @@ revision answers, and every ``STICKY`` check covers bit 4.
        and restart 32 beginning with it: no hold above 129 cycles, full
        lookups in the same block no hold above 128, and ``FIGURE
        prefix_hold_max``.
-   * - ``test=shared``
+   * - ``also=shared``
      - ECO B
      - A shared length equal to the previous key's length (found), one
        beyond it in the scan, 16 after a 3-byte key (also a key length of
        17), one beyond it after the scan's stop (found, no flag), a restart
        entry with a shared length tested by the restart search and read
-       first by the scan, and an index entry with a shared length, each with
-       ``STICKY`` after it, then all at once. ``SHARED`` and ``CORRUPT``
+       first by the scan, an index entry with a shared length, one beyond
+       the previous key on an entry with a two-byte value length, one equal
+       to it on a two-byte length after a 200-byte value (found, no flag),
+       and a restart entry with a shared length and a two-byte value length,
+       each with ``STICKY`` after it, then all at once. ``SHARED`` and ``CORRUPT``
        read and cleared each on its own. A core reset alone, after which
        ``STICKY`` still holds both flags and a new abort sets them again.
        A fabric reset alone, with a read of ``STICKY`` in the first cycle
        after it (zero), then a new abort.
 
-Both copies passed ``signoff run ... --only lock,design,bench`` on one core
-(17 items each, 102 s for ECO A and 100 s for ECO B). The Verilator build
-takes almost all of that time, and the twelve runs of each copy take under
-5 s together.
+Both copies pass ``signoff run ... --only lock,design,bench`` (17 items
+each). The Verilator build takes almost all of that time.
 
 .. list-table::
    :header-rows: 1

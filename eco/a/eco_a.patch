@@ -1,16 +1,15 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,8 @@
+@@ -74,7 +74,7 @@
+       "+test=reset_core +seed=6",
        "+test=reset_fabric +seed=7",
        "+test=reset_both +seed=8",
-       "+test=dma +seed=9",
--      "+test=review +seed=10"
-+      "+test=review +seed=10",
-+      "+test=prefix +seed=11"
+-      "+test=dma +seed=9",
++      "+test=dma +seed=9 +also=prefix",
+       "+test=review +seed=10",
+       "+test=long_values +seed=11"
      ]
-   },
-   "spec": "doc/spec.rst",
 diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
 --- a/rtl/block_searcher.sv
 +++ b/rtl/block_searcher.sv
@@ -20,19 +19,19 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
    input  logic [4:0]   target_len,
 +  input  logic         target_prefix,    // found when the first target_len bytes are equal
    input  logic         value_go,         // result buffer empty
+   input  logic         value_room,       // result buffer takes the next word of a long value
  
-   output logic         busy,
-@@ -188,6 +189,9 @@
+@@ -202,6 +203,9 @@
    logic         key_eq;
    logic         test_lt;
    logic         test_eq;
 +  logic [15:0]  byte_eq;
 +  logic [15:0]  prefix_mask;
 +  logic         prefix_eq;
- 
-   // RESTART SEARCH
-   logic         step_q;                  // a step was decided last cycle
-@@ -449,9 +453,21 @@
+   logic         test_again;              // the key is complete only with the third word
+   logic         again_q;
+   logic         search_load;
+@@ -500,9 +504,21 @@
      .a_eq_b    (key_eq),
      .late_lt_b (test_lt),
      .late_eq_b (test_eq),
@@ -55,7 +54,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
    assign scan_ready = mode == MODE_SCAN && arrive_entry && arrive_last;
    assign scan_live  = mode == MODE_SCAN && !scan_first;
  
-@@ -1000,7 +1016,9 @@
+@@ -1063,7 +1079,9 @@
              if (!first_q && keep_q) begin
                low_offset <= tested;
              end
@@ -66,7 +65,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
                high_offset <= tested;
              end
            end
-@@ -1046,7 +1064,7 @@
+@@ -1109,7 +1127,7 @@
              mode <= MODE_STOP;
              if (stop_bad) begin
                stop_status_q <= ST_CORRUPT_BLOCK;
@@ -78,7 +77,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
 diff -ruN a/rtl/cmd_ingress.sv b/rtl/cmd_ingress.sv
 --- a/rtl/cmd_ingress.sv
 +++ b/rtl/cmd_ingress.sv
-@@ -23,17 +23,29 @@
+@@ -59,17 +59,29 @@
    logic [4:0]   key_len;
    logic         key_len_bad;
    logic         reserved_set;
@@ -87,16 +86,16 @@ diff -ruN a/rtl/cmd_ingress.sv b/rtl/cmd_ingress.sv
 +  logic         prefix_bad;
 +  logic [4:0]   lookup_len;
  
-   assign opcode       = cmd_data[153:152];
-   assign key_len      = cmd_data[132:128];
+   assign opcode       = pin_data_q[153:152];
+   assign key_len      = pin_data_q[132:128];
    assign key_len_bad  = (key_len == 5'd0) || (key_len > 5'd16);
--  assign reserved_set = |cmd_data[191:154];
-+  assign reserved_set = |cmd_data[191:160];
+-  assign reserved_set = |pin_data_q[191:154];
++  assign reserved_set = |pin_data_q[191:160];
 +
 +  // A prefix lookup searches for its key cut to the prefix length. Without the
 +  // flag the prefix length must be zero, as in the base revision.
-+  assign prefix       = cmd_data[154];
-+  assign prefix_len   = cmd_data[159:155];
++  assign prefix       = pin_data_q[154];
++  assign prefix_len   = pin_data_q[159:155];
 +  assign prefix_bad   = prefix ? ((opcode != OP_LOOKUP) || (prefix_len == 5'd0) || (prefix_len > key_len))
 +                               : (prefix_len != 5'd0);
 +  assign lookup_len   = prefix ? prefix_len : key_len;
@@ -107,18 +106,18 @@ diff -ruN a/rtl/cmd_ingress.sv b/rtl/cmd_ingress.sv
      for (int i = 0; i < 16; i++) begin
 -      if ((opcode == OP_LOAD_INDEX) || (i < key_len)) begin
 +      if ((opcode == OP_LOAD_INDEX) || (i < lookup_len)) begin
-         in_key[8*i +: 8] = cmd_data[8*i +: 8];
+         in_key[8*i +: 8] = pin_data_q[8*i +: 8];
        end else begin
          in_key[8*i +: 8] = 8'd0;
-@@ -43,10 +55,11 @@
+@@ -79,10 +91,11 @@
  
    always_comb begin
      in_cmd.opcode          = opcode;
 -    in_cmd.bad             = opcode[1] | reserved_set | ((opcode == OP_LOOKUP) & key_len_bad);
 +    in_cmd.bad             = opcode[1] | reserved_set | prefix_bad | ((opcode == OP_LOOKUP) & key_len_bad);
 +    in_cmd.prefix          = prefix;
-     in_cmd.lookup.tag      = cmd_data[151:136];
-     in_cmd.lookup.table_id = cmd_data[135:133];
+     in_cmd.lookup.tag      = pin_data_q[151:136];
+     in_cmd.lookup.table_id = pin_data_q[135:133];
 -    in_cmd.lookup.key_len  = key_len;
 +    in_cmd.lookup.key_len  = lookup_len;
      in_cmd.lookup.key      = in_key;
@@ -127,7 +126,7 @@ diff -ruN a/rtl/cmd_ingress.sv b/rtl/cmd_ingress.sv
 diff -ruN a/rtl/lane.sv b/rtl/lane.sv
 --- a/rtl/lane.sv
 +++ b/rtl/lane.sv
-@@ -365,7 +365,7 @@
+@@ -371,7 +371,7 @@
  
        if (filter_done) begin
          filter_done_q <= 1'b1;
@@ -136,14 +135,14 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
        end
  
        if (blk_fail) begin
-@@ -639,6 +639,7 @@
+@@ -651,6 +651,7 @@
      .op_size     (op_size),
      .target_key  (cur_cmd.lookup.key),
      .target_len  (cur_cmd.lookup.key_len),
 +    .target_prefix (cur_cmd.prefix),
      .value_go    (result_free),
+     .value_room  (result_room),
      .busy        (search_busy),
-     .done        (search_done),
 diff -ruN a/rtl/sst_pkg.sv b/rtl/sst_pkg.sv
 --- a/rtl/sst_pkg.sv
 +++ b/rtl/sst_pkg.sv
@@ -179,7 +178,7 @@ diff -ruN a/rtl/top_index.sv b/rtl/top_index.sv
 diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 --- a/tb/sst_lookup_tb.sv
 +++ b/tb/sst_lookup_tb.sv
-@@ -771,10 +771,13 @@
+@@ -772,10 +772,13 @@
      int opcode;
      int length;
      opcode = item.data[153:152];
@@ -194,8 +193,8 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      return $sformatf("LOOKUP table %0d key %s", item.data[135:133],
                       key_text(key_from_command(item.data[127:0], length)));
    endfunction
-@@ -2513,6 +2516,359 @@
-     check_sticky("review");
+@@ -2883,10 +2886,402 @@
+     check_sticky("long_values");
    endtask
  
 +  // PREFIX LOOKUPS
@@ -323,6 +322,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +      kv_list second;
 +      kv_list third;
 +      kv_list fourth;
++      kv_list fifth;
 +      block_info blocks[$];
 +      key_t separators[$];
 +      pairs.push_back(make_pair(key_of('h6b), random_bytes(3)));                  // k
@@ -357,6 +357,19 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +      fourth.push_back(make_pair(key_of('h77, 'h34), random_bytes(3)));           // w4
 +      blocks.push_back(writer.add_data_block(fourth, 4));
 +      separators.push_back(key_of('h77, 'h34));
++
++      // long values and two-byte value lengths, at a restart and inside an interval
++      fifth.push_back(make_pair(key_of('h79, 'h31), random_bytes(3)));            // y1, restart
++      fifth.push_back(make_pair(key_of('h79, 'h32), random_bytes(200)));          // y2
++      fifth.push_back(make_pair(key_of('h79, 'h33, 'h01), random_bytes(5)));      // y3 01
++      fifth.push_back(make_pair(key_of('h79, 'h33, 'h02), random_bytes(130)));    // y3 02
++      fifth.push_back(make_pair(key_of('h79, 'h34), random_bytes(1)));            // y4, restart
++      fifth.push_back(make_pair(key_of('h79, 'h35), random_bytes(64)));           // y5
++      fifth[0].length_size = 2;
++      fifth[2].length_size = 2;
++      fifth[4].length_size = 2;
++      blocks.push_back(writer.add_data_block(fifth, 4));
++      separators.push_back(key_of('h79, 'h35));
 +      void'(writer.add_partition(blocks, separators, separators[separators.size() - 1]));
 +    end
 +    void'(writer.add_top_index());
@@ -410,12 +423,36 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    names.push_back("a separator inside the range: the next block's first key is not searched");
 +    items.push_back(make_prefix(0, key_of('h77, 'h33, 'h78), 3));
 +    intended.push_back(STATUS_FOUND);
-+    values.push_back(directed.pairs[directed.pairs.size() - 2].value);
++    values.push_back(first_with_prefix(directed, key_of('h77, 'h33, 'h78)).value);
 +    names.push_back("a range inside the block after that separator");
 +    items.push_back(make_prefix(0, key_of('h78), 1));
 +    intended.push_back(STATUS_NOT_FOUND);
 +    values.push_back(none);
++    names.push_back("an empty range between two blocks");
++    items.push_back(make_prefix(0, key_of('h7a), 1));
++    intended.push_back(STATUS_NOT_FOUND);
++    values.push_back(none);
 +    names.push_back("a prefix above every separator");
++    items.push_back(make_prefix(0, key_of('h79, 'h39), 1));
++    intended.push_back(STATUS_FOUND);
++    values.push_back(first_with_prefix(directed, key_of('h79, 'h31)).value);
++    names.push_back("a restart entry with a two-byte value length");
++    items.push_back(make_prefix(0, key_of('h79, 'h32), 2));
++    intended.push_back(STATUS_FOUND);
++    values.push_back(first_with_prefix(directed, key_of('h79, 'h32)).value);
++    names.push_back("an entry with a 200-byte value");
++    items.push_back(make_prefix(0, key_of('h79, 'h33, 'h7f), 2));
++    intended.push_back(STATUS_FOUND);
++    values.push_back(first_with_prefix(directed, key_of('h79, 'h33, 'h01)).value);
++    names.push_back("an entry with a two-byte value length inside an interval, after a 200-byte value");
++    items.push_back(make_prefix(0, key_of('h79, 'h33, 'h02), 3));
++    intended.push_back(STATUS_FOUND);
++    values.push_back(first_with_prefix(directed, key_of('h79, 'h33, 'h02)).value);
++    names.push_back("an entry with a 130-byte value");
++    items.push_back(make_prefix(0, key_of('h79, 'h33, 'h03), 3));
++    intended.push_back(STATUS_NOT_FOUND);
++    values.push_back(none);
++    names.push_back("the scan stops at the next restart's key, which has a two-byte value length");
 +    items.push_back(make_prefix(0, key_of('h6b), 1));
 +    intended.push_back(STATUS_FOUND);
 +    values.push_back(directed.pairs[0].value);
@@ -554,18 +591,40 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
    // MAIN
  
    initial begin : main
-@@ -2574,6 +2930,7 @@
-       "reset_both":   run_reset_both();
+     int seed;
++    string also_name;
+     errors = 0;
+     lanes = 3;
+     next_tag = 0;
+@@ -2945,8 +3340,24 @@
        "dma":          run_dma();
        "review":       run_review();
+       "long_values":  run_long_values();
 +      "prefix":       run_prefix();
        default:        fail({"no run named ", test_name});
      endcase
++
++    // A bench holds at most twelve runs, so the revision's own test follows another run's test.
++    if ($value$plusargs("also=%s", also_name)) begin
++      settle_status();
++      write_register(ADDRESS_STICKY, 32'hff);
++      sticky_expected = 0;
++      sticky_unknown = 0;
++
++      // fresh table images, since the first test's blocks stay at their offsets
++      foreach (model.files[t]) model.files[t] = new();
++      case (also_name)
++        "prefix": run_prefix();
++        default: fail({"no run named ", also_name});
++      endcase
++    end
      drain();
+     if (!(command_queue.size() == 0 && outstanding.size() == 0)) fail("commands left without results");
+     $display("%0d results since the last core reset, %0d fetches, %0d blocks sent, %0d core and %0d fabric resets",
 diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
 --- a/tb/sst_model_pkg.sv
 +++ b/tb/sst_model_pkg.sv
-@@ -842,7 +842,9 @@
+@@ -874,7 +874,9 @@
        return text;
      endfunction
  
@@ -576,7 +635,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
        int current;
        int offset;
        int stop;
-@@ -853,7 +855,8 @@
+@@ -885,7 +887,8 @@
        current = find_restart(key);
        if (corrupt) return STATUS_CORRUPT_BLOCK;
        offset = restart(current);
@@ -586,7 +645,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
        if (corrupt) return STATUS_CORRUPT_BLOCK;
        previous = '0;
        first = 1;
-@@ -862,6 +865,11 @@
+@@ -894,6 +897,11 @@
          parse(offset, previous, first);
          if (corrupt) return STATUS_CORRUPT_BLOCK;
          compare = key_compare(entry_key, key);
@@ -598,7 +657,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
          if (compare == 0) begin
            found_value = value();
            return STATUS_FOUND;
-@@ -941,13 +949,19 @@
+@@ -973,13 +981,19 @@
        int opcode;
        int table_number;
        int len;
@@ -620,7 +679,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
      endfunction
  
      function expected load_index(int table_number, longint offset);
-@@ -995,7 +1009,7 @@
+@@ -1027,7 +1041,7 @@
        return outcome;
      endfunction
  
@@ -629,7 +688,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
        expected outcome;
        int found_slot;
        if (!loaded[table_number]) begin
-@@ -1015,10 +1029,10 @@
+@@ -1047,10 +1061,10 @@
          outcome = new(STATUS_NOT_FOUND);
          return outcome;
        end
@@ -642,7 +701,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
        expected outcome;
        block_image filter;
        block_image index;
-@@ -1050,8 +1064,9 @@
+@@ -1082,8 +1096,9 @@
          return outcome;
        end
  
@@ -654,7 +713,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
        index_reader = new(index, int'(word[19:8]) + 1, 1);
        index_status = index_reader.search_index(key, block_offset, block_size);
        if (!filter_pass) begin
-@@ -1080,7 +1095,7 @@
+@@ -1112,7 +1127,7 @@
          return outcome;
        end
        data_reader = new(data, block_size, 0);

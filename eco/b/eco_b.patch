@@ -1,44 +1,43 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,8 @@
+@@ -74,7 +74,7 @@
+       "+test=reset_core +seed=6",
        "+test=reset_fabric +seed=7",
        "+test=reset_both +seed=8",
-       "+test=dma +seed=9",
--      "+test=review +seed=10"
-+      "+test=review +seed=10",
-+      "+test=shared +seed=11"
+-      "+test=dma +seed=9",
++      "+test=dma +seed=9 +also=shared",
+       "+test=review +seed=10",
+       "+test=long_values +seed=11"
      ]
-   },
-   "spec": "doc/spec.rst",
 diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
 --- a/rtl/block_searcher.sv
 +++ b/rtl/block_searcher.sv
-@@ -19,6 +19,7 @@
+@@ -20,6 +20,7 @@
    output logic         busy,
    output logic         done,             // one-cycle pulse
    output logic [3:0]   status,           // ST_FOUND, ST_NOT_FOUND or ST_CORRUPT_BLOCK
 +  output logic         status_shared,    // the corrupt entry's shared length is beyond the previous key
    output logic [55:0]  handle,           // value of the index entry found
-   output logic [6:0]   value_len,
- 
-@@ -165,6 +166,7 @@
+   output logic [11:0]  value_len,
+   output logic [3:0]   value_align,      // value offset within its first word
+@@ -172,6 +173,7 @@
    logic [127:0] key_q;
    logic [4:0]   key_len_q;
    logic         key_bad_q;
 +  logic         key_shared_q;
    logic [11:0]  key_value_q;             // value offset
-   logic [6:0]   key_vlen_q;
+   logic [11:0]  key_vlen_q;
    logic         key_clk;
-@@ -176,6 +178,7 @@
-   logic [127:0] placed;
-   logic [127:0] rebuild;
+@@ -189,6 +191,7 @@
+   logic         entry_wide;
+   logic [13:0]  entry_length;
    logic         entry_bad;
 +  logic         shared_over;             // shared length beyond the previous key, or any at a restart
-   logic [12:0]  entry_end;
+   logic [14:0]  entry_end;
    logic [8:0]   entry_key_len;
-   logic [13:0]  room;                    // bytes of header tail and value left before the interval ends
-@@ -193,6 +196,7 @@
+   logic [15:0]  room;                    // bytes of header tail and value left before the interval ends
+@@ -210,6 +213,7 @@
    logic         step_q;                  // a step was decided last cycle
    logic         keep_q;
    logic         bad_q;
@@ -46,7 +45,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
    logic         first_q;                 // no restart tested yet
    logic         zero_q;                  // the step decided tested restart 0
    logic [2:0]   stage_q;                 // option stage 2, then stage 3 for each outcome
-@@ -295,11 +299,13 @@
+@@ -314,11 +318,13 @@
    // RESULT
    logic         done_q;
    logic [3:0]   status_q;
@@ -60,7 +59,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
  
    // ------------------------------------------------------------------
    // BUFFER SELECT
-@@ -385,8 +391,8 @@
+@@ -417,8 +423,8 @@
    // KEY REBUILD
    // ------------------------------------------------------------------
  
@@ -71,29 +70,29 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
    assign restart_entry = mode == MODE_SEARCH || scan_first;
    assign shared_used   = restart_entry ? 8'd0 : entry_q[0];
    assign rebuild_len   = 9'(shared_used) + 9'(head_unshared);
-@@ -417,11 +423,12 @@
-   // register by the time the key is rebuilt.
-   assign entry_end     = 13'(arrive_offset) + 13'd3 + 13'(entry_q[1]) + 13'(entry_q[2]);
+@@ -463,11 +469,12 @@
+   assign entry_length  = entry_wide ? {entry_q[3][6:0], entry_q[2][6:0]} : {7'd0, entry_q[2][6:0]};
+   assign entry_end     = 15'(arrive_offset) + 15'd3 + 15'(entry_wide) + 15'(entry_q[1]) + 15'(entry_length);
    assign entry_key_len = 9'(shared_used) + 9'(entry_q[1]);
 +  assign shared_over   = entry_q[0] > (restart_entry ? 8'd0 : 8'(key_len_q));
    assign entry_bad     = entry_key_len == 9'd0 ||
                           entry_key_len > 9'd16 ||
-                          entry_q[2] > 8'd64 ||
-                          entry_end > 13'(entries_end) ||
+                          (entry_wide && entry_q[3][7]) ||
+                          entry_end > 15'(entries_end) ||
 -                         (restart_entry && entry_q[0] != 8'd0) ||
 +                         shared_over ||
                           (index_search && entry_q[2] != 8'd7);
  
    // ------------------------------------------------------------------
-@@ -476,6 +483,7 @@
+@@ -528,6 +535,7 @@
      key_q       <= rebuild;
      key_len_q   <= rebuild_len[4:0];
      key_bad_q   <= entry_bad;
 +    key_shared_q <= shared_over;
-     key_value_q <= arrive_offset + 12'd3 + 12'(head_unshared);
-     key_vlen_q  <= head_value[6:0];
+     key_value_q <= stop_base + 12'(head_unshared);
+     key_vlen_q  <= head_length[11:0];
    end
-@@ -899,6 +907,7 @@
+@@ -954,6 +962,7 @@
    always_comb begin
      finish        = 1'b0;
      finish_status = ST_NOT_FOUND;
@@ -101,7 +100,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
  
      if (mode == MODE_IDLE && op_search && meta_bad[op_slot]) begin
        finish        = 1'b1;
-@@ -910,12 +919,14 @@
+@@ -965,12 +974,14 @@
      end else if (sel_bad) begin
        finish        = 1'b1;
        finish_status = ST_CORRUPT_BLOCK;
@@ -113,10 +112,10 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
        finish        = 1'b1;
        finish_status = stop_status_q;
 +      finish_shared = key_shared_q;
-     end else if (mode == MODE_VALUE && seq_issue && seq_count == 6'd1) begin
-       // done rises with the last value word
-       finish        = 1'b1;
-@@ -938,7 +949,8 @@
+     end else if (mode == MODE_VALUE && header_pending && seq_issue &&
+                  (seq_count == 9'd1 || (value_long && seq_index == 3'd3))) begin
+       // Done rises with the last value word, or with the fourth word of a value
+@@ -998,7 +1009,8 @@
        stage_q <= (mode == MODE_IDLE) ? 3'd0 : {stage_q[1:0], sel_step};
  
        if (finish) begin
@@ -126,42 +125,44 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
        end
  
        case (mode)
-@@ -990,6 +1002,7 @@
-             step_q <= 1'b1;
-             keep_q <= index_search ? test_lt : (test_lt || test_eq);
-             bad_q  <= entry_bad;
-+            bad_shared_q <= shared_over;
-           end else if (sel_step) begin
-             step_q <= 1'b0;
+@@ -1054,7 +1066,8 @@
            end
-@@ -1082,6 +1095,7 @@
-   assign busy      = mode != MODE_IDLE;
-   assign done      = done_q;
-   assign status    = status_q;
-+  assign status_shared = status_shared_q;
-   assign handle    = handle_q;
-   assign value_len = key_vlen_q;
  
+           if (test_now) begin
+-            bad_q <= entry_bad;
++            bad_q        <= entry_bad;
++            bad_shared_q <= shared_over;
+           end
+ 
+           if (sel_step) begin
+@@ -1149,6 +1162,7 @@
+   assign busy        = mode != MODE_IDLE;
+   assign done        = done_q;
+   assign status      = status_q;
++  assign status_shared = status_shared_q;
+   assign handle      = handle_q;
+   assign value_len   = key_vlen_q;
+   assign value_align = key_value_q[3:0];
 diff -ruN a/rtl/lane.sv b/rtl/lane.sv
 --- a/rtl/lane.sv
 +++ b/rtl/lane.sv
-@@ -145,6 +145,7 @@
+@@ -146,6 +146,7 @@
    logic [3:0]   search_status;
    logic [55:0]  search_handle;
-   logic [6:0]   search_value_len;
+   logic [11:0]  search_value_len;
 +  logic         search_shared;
+   logic [3:0]   search_value_align;
+   logic         search_streaming;
    logic         rd_en;
-   logic [1:0]   rd_buf;
-   logic [7:0]   rd_addr;
-@@ -643,6 +644,7 @@
+@@ -656,6 +657,7 @@
      .busy        (search_busy),
      .done        (search_done),
      .status      (search_status),
 +    .status_shared (search_shared),
      .handle      (search_handle),
      .value_len   (search_value_len),
-     .rd_en       (rd_en),
-@@ -684,6 +686,7 @@
+     .value_align (search_value_align),
+@@ -703,6 +705,7 @@
      sticky_event                     = '0;
      sticky_event[STICKY_BLOCK_ERROR] = blk_fail;
      sticky_event[STICKY_CORRUPT]     = header_write && final_status == ST_CORRUPT_BLOCK;
@@ -182,7 +183,7 @@ diff -ruN a/rtl/sst_pkg.sv b/rtl/sst_pkg.sv
 diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 --- a/tb/sst_lookup_tb.sv
 +++ b/tb/sst_lookup_tb.sv
-@@ -329,7 +329,7 @@
+@@ -330,7 +330,7 @@
            receiving = null;
            results_since_reset = 0;
            found_since_reset = 0;
@@ -191,7 +192,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
          end
          core_in_reset = 1;
          reset_edges++;
-@@ -950,10 +950,10 @@
+@@ -951,10 +951,10 @@
      int care;
      settle_status();
      read_register(ADDRESS_STICKY, value);
@@ -205,8 +206,8 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
                       sticky_unknown));
      if (clear) begin
        write_register(ADDRESS_STICKY, 32'hff);
-@@ -1278,7 +1278,7 @@
-       intended.push_back(c == 9 ? STATUS_FOUND : STATUS_CORRUPT_BLOCK);
+@@ -1279,7 +1279,7 @@
+       intended.push_back((c == 6 || c == 9) ? STATUS_FOUND : STATUS_CORRUPT_BLOCK);
      end
  
 -    // shared length beyond the previous key: "ab", then shared 4 and "c" gives "ab\0\0c"
@@ -214,7 +215,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      begin
        entry_list entries;
        kv_list pairs;
-@@ -1297,10 +1297,10 @@
+@@ -1298,10 +1298,10 @@
        blocks.push_back(block);
        separators.push_back(key_of('h62));
        targets.push_back(key_of('h61, 'h62, 0, 0, 'h63));
@@ -227,8 +228,8 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
        names.push_back("shared length beyond the previous key, shorter key");
      end
      void'(writer.add_partition(blocks, separators, separators[separators.size() - 1], 1));
-@@ -2513,6 +2513,178 @@
-     check_sticky("review");
+@@ -2883,10 +2883,201 @@
+     check_sticky("long_values");
    endtask
  
 +  // SHARED-LENGTH CHECK
@@ -236,7 +237,8 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +  localparam int STICKY_BOTH = STICKY_CORRUPT | STICKY_SHARED;
 +
 +  // Data blocks of 12 entries with a restart every four entries. Key 9 extends key 8, so its shared length
-+  // equals the previous key's length. One length byte is changed in each block.
++  // equals the previous key's length. One length byte is changed in each block. Blocks 6 to 8 write the
++  // value length of an entry in two bytes, so its key delta starts a byte later.
 +  function automatic block_info shared_block(table_writer writer, int c, output kv_list pairs);
 +    block_layout layout;
 +    pairs = {};
@@ -245,6 +247,9 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +      key = (i == 9) ? key_of(8'h60 + c, 17, 5) : key_of(8'h60 + c, 2 * i + 1);
 +      pairs.push_back(make_pair(key, random_bytes(4 + i)));
 +    end
++    if (c == 6 || c == 7) pairs[9].length_size = 2;
++    if (c == 7) pairs[8].value = random_bytes(200);
++    if (c == 8) pairs[8].length_size = 2;
 +    layout = layout_block(data_entries(pairs, 4));
 +    case (c)
 +      1: layout.set_byte(layout.entry_offset[9], 3);
@@ -252,6 +257,8 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +      3: layout.set_byte(layout.entry_offset[11], 5);
 +      4: layout.set_byte(layout.entry_offset[8], 1);
 +      5: layout.set_byte(layout.entry_offset[0], 1);
++      6: layout.set_byte(layout.entry_offset[9], 3);
++      8: layout.set_byte(layout.entry_offset[8], 1);
 +      default: begin
 +      end
 +    endcase
@@ -268,7 +275,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    table_content content;
 +    block_info blocks[$];
 +    key_t separators[$];
-+    kv_list block_pairs[6];
++    kv_list block_pairs[9];
 +    command items[$];
 +    int intended[$];
 +    int flags[$];
@@ -277,11 +284,11 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    ahb_list first_cycle;
 +
 +    writer = new(model.files[3], 16);
-+    for (int c = 0; c < 6; c++) begin
++    for (int c = 0; c < 9; c++) begin
 +      blocks.push_back(shared_block(writer, c, block_pairs[c]));
 +      separators.push_back(block_pairs[c][11].key);
 +    end
-+    void'(writer.add_partition(blocks, separators, separators[5], 1));
++    void'(writer.add_partition(blocks, separators, separators[8], 1));
 +    begin
 +      key_t index_keys[$];
 +      bytes_t handles[$];
@@ -327,6 +334,18 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    intended.push_back(STATUS_CORRUPT_BLOCK);
 +    flags.push_back(STICKY_BOTH);
 +    names.push_back("index entry with a shared length, in the index search");
++    items.push_back(make_lookup(3, block_pairs[6][9].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_BOTH);
++    names.push_back("shared length one beyond the previous key, on an entry with a two-byte value length");
++    items.push_back(make_lookup(3, block_pairs[7][9].key));
++    intended.push_back(STATUS_FOUND);
++    flags.push_back(0);
++    names.push_back("shared length equal to the previous key's length, two-byte value length after a 200-byte value");
++    items.push_back(make_lookup(3, block_pairs[8][9].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_BOTH);
++    names.push_back("restart entry with a shared length and a two-byte value length, in the restart search");
 +
 +    foreach (items[i]) begin
 +      expected outcome;
@@ -346,7 +365,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +
 +    // all at once, in every lane
 +    items = {};
-+    for (int c = 0; c < 6; c++) items.push_back(make_lookup(3, block_pairs[c][(c == 2) ? 10 : 9].key));
++    for (int c = 0; c < 9; c++) items.push_back(make_lookup(3, block_pairs[c][(c == 2) ? 10 : 9].key));
 +    items.push_back(make_lookup(3, key_of(8'h70, 7)));
 +    run_all(items);
 +    check_sticky("shared-length aborts together");
@@ -406,14 +425,33 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
    // MAIN
  
    initial begin : main
-@@ -2574,6 +2746,7 @@
-       "reset_both":   run_reset_both();
+     int seed;
++    string also_name;
+     errors = 0;
+     lanes = 3;
+     next_tag = 0;
+@@ -2945,8 +3136,21 @@
        "dma":          run_dma();
        "review":       run_review();
+       "long_values":  run_long_values();
 +      "shared":       run_shared();
        default:        fail({"no run named ", test_name});
      endcase
++
++    // A bench holds at most twelve runs, so the revision's own test follows another run's test.
++    if ($value$plusargs("also=%s", also_name)) begin
++      settle_status();
++      write_register(ADDRESS_STICKY, 32'hff);
++      sticky_expected = 0;
++      sticky_unknown = 0;
++      case (also_name)
++        "shared": run_shared();
++        default: fail({"no run named ", also_name});
++      endcase
++    end
      drain();
+     if (!(command_queue.size() == 0 && outstanding.size() == 0)) fail("commands left without results");
+     $display("%0d results since the last core reset, %0d fetches, %0d blocks sent, %0d core and %0d fabric resets",
 diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
 --- a/tb/sst_model_pkg.sv
 +++ b/tb/sst_model_pkg.sv
@@ -425,7 +463,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
  
    // REGISTERS
    localparam int ADDRESS_ID            = 'h000;
-@@ -759,6 +760,7 @@
+@@ -781,6 +782,7 @@
      int size;
      bit is_index;
      bit corrupt;
@@ -433,7 +471,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
      int end_of_entries;
      int restarts;
      int array_start;
-@@ -772,6 +774,7 @@
+@@ -794,6 +796,7 @@
        this.size = size;
        this.is_index = is_index;
        corrupt = 0;
@@ -441,22 +479,22 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
        if (size < 4) begin
          corrupt = 1;
          return;
-@@ -803,10 +806,13 @@
-       if (is_index && (shared != 0 || value_length != 7)) corrupt = 1;
+@@ -835,10 +838,13 @@
+       if (is_index && (shared != 0 || low != 7)) corrupt = 1;
        if (is_index && block.le16(offset + 3 + unshared + 5) >= PAGE_BYTES) corrupt = 1;
        if (!is_index && restart_entry && shared != 0) corrupt = 1;
 +      if (shared > (restart_entry ? 0 : previous.len)) begin
 +        corrupt = 1;
 +        shared_fault = 1;
 +      end
-       if (offset + 3 + unshared + value_length > end_of_entries) corrupt = 1;
+       if (offset + header + unshared + value_length > end_of_entries) corrupt = 1;
        if (corrupt) return;
  
 -      // bytes of the previous key beyond its length are zero, so a long shared length has one outcome
        entry_key = '0;
        for (int i = 0; i < shared; i++) entry_key.data[8*i +: 8] = previous.data[8*i +: 8];
-       for (int i = 0; i < unshared; i++) entry_key.data[8*(shared + i) +: 8] = block.at(offset + 3 + i);
-@@ -1018,6 +1024,10 @@
+       for (int i = 0; i < unshared; i++) entry_key.data[8*(shared + i) +: 8] = block.at(offset + header + i);
+@@ -1050,6 +1056,10 @@
        return lane_lookup(table_number, slot_word[found_slot], key);
      endfunction
  
@@ -467,7 +505,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
      function expected lane_lookup(int table_number, logic [63:0] word, key_t key);
        expected outcome;
        block_image filter;
-@@ -1059,13 +1069,13 @@
+@@ -1091,13 +1101,13 @@
          if (index_status == STATUS_CORRUPT_BLOCK) begin
            outcome.alternative = new(STATUS_CORRUPT_BLOCK, 1);
            outcome.alternative.partition = outcome.partition;
@@ -483,7 +521,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
          return outcome;
        end
  
-@@ -1083,7 +1093,7 @@
+@@ -1115,7 +1125,7 @@
        data_status = data_reader.search_data(key, value);
        outcome.status = data_status;
        if (data_status == STATUS_FOUND) outcome.value = value;
