@@ -62,9 +62,19 @@ Macro columns
 
 Every macro pin is on the west edge of the macro (M4), so a column west of
 its channel is mirrored (MY) and one east of it stands upright (R0). A
-column lines its macros up on the edge that faces its channel and hangs
-from the north edge of the core. The rows left south of the shorter
-columns carry the block stream's fan-out to the nineteen write ports.
+column lines its macros up on the edge that faces its channel and stands
+in the middle of the core's height, so that buses cross it on every
+layer at both ends. The lanes' result buses and the commands cross at the
+north, and the block stream's fan-out to the nineteen write ports at the
+south. The short handle column hangs from the north edge, and the shared
+channel widens below it.
+
+The columns first hung from the north edge, which left the north crossing
+M6 alone over the macros. Runs F2 and F3 had most of their global-route
+overflow at the north end of the separator column (153 of F3's first
+route's 163 tracks within x 200 to 250 um, y 175 to 200 um). With the
+columns centred, run T4's first global route on F3's netlist had 13 tracks
+of overflow.
 
 .. list-table:: Columns from west to east, run P3
    :header-rows: 1

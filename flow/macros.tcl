@@ -89,8 +89,11 @@ if {$unit * $lane_channel_weight < 2.0 * $macro_halo + 10.0} {
 }
 
 # PLACEMENT
-# Each column hangs from the north edge of the core, so that the rows south of the shorter columns carry the
-# block stream's fan-out to the write ports.
+# Each column stands in the middle of the core's height, so that buses cross it on every layer at both ends: the
+# lanes' result buses and the commands at the north, the block stream's fan-out to the write ports at the south.
+# Hung from the north edge, the columns left the north crossing M6 alone, and runs F2 and F3 put most of their
+# global-route overflow there. The handle column is short and hangs from the north edge, so that the shared
+# channel widens below it.
 set channel_spans [dict create]
 dict set channel_spans west [list $core_lx [expr {$core_lx + $edge_channel}]]
 dict set channel_spans east [list [expr {$core_ux - $edge_channel}] $core_ux]
@@ -110,6 +113,13 @@ foreach item $layout {
     set width [expr {max($width, [lindex [macro_size [dict get $macros $owner $role]] 0])}]
   }
   set y $core_uy
+  if {!($owner eq "shared" && $orientation eq "R0")} {
+    set column_height 0.0
+    foreach role $roles {
+      set column_height [expr {$column_height + [lindex [macro_size [dict get $macros $owner $role]] 1]}]
+    }
+    set y [expr {$core_uy - ($core_uy - $core_ly - $column_height) / 2.0}]
+  }
   foreach role $roles {
     set inst [dict get $macros $owner $role]
     lassign [macro_size $inst] w h
