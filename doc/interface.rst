@@ -312,6 +312,10 @@ Where requests meet
      - Outcome
    * - results of several lanes ready together
      - whole packets in round robin; the order is free
+   * - fetch requests of several lanes and the top index ready together
+     - granted one at a time in round robin, starting from the port after
+       the one granted last (lane 0 to lane ``LANES - 1``, then the top
+       index). After reset lane 0 comes first.
    * - two lookups for one partition
      - both run in the lane that holds it, in dispatch order; results in
        completion order

@@ -132,7 +132,12 @@ Runs
        between 0 and 100 percent, long result stalls, and gaps in the block
        stream and the commands. Every beat is checked as above. Then a
        lookup that must fetch behind a fetch port stalled for more than
-       65,535 cycles, whose header must report a hold of 65,535.
+       65,535 cycles, whose header must report a hold of 65,535. Last, the
+       fetch port's round robin, in two rounds: lane 2 is made the least
+       recently used, so three misses claim lanes 2, 0 and 1, and with
+       ``fetch_ready`` held low for 300 or 301 cycles after lane 2's request
+       reaches the port, their filter requests must move in the order lane
+       2, lane 0, lane 1.
      - R4
    * - ``test=index``
      - Five loads back to back. A load followed at once by lookups in its
@@ -168,7 +173,14 @@ Runs
        reset during a LOAD_INDEX. ``cmd_ready`` stays low while the fabric
        is held in reset. A core reset with ``scan_mode`` high, which must
        bring ``cmd_ready`` and ``blk_tready`` low one edge after ``rst_n``
-       falls, and normal traffic after it.
+       falls, and normal traffic after it. Last, ``scan_mode`` high for one
+       ``clk`` edge during a resident lookup, which opens every clock gate.
+       The same lookup runs from a core reset in lane 0 and in lane 1, with
+       the pulse at each of cycles 20 to 40 after the command moves (the
+       data block's restart search, 32 restarts of two entries). Both lanes
+       must end with the same status, and at least one pulse must change
+       the outcome. ``scan_en`` stays low, so that netlist chains do not
+       shift in gate-level runs.
      - R6, R8, S1, S3, S4
    * - ``test=reset_fabric``
      - ``hresetn`` alone in mid-traffic three times, with AHB-Lite reads in
@@ -274,8 +286,10 @@ Not tested
   first run failed the index run's count of lanes in use, which assumed as
   many partitions as lanes; the check now allows for three partitions on
   four lanes, and all three runs pass (run L4).
-* Scan shift, and the clock gates' test enable outside a core reset, which
-  the project's own scan shift simulation covers.
+* Scan shift, which the project's own scan shift simulation covers. The
+  clock gates' test enable is driven outside a core reset only by the
+  ``scan_mode`` pulses at the end of ``test=reset_core``, and there only in
+  lanes 0 and 1.
 * A ``STICKY`` clear in the same cycle as a snapshot setting the bit, and
   reads of the counters in the cycle they change. Neither can be placed
   from the ports.
@@ -285,7 +299,6 @@ Not tested
   upstream that breaks the reset rule.
 * A descriptor written over AHB-Lite while lookups in that table run,
   other than through a fabric reset.
-* The fairness of the fetch arbiter, which the specification does not give.
 * The floorplan cases R12 to R14 and the loop's slack (R13), which belong
   to the flow.
 

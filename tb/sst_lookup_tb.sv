@@ -1483,6 +1483,7 @@ module sst_lookup_tb;
                        stalled.hold));
     end
     check_counters("long stall");
+    fetch_port_order();
   endtask
 
   task automatic run_index();
@@ -2092,6 +2093,7 @@ module sst_lookup_tb;
     run_all(items);
     foreach (items[i]) if (items[i].status != STATUS_FOUND) fail("lookup after a scan-mode reset");
     check_counters("after a scan-mode reset");
+    scan_mode_pulses();
   endtask
 
   task automatic run_reset_fabric();
@@ -2511,6 +2513,185 @@ module sst_lookup_tb;
     run_all(items);
     check_counters("review");
     check_sticky("review");
+  endtask
+
+  // FETCH PORT ORDER
+
+  int  granted_lanes[$];
+  bit  watching_fetches;
+
+  // transfers are recorded a quarter period after the falling edge, once the fetch port agent has set fetch_ready
+  task automatic watch_fetches();
+    granted_lanes = {};
+    watching_fetches = 1;
+    fork
+      while (watching_fetches) begin
+        @(negedge clk);
+        #(clk_period / 4.0);
+        if (rst_n && fetch_valid && fetch_ready) granted_lanes.push_back(fetch_data[4:2]);
+      end
+    join_none
+  endtask
+
+  // Lane 2 is made the least recently used, so three misses claim lanes 2, 0 and 1 in that order. With the fetch
+  // port stalled, lane 2's filter request waits at the port and the two others wait in their lanes. Round robin
+  // from lane 2 passes the top index, which is idle, and grants lane 0 before lane 1. The port is held for 300
+  // cycles in one round and 301 in the other, so that the grant after the stall comes at either parity.
+  task automatic fetch_port_order();
+    table_content content;
+    int lane_of[6];
+    int use_order[3];
+
+    content = random_table(model.files[2], 16, 6, 1, 1, 2, 8);
+    install_table(2, content, 100);
+    fetch_ready_percent = 100;
+    result_ready_percent = 100;
+    upstream_gap_max = 0;
+    command_gap_max = 0;
+    use_order = '{2, 0, 1};
+
+    // partitions 0 to 2 resident, one a lane
+    for (int p = 0; p < 3; p++) begin
+      command item;
+      item = make_lookup(2, content.partitions[p].pairs[0].key);
+      run_command(item);
+      lane_of[p] = item.lane;
+    end
+    if (lane_of[0] == lane_of[1] || lane_of[1] == lane_of[2] || lane_of[0] == lane_of[2])
+      fail($sformatf("three misses one after another ran in lanes %0d, %0d and %0d", lane_of[0], lane_of[1],
+                     lane_of[2]));
+
+    // round 0 misses partitions 3 to 5, round 1 partitions 0 to 2 again
+    for (int round = 0; round < 2; round++) begin
+      int resident;
+      int missing;
+      command misses[$];
+      resident = (round == 0) ? 0 : 3;
+      missing = (round == 0) ? 3 : 0;
+
+      // resident lookups in lanes 2, 0 and 1
+      foreach (use_order[i])
+        for (int p = resident; p < resident + 3; p++)
+          if (lane_of[p] == use_order[i]) begin
+            command item;
+            item = make_lookup(2, content.partitions[p].pairs[0].key);
+            run_command(item);
+          end
+      drain();
+
+      // three misses behind a stalled fetch port
+      fetch_ready_percent = 0;
+      watch_fetches();
+      for (int p = missing; p < missing + 3; p++) begin
+        misses.push_back(make_lookup(2, content.partitions[p].pairs[0].key));
+        send(misses[p - missing]);
+      end
+      @(negedge clk);
+      while (!fetch_valid) @(negedge clk);
+      repeat (300 + round) @(negedge clk);
+      fetch_ready_percent = 100;
+      foreach (misses[i]) wait_for(misses[i]);
+      watching_fetches = 0;
+
+      foreach (misses[i]) begin
+        lane_of[missing + i] = misses[i].lane;
+        if (misses[i].lane != use_order[i])
+          fail($sformatf("round %0d: miss %0d ran in lane %0d, the least recently used free lane was %0d", round, i,
+                         misses[i].lane, use_order[i]));
+      end
+      if (granted_lanes.size() < 3)
+        fail($sformatf("round %0d: %0d fetches after the stall", round, granted_lanes.size()));
+      else if (!(granted_lanes[0] == 2 && granted_lanes[1] == 0 && granted_lanes[2] == 1))
+        fail($sformatf("round %0d: fetch port granted lanes %0d, %0d, %0d after the stall, round robin gives 2, 0, 1",
+                       round, granted_lanes[0], granted_lanes[1], granted_lanes[2]));
+    end
+    check_counters("fetch port order");
+  endtask
+
+  // SCAN MODE IN A LOOKUP
+
+  // Runs the resident lookup of target in the given lane, from a core reset, with scan_mode high for the one clk
+  // edge that comes pulse cycles after the command moves. scan_en stays low, so that netlist chains do not shift.
+  task automatic scan_mode_trial(table_content content, key_t other, key_t target, int lane, int pulse,
+                                 output int status);
+    command item;
+    expected last;
+    pulse_core_reset();
+    wait_command_ready(2000.0, "scan_mode trial");
+    load_table(3, content.top_offset, "scan_mode trial");
+
+    // lane 1 is least recently used once lane 0 has run a lookup
+    if (lane == 1) run_command(make_lookup(3, other));
+    run_command(make_lookup(3, target));
+
+    // pulse, and allow the outcomes that a lost register can give
+    item = make_lookup(3, target);
+    send(item);
+    while (!item.accepted) @(posedge clk);
+    last = item.outcome;
+    while (last.alternative != null) last = last.alternative;
+    last.alternative = new(STATUS_NOT_FOUND, 1);
+    last.alternative.alternative = new(STATUS_CORRUPT_BLOCK, 1);
+    last.alternative.alternative.sticky_unknown = 'hf;
+    repeat (pulse) @(negedge clk);
+    scan_mode = 1;
+    @(negedge clk);
+    scan_mode = 0;
+    wait_for(item);
+    if (item.lane != lane) fail($sformatf("scan_mode trial in lane %0d ran in lane %0d", lane, item.lane));
+    status = item.status;
+  endtask
+
+  // scan_mode opens every clock gate, so a register behind one loads whatever its input holds. The lanes are
+  // identical and start each trial alike, so a pulse at the same cycle of the same lookup must end alike in both.
+  // The pulses cover the data block's restart search, where restart words are held between steps.
+  task automatic scan_mode_pulses();
+    table_writer writer;
+    table_content content;
+    key_t other;
+    key_t target;
+    int disturbed;
+
+    writer = new(model.files[3], 16);
+    begin
+      kv_list pairs;
+      block_info blocks[$];
+      key_t separators[$];
+      for (int i = 0; i < 4; i++) pairs.push_back(make_pair(key_of(8'h10, i), random_bytes(4)));
+      blocks.push_back(writer.add_data_block(pairs, 4));
+      separators.push_back(pairs[3].key);
+      void'(writer.add_partition(blocks, separators, separators[0]));
+      other = pairs[0].key;
+    end
+    begin
+      kv_list pairs;
+      block_info blocks[$];
+      key_t separators[$];
+      for (int i = 0; i < 64; i++) pairs.push_back(make_pair(key_of(8'h20, 2 * i + 1), random_bytes(8)));
+      blocks.push_back(writer.add_data_block(pairs, 2));
+      separators.push_back(pairs[63].key);
+      void'(writer.add_partition(blocks, separators, separators[0]));
+      target = pairs[37].key;
+    end
+    void'(writer.add_top_index());
+    content = writer.content;
+    install_table(3, content, 200);
+    fetch_ready_percent = 100;
+    result_ready_percent = 100;
+    upstream_gap_max = 0;
+    command_gap_max = 0;
+
+    disturbed = 0;
+    for (int pulse = 20; pulse <= 40; pulse++) begin
+      int status[2];
+      for (int lane = 0; lane < 2; lane++) scan_mode_trial(content, other, target, lane, pulse, status[lane]);
+      if (status[0] != status[1])
+        fail($sformatf("scan_mode %0d cycles into a lookup: %s in lane 0, %s in lane 1", pulse,
+                       status_name(status[0]), status_name(status[1])));
+      if (status[0] != STATUS_FOUND) disturbed++;
+    end
+    if (disturbed == 0) fail("no scan_mode pulse changed a lookup, so scan_mode reached no clock gate");
+    check_counters("scan_mode");
   endtask
 
   // MAIN

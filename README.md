@@ -60,7 +60,7 @@ sign-off) unless a row names another run.
 | scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk; every chain shifts in the own simulation on the final netlist | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | met |
-| mutants 26 of 30, 14 of 20 in control logic | 24 of 30 and 15 of 20 in run F2's sign-off; 25 of 30 with the bench of `aa0c262` (run M4) | open |
+| mutants 26 of 30, 14 of 20 in control logic | 24 of 30 and 15 of 20 in run F2's sign-off; 27 of 30 and 16 of 20 with the scan_mode pulses in `test=reset_core` and the fetch port order check in `test=backpressure` (run M5) | met |
 
 ## Tools
 
@@ -125,11 +125,6 @@ most, from run F2:
   inputs' hold buffers crowd, and at the north end of the separator column.
 - IR drop. The worst points are by the through bus's clock buffers and its
   east band, where 288 flops at 1 GHz sit in 12 x 18 um.
-- The rtl check finds four registers that synthesis merged with equal
-  ones; they are not yet listed.
-- Mutants: 25 of 30 with the current bench (bar 26). Survivors 6, 22 and 26
-  change nothing at the ports, 11 only reorders fetch requests, which the
-  specification leaves free, and 20 acts only in scan.
 - The design is about 68,500 logic cells against the estimate of 51,000.
   Each lane is about 19,700 cells (with buffers) against the plan's 12,900,
   and the shared logic 15,400. Two lanes would come to about 50,000 logic

@@ -31,6 +31,8 @@ netlist; area is standard cells and macros after the stage.
 | F2 | | detailed route, 9 iterations, and sign-off | -276.3 (SS) | -30.2 | -167.0 ps at FF, 3,300 endpoints | | 791 router violations; 784 routing markers, 20 DRC markers, 97 LVS shorts | 98,658 standard cells | 13,573 cells | as above; IR 3.41% VDD, 3.18% VSS; 134.3 mW; `signoff.csv` |
 | G1 | `69ff2dc` + repair on F2's global route in a scratch session | setup repair on routes, stopped in hold repair | -188.4 | -0.26 (endpoint TNS) | 4,864 hold endpoints, no progress in 20 min | | | | | [f2_second_pass.rst](f2_second_pass.rst) |
 | M4 | `aa0c262` | bench and mutants, `--only bench,mutants` | | | | | | | | 25 of 30 and 15 of 20 caught (status_sync resend and control survivor 111 newly caught) |
+| Q1 | F2's netlist, configuration of `48d80f0` | rtl check alone | | | | | | | | fails on 4 registers that synthesis tied high; passes with their `[[retimed]]` entry, [q1_rtl_check.rst](q1_rtl_check.rst) |
+| M5 | `48d80f0` + scan_mode pulses in `test=reset_core`, fetch port order in `test=backpressure` | bench and mutants, `--only bench,mutants` | | | | | | | | 27 of 30 and 16 of 20 caught (survivors 11 and 20 of M4 newly caught); lookup_mps 23.56, lane_hold_max 126 |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
