@@ -390,6 +390,10 @@ Where requests meet
    * - a long value's packet while other lanes have results
      - the packet keeps the port to its last beat, and the other results
        follow it in round robin
+   * - fetch requests of several lanes and the top index ready together
+     - granted one at a time in round robin, starting from the port after
+       the one granted last (lane 0 to lane ``LANES - 1``, then the top
+       index). After reset lane 0 comes first.
    * - two lookups for one partition
      - both run in the lane that holds it, in dispatch order; results in
        completion order

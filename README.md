@@ -74,7 +74,7 @@ core.
 | scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk; every chain shifts in the own simulation on the final netlist | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | met |
-| mutants 26 of 30, 14 of 20 in control logic | 24 of 30 and 15 of 20 in run F2's sign-off; 25 of 30 with the bench of `aa0c262` (run M4) | open |
+| mutants 26 of 30, 14 of 20 in control logic | 24 of 30 and 15 of 20 in run F2's sign-off; 27 of 30 and 16 of 20 with the scan_mode pulses in `test=reset_core` and the fetch port order check in `test=backpressure` (run M5) | met |
 
 ## Tools
 
@@ -145,7 +145,6 @@ back most:
   routed database, which F3 is the first to run.
 - IR drop. F2 read 3.41% and 3.18% against 3%. The through-bus stages now
   take the middle half of their edges, and F3 will show the effect.
-- Mutants: 25 of 30 with the bench of `aa0c262` (bar 26).
 - The channel split from the measured areas (lanes 43.1 um, shared 41.1 um)
   made the separator column's crossing worse at the first global route
   (T3: 457 against F2's 284), which points at the crossing, not the split.

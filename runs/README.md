@@ -35,6 +35,8 @@ netlist; area is standard cells and macros after the stage.
 | C2 | `48d80f0` + port registers | bench, coverage, four-state reset | | | | | | | | coverage 100% lines and branches; lookup_mps 23.56, lane_hold_max 126; `tests/reset_x` passes |
 | T2 | `03a8e61` + leaf-level trees, scratch sessions on F2's repaired database | clock tree, before repair | | | -58.9 ps, 1,865 endpoints (balanced to the 95th percentile); 8,818 hold buffers | | | 96,230 standard cells | | [t2_leaf_level_tree.rst](t2_leaf_level_tree.rst) |
 | T3 | `ee0ff5e` on F2's netlist | first global route, stopped in hold repair | -207.2 (before repair on routes) | -0.56 | -104.2 ps, 1,050 endpoints; 7,816 hold buffers at the tree | 457, at the north end of the separator column | | 95,550 standard cells | 39,878 | as above |
+| Q1 | F2's netlist, configuration of `48d80f0` | rtl check alone | | | | | | | | fails on 4 registers that synthesis tied high; passes with their `[[retimed]]` entry, [q1_rtl_check.rst](q1_rtl_check.rst) |
+| M5 | `48d80f0` + scan_mode pulses in `test=reset_core`, fetch port order in `test=backpressure` | bench and mutants, `--only bench,mutants` | | | | | | | | 27 of 30 and 16 of 20 caught (survivors 11 and 20 of M4 newly caught); lookup_mps 23.56, lane_hold_max 126 |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
