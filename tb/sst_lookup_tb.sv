@@ -2883,6 +2883,8 @@ module sst_lookup_tb;
     end
     check_counters("long_values");
     check_sticky("long_values");
+  endtask
+
   // FETCH PORT ORDER
 
   int  granted_lanes[$];
