@@ -22,14 +22,16 @@ are in [doc/interface.rst](doc/interface.rst), the floorplan in
 
 The design is **not signed off**. Run F3 is the first closure run: the
 RTL of `5b62544` with the clock trees built from the leaf level, repair on
-the first global route and an ECO stage on the routed database (flow at
-`f0c3f23`, 12 threads). F3 is in detailed routing at this commit. Its tree
-and global-route figures are below, and the rows that need the routed
-database still give run F2, the baseline
-([runs/f2_second_pass.rst](runs/f2_second_pass.rst)).
-[runs/t2_leaf_level_tree.rst](runs/t2_leaf_level_tree.rst) records how the
-trees were rebuilt. `signoff/pending` lists every open item with its
-figure.
+the first global route and detailed routing (flow of `f0c3f23`, 12
+threads). Its ECO stage was stopped in the incremental global route, so
+the final stage and `signoff` ran on the routed database itself
+([runs/f3_closure_pass.rst](runs/f3_closure_pass.rst)). The sign-off run
+is `SIGNOFF FAIL`: setup, hold, port-register skew on `clk`, slew and IR
+drop miss, and routing has 11 router violations. DRC, LVS, the mutants,
+coverage, equivalence, gate-level simulation and the through bus's clock
+pass. [runs/t2_leaf_level_tree.rst](runs/t2_leaf_level_tree.rst) records
+how the trees were rebuilt, and `signoff/pending` lists every open item
+with its figure.
 
 **RTL freeze.** The RTL was frozen at commit `5888d76`. At that RTL,
 synthesis gave 9,811.4 um2 of standard cells (68,535 logic cells, 13,707
@@ -54,27 +56,30 @@ At the RTL of `5b62544` synthesis gives 10,390.8 um2 of standard cells
 (73,448 logic cells, 14,598 flops, 51 clock gates), 46.8% of the frozen
 core.
 
+Figures are from run F3's sign-off (configuration of `34506fe`, final
+stage on the routed database) unless a row names another run.
+
 | target (specification) | measured | status |
 | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup WNS -276.3 ps, 548 endpoints, TNS -30.2 ns (sign-off, SS) | open |
-| through-bus clock 1.0 GHz, 30 ps | setup WNS +148.7 ps (final stage, extracted) | met; port registers open (below) |
-| fabric clock 400 MHz, 75 ps | setup WNS +485.0 ps (final stage, extracted) | met |
-| hold, 8 ps, at SS, TT and FF | F3: -93.2 ps at FF on 773 endpoints on the global route, +4.2 ps on placement parasitics after 4,513 hold buffers; F2: -167.0 ps at FF in sign-off after 14,369 hold buffers | open |
-| port registers within 5% of the period of the mean clock arrival | clk 102 ps (121 of 1,260 over), dma_clk 208 ps (109 of 576 over) at SS | open |
-| clock-pin slew 60 ps at TT | 223 ps, 172 pins over | open |
-| slew and capacitance limits | 1,035 pins over the slew limit at SS, one output over 46.08 fF | open |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup WNS -61.7 ps, 24 of 33,343 endpoints, TNS -0.33 ns at SS (F2: -276.3 ps) | open |
+| through-bus clock 1.0 GHz, 30 ps | setup WNS -10.6 ps on one endpoint (final stage, extracted) | open |
+| fabric clock 400 MHz, 75 ps | setup WNS +561.1 ps (final stage, extracted) | met |
+| hold, 8 ps, at SS, TT and FF | -83.1 ps at FF (876 endpoints), -71.5 ps at TT, -56.8 ps at SS, after 4,513 hold buffers (F2: -167.0 ps after 14,369) | open |
+| port registers within 5% of the period of the mean clock arrival | clk 121 ps at SS (141 of 849 over 58.8 ps); dma_clk and hclk within | open on clk |
+| clock-pin slew 60 ps at TT | within 60 ps at every clock pin (F2: 223 ps) | met |
+| slew and capacitance limits | 1,006 pins over the slew limit at SS, the worst the clock gate copies' test enables; 4 pins over 23.04 fF | open |
 | about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 97,280 standard cells after the tree and hold repair (F3) | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | met in simulation |
 | a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | met in simulation |
-| SLVT at most 25% of cells | 11.9% after the tree (F3); 12.6% in the final database of F2 | met |
+| SLVT at most 25% of cells | 11.9% in F3's final database | met |
 | outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`) | met |
-| routing on M1 to M7, supply to M9 | F3: global-route overflow 188; F2: 791 router violations after nine iterations, 784 routing markers, 20 DRC markers, 97 LVS shorts | open |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 3.41% VDD, 3.18% VSS, 134.3 mW | open |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk; every chain shifts in the own simulation on the final netlist | met in simulation |
+| routing on M1 to M7, supply to M9 | global-route overflow 188; 11 router violations after nine iterations (F2: 791); DRC and LVS pass | open (routing) |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 3.26% VDD, 3.03% VSS (F2: 3.41%, 3.18%) | open |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F3's final netlist (23,787 shift edges, two seeds) | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | met |
-| mutants 26 of 30, 14 of 20 in control logic | 24 of 30 and 15 of 20 in run F2's sign-off; 27 of 30 and 16 of 20 with the scan_mode pulses in `test=reset_core` and the fetch port order check in `test=backpressure` (run M5) | met |
+| mutants 26 of 30, 14 of 20 in control logic | 27 of 30 and 16 of 20 | met |
 
 ## Tools
 
@@ -130,21 +135,24 @@ four-state reset check with its bad case.
 
 ## Open items
 
-The full list is in `signoff/pending`. The classes that hold the block
-back most:
+The full list is in `signoff/pending`. By class, from run F3:
 
-- Routing at the north end of the separator column. The lanes' result
-  buses and the commands cross the column there on M6 alone to reach the
-  result arbiter by the north pins. It held most of F2's router violations
-  and most of T3's global-route overflow. The next floorplan leaves a
-  gap at the north end of the shared columns for these buses.
-- Hold on routes. The trees now balance on placement parasitics, but on the
-  global route F3 still had 773 hold misses, 560 of them from input ports
-  into the new pin registers. Hold repair on global-route parasitics makes
-  no progress (runs G1 and T3), so these wait for the ECO stage on the
-  routed database, which F3 is the first to run.
-- IR drop. F2 read 3.41% and 3.18% against 3%. The through-bus stages now
-  take the middle half of their edges, and F3 will show the effect.
-- The channel split from the measured areas (lanes 43.1 um, shared 41.1 um)
-  made the separator column's crossing worse at the first global route
-  (T3: 457 against F2's 284), which points at the crossing, not the split.
+- Hold and setup on routes. The ECO stage repaired F3's routed database
+  (2,509 hold buffers on 1,381 endpoints, 271 buffers for slew) but its
+  `global_route -end_incremental` ran 22 minutes on 10,370 nets without
+  finishing and was stopped. The next step is to give the routed repair
+  fewer nets to reroute, or to reroute without the incremental route.
+- Input-port hold and the `clk` port window. The command pin registers
+  are both the latest port registers (121 ps over the mean at SS) and the
+  worst hold endpoints, since they take the port straight from the pin.
+- Slew. The clock gate copies' test enables are one unbuffered net, which
+  repair passes over under the scan mode's case analysis, as the scan
+  enable once was. The tree stage must lift the case analysis for it.
+- Routing. The macro columns now stand in the middle of the core's height
+  (run T4: 13 tracks of global-route overflow on F3's netlist, against
+  F3's 188 at the north end of the separator column). F3 was laid out
+  before that change.
+- IR drop: 3.26% and 3.03% against 3%, worst at the handle memory and the
+  clock root buffer.
+- ECO A holds a lane for up to 129 cycles in a prefix lookup (row
+  `eco_a_prefix_hold`), and neither ECO has been laid out.

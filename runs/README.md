@@ -37,6 +37,10 @@ netlist; area is standard cells and macros after the stage.
 | T3 | `ee0ff5e` on F2's netlist | first global route, stopped in hold repair | -207.2 (before repair on routes) | -0.56 | -104.2 ps, 1,050 endpoints; 7,816 hold buffers at the tree | 457, at the north end of the separator column | | 95,550 standard cells | 39,878 | as above |
 | Q1 | F2's netlist, configuration of `48d80f0` | rtl check alone | | | | | | | | fails on 4 registers that synthesis tied high; passes with their `[[retimed]]` entry, [q1_rtl_check.rst](q1_rtl_check.rst) |
 | M5 | `48d80f0` + scan_mode pulses in `test=reset_core`, fetch port order in `test=backpressure` | bench and mutants, `--only bench,mutants` | | | | | | | | 27 of 30 and 16 of 20 caught (survivors 11 and 20 of M4 newly caught); lookup_mps 23.56, lane_hold_max 126 |
+| F3 | RTL of `5b62544`, flow of `f0c3f23` | clock tree | +20.5 | 0 | +4.2 ps (FF, placement parasitics), 4,513 hold buffers | | | 97,280 standard cells | 40,307 | [f3_closure_pass.rst](f3_closure_pass.rst) |
+| F3 | | second global route | -22.7 | -0.02 | -93.2 ps, 773 endpoints | 188 | | | | as above |
+| F3 | | detailed route, 9 iterations, extracted | -61.7 | -0.33 | -96.6 ps, 883 endpoints | | 11 router violations | | | as above; the ECO stage was stopped in its incremental global route |
+| T4 | `016f1c8` on F3's netlist, 2 threads | first global route | -106.4 (before repair on routes) | -0.69 | -27.0 ps, 272 endpoints | 13 (macro columns centred in the core's height) | | | | [doc/floorplan.rst](../doc/floorplan.rst) |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
