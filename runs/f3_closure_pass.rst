@@ -104,8 +104,16 @@ Tool lines::
     FAIL  mutants      2 of 3 items passed
             fail pending/all: nothing fails under the pending row sst_lookup:mutants:all: remove the row
 
-The DRC, LVS and mutant failures are only their stale pending rows, which
-are now removed: the layout has no DRC marker in a judged rule and no LVS
+    OPEN  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M4: 11 in routing/violations.txt: gen_lane[0].u_lane/data0_rdata[0] and
+                 inst:gen_lane[0].u_lane/u_data_ram1.u_macro at 32.760 114.744 um, ...
+    FAIL  rtl          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row sst_lookup:rtl: remove the row
+    FAIL  record       11 of 18 items passed  (runs/signoff.csv holds run F2)
+
+The DRC, LVS, rtl and mutant failures are only their stale pending rows,
+which are now removed (the rtl check passes with the ``[[retimed]]`` entry
+of run Q1): the layout has no DRC marker in a judged rule and no LVS
 short, and the bench catches 27 of 30 mutants and 16 of 20 in control
 logic. Lock, design, bench, coverage, size, structure, placement, grid,
 crossings, equivalence, macros, power, gate-level simulation, parasitics,
@@ -142,7 +150,7 @@ within 60 ps of slew at TT.
      - 1,006
    * - router violations
      - 791
-     - 11
+     - 11 (M4 spacing at memory pins)
    * - DRC markers, LVS shorts
      - 20, 97
      - 0, 0
@@ -152,8 +160,16 @@ within 60 ps of slew at TT.
    * - mutants
      - 24 of 30
      - 27 of 30
+   * - power
+     - 134.3 mW
+     - 139.1 mW
 
 Causes read from the reports:
+
+* The 11 routing markers are each at a memory's read-data bit 0, the
+  lowest pin of the upper macro of a stacked pair, against the macro
+  below it. The stacked macros abut, so the pin's wire has no room to
+  leave on M4.
 
 * The slew misses are the test enables of the 850 clock gate copies, one
   net from the scan mode's buffer. Repair passes over it because the
