@@ -64,7 +64,11 @@ report_hold_by_clock
 report_hold_classes $hold_margin
 
 # TIMING REPAIR
+# The gate copies' test enables hang on the scan mode's net, which repair passes over under case analysis (run
+# F3: 1.47 ns of slew at 850 pins), so the case analysis is lifted for electrical repair.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+read_sdc $project_dir/constraints/func.sdc
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilisation
 repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin -max_utilization $repair_utilisation \
   -max_buffer_percent $hold_buffer_percent
