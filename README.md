@@ -145,9 +145,11 @@ The full list is in `signoff/pending`. By class, from run F3:
 - Input-port hold and the `clk` port window. The command pin registers
   are both the latest port registers (121 ps over the mean at SS) and the
   worst hold endpoints, since they take the port straight from the pin.
-- Slew. The clock gate copies' test enables are one unbuffered net, which
-  repair passes over under the scan mode's case analysis, as the scan
-  enable once was. The tree stage must lift the case analysis for it.
+- Slew. In F3 the clock gate copies' test enables were one unbuffered
+  net, which repair passed over under the scan mode's case analysis. The
+  tree stage now lifts it for electrical repair (scratch run on T4's
+  database: worst test enable 304 ps). Clock nets above the leaves still
+  reach 408 ps at SS, which the tree's own net repair must take.
 - Routing. The macro columns now stand in the middle of the core's height
   (run T4: 13 tracks of global-route overflow on F3's netlist, against
   F3's 188 at the north end of the separator column). F3 was laid out

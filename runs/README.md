@@ -41,6 +41,7 @@ netlist; area is standard cells and macros after the stage.
 | F3 | | second global route | -22.7 | -0.02 | -93.2 ps, 773 endpoints | 188 | | | | as above |
 | F3 | | detailed route, 9 iterations, extracted | -61.7 | -0.33 | -96.6 ps, 883 endpoints | | 11 router violations | | | as above; the ECO stage was stopped in its incremental global route |
 | T4 | `016f1c8` on F3's netlist, 2 threads | first global route | -106.4 (before repair on routes) | -0.69 | -27.0 ps, 272 endpoints | 13 (macro columns centred in the core's height) | | | | [doc/floorplan.rst](../doc/floorplan.rst) |
+| T5 | `c47fc4d` on T4's repaired database | clock tree with the scan mode's case analysis lifted for electrical repair | -66.0 (before repair) | -0.53 | -69.2 ps, 672 endpoints before repair | | | | | test enables of 889 gate copies at 304 ps at most (F3: 1.47 ns); clock nets above the leaves up to 408 ps |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
