@@ -193,7 +193,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      return $sformatf("LOOKUP table %0d key %s", item.data[135:133],
                       key_text(key_from_command(item.data[127:0], length)));
    endfunction
-@@ -2883,10 +2886,402 @@
+@@ -2885,6 +2888,398 @@
      check_sticky("long_values");
    endtask
  
@@ -588,15 +588,11 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    check_sticky("prefix");
 +  endtask
 +
-   // MAIN
- 
-   initial begin : main
-     int seed;
 +    string also_name;
-     errors = 0;
-     lanes = 3;
-     next_tag = 0;
-@@ -2945,8 +3340,24 @@
+   // FETCH PORT ORDER
+ 
+   int  granted_lanes[$];
+@@ -3126,8 +3521,24 @@
        "dma":          run_dma();
        "review":       run_review();
        "long_values":  run_long_values();
