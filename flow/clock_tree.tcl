@@ -46,6 +46,10 @@ foreach item $memory_pins {
   lassign $item iterm root
   attach_to_nearest_leaf $iterm $root $memory_clock_buffer
 }
+
+# The memories' buffers lengthen the nets above the leaves that they join, and those reached 408 ps of slew at SS
+# in run T5, so long clock wires are buffered before the leaves are balanced.
+repair_clock_nets
 balance_leaves $clock_balance_buffer $clock_balance_step 4 $memory_clock_advance
 
 # LEGALISATION
@@ -56,8 +60,8 @@ check_placement -verbose
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the mean arrival at the registers, so the SDC is read again after the tree.
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/func.sdc
 estimate_parasitics -placement
+read_port_budgets
 report_clock_figures
 report_setup_by_clock
 report_hold_by_clock
@@ -68,7 +72,7 @@ report_hold_classes $hold_margin
 # F3: 1.47 ns of slew at 850 pins), so the case analysis is lifted for electrical repair.
 unset_case_analysis [get_ports scan_mode]
 repair_design
-read_sdc $project_dir/constraints/func.sdc
+read_port_budgets
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_utilisation
 repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin -max_utilization $repair_utilisation \
   -max_buffer_percent $hold_buffer_percent

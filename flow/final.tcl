@@ -33,6 +33,7 @@ write_spef $results_dir/final.spef
 foreach corner $timing_corners {
   read_spef -corner $corner $results_dir/final.spef
 }
+read_port_budgets
 report_clock_figures
 report_setup_by_clock
 report_hold_by_clock

@@ -19,6 +19,7 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 
 # TIMING ON ROUTES
 estimate_parasitics -global_routing
+read_port_budgets
 report_clock_figures
 report_setup_by_clock
 report_hold_by_clock

@@ -15,7 +15,7 @@ set hold_margin 10.0                  ;# ps at the fast corner, against the 8 ps
 set hold_buffer_percent 25            ;# of the instances; the fakeram inputs need 50 ps of hold each
 
 # GLOBAL ROUTING
-set route_setup_margin 20.0           ;# ps, for detailed routing's detours
+set route_setup_margin 40.0           ;# ps; in run F3 the second global route lost 43 ps and detailed routing 39
 set routing_adjustment 0.25           ;# share of each layer's tracks kept free for detailed routing
 set over_macro_adjustment 0.10        ;# M6, the only horizontal layer over the macro columns
 set congestion_iterations 10

@@ -1,5 +1,15 @@
 source [file join [file dirname [info script]] late_settings.tcl]
 
+# PORT BUDGETS
+# The SDC sets each port's budget from the registers' mean clock arrival as timed when it is read. Read with the
+# database, before any wire is estimated, that mean fell about 100 ps short of the routed one, and hold repair
+# then chased input-port misses that sign-off does not see (run F3: 560 of them on the first global route). It
+# is read again after each new set of parasitics.
+proc read_port_budgets {} {
+  global project_dir
+  read_sdc $project_dir/constraints/func.sdc
+}
+
 # CLOCK LEAVES
 # Nets of a clock's ungated tree, found from its root through buffers and inverters. Gated branches are left
 # out, because a macro on the free-running clock must not join one.

@@ -73,6 +73,7 @@ foreach item $layout {
     set width [expr {max($width, $w)}]
     set height [expr {$height + $h}]
   }
+  set height [expr {$height + ([llength $roles] - 1) * $stack_gap}]
   if {$height > $core_uy - $core_ly} {
     error [format "column %s %s is %.1f um tall in a %.1f um core: the arrangement for %d lanes needs its own columns" \
       $owner $roles $height [expr {$core_uy - $core_ly}] $lanes]
@@ -118,6 +119,7 @@ foreach item $layout {
     foreach role $roles {
       set column_height [expr {$column_height + [lindex [macro_size [dict get $macros $owner $role]] 1]}]
     }
+    set column_height [expr {$column_height + ([llength $roles] - 1) * $stack_gap}]
     set y [expr {$core_uy - ($core_uy - $core_ly - $column_height) / 2.0}]
   }
   foreach role $roles {
@@ -129,9 +131,9 @@ foreach item $layout {
     set left [format %.3f [expr {$orientation eq "MY" ? $x + $width - $w : $x}]]
     set bottom [format %.3f [expr {floor(($y - $h) / 0.048 + 1e-9) * 0.048}]]
     place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orientation -exact
-    set y [microns [[$inst getBBox] yMin]]
+    set y [expr {[microns [[$inst getBBox] yMin]] - $stack_gap}]
   }
-  lappend column_spans [list $owner $orientation $roles $x [expr {$x + $width}] $y]
+  lappend column_spans [list $owner $orientation $roles $x [expr {$x + $width}] [expr {$y + $stack_gap}]]
   set x [expr {$x + $width}]
 }
 

@@ -12,11 +12,14 @@ write_spef $results_dir/12_routed.spef
 foreach corner $timing_corners {
   read_spef -corner $corner $results_dir/12_routed.spef
 }
+read_port_budgets
 report_setup_by_clock
 report_hold_by_clock
 set placement_before [placement_snapshot]
 
 # REPAIR
+set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
+set_global_routing_layer_adjustment M6 $over_macro_adjustment
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilisation
@@ -38,7 +41,8 @@ foreach net $changed {
   }
 }
 puts "ECO nets_rerouted [llength $changed]"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports_dir/congestion_eco.rpt
 if {[llength $changed]} {
   detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
@@ -49,6 +53,7 @@ write_spef $results_dir/12_eco.spef
 foreach corner $timing_corners {
   read_spef -corner $corner $results_dir/12_eco.spef
 }
+read_port_budgets
 report_setup_by_clock
 report_hold_by_clock
 report_vt_share

@@ -25,6 +25,7 @@ pin_access
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports_dir/congestion_first.rpt \
   -allow_congestion
 estimate_parasitics -global_routing
+read_port_budgets
 report_setup_by_clock
 report_hold_by_clock
 

@@ -5,6 +5,7 @@ set frozen_die_width 401.760         ;# um, fixed at RTL freeze
 set frozen_die_height 200.880        ;# um
 set core_margin 2.0                  ;# um between die and core, for pins
 set macro_halo 2.0                   ;# um of keep-out round every macro
+set stack_gap 0.96                   ;# um between stacked macros, for the lowest pin's M4 wire
 set edge_channel 12.0                ;# um, west and east channels of the through bus's first and third stages
 set lane_channel_weight 47.0         ;# relative width of a lane channel between its two columns
 set shared_channel_weight 45.0       ;# relative width of the shared channel
