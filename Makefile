@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt route eco final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
+.PHONY: views views-eco-a views-eco-b unit-sizes eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt route eco final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
 all: gds
 
 # HASH STAMPS
@@ -200,6 +200,92 @@ endef
 $(eval $(call eco_revision,a))
 $(eval $(call eco_revision,b))
 
+# VIEWS
+# A revision's hand-off views come from its final database into its own views folder. Each SDC view and each
+# timing model is written in a session that holds its corner alone, the model from the functional SDC view of
+# that corner.
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_SCRIPTS := flow/common.tcl flow/settings.tcl
+view_suffix = $(if $(filter slow,$(1)),ss,$(if $(filter fast,$(1)),ff,tt))
+view_files = $(addprefix $(1)/sst_lookup,.gds .lef .v .spef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(call view_suffix,$(corner)).sdc)) \
+  $(foreach corner,$(VIEW_CORNERS),_$(call view_suffix,$(corner)).lib))
+
+# view_sdc(revision, results folder, views folder, constraints folder, mode, corner)
+define view_sdc
+$(eval $(call stamp,views_$(1)_$(5)_$(6),flow/views_sdc.tcl $(VIEW_SCRIPTS) $(4)/$(5).sdc $(2)/final.odb \
+  $(3)/sst_lookup.spef,$(SETTINGS),$(2)/final.odb $(3)/sst_lookup.spef))
+$(3)/sst_lookup_$(5)_$(call view_suffix,$(6)).sdc: $(STAMPS)/views_$(1)_$(5)_$(6).sha | $(LOGS)
+	export VIEWS_DIR=$(abspath $(3)) VIEWS_ODB=$(abspath $(2)/final.odb) VIEWS_SPEF=$(abspath $(3)/sst_lookup.spef) \
+	  VIEWS_SDC=$(abspath $(4)/$(5).sdc) VIEWS_MODE=$(5) VIEWS_CORNER=$(6); $$(OPENROAD) $(abspath flow/views_sdc.tcl) \
+	  > $(abspath $(LOGS))/views_$(1)_$(5)_$(6).log 2>&1 || { tail -20 $(abspath $(LOGS))/views_$(1)_$(5)_$(6).log; exit 1; }
+	@grep -h "^ARRIVAL" $(LOGS)/views_$(1)_$(5)_$(6).log
+endef
+
+# view_model(revision, results folder, views folder, corner)
+define view_model
+$(eval $(call stamp,views_$(1)_$(4),flow/views_liberty.tcl $(VIEW_SCRIPTS) $(2)/final.odb $(3)/sst_lookup.spef \
+  $(3)/sst_lookup_func_$(call view_suffix,$(4)).sdc,$(SETTINGS),$(3)/sst_lookup_func_$(call view_suffix,$(4)).sdc))
+$(3)/sst_lookup_$(call view_suffix,$(4)).lib: $(STAMPS)/views_$(1)_$(4).sha | $(LOGS)
+	export VIEWS_DIR=$(abspath $(3)) VIEWS_ODB=$(abspath $(2)/final.odb) VIEWS_SPEF=$(abspath $(3)/sst_lookup.spef) \
+	  VIEWS_CORNER=$(4); $$(OPENROAD) $(abspath flow/views_liberty.tcl) \
+	  > $(abspath $(LOGS))/views_$(1)_$(4).log 2>&1 || { tail -20 $(abspath $(LOGS))/views_$(1)_$(4).log; exit 1; }
+endef
+
+# views(revision, results folder, views folder, constraints folder)
+define views
+$(eval $(call stamp,views_$(1)_gds,$(2)/final.gds,,$(2)/final.gds))
+$(3)/sst_lookup.gds: $(STAMPS)/views_$(1)_gds.sha
+	mkdir -p $(3)
+	cp $(2)/final.gds $$@.tmp && mv $$@.tmp $$@
+
+$(eval $(call stamp,views_$(1)_physical,flow/views_physical.tcl $(VIEW_SCRIPTS) $(2)/final.odb,$(SETTINGS), \
+  $(2)/final.odb))
+$(3)/sst_lookup.lef $(3)/sst_lookup.v &: $(STAMPS)/views_$(1)_physical.sha | $(LOGS)
+	mkdir -p $(3)
+	export VIEWS_DIR=$(abspath $(3)) VIEWS_ODB=$(abspath $(2)/final.odb); $$(OPENROAD) $(abspath flow/views_physical.tcl) \
+	  > $(abspath $(LOGS))/views_$(1)_physical.log 2>&1 || { tail -20 $(abspath $(LOGS))/views_$(1)_physical.log; exit 1; }
+
+$(eval $(call stamp,views_$(1)_parasitics,flow/views_parasitics.tcl $(VIEW_SCRIPTS) $(2)/final.odb,$(SETTINGS), \
+  $(2)/final.odb))
+$(3)/sst_lookup.spef: $(STAMPS)/views_$(1)_parasitics.sha | $(LOGS)
+	mkdir -p $(3)
+	export VIEWS_DIR=$(abspath $(3)) VIEWS_ODB=$(abspath $(2)/final.odb); $$(OPENROAD) $(abspath flow/views_parasitics.tcl) \
+	  > $(abspath $(LOGS))/views_$(1)_parasitics.log 2>&1 || { tail -20 $(abspath $(LOGS))/views_$(1)_parasitics.log; exit 1; }
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call view_sdc,$(1),$(2),$(3),$(4),$(mode),$(corner)))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(1),$(2),$(3),$(corner))))
+
+# Each view is read back in a fresh session, and the sizes are listed.
+$(eval $(call stamp,views_$(1)_check,flow/views_check.tcl flow/views_gds.py $(VIEW_SCRIPTS) \
+  $(call view_files,$(3)),$(SETTINGS),$(call view_files,$(3))))
+$(LOGS)/views_$(1)_check.log: $(STAMPS)/views_$(1)_check.sha | $(LOGS)
+	export VIEWS_DIR=$(abspath $(3)); $$(OPENROAD) $(abspath flow/views_check.tcl) > $(abspath $(LOGS))/views_$(1)_check.log.tmp \
+	  2>&1 || { tail -20 $(abspath $(LOGS))/views_$(1)_check.log.tmp; exit 1; }
+	$$(PYTHON_EXE) flow/views_gds.py $(3)/sst_lookup.gds >> $$@.tmp
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call views,base,$(RESULTS),$(BUILD)/views,constraints))
+$(eval $(call views,eco_a,build/eco_a/flow/results,build/eco_a/flow/views,build/eco_a/constraints))
+$(eval $(call views,eco_b,build/eco_b/flow/results,build/eco_b/flow/views,build/eco_b/constraints))
+
+views: $(LOGS)/views_base_check.log
+	@grep -h "^READ\|^SIZE" $<
+
+views-eco-a: $(LOGS)/views_eco_a_check.log
+	@grep -h "^READ\|^SIZE" $<
+
+views-eco-b: $(LOGS)/views_eco_b_check.log
+	@grep -h "^READ\|^SIZE" $<
+
+# UNIT SIZES
+# Cells and flops of each unit in the synthesised netlist, as the specification's size table quotes them.
+unit-sizes: $(RESULTS)/1_synth.v
+	python3 flow/unit_sizes.py $< | tee $(BUILD)/unit_sizes.txt
+
 # POWER SOURCES
 # signoff/power_sources.toml is generated from the power grid and committed. The check target fails when the
 # committed file no longer matches the grid.
@@ -234,7 +320,7 @@ scan-shift-bad: $(RESULTS)/final.odb
 signoff-full: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
-signoff: signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad bench-lanes
+signoff: views signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad bench-lanes
 
 ci: signoff-bench eco-a-bench eco-b-bench reset-x reset-x-bad floorplan-check-bad floorplan-check-bad-slvt floorplan-check-bad-die floorplan-check signoff-early
 

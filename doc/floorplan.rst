@@ -117,7 +117,10 @@ of overflow.
      - 351.912 to 385.162
 
 Columns whose backs meet (a lane's index column and the next data column,
-or the separator column) abut, since neither edge has pins. The index
+or the separator column) abut, since neither edge has pins. Macros stacked
+in one column stand 0.96 um apart. In run F3 they abutted, and each upper
+macro's lowest read-data pin, 48 nm above its bottom edge, had no room for
+its M4 wire beside the macro below (11 spacing markers). The index
 macro is narrower than the filter macros below it, which leaves a pocket of
 rows east of it in each lane. Data columns are 168 um tall and index
 columns 177.6 um, against a core of 196.3 um.
@@ -224,14 +227,19 @@ Power grid
      - sparse horizontal straps, to leave room for the through bus
      - 0.288, 10.8
    * - M7
-     - sparse vertical straps
-     - 0.544, 21.6
+     - vertical straps
+     - 0.544, 10.8
    * - M8, M9
      - mesh, with the block's supply pins on M9
-     - 1.6, 10.8
+     - 2.0, 10.8
 
 Vias from M6 up get an explicit cut pitch (0.078 um for V6 and V7, 0.114 um
 for V8), because the default arrays break the cut spacing rules.
+
+Run F3 dropped 3.26% on VDD and 3.03% on VSS with M7 at a 21.6 um pitch and
+1.6 um straps on M8 and M9. From run F4 on, M7 has the pitch of M8 and the
+top straps are 2 um wide, the widest that the deck allows. M8 and M9 carry
+no signals, so only M7 gives up tracks (about 12% of them).
 
 Clocks
 ------

@@ -649,6 +649,112 @@ after global placement into 16 chains that never mix clocks: 13 on
 synchroniser's first stage. The chain order is written to a file that the
 shift simulation reads.
 
+Size
+----
+
+The plan estimated each unit's cells and put three lanes at about 49,000
+cells and 8,000 flops. The table sets those figures against the
+synthesised netlist of run F4 (RTL of ``5b62544``,
+``build/flow/results/1_synth.v``), counted by ``make unit-sizes``
+(``flow/unit_sizes.py``). Cells are logic cells with flops and clock gates
+included, and without the 6,079 buffers and 7 ties that synthesis added.
+Lane figures are given for lanes 0, 1 and 2.
+
+.. list-table:: Cells by unit, run F4 synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Plan's estimate
+     - Cells
+     - Flops
+   * - ``cmd_ingress``
+     - 800
+     - 1,035
+     - 507
+   * - ``top_index``
+     - 2,500
+     - 2,269
+     - 347
+   * - ``dispatcher``
+     - 2,000
+     - 3,253
+     - 890
+   * - ``block_router``
+     - 1,100
+     - 2,008
+     - 810
+   * - ``fetch_arbiter``
+     - 300
+     - 315
+     - 69
+   * - ``result_arbiter``
+     - 1,500
+     - 1,917
+     - 603
+   * - ``ahb_regs``, ``config_sync``, ``status_sync``
+     - 2,000
+     - 3,328 (1,188, 1,305, 835)
+     - 768 (206, 324, 238)
+   * - ``dma_pipe``
+     - 1,200
+     - 1,728
+     - 864
+   * - ``reset_sync``
+     -
+     - 3
+     - 2
+   * - ``lane`` (each)
+     - 2,300
+     - 2,763, 2,761, 2,777
+     - 957
+   * - ``filter_unit`` (each)
+     - 3,500
+     - 1,916, 1,928, 1,926
+     - 39
+   * - ``block_searcher`` with ``key_compare`` (each)
+     - 4,800
+     - 10,525, 10,432, 10,476
+     - 1,657
+   * - ``value_reader`` (each)
+     - 1,900
+     - 4,116, 4,091, 3,881
+     - 593
+   * - shared units
+     - 11,400
+     - 15,856
+     - 4,860
+   * - one lane
+     - 12,500
+     - 19,320, 19,212, 19,060
+     - 3,246
+   * - block
+     - 48,900
+     - 73,448
+     - 14,598
+
+The flat synthesis keeps the names of flops and clock gates, and a name's
+unit is the RTL file that most cells under its instance prefix come from.
+The gates that ABC maps have no names, so the script gives each one the
+unit that most of its loads belong to. A gate that drives only ports of its
+module (a lane's outputs, say) takes the unit of most of its drivers. Of
+the 79,553 cells and macros, 14,668 were assigned by name, 60,323 by their
+loads and 4,469 by their drivers. The other 93, buffers and ties that
+touch only ports of their module, fell to the module that holds them.
+``key_compare`` has no flops and is counted with the searcher. The plan's
+400 cells for it are taken as part of the searcher's 4,800, since the
+plan's sum of about 49,000 counts them so.
+
+The block came to 1.5 times the plan's sum, and the lanes account for most
+of it:
+
+* ``block_searcher`` holds 1,657 flops: 672 keep the restart offsets of
+  the upper search levels of the index partition and both data buffers,
+  208 form the 26-byte entry register and 128 the rebuilt key.
+* ``value_reader`` holds a 64-byte value register (512 of its 593 flops).
+* ``dma_pipe`` is 864 flops and 864 inverters, because the ASAP7 flop that
+  synthesis maps to has only an inverted output.
+* ``filter_unit`` came to about half its estimate, with 39 flops.
+
 Revisions
 ---------
 

@@ -15,8 +15,9 @@ stages on its own clock. The block has 19 SRAM macros.
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan in
 [doc/floorplan.rst](doc/floorplan.rst), the review table in
-[doc/design_review.rst](doc/design_review.rst) and the verification plan in
-[doc/verification.rst](doc/verification.rst).
+[doc/design_review.rst](doc/design_review.rst), the verification plan in
+[doc/verification.rst](doc/verification.rst) and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -103,7 +104,10 @@ The project needs the machine's installed tools and no others:
 | `make route`, `make eco`, `make final` | detailed routing, the ECO stage (repair on the extracted routed database and rerouting of the changed nets), fill and the final database, DEF and netlist |
 | `make port-paths` | the report of every data port's path to or from its register on the repaired database |
 | `make gds` (the default) | everything above, then the GDS |
-| `make signoff` | the GDS, the whole `signoff` run with `--record`, and the project's own scripts on the final database |
+| `make views` | the hand-off views in `build/flow/views` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode at SS, TT and FF, and a Liberty timing model at each corner, each read back in a fresh session |
+| `make views-eco-a`, `make views-eco-b` | the same views of an ECO revision, from `build/eco_a/flow/results` or `build/eco_b/flow/results` into its own `flow/views` |
+| `make signoff` | the views, the whole `signoff` run with `--record`, and the project's own scripts on the final database |
+| `make unit-sizes` | cells and flops of each unit in the synthesised netlist, the figures of the size table in the specification |
 | `make ci` | what CI runs (below) |
 | `make layout-image-final RUN=f2` | the picture `runs/f2_layout.png` from the final database |
 | `make power-sources` | regenerates `signoff/power_sources.toml`, the bump points, from the grid |
