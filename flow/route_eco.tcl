@@ -25,6 +25,8 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilisation
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_utilization $repair_utilisation -max_buffer_percent $hold_buffer_percent
+report_setup_by_clock
+report_hold_by_clock
 
 # LEGALISATION
 # Only new and resized cells may move, so that the rest of the routing stands.
@@ -43,20 +45,12 @@ foreach net $changed {
 puts "ECO nets_rerouted [llength $changed]"
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports_dir/congestion_eco.rpt
+# Each pass over the whole routed block takes minutes, and the last few markers of a first pass can stand
+# through dozens of them, so the ECO's routing stops after a bounded number. The final stage times the result.
+set eco_route_iterations 12
 if {[llength $changed]} {
-  detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 }
-
-# TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/12_eco.spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $results_dir/12_eco.spef
-}
-read_port_budgets
-report_setup_by_clock
-report_hold_by_clock
-report_vt_share
 report_design_area
 
 save_stage 12_eco.odb
