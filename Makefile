@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt route eco final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
+.PHONY: eco-a-tree eco-b-tree eco-a-synth eco-b-synth eco-a-patch eco-b-patch eco-a-layout eco-b-layout eco-a-scan-shift eco-b-scan-shift eco-a-signoff eco-b-signoff eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt route eco final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE
 all: gds
 
 # HASH STAMPS
@@ -187,7 +187,7 @@ ECO_SOURCES := design.json rtl tb models constraints
 
 define eco_revision
 eco-$(1)-tree:
-	rm -rf build/eco_$(1)
+	rm -rf $(addprefix build/eco_$(1)/,$(ECO_SOURCES))
 	mkdir -p build/eco_$(1)
 	cp -r $(ECO_SOURCES) build/eco_$(1)/
 	patch -d build/eco_$(1) -p1 --fuzz=0 --batch --no-backup-if-mismatch --quiet < eco/$(1)/eco_$(1).patch
@@ -199,6 +199,106 @@ endef
 
 $(eval $(call eco_revision,a))
 $(eval $(call eco_revision,b))
+
+# ECO SYNTHESIS
+# The patched copy is synthesised by the base's own ORFS settings, with only its sources and SDC swapped in. The
+# copy follows from the frozen sources and the patch, so those are what the stamp hashes.
+ECO_SYNTH_INPUTS := $(RTL) models/*.sv constraints/*.sdc flow/config.mk flow/synth_keep_lanes.tcl flow/synth_figures.py
+
+define eco_synth
+ECO_FLOW_$(1) := build/eco_$(1)/flow
+ECO_ORFS_$(1) := $(abspath build/eco_$(1)/flow/orfs)
+
+$$(ECO_FLOW_$(1))/stamps/synth.sha: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(ECO_SYNTH_INPUTS) eco/$(1)/eco_$(1).patch; echo '$(SETTINGS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco-$(1)-synth: inputs changed"; fi
+
+$$(ECO_FLOW_$(1))/results/1_synth.v: $$(ECO_FLOW_$(1))/stamps/synth.sha
+	$(MAKE) eco-$(1)-tree
+	rm -rf $$(ECO_ORFS_$(1))
+	mkdir -p $$(ECO_FLOW_$(1))/results $$(ECO_FLOW_$(1))/logs
+	taskset -c $(CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$$(ECO_ORFS_$(1)) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(PLATFORM_DONT_USE)' \
+	  VERILOG_FILES="$$$$(python3 -c 'import json, os, sys; print(" ".join(os.path.abspath(name) for name in json.load(open(sys.argv[1]))["files"]))' build/eco_$(1)/design.json)" \
+	  SDC_FILE=$(abspath build/eco_$(1)/constraints/func.sdc) synth > $$(ECO_FLOW_$(1))/logs/1_synth.log 2>&1 \
+	  || { tail -20 $$(ECO_FLOW_$(1))/logs/1_synth.log; exit 1; }
+	cp $$(ECO_ORFS_$(1))/reports/asap7/sst_lookup/base/synth_stat.txt $$(ECO_FLOW_$(1))/results/1_synth_stat.txt
+	python3 flow/synth_figures.py $$(ECO_FLOW_$(1))/results/1_synth_stat.txt | tee $$(ECO_FLOW_$(1))/results/1_synth_figures.txt
+	cp $$(ECO_ORFS_$(1))/results/asap7/sst_lookup/base/1_2_yosys.v $$@.tmp && mv $$@.tmp $$@
+
+eco-$(1)-synth: $$(ECO_FLOW_$(1))/results/1_synth.v
+endef
+
+$(eval $(call eco_synth,a))
+$(eval $(call eco_synth,b))
+
+# ECO LAYOUT
+# The patch is derived from the base database's netlist and the revision's synthesis (eco/patch.py) and applied to
+# that database (eco/apply.tcl). The revision then gets the base's final stage and GDS. ECO_BASE_ODB may name an
+# earlier base database while the routed one is not yet built.
+ECO_BASE_ODB ?= $(RESULTS)/final.odb
+ECO_BASE_CHAINS ?= $(RESULTS)/scan_chains_leaf.txt
+ECO_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*) \
+  $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_64x256.lib fakeram_256x128.lib fakeram_256x64.lib)
+ECO_SCRIPTS := eco/base_netlist.tcl eco/patch.py eco/apply.tcl $(COMMON) flow/late_stages.tcl flow/late_settings.tcl
+
+define eco_layout
+ECO_RESULTS_$(1) := build/eco_$(1)/flow/results
+ECO_LOGS_$(1) := $(abspath build/eco_$(1)/flow/logs)
+ECO_OUT_$(1) := $(abspath build/eco_$(1)/flow/results)
+ECO_OPENROAD_$(1) = cd build/eco_$(1)/flow && RESULTS_DIR=$(abspath build/eco_$(1)/flow/results) THREADS=$(THREADS) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) taskset -c $(CPUS) \
+  openroad -no_init -no_splash -exit
+
+$$(ECO_FLOW_$(1))/stamps/patch.sha: FORCE $$(ECO_RESULTS_$(1))/1_synth.v
+	@{ sha256sum $(ECO_BASE_ODB) $(ECO_BASE_CHAINS) $$(ECO_RESULTS_$(1))/1_synth.v $(ECO_SCRIPTS); \
+	  echo '$(SETTINGS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco-$(1)-patch: inputs changed"; fi
+
+$$(ECO_RESULTS_$(1))/12_eco.odb: $$(ECO_FLOW_$(1))/stamps/patch.sha
+	export ECO_BASE_NETLIST=$$(ECO_OUT_$(1))/eco_base_netlist.txt; $$(ECO_OPENROAD_$(1)) \
+	  $(abspath eco/base_netlist.tcl) > $$(ECO_LOGS_$(1))/eco_base_netlist.log 2>&1 \
+	  || { tail -20 $$(ECO_LOGS_$(1))/eco_base_netlist.log; exit 1; }
+	taskset -c $(CPUS) yosys -q -l $$(ECO_LOGS_$(1))/1_synth_flat.log -p "$$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $$(lib);) \
+	  read_verilog $$(ECO_RESULTS_$(1))/1_synth.v; hierarchy -top sst_lookup; setattr -mod -unset keep_hierarchy; \
+	  flatten -separator /; write_json $$(ECO_RESULTS_$(1))/1_synth_flat.json" > /dev/null
+	taskset -c $(CPUS) python3 eco/patch.py --prefix eco_$(1) $$(ECO_RESULTS_$(1))/eco_base_netlist.txt \
+	  $$(ECO_RESULTS_$(1))/1_synth_flat.json $$(ECO_RESULTS_$(1))/eco_patch.txt > $$(ECO_LOGS_$(1))/eco_patch.log 2>&1 \
+	  || { tail -20 $$(ECO_LOGS_$(1))/eco_patch.log; exit 1; }
+	@grep -h "^ECO endpoints\|^ECO cells" $$(ECO_LOGS_$(1))/eco_patch.log
+	export ECO_PATCH=$$(ECO_OUT_$(1))/eco_patch.txt ECO_BASE_CHAINS=$(abspath $(ECO_BASE_CHAINS)); \
+	  $$(ECO_OPENROAD_$(1)) $(abspath eco/apply.tcl) > $$(ECO_LOGS_$(1))/12_eco.log 2>&1 \
+	  || { tail -20 $$(ECO_LOGS_$(1))/12_eco.log; exit 1; }
+	@grep -h "^ECO\|^TIMING\|^CELLS" $$(ECO_LOGS_$(1))/12_eco.log
+
+$$(ECO_RESULTS_$(1))/final.odb: $$(ECO_RESULTS_$(1))/12_eco.odb
+	$$(ECO_OPENROAD_$(1)) $(abspath flow/final.tcl) > $$(ECO_LOGS_$(1))/final.log 2>&1 \
+	  || { rm -f $$@; tail -20 $$(ECO_LOGS_$(1))/final.log; exit 1; }
+
+# The stream-out runs in the revision's own ORFS folder, as the base's gds rule does in its own.
+$$(ECO_RESULTS_$(1))/final.gds: $$(ECO_RESULTS_$(1))/final.odb
+	mkdir -p $$(ECO_ORFS_$(1))/results/asap7/sst_lookup/base
+	cp $$(ECO_RESULTS_$(1))/final.def $$(ECO_ORFS_$(1))/results/asap7/sst_lookup/base/6_final.def
+	taskset -c $(CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$$(ECO_ORFS_$(1)) NUM_CORES=$(THREADS) GDS_ALLOW_EMPTY='fake.*' do-gds > $$(ECO_LOGS_$(1))/gds.log 2>&1 \
+	  || { tail -20 $$(ECO_LOGS_$(1))/gds.log; exit 1; }
+	cp $$(ECO_ORFS_$(1))/results/asap7/sst_lookup/base/6_final.gds $$@.tmp && mv $$@.tmp $$@
+
+eco-$(1)-patch: $$(ECO_RESULTS_$(1))/12_eco.odb
+eco-$(1)-layout: $$(ECO_RESULTS_$(1))/final.gds
+
+# The revision's chains, with its new flops, shift through its own final netlist.
+eco-$(1)-scan-shift: $$(ECO_RESULTS_$(1))/final.odb
+	taskset -c $(CPUS) tests/scan_shift/run.sh $$(ECO_RESULTS_$(1))/final.v $$(ECO_RESULTS_$(1))/scan_chains_leaf.txt \
+	  build/eco_$(1)/flow/scan_shift
+
+eco-$(1)-signoff: $$(ECO_RESULTS_$(1))/final.gds
+	signoff run signoff/sst_lookup_eco_$(1).toml -j $(THREADS) --record
+endef
+
+$(eval $(call eco_layout,a))
+$(eval $(call eco_layout,b))
 
 # POWER SOURCES
 # signoff/power_sources.toml is generated from the power grid and committed. The check target fails when the

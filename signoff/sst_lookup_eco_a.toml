@@ -14,8 +14,8 @@ gds = "build/eco_a/flow/results/final.gds"
 start = "build/flow/results/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["*u_cmd_ingress.main_q[155]*", "*u_cmd_ingress.skid_q[155]*", "*u_top_index.cmd_q[155]*",
-          "*u_dispatcher.gen_slot*entry_q[208]*", "*u_lane*next_cmd[208]*", "*u_lane*cur_cmd[208]*"]
+except = ["*u_cmd_ingress.out_cmd[155]*", "*u_cmd_ingress.skid_q[155]*", "*u_top_index.disp_cmd[208]*",
+          "*u_dispatcher.entry_prefix*", "*u_lane*next_cmd[208]*", "*u_lane*cur_cmd[208]*"]
 reason = "ECO A goes onto the base revision's routed database with its macros, pins, supply mesh (M8, M9) and clock tree in place. The prefix flag adds one bit to each command register, dispatcher slot and lane command register, and these flops join the clock-gate leaves of their registers, so they are the only new clock-tree sinks."
 
 [[goal]]

@@ -14,7 +14,7 @@ gds = "build/eco_b/flow/results/final.gds"
 start = "build/flow/results/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["*u_searcher*key_shared_q*", "*u_searcher*bad_shared_q*", "*u_searcher*status_shared_q*"]
+except = ["*u_searcher*key_shared_q*", "*u_searcher*bad_shared_q*", "*u_searcher*status_shared*"]
 reason = "ECO B goes onto the base revision's routed database with its macros, pins, supply mesh (M8, M9) and clock tree in place. The shared-length cause adds three flops to each lane's searcher, which are the only new clock-tree sinks. The sticky bit itself uses spare STICKY flops that the base layout already holds."
 
 [[goal]]

@@ -123,6 +123,38 @@ diff -ruN a/rtl/cmd_ingress.sv b/rtl/cmd_ingress.sv
      in_cmd.lookup.key      = in_key;
    end
  
+diff -ruN a/rtl/dispatcher.sv b/rtl/dispatcher.sv
+--- a/rtl/dispatcher.sv
++++ b/rtl/dispatcher.sv
+@@ -49,7 +49,8 @@
+   // HELD LOOKUPS
+   logic [SLOTS-1:0]            valid_q;
+   logic [SLOTS-1:0][1:0]       age_q;          // 0 is the oldest held lookup
+-  lane_cmd_t [SLOTS-1:0]       entry;
++  logic [SLOTS-1:0][$bits(lane_cmd_t)-2:0] entry;  // held lookups without their prefix flags
++  logic [SLOTS-1:0]            entry_prefix;
+   logic [SLOTS-1:0]            entry_gclk;
+   logic [SLOTS-1:0][24:0]      entry_part;
+   logic [SLOTS-1:0]            free_slot;
+@@ -82,7 +83,8 @@
+       entry_q <= in_cmd;
+     end
+ 
+-    assign entry[i]      = entry_q;
++    assign entry[i]        = entry_q[$bits(lane_cmd_t)-2:0];
++    assign entry_prefix[i] = entry_q.prefix;
+     assign entry_part[i] = {entry_q.lookup.table_id, entry_q.part.index_page};
+   end
+ 
+@@ -101,7 +103,7 @@
+     lane_cmd = '0;
+     for (int i = 0; i < SLOTS; i++) begin
+       if (sel_q[i]) begin
+-        lane_cmd = lane_cmd | entry[i];
++        lane_cmd = lane_cmd | {entry_prefix[i], entry[i]};
+       end
+     end
+   end
 diff -ruN a/rtl/lane.sv b/rtl/lane.sv
 --- a/rtl/lane.sv
 +++ b/rtl/lane.sv

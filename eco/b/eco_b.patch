@@ -228,8 +228,17 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
        names.push_back("shared length beyond the previous key, shorter key");
      end
      void'(writer.add_partition(blocks, separators, separators[separators.size() - 1], 1));
-@@ -2883,10 +2883,201 @@
-     check_sticky("long_values");
+@@ -3002,7 +3002,7 @@
+     while (last.alternative != null) last = last.alternative;
+     last.alternative = new(STATUS_NOT_FOUND, 1);
+     last.alternative.alternative = new(STATUS_CORRUPT_BLOCK, 1);
+-    last.alternative.alternative.sticky_unknown = 'hf;
++    last.alternative.alternative.sticky_unknown = 'h1f;
+     repeat (pulse) @(negedge clk);
+     scan_mode = 1;
+     @(negedge clk);
+@@ -3064,10 +3064,201 @@
+     check_counters("scan_mode");
    endtask
  
 +  // SHARED-LENGTH CHECK
@@ -430,7 +439,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      errors = 0;
      lanes = 3;
      next_tag = 0;
-@@ -2945,8 +3136,21 @@
+@@ -3126,8 +3317,21 @@
        "dma":          run_dma();
        "review":       run_review();
        "long_values":  run_long_values();

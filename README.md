@@ -109,6 +109,10 @@ The project needs the machine's installed tools and no others:
 | `make power-sources` | regenerates `signoff/power_sources.toml`, the bump points, from the grid |
 | `make eco-a-tree`, `make eco-b-tree` | the ECO A (prefix lookup) or ECO B (shared-length check) sources: a copy in `build/eco_a` or `build/eco_b` with `eco/a/eco_a.patch` or `eco/b/eco_b.patch` applied, which fails unless every hunk applies exactly |
 | `make eco-a-bench`, `make eco-b-bench` | the revision's copy, then `signoff run` with its configuration `--only lock,design,bench` |
+| `make eco-a-synth`, `make eco-b-synth` | the revision's copy synthesised with the base's ORFS settings to `build/eco_NAME/flow/results/1_synth.v` |
+| `make eco-a-patch`, `make eco-b-patch` | the functional patch from the base database and the revision's synthesis (`eco/patch.py`), applied to the base database by `eco/apply.tcl`: new cells placed and legalised with the base locked, new flops on their own clock gate's nearest leaf and in the nearest chain (`scan_chains_leaf.txt` of the revision), repair of the patch's own nets and rerouting of the changed nets, to `12_eco.odb` |
+| `make eco-a-layout`, `make eco-b-layout` | the patch, then the base's final stage and GDS rule on the revision, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
+| `make eco-a-scan-shift`, `make eco-b-scan-shift`, `make eco-a-signoff`, `make eco-b-signoff` | the scan shift simulation through the revision's chains on its final netlist, and the revision's whole `signoff` run with `--record` |
 
 `build/` may be a link to a cache folder. Every stage redoes itself when the
 content of its inputs changes. `make -k signoff` goes on to the own scripts
