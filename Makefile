@@ -82,7 +82,9 @@ $(eval $(call stage,grt_repair,route_repair,10_clocked.odb,11_route_repaired.odb
 $(eval $(call stage,grt,global_route,11_route_repaired.odb,11_global_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
 $(eval $(call stage,route,detail_route,11_global_routed.odb,12_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
 $(eval $(call stage,eco,route_eco,12_routed.odb,12_eco.odb,flow/late_stages.tcl flow/late_settings.tcl))
-$(eval $(call stage,final,final,12_eco.odb,final.odb,flow/late_stages.tcl flow/late_settings.tcl))
+# FINAL_FROM=12_routed.odb takes the final stage straight from detailed routing, past the ECO stage.
+export FINAL_FROM ?= 12_eco.odb
+$(eval $(call stage,final,final,$(FINAL_FROM),final.odb,flow/late_stages.tcl flow/late_settings.tcl))
 
 # GDS
 # The platform's stream-out runs on the final DEF from the flow's own results folder, so that the technology
