@@ -10,7 +10,7 @@ scans the block's prefix-compressed entries and returns the value on a
 fetch port. A 288-bit DMA bus crosses the block in exactly three register
 stages on its own clock. The block has 19 SRAM macros.
 
-![routed layout, run F2: lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/f2_layout.png)
+![routed layout, run F4: lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/f4_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan in
@@ -21,18 +21,19 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Run F3 is the first closure run: the
-RTL of `5b62544` with the clock trees built from the leaf level, repair on
-the first global route and detailed routing (flow of `f0c3f23`, 12
-threads). Its ECO stage was stopped in the incremental global route, so
-the final stage and `signoff` ran on the routed database itself
-([runs/f3_closure_pass.rst](runs/f3_closure_pass.rst)). The sign-off run
-is `SIGNOFF FAIL`: setup, hold, port-register skew on `clk`, slew and IR
-drop miss, and routing has 11 router violations. DRC, LVS, the mutants,
-coverage, equivalence, gate-level simulation and the through bus's clock
-pass. [runs/t2_leaf_level_tree.rst](runs/t2_leaf_level_tree.rst) records
-how the trees were rebuilt, and `signoff/pending` lists every open item
-with its figure.
+The design is **not signed off**. Run F4 is the second closure run: the
+RTL of `5b62544` through the flow of `6e40e0e` to detailed routing, at 12
+and then 10 threads, with the final stage taken straight from detailed
+routing (`make signoff FINAL_FROM=12_routed.odb`, commit `1f5c31c`),
+because the ECO stage's detailed route broke down and was stopped
+([runs/f4_closure_pass.rst](runs/f4_closure_pass.rst)). Its sign-off is
+`SIGNOFF FAIL`, with `runs/signoff.csv` from `--record`. Setup misses by
+70.5 ps on 38 endpoints, hold by 15.1 ps (func) and 32.2 ps (shift) at
+FF, the `clk` port window by 5 ps on 12 registers, and 447 pins miss the
+slew limit. Routing, DRC, LVS, IR drop, the mutants, coverage,
+equivalence, gate-level simulation and the crossings pass. Run F3's
+record is [runs/f3_closure_pass.rst](runs/f3_closure_pass.rst), and
+`signoff/pending` lists every open item with its figure.
 
 **RTL freeze.** The RTL was frozen at commit `5888d76`. At that RTL,
 synthesis gave 9,811.4 um2 of standard cells (68,535 logic cells, 13,707
@@ -57,30 +58,30 @@ At the RTL of `5b62544` synthesis gives 10,390.8 um2 of standard cells
 (73,448 logic cells, 14,598 flops, 51 clock gates), 46.8% of the frozen
 core.
 
-Figures are from run F3's sign-off (configuration of `34506fe`, final
-stage on the routed database) unless a row names another run.
+Figures are from run F4's sign-off (configuration and flow of `1f5c31c`,
+final stage on the routed database) unless a row names another run.
 
 | target (specification) | measured | status |
 | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup WNS -61.7 ps, 24 of 33,343 endpoints, TNS -0.33 ns at SS (F2: -276.3 ps) | open |
-| through-bus clock 1.0 GHz, 30 ps | setup WNS -10.6 ps on one endpoint (final stage, extracted) | open |
-| fabric clock 400 MHz, 75 ps | setup WNS +561.1 ps (final stage, extracted) | met |
-| hold, 8 ps, at SS, TT and FF | -83.1 ps at FF (876 endpoints), -71.5 ps at TT, -56.8 ps at SS, after 4,513 hold buffers (F2: -167.0 ps after 14,369) | open |
-| port registers within 5% of the period of the mean clock arrival | clk 121 ps at SS (141 of 849 over 58.8 ps); dma_clk and hclk within | open on clk |
-| clock-pin slew 60 ps at TT | within 60 ps at every clock pin (F2: 223 ps) | met |
-| slew and capacitance limits | 1,006 pins over the slew limit at SS, the worst the clock gate copies' test enables; 4 pins over 23.04 fF | open |
-| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 97,280 standard cells after the tree and hold repair (F3) | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup WNS -70.5 ps, 38 of 33,344 endpoints, TNS -1.07 ns at SS (F3: -61.7 ps on 24; F2: -276.3 ps) | open |
+| through-bus clock 1.0 GHz, 30 ps | setup WNS +230.3 ps (final stage, extracted) | met |
+| fabric clock 400 MHz, 75 ps | setup WNS +593.2 ps (final stage, extracted) | met |
+| hold, 8 ps, at SS, TT and FF | func -15.1 ps at FF (56 endpoints), -21.5 ps at TT, -28.5 ps at SS (2); shift -32.2 ps at FF (57), the worst `rst_n` into the reset synchroniser; 4,492 hold buffers at the tree (F3: -83.1 ps on 876) | open |
+| port registers within 5% of the period of the mean clock arrival | clk 63.8 ps at SS against 58.8 (12 of 849 over; F3: 121 ps, 141); dma_clk and hclk within | open on clk |
+| clock-pin slew 60 ps at TT | within 60 ps at every clock pin | met |
+| slew and capacitance limits | 447 pins over the slew limit at SS (F3: 1,006), the worst two clock gates' test enables at 648 ps; 2 pins over 23.04 fF | open |
+| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 97,889 standard cells in the final database (F4) | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | met in simulation |
 | a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | met in simulation |
-| SLVT at most 25% of cells | 11.9% in F3's final database | met |
+| SLVT at most 25% of cells | 11.9% in F4's final database | met |
 | outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`) | met |
-| routing on M1 to M7, supply to M9 | global-route overflow 188; 11 router violations after nine iterations (F2: 791); DRC and LVS pass | open (routing) |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 3.26% VDD, 3.03% VSS (F2: 3.41%, 3.18%) | open |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F3's final netlist (23,787 shift edges, two seeds) | met in simulation |
-| no control output unknown after reset | four-state Icarus check passes | met in simulation |
+| routing on M1 to M7, supply to M9 | global-route overflow 17 (F3: 188); no router violation after eight passes (F3: 11); routing, DRC and LVS pass | met |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 2.22% VDD, 2.23% VSS (F3: 3.26%, 3.03%) | met |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F4's final netlist, and the swapped-chain case fails | met in simulation |
+| no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | met |
-| mutants 26 of 30, 14 of 20 in control logic | 27 of 30 and 16 of 20 | met |
+| mutants 26 of 30, 14 of 20 in control logic | mutants check passes (F4) | met |
 
 ## Tools
 
@@ -143,26 +144,34 @@ four-state reset check with its bad case.
 
 ## Open items
 
-The full list is in `signoff/pending`. By class, from run F3:
+The full list is in `signoff/pending`. By class, from run F4:
 
-- Hold and setup on routes. The ECO stage repaired F3's routed database
-  (2,509 hold buffers on 1,381 endpoints, 271 buffers for slew) but its
-  `global_route -end_incremental` ran 22 minutes on 10,370 nets without
-  finishing and was stopped. The next step is to give the routed repair
-  fewer nets to reroute, or to reroute without the incremental route.
-- Input-port hold and the `clk` port window. The command pin registers
-  are both the latest port registers (121 ps over the mean at SS) and the
-  worst hold endpoints, since they take the port straight from the pin.
-- Slew. In F3 the clock gate copies' test enables were one unbuffered
-  net, which repair passed over under the scan mode's case analysis. The
-  tree stage now lifts it for electrical repair (scratch run on T4's
-  database: worst test enable 304 ps). Clock nets above the leaves still
-  reach 408 ps at SS, which the tree's own net repair must take.
-- Routing. The macro columns now stand in the middle of the core's height
-  (run T4: 13 tracks of global-route overflow on F3's netlist, against
-  F3's 188 at the north end of the separator column). F3 was laid out
-  before that change.
-- IR drop: 3.26% and 3.03% against 3%, worst at the handle memory and the
-  clock root buffer.
+- Hold and setup on routes. F4's ECO stage repaired the extracted routed
+  database (485 hold buffers on 409 endpoints, 247 buffers for slew, setup
+  and hold estimated at +11.4 and +10.0 ps), and its incremental global
+  route of 1,568 nets took under a minute. Its detailed route then
+  reported 1.7 million markers a third into its first pass, at 44 GB, and
+  was stopped. The next attempt destroys every wire and routes from the
+  guides, or reroutes the changed nets alone. Until then the final stage
+  reads the routed database (`FINAL_FROM=12_routed.odb`).
+- Shift-mode hold at the reset synchroniser. In shift mode `rst_n` is
+  timed into the first stage with a zero minimum budget (-32.2 ps at FF).
+- The `clk` port window: 12 command pin registers up to 63.8 ps after the
+  mean at SS, against 58.8 ps.
+- Slew. 447 pins at SS, the worst the test enables of lane 1's value-reader
+  clock gate and its copy (648 ps).
+- The bench at four lanes (`make bench-lanes`) did not complete in this
+  run: its Verilator build stopped twice, once with make's `wait: No child
+  processes` and once at the script's 15-minute build time-out, both
+  while sign-off and the views shared the machine. It is not counted as a
+  pass.
+- Views. `make views` wrote every view of F4, and its read-back check
+  fails: 113 drivers have no parasitics in the SPEF.
+- ECO layouts. `eco/patch.py` and `eco/apply.tcl` derive and apply a
+  functional patch. On F4's tree database, ECO B added 95 cells, passed
+  the frozen check and the scan shift simulation, and equivalence proved
+  every changed register but left 69 filter hash registers undecided (row
+  `eco_b_equiv`). ECO A came to 337 added cells against 300 and failed
+  equivalence on 11 registers. Neither ECO is laid out on a routed base.
 - ECO A holds a lane for up to 129 cycles in a prefix lookup (row
-  `eco_a_prefix_hold`), and neither ECO has been laid out.
+  `eco_a_prefix_hold`).

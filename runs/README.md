@@ -42,6 +42,11 @@ netlist; area is standard cells and macros after the stage.
 | F3 | | detailed route, 9 iterations, extracted | -61.7 | -0.33 | -96.6 ps, 883 endpoints | | 11 router violations | | | as above; the ECO stage was stopped in its incremental global route |
 | T4 | `016f1c8` on F3's netlist, 2 threads | first global route | -106.4 (before repair on routes) | -0.69 | -27.0 ps, 272 endpoints | 13 (macro columns centred in the core's height) | | | | [doc/floorplan.rst](../doc/floorplan.rst) |
 | T5 | `c47fc4d` on T4's repaired database | clock tree with the scan mode's case analysis lifted for electrical repair | -66.0 (before repair) | -0.53 | -69.2 ps, 672 endpoints before repair | | | | | test enables of 889 gate copies at 304 ps at most (F3: 1.47 ns); clock nets above the leaves up to 408 ps |
+| F4 | RTL of `5b62544`, flow of `6e40e0e` | clock tree | +39.2 | 0 | +5.0 ps (FF, placement parasitics), 4,492 hold buffers | | | 97,300 standard cells | | [f4_closure_pass.rst](f4_closure_pass.rst) |
+| F4 | | second global route | -18.5 | -0.04 | -21.3 ps, 174 endpoints | 17 | | 97,889 standard cells | | as above; first global route -9.8 ps hold on 9 endpoints (F3: -103.8 on 874) |
+| F4 | | detailed route, 8 passes, extracted | -70.5 | -1.07 | -30.6 ps, 57 endpoints | | 0 router violations | | | as above; the ECO stage (`cc42c41`) was stopped in its detailed route |
+| F4 | final stage from the routed database, `1f5c31c` | sign-off | -70.5 (SS) | -1.07 | -15.1 ps at FF, 56 endpoints (func); -32.2 ps, 57 (shift) | | routing, DRC and LVS pass | 97,889 standard cells | | as above; IR 2.22% VDD, 2.23% VSS; clk port window 63.8 ps; 447 slew pins; `signoff.csv` |
+| E3 | `ca243ff`, scratch configurations | ECO B and ECO A on F4's tree database, `--only frozen,equiv` | | | | | | ECO B 95 cells added, ECO A 337 | | ECO B: every changed register proved, 69 filter hash registers undecided; ECO A: 11 registers differ |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
