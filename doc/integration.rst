@@ -9,7 +9,7 @@ a register. These notes give what the top needs to place, power, clock and
 time the block. The ports and their behaviour are specified in
 :doc:`interface`, and the function in :doc:`spec`.
 
-Figures name the run that made them. Run F3 is the last whose sign-off
+Figures name the run that made them. Run F4 is the last whose sign-off
 completed, and it is not signed off (see the README).
 
 Clocks
@@ -239,8 +239,8 @@ when the committed list no longer matches the grid.
 
 The static drop inside the block is held to 3% of the supply on each rail,
 counted from the bumps. The top's own drop to the bumps adds to it. Run F3
-dropped 3.26% on ``VDD`` (22.8 mV, at a handle memory) and 3.03% on
-``VSS``, at the power below.
+dropped 3.26% on ``VDD`` and 3.03% on ``VSS``. With M7 at the pitch of M8
+and 2 um top straps, run F4 dropped 2.22% and 2.23%, at the power below.
 
 Power
 -----
@@ -252,8 +252,8 @@ Power
      - Power at the workload
    * - F3
      - 139.1 mW
-   * - final sign-off
-     - not measured yet
+   * - F4
+     - 139.0 mW
 
 The figure is the sign-off's power at TT in functional mode, with the
 activity of the bench's sustained workload (``test=workload``) on the final

@@ -27,7 +27,9 @@ and then 10 threads, with the final stage taken straight from detailed
 routing (`make signoff FINAL_FROM=12_routed.odb`, commit `1f5c31c`),
 because the ECO stage's detailed route broke down and was stopped
 ([runs/f4_closure_pass.rst](runs/f4_closure_pass.rst)). Its sign-off is
-`SIGNOFF FAIL`, with `runs/signoff.csv` from `--record`. Setup misses by
+`SIGNOFF FAIL`, with `runs/signoff.csv` from `--record`. Its routing,
+IR and record failures were only stale pending rows, which are now
+removed; the verdict with the current rows has not been run. Setup misses by
 70.5 ps on 38 endpoints, hold by 15.1 ps (func) and 32.2 ps (shift) at
 FF, the `clk` port window by 5 ps on 12 registers, and 447 pins miss the
 slew limit. Routing, DRC, LVS, IR drop, the mutants, coverage,
