@@ -68,7 +68,7 @@ final stage on the routed database) unless a row names another run.
 | core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup WNS -70.5 ps, 38 of 33,344 endpoints, TNS -1.07 ns at SS (F3: -61.7 ps on 24; F2: -276.3 ps) | open |
 | through-bus clock 1.0 GHz, 30 ps | setup WNS +230.3 ps (final stage, extracted) | met |
 | fabric clock 400 MHz, 75 ps | setup WNS +593.2 ps (final stage, extracted) | met |
-| hold, 8 ps, at SS, TT and FF | func -15.1 ps at FF (56 endpoints), -21.5 ps at TT, -28.5 ps at SS (2); shift -32.2 ps at FF (57), the worst `rst_n` into the reset synchroniser; 4,492 hold buffers at the tree (F3: -83.1 ps on 876) | open |
+| hold, 8 ps, at SS, TT and FF | func -15.1 ps at FF (56 endpoints), -21.5 ps at TT, -28.5 ps at SS (2); shift -45.1 ps at SS (3 endpoints) and -32.2 ps at FF (57), the worst `rst_n` into the reset synchroniser; 4,492 hold buffers at the tree (F3: -83.1 ps on 876) | open |
 | port registers within 5% of the period of the mean clock arrival | clk 63.8 ps at SS against 58.8 (12 of 849 over; F3: 121 ps, 141); dma_clk and hclk within | open on clk |
 | clock-pin slew 60 ps at TT | within 60 ps at every clock pin | met |
 | slew and capacitance limits | 447 pins over the slew limit at SS (F3: 1,006), the worst two clock gates' test enables at 648 ps; 2 pins over 23.04 fF | open |
@@ -157,7 +157,7 @@ The full list is in `signoff/pending`. By class, from run F4:
   guides, or reroutes the changed nets alone. Until then the final stage
   reads the routed database (`FINAL_FROM=12_routed.odb`).
 - Shift-mode hold at the reset synchroniser. In shift mode `rst_n` is
-  timed into the first stage with a zero minimum budget (-32.2 ps at FF).
+  timed into the first stage with a zero minimum budget (-45.1 ps at SS, -32.2 ps at FF).
 - The `clk` port window: 12 command pin registers up to 63.8 ps after the
   mean at SS, against 58.8 ps.
 - Slew. 447 pins at SS, the worst the test enables of lane 1's value-reader
