@@ -30,8 +30,8 @@ because the ECO stage's detailed route broke down and was stopped
 `SIGNOFF FAIL`, with `runs/signoff.csv` from `--record`. Its routing,
 IR and record failures were only stale pending rows, which are now
 removed; the verdict with the current rows has not been run. Setup misses by
-70.5 ps on 38 endpoints, hold by 15.1 ps (func) and 32.2 ps (shift) at
-FF, the `clk` port window by 5 ps on 12 registers, and 447 pins miss the
+70.5 ps on 38 endpoints, hold by 15.1 ps at FF (func) and 45.1 ps at SS
+(shift), the `clk` port window by 5 ps on 12 registers, and 447 pins miss the
 slew limit. Routing, DRC, LVS, IR drop, the mutants, coverage,
 equivalence, gate-level simulation and the crossings pass. Run F3's
 record is [runs/f3_closure_pass.rst](runs/f3_closure_pass.rst), and
