@@ -178,9 +178,9 @@ Own scripts on F4's final database and netlist: the floorplan check
 passes (10 of 10), the bump points match the grid, the scan shift
 simulation passes on every chain and fails on its swapped-chain case,
 and the four-state reset check passes and fails on its lost-reset case.
-The bench at four lanes did not build: make stopped with ``wait: No
+The bench at four lanes did not build. Make stopped with ``wait: No
 child processes`` once, and the script's 15-minute build time-out ended
-the second try, both while sign-off and the views shared the machine.
+two more tries, the last on seven cores of a nearly idle machine.
 ``make views`` wrote every view, and its read-back check failed: 113
 drivers have no parasitics in the SPEF.
 

@@ -162,11 +162,11 @@ The full list is in `signoff/pending`. By class, from run F4:
   mean at SS, against 58.8 ps.
 - Slew. 447 pins at SS, the worst the test enables of lane 1's value-reader
   clock gate and its copy (648 ps).
-- The bench at four lanes (`make bench-lanes`) did not complete in this
-  run: its Verilator build stopped twice, once with make's `wait: No child
-  processes` and once at the script's 15-minute build time-out, both
-  while sign-off and the views shared the machine. It is not counted as a
-  pass.
+- The bench at four lanes (`make bench-lanes`) failed to build in this
+  session, three times. Make stopped once with `wait: No child processes`.
+  Twice the script's 15-minute time-out ended the Verilator build, the
+  last time on seven cores of a nearly idle machine. It passed in F3.
+  The failure stands as a miss until its cause is found.
 - Views. `make views` wrote every view of F4, and its read-back check
   fails: 113 drivers have no parasitics in the SPEF.
 - ECO layouts. `eco/patch.py` and `eco/apply.tcl` derive and apply a
