@@ -269,15 +269,15 @@ Views
 ``build/flow/views`` from the final database
 (``build/flow/results/final.odb``) and reads each one back in a fresh
 OpenROAD session (``flow/views_check.tcl``). That session links the
-netlist, requires every driver to have parasitics in the SPEF, reads every
-SDC view, and requires the LEF macro and each timing model to have every
-port of the netlist, and each model to have timing arcs. KLayout then reads
-the GDS, whose only top cell must be ``sst_lookup`` (``flow/views_gds.py``).
-Either fails on any error, and the session lists each view's size. The
-views of ECO A and ECO B go into ``build/eco_a/flow/views`` and
-``build/eco_b/flow/views`` from their own final databases
-(``make views-eco-a``, ``make views-eco-b``). Each file is rewritten when
-the content of its inputs changes.
+netlist, requires every driver with a load to have parasitics in the SPEF,
+reads every SDC view, and requires the LEF macro and each timing model to
+have every port of the netlist, and each model to have timing arcs. KLayout
+then reads the GDS, whose only top cell must be ``sst_lookup``
+(``flow/views_gds.py``). Either fails on any error, and the session lists
+each view's size. The views of ECO A and ECO B go into
+``build/eco_a/flow/views`` and ``build/eco_b/flow/views`` from their own
+final databases (``make views-eco-a``, ``make views-eco-b``). Each file is
+rewritten when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,7 @@ the content of its inputs changes.
      - netlist without taps, fillers and decaps
      - ``write_verilog`` (``flow/views_physical.tcl``)
    * - ``sst_lookup.spef``
-     - parasitics of every net
+     - parasitics of every net with a wire
      - ``extract_parasitics`` with the kit's rules
        (``flow/views_parasitics.tcl``)
    * - ``sst_lookup_func_ss.sdc``, ``_tt``, ``_ff``
@@ -347,6 +347,14 @@ The kit's extraction rules hold one process corner, so one SPEF serves all
 three corners. The GDS holds no layout for the 19 memories, because the
 kit's fakeram macros are abstracts only, so a DRC or LVS run on the top
 sees each memory as an empty cell.
+
+Extraction writes no net without a wire, so a driver without a load has no
+parasitics, and no reader of the views needs them. Among the 113 such
+drivers of run F4 are 16 input ports that no logic reads
+(``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[15:9]`` and
+``ahb_hwdata[31:26]``). The read-back check therefore fails only on a
+driver with a load, and ``make views-check-bad-spef`` shows it failing on a
+copy of the SPEF without one loaded net.
 
 Estimates
 ---------

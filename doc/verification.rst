@@ -366,6 +366,9 @@ was seen to fail on a bad input.
 * ``tests/floorplan_check.tcl`` holds the database to the floorplan and
   scan rules, utilization and the SLVT share, with bad cases for a macro's
   orientation and for an SLVT share over 25%.
+* ``flow/views_check.tcl`` reads every hand-off view back and fails on a
+  driver with a load that has no parasitics in the SPEF. Its bad case
+  removes one loaded net of lane 0 from a copy of the SPEF.
 
 Revisions
 ---------

@@ -69,14 +69,41 @@ foreach file [lsort [glob $views_dir/sst_lookup*]] {
 }
 
 # PARASITICS
+# Extraction writes a net only where it has a wire, so a driver without a load (an unread input port, an SRAM
+# output bit that nothing reads, a clock tree's dummy load, a buffer left without loads) is listed as unannotated.
+# No reader of the views times such a driver, so only a driver whose net has a load counts as missing.
 read_spef $views_dir/sst_lookup.spef
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "parasitic annotation report not understood: $annotation"
+set pattern {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.}
+if {![regexp $pattern $annotation -> unannotated listed partial]} {
+  error "parasitic annotation report not understood: [string range $annotation 0 200]"
 }
-puts "READ spef unannotated_drivers $unannotated"
-if {$unannotated} {
-  error "$unannotated drivers have no parasitics in sst_lookup.spef"
+set drivers [lmap line [split [string trimright $listed] \n] {string trim $line}]
+if {[llength $drivers] != $unannotated} {
+  error "parasitic annotation report counts $unannotated unannotated drivers and lists [llength $drivers]"
+}
+
+# DRIVERS WITH A LOAD
+set loaded {}
+foreach name $drivers {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "unannotated driver $name is not a pin of sst_lookup.v"
+  }
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    if {[[$connected next] is_load]} {
+      lappend loaded $name
+      break
+    }
+  }
+  $connected finish
+}
+puts [format "READ spef unannotated_drivers %d without_load %d with_load %d partially_annotated %d" $unannotated \
+  [expr {$unannotated - [llength $loaded]}] [llength $loaded] $partial]
+if {[llength $loaded] || $partial} {
+  error "[llength $loaded] loaded drivers have no parasitics in sst_lookup.spef (first [join [lrange $loaded 0 4] {, }]),\
+    and $partial are partly annotated"
 }

@@ -184,6 +184,70 @@ two more tries, the last on seven cores of a nearly idle machine.
 ``make views`` wrote every view, and its read-back check failed: 113
 drivers have no parasitics in the SPEF.
 
+Views
+-----
+
+The read-back check counted every driver that ``report_parasitic_annotation``
+listed as unannotated::
+
+    READ spef unannotated_drivers 113
+    Error: views_check.tcl, 82 113 drivers have no parasitics in sst_lookup.spef
+
+With ``-report_unannotated`` on the same views, and the final database read
+for each driver's net, none of the 113 has a load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - drivers
+     - count
+   * - input ports that no logic reads (``ahb_haddr[1:0]``,
+       ``ahb_htrans[0]``, ``ahb_hwdata[15:9]``, ``ahb_hwdata[31:26]``)
+     - 16
+   * - the tree's dummy loads ``clkload0`` to ``clkload66``, output open
+     - 67
+   * - BUFx2 ``_26306_`` to ``_26321_`` on the tie that drove
+       ``scan_out[15:0]`` before stitching, output open
+     - 16
+   * - repair buffers whose net has no load (``wire6035``, ``wire7279``,
+       ``wire7282``, ``wire7284``, ``wire7286``, ``wire7288``, ``wire7290``,
+       ``load_slew6038``)
+     - 8
+   * - ``rd_out[7:5]`` of both handle memories
+     - 6
+
+Extraction writes no net without a wire, so these have no parasitics, and
+no reader of the views times them. Every net with a load is in the SPEF, and
+no driver is partly annotated. The SPEF is not missing anything, so the
+writer stays as it is. The check now follows each unannotated driver to
+its net and fails only on one with a load, or on any partly annotated
+driver. Its bad case (``make views-check-bad-spef``) removes the first
+loaded net of lane 0 from a copy of the SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF
+     - unannotated
+     - without load
+     - with load
+     - result
+   * - F4's views
+     - 113
+     - 113
+     - 0
+     - pass
+   * - without ``gen_lane[0].u_lane/_00000_``
+     - 114
+     - 113
+     - 1
+     - fails on ``gen_lane[0].u_lane/fetch_valid$_SDFFE_PN0P_/QN``
+
+The 16 tie buffers and the 8 repair buffers serve no function. The stitch
+script's ``release_port`` means to remove a port's old driver, but counts
+the buffer's still connected input as a use and keeps it. Where the repair
+buffers lost their loads was not traced.
+
 Not run
 -------
 

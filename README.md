@@ -109,6 +109,7 @@ The project needs the machine's installed tools and no others:
 | `make gds` (the default) | everything above, then the GDS |
 | `make views` | the hand-off views in `build/flow/views` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode at SS, TT and FF, and a Liberty timing model at each corner, each read back in a fresh session |
 | `make views-eco-a`, `make views-eco-b` | the same views of an ECO revision, from `build/eco_a/flow/results` or `build/eco_b/flow/results` into its own `flow/views` |
+| `make views-check-bad-spef` | the read-back check on a copy of the base views whose SPEF lacks one loaded net, which must fail |
 | `make signoff` | the views, the whole `signoff` run with `--record`, and the project's own scripts on the final database |
 | `make unit-sizes` | cells and flops of each unit in the synthesised netlist, the figures of the size table in the specification |
 | `make ci` | what CI runs (below) |
@@ -130,7 +131,8 @@ bad case (`tests/scan_shift`), the four-state reset check and its bad case
 (`tests/reset_x`), the floorplan check on the final database, which also
 holds the frozen outline, utilization and the SLVT share
 (`tests/floorplan_check.tcl`, with bad cases for macro orientation, the SLVT
-share and a derived die), the bench at four lanes
+share and a derived die), the read-back check of the hand-off views and its
+bad case (`flow/views_check.tcl`), the bench at four lanes
 (`tests/lanes`), and the check that the bump points match the grid. The
 design is flat, so there is no timing across a hierarchy to check.
 Throughput is the bench's `bench_lookup_mps` goal in `signoff`.
@@ -167,8 +169,9 @@ The full list is in `signoff/pending`. By class, from run F4:
   Twice the script's 15-minute time-out ended the Verilator build, the
   last time on seven cores of a nearly idle machine. It passed in F3.
   The failure stands as a miss until its cause is found.
-- Views. `make views` wrote every view of F4, and its read-back check
-  fails: 113 drivers have no parasitics in the SPEF.
+- Cells without a load. F4's final netlist holds 16 BUFx2 on the tie
+  that drove `scan_out[15:0]` before stitching, which the stitch script
+  meant to remove, and 8 repair buffers whose nets have no load.
 - ECO layouts. `eco/patch.py` and `eco/apply.tcl` derive and apply a
   functional patch. On F4's tree database, ECO B added 95 cells, passed
   the frozen check and the scan shift simulation, and equivalence proved
