@@ -329,7 +329,7 @@ Not tested
   ``LANES`` at 4 and runs the workload, index and review runs (R10). Its
   first run failed the index run's count of lanes in use, which assumed as
   many partitions as lanes; the check now allows for three partitions on
-  four lanes, and all three runs pass (run L4).
+  four lanes, and all three runs pass (runs L4 and L5).
 * Scan shift, which the project's own scan shift simulation covers. The
   clock gates' test enable is driven outside a core reset only by the
   ``scan_mode`` pulses at the end of ``test=reset_core``, and there only in

@@ -24,9 +24,14 @@ sed "s/^  sst_lookup dut (\.\*);/  sst_lookup #(.LANES($lanes)) dut (.*);/" tb/s
 grep -q "sst_lookup #(.LANES($lanes)) dut" "$out/sst_lookup_tb.sv" || fail "the bench's dut instance was not found"
 
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || fail "design.json"
-timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sst_lookup_tb -j 4 \
-  -Mdir "$out/obj" -o bench $files models/*.sv tests/lanes/icg_cell.sv tests/scan_shift/integrated_clock_gate.sv \
-  tb/sst_model_pkg.sv "$out/sst_lookup_tb.sv" > "$out/build.log" 2>&1 \
+
+# MODEL BUILD
+# The model is compiled unoptimised because Verilator inlines the bench's tasks into one coroutine of about
+# 142,000 lines, which GCC 12 takes 21 minutes to compile at -Os and 90 seconds at -O0.
+jobs=$(nproc)
+timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sst_lookup_tb -j "$jobs" \
+  -MAKEFLAGS "OPT_FAST=-O0" -Mdir "$out/obj" -o bench $files models/*.sv tests/lanes/icg_cell.sv \
+  tests/scan_shift/integrated_clock_gate.sv tb/sst_model_pkg.sv "$out/sst_lookup_tb.sv" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; fail "build"; }
 
 status=0

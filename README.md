@@ -164,11 +164,6 @@ The full list is in `signoff/pending`. By class, from run F4:
   mean at SS, against 58.8 ps.
 - Slew. 447 pins at SS, the worst the test enables of lane 1's value-reader
   clock gate and its copy (648 ps).
-- The bench at four lanes (`make bench-lanes`) failed to build in this
-  session, three times. Make stopped once with `wait: No child processes`.
-  Twice the script's 15-minute time-out ended the Verilator build, the
-  last time on seven cores of a nearly idle machine. It passed in F3.
-  The failure stands as a miss until its cause is found.
 - Cells without a load. F4's final netlist holds 16 BUFx2 on the tie
   that drove `scan_out[15:0]` before stitching, which the stitch script
   meant to remove, and 8 repair buffers whose nets have no load.
