@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: views views-eco-a views-eco-b unit-sizes eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt route eco final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE eco-a-synth eco-b-synth eco-a-patch eco-b-patch eco-a-layout eco-b-layout eco-a-scan-shift eco-b-scan-shift eco-a-signoff eco-b-signoff
+.PHONY: views views-eco-a views-eco-b views-check-bad-spef unit-sizes eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt route extract eco final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE eco-a-synth eco-b-synth eco-a-patch eco-b-patch eco-a-layout eco-b-layout eco-a-scan-shift eco-b-scan-shift eco-a-signoff eco-b-signoff
 all: gds
 
 # HASH STAMPS
@@ -81,7 +81,8 @@ $(eval $(call stage,cts,clock_tree,9_repaired.odb,10_clocked.odb,flow/late_stage
 $(eval $(call stage,grt_repair,route_repair,10_clocked.odb,11_route_repaired.odb,flow/late_stages.tcl flow/late_settings.tcl))
 $(eval $(call stage,grt,global_route,11_route_repaired.odb,11_global_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
 $(eval $(call stage,route,detail_route,11_global_routed.odb,12_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
-$(eval $(call stage,eco,route_eco,12_routed.odb,12_eco.odb,flow/late_stages.tcl flow/late_settings.tcl))
+$(eval $(call stage,extract,route_extract,12_routed.odb,12_routed_rc.spef,flow/late_stages.tcl flow/late_settings.tcl))
+$(eval $(call stage,eco,route_eco,12_routed_rc.spef,12_eco.odb,flow/eco_procs.tcl flow/late_stages.tcl flow/late_settings.tcl $(RESULTS)/12_routed.odb))
 # FINAL_FROM=12_routed.odb takes the final stage straight from detailed routing, past the ECO stage.
 export FINAL_FROM ?= 12_eco.odb
 $(eval $(call stage,final,final,$(FINAL_FROM),final.odb,flow/late_stages.tcl flow/late_settings.tcl))
@@ -283,6 +284,15 @@ views-eco-a: $(LOGS)/views_eco_a_check.log
 views-eco-b: $(LOGS)/views_eco_b_check.log
 	@grep -h "^READ\|^SIZE" $<
 
+# The read-back check must fail on a SPEF that lacks one loaded net.
+views-check-bad-spef: $(call view_files,$(BUILD)/views)
+	tests/cases/views_spef_lost_net.sh $(BUILD)/views $(BUILD)/cases/views_lost_net
+	export VIEWS_DIR=$(abspath $(BUILD)/cases/views_lost_net); $(OPENROAD) $(abspath flow/views_check.tcl) \
+	  > $(abspath $(BUILD))/cases/views_lost_net.log 2>&1; \
+	  status=$$?; grep "^READ spef\|^Error" $(abspath $(BUILD))/cases/views_lost_net.log; \
+	  test $$status -ne 0 && grep -q "^READ spef .* with_load 1 " $(abspath $(BUILD))/cases/views_lost_net.log \
+	  && echo "views check failed on the SPEF without one loaded net, as it must"
+
 # UNIT SIZES
 # Cells and flops of each unit in the synthesised netlist, as the specification's size table quotes them.
 unit-sizes: $(RESULTS)/1_synth.v
@@ -422,7 +432,7 @@ scan-shift-bad: $(RESULTS)/final.odb
 signoff-full: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
-signoff: views signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad bench-lanes
+signoff: views views-check-bad-spef signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad bench-lanes
 
 ci: signoff-bench eco-a-bench eco-b-bench reset-x reset-x-bad floorplan-check-bad floorplan-check-bad-slvt floorplan-check-bad-die floorplan-check signoff-early
 
