@@ -421,7 +421,12 @@ if {$routed || $guided} {
     -congestion_report_file $reports_dir/congestion_eco.rpt
 }
 if {$routed} {
-  detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  # The router keeps every other net's wires for its first three passes, and each pass over the whole block takes
+  # about half an hour, so the passes are bounded as in the base's ECO stage. The database is saved before
+  # extraction, which drops the router's patches.
+  set eco_route_iterations 12
+  detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  save_stage 12_eco.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results_dir/12_eco.spef
   foreach corner $timing_corners {
@@ -447,4 +452,6 @@ foreach item $new_flops {
   report_checks -path_delay min -to $pin -corner fast -format end
 }
 
-save_stage 12_eco.odb
+if {!$routed} {
+  save_stage 12_eco.odb
+}

@@ -87,3 +87,63 @@ proc delay_reset_input {pin_name master count} {
       -net_name reset_delay_net_$index
   }
 }
+
+# NEIGHBOURS OF CHANGED CELLS
+# A net that keeps its wires but has a pin beside a new, moved or resized cell can be left without an access point,
+# and the router then stops (DRT-1231, on a scan enable pin in this stage's first run). Every net on a cell within
+# dx and dy of a changed cell is routed again.
+proc changed_instances {snapshot} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+proc neighbour_nets {changed dx dy} {
+  set bin 2000
+  set bins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $dx}]
+    set x1 [expr {[$box xMax] + $dx}]
+    set y0 [expr {[$box yMin] - $dy}]
+    set y1 [expr {[$box yMax] + $dy}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        if {![dict exists $bins $x,$y]} {
+          continue
+        }
+        foreach other [dict get $bins $x,$y] {
+          set near [$other getBBox]
+          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
+            continue
+          }
+          if {[[$other getMaster] isBlock]} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}

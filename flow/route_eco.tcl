@@ -26,8 +26,9 @@ advance_late_port_registers clk [expr {0.05 * 1176}] 10.0 2
 
 # SLEW AND CAPACITANCE
 # The test enables of the clock gates' copies are held by case analysis in both modes, and repair passes over a
-# constant net. The case analysis is lifted while the design is repaired and then read again with the SDC.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# constant net. The case analysis on scan_mode, which drives them, is lifted while the design is repaired and then
+# read again with the SDC.
+unset_case_analysis [get_ports scan_mode]
 repair_design
 read_port_budgets
 
@@ -48,12 +49,11 @@ unlock $locked
 check_placement -verbose
 
 # ROUTING OF THE CHANGED NETS
-set changed [changed_nets $placement_before]
-foreach net $eco_rewired_nets {
-  if {$net ni $changed} {
-    lappend changed $net
-  }
+set rerouted [dict create]
+foreach net [concat [changed_nets $placement_before] $eco_rewired_nets [neighbour_nets [changed_instances $placement_before] 500 -1]] {
+  dict set rerouted [$net getName] $net
 }
+set changed [dict values $rerouted]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -65,8 +65,28 @@ global_route -end_incremental -allow_congestion -congestion_iterations $congesti
 # The router keeps every other net's wires for its first three passes and then repairs what is left around
 # them. Each pass over the whole block takes about half an hour, so the stage stops after a bounded number.
 set eco_route_iterations 12
-if {[llength $changed]} {
-  detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+# A pin still left without an access point stops the router with DRT-1231, whose pin is read back from this
+# stage's log. Its cell's nets and its neighbours' are then routed again as well, at most twice.
+set stage_log [file join [file dirname $results_dir] logs 12_eco.log]
+set attempts 0
+while {[llength $changed] && [catch {detailed_route -output_drc $reports_dir/route_eco_drc.rpt \
+    -droute_end_iter $eco_route_iterations -verbose 1} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [set handle [open $stage_log]]]]
+  close $handle
+  if {[incr attempts] > 2 || $message ne "DRT-1231" || ![llength $pins]} {
+    error $message
+  }
+  set inst [[ord::get_db_block] findInst [regsub {/[^/]+$} [lindex $pins end] {}]]
+  if {$inst eq "NULL"} {
+    error "$message: no instance for [lindex $pins end]"
+  }
+  set nets [neighbour_nets [list $inst] 1000 300]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO access_retry $attempts pin [lindex $pins end] nets [llength $nets]"
 }
 report_design_area
 
