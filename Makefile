@@ -332,14 +332,21 @@ $(eval $(call eco_synth,a))
 $(eval $(call eco_synth,b))
 
 # ECO LAYOUT
-# The patch is derived from the base database's netlist and the revision's synthesis (eco/patch.py) and applied to
-# that database (eco/apply.tcl). The revision then gets the base's final stage and GDS. ECO_BASE_ODB may name an
-# earlier base database while the routed one is not yet built.
+# The patch is derived between the base's synthesis and the revision's (eco/patch.py), checked by random
+# simulation of the patched base against the revision, and applied to the base database (eco/apply.tcl) in the
+# database's own names. The base's synthesis with the patch in it (1_synth_patched.v) is the netlist that the
+# revision's sign-off proves the layout against, because the revision's own synthesis rebuilds logic that the
+# ECO leaves alone (the filter hash trees), which equiv can't decide against the base's. The revision then gets
+# the base's final stage and GDS. ECO_BASE_ODB may name an earlier base database while the routed one is not
+# yet built.
 ECO_BASE_ODB ?= $(RESULTS)/final.odb
 ECO_BASE_CHAINS ?= $(RESULTS)/scan_chains_leaf.txt
 ECO_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_64x256.lib fakeram_256x128.lib fakeram_256x64.lib)
 ECO_SCRIPTS := eco/base_netlist.tcl eco/patch.py eco/apply.tcl $(COMMON) flow/late_stages.tcl flow/late_settings.tcl
+eco_flatten = taskset -c $(CPUS) yosys -q -l $(3) -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) \
+  read_verilog $(1); hierarchy -top sst_lookup; setattr -mod -unset keep_hierarchy; flatten -separator /; \
+  write_json $(2)" > /dev/null
 
 define eco_layout
 ECO_RESULTS_$(1) := build/eco_$(1)/flow/results
@@ -349,8 +356,8 @@ ECO_OPENROAD_$(1) = cd build/eco_$(1)/flow && RESULTS_DIR=$(abspath build/eco_$(
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) taskset -c $(CPUS) \
   openroad -no_init -no_splash -exit
 
-$$(ECO_FLOW_$(1))/stamps/patch.sha: FORCE $$(ECO_RESULTS_$(1))/1_synth.v
-	@{ sha256sum $(ECO_BASE_ODB) $(ECO_BASE_CHAINS) $$(ECO_RESULTS_$(1))/1_synth.v $(ECO_SCRIPTS); \
+$$(ECO_FLOW_$(1))/stamps/patch.sha: FORCE $$(ECO_RESULTS_$(1))/1_synth.v $(RESULTS)/1_synth.v
+	@{ sha256sum $(ECO_BASE_ODB) $(ECO_BASE_CHAINS) $(RESULTS)/1_synth.v $$(ECO_RESULTS_$(1))/1_synth.v $(ECO_SCRIPTS); \
 	  echo '$(SETTINGS)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco-$(1)-patch: inputs changed"; fi
 
@@ -358,13 +365,13 @@ $$(ECO_RESULTS_$(1))/12_eco.odb: $$(ECO_FLOW_$(1))/stamps/patch.sha
 	export ECO_BASE_NETLIST=$$(ECO_OUT_$(1))/eco_base_netlist.txt; $$(ECO_OPENROAD_$(1)) \
 	  $(abspath eco/base_netlist.tcl) > $$(ECO_LOGS_$(1))/eco_base_netlist.log 2>&1 \
 	  || { tail -20 $$(ECO_LOGS_$(1))/eco_base_netlist.log; exit 1; }
-	taskset -c $(CPUS) yosys -q -l $$(ECO_LOGS_$(1))/1_synth_flat.log -p "$$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $$(lib);) \
-	  read_verilog $$(ECO_RESULTS_$(1))/1_synth.v; hierarchy -top sst_lookup; setattr -mod -unset keep_hierarchy; \
-	  flatten -separator /; write_json $$(ECO_RESULTS_$(1))/1_synth_flat.json" > /dev/null
+	$$(call eco_flatten,$(RESULTS)/1_synth.v,$$(ECO_RESULTS_$(1))/base_synth_flat.json,$$(ECO_LOGS_$(1))/base_synth_flat.log)
+	$$(call eco_flatten,$$(ECO_RESULTS_$(1))/1_synth.v,$$(ECO_RESULTS_$(1))/1_synth_flat.json,$$(ECO_LOGS_$(1))/1_synth_flat.log)
 	taskset -c $(CPUS) python3 eco/patch.py --prefix eco_$(1) $$(ECO_RESULTS_$(1))/eco_base_netlist.txt \
-	  $$(ECO_RESULTS_$(1))/1_synth_flat.json $$(ECO_RESULTS_$(1))/eco_patch.txt > $$(ECO_LOGS_$(1))/eco_patch.log 2>&1 \
+	  $$(ECO_RESULTS_$(1))/base_synth_flat.json $$(ECO_RESULTS_$(1))/1_synth_flat.json \
+	  $$(ECO_RESULTS_$(1))/1_synth_patched.v $$(ECO_RESULTS_$(1))/eco_patch.txt > $$(ECO_LOGS_$(1))/eco_patch.log 2>&1 \
 	  || { tail -20 $$(ECO_LOGS_$(1))/eco_patch.log; exit 1; }
-	@grep -h "^ECO endpoints\|^ECO cells" $$(ECO_LOGS_$(1))/eco_patch.log
+	@grep -h "^ECO check\|^ECO endpoints\|^ECO cells" $$(ECO_LOGS_$(1))/eco_patch.log
 	export ECO_PATCH=$$(ECO_OUT_$(1))/eco_patch.txt ECO_BASE_CHAINS=$(abspath $(ECO_BASE_CHAINS)); \
 	  $$(ECO_OPENROAD_$(1)) $(abspath eco/apply.tcl) > $$(ECO_LOGS_$(1))/12_eco.log 2>&1 \
 	  || { tail -20 $$(ECO_LOGS_$(1))/12_eco.log; exit 1; }

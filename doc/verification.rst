@@ -526,3 +526,29 @@ and 16 of 20 in control logic, again with none on the patched lines. Its
 control survivors include the fabric's snapshot capture inverted (94), which
 loads the held snapshot in every other cycle instead, and that snapshot does
 not change while a transfer is pending.
+
+Equivalence of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A revision's layout is the base database with a patch that ``eco/patch.py``
+derives between the base's synthesis and the revision's. Its ``files.synth``
+is the base's synthesis with the same patch in it (``1_synth_patched.v``),
+so ``equiv`` compares the layout with a netlist whose unchanged logic is the
+base's own. The revision's own synthesis is not used for that, because ABC
+maps a whole lane module at once and rebuilds the filter's hash XOR trees
+(69 registers, each the parity of about 68 key bits), which ``equiv`` can't
+decide against the base's trees.
+
+The patch is checked in three ways:
+
+* ``eco/patch.py`` fails on a loop and on any endpoint where random
+  simulation (65,536 vectors) of the patched base differs from the revision.
+* ``equiv`` on a scratch configuration, with ``synth`` the revision's own
+  ``1_synth.v`` and ``odb`` a database read from ``1_synth_patched.v``,
+  must prove every register but the 69 hash registers, which it leaves
+  undecided. It was run on the patches of run E4, and no make target runs
+  it.
+* ``rtl`` in the revision's sign-off compares the layout with the revision's
+  RTL.
+
+Run E4 (``runs/e4_eco_patches.rst``) holds the figures.

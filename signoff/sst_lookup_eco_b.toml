@@ -3,9 +3,10 @@ design = "build/eco_b/design.json"
 patience = 4
 
 # The revision's layout is the base revision's routed database with the ECO applied, written beside its
-# patched sources.
+# patched sources. Its synthesised netlist is the base's synthesis with the same patch in it, so that equiv
+# compares the layout with the base's own logic wherever the ECO changes nothing.
 [files]
-synth = "build/eco_b/flow/results/1_synth.v"
+synth = "build/eco_b/flow/results/1_synth_patched.v"
 odb = "build/eco_b/flow/results/final.odb"
 gds = "build/eco_b/flow/results/final.gds"
 
@@ -86,6 +87,11 @@ names = ["ahb_hwdata[9]",
          "ahb_hwdata[30]",
          "ahb_hwdata[31]"]
 reason = "no register field of the specification's register map holds these write-data bits: a table descriptor takes bits 8:0 and 25:16, the sticky-flag clear bits 7:0"
+
+# RTL COMPARISON
+[[retimed]]
+registers = ["fetch_req_data[66]", "fetch_req_data[131]", "gen_lane[1].u_lane.wait_id[2]", "gen_lane[2].u_lane.wait_id[3]"]
+reason = "destination bits of lane 1's and lane 2's fetch request (fetch_data) and of buffer 0's request id (wait_id), which every fetch loads with 1 because 4 * LANE_ID + buffer is 4 to 7 in lane 1 and 8 to 11 in lane 2. They have no reset, so synthesis ties them high, while the comparison starts them at 0. Nothing reads them before the first fetch, because fetch_valid and wait_valid clear in reset and rise only with that load. The ECO leaves them as in the base revision."
 
 # POWER
 [power]

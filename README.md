@@ -118,7 +118,7 @@ The project needs the machine's installed tools and no others:
 | `make eco-a-tree`, `make eco-b-tree` | the ECO A (prefix lookup) or ECO B (shared-length check) sources: a copy in `build/eco_a` or `build/eco_b` with `eco/a/eco_a.patch` or `eco/b/eco_b.patch` applied, which fails unless every hunk applies exactly |
 | `make eco-a-bench`, `make eco-b-bench` | the revision's copy, then `signoff run` with its configuration `--only lock,design,bench` |
 | `make eco-a-synth`, `make eco-b-synth` | the revision's copy synthesised with the base's ORFS settings to `build/eco_NAME/flow/results/1_synth.v` |
-| `make eco-a-patch`, `make eco-b-patch` | the functional patch from the base database and the revision's synthesis (`eco/patch.py`), applied to the base database by `eco/apply.tcl`: new cells placed and legalised with the base locked, new flops on their own clock gate's nearest leaf and in the nearest chain (`scan_chains_leaf.txt` of the revision), repair of the patch's own nets and rerouting of the changed nets, to `12_eco.odb` |
+| `make eco-a-patch`, `make eco-b-patch` | the functional patch between the base's synthesis and the revision's (`eco/patch.py`), with `1_synth_patched.v`, the base's synthesis with the patch in it, which the revision's sign-off reads as its synthesised netlist, then the patch applied to the base database by `eco/apply.tcl`: new cells placed and legalised with the base locked, new flops on their own clock gate's nearest leaf and in the nearest chain (`scan_chains_leaf.txt` of the revision), repair of the patch's own nets and rerouting of the changed nets, to `12_eco.odb` |
 | `make eco-a-layout`, `make eco-b-layout` | the patch, then the base's final stage and GDS rule on the revision, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
 | `make eco-a-scan-shift`, `make eco-b-scan-shift`, `make eco-a-signoff`, `make eco-b-signoff` | the scan shift simulation through the revision's chains on its final netlist, and the revision's whole `signoff` run with `--record` |
 
@@ -167,11 +167,14 @@ The full list is in `signoff/pending`. By class, from run F4:
 - Cells without a load. F4's final netlist holds 16 BUFx2 on the tie
   that drove `scan_out[15:0]` before stitching, which the stitch script
   meant to remove, and 8 repair buffers whose nets have no load.
-- ECO layouts. `eco/patch.py` and `eco/apply.tcl` derive and apply a
-  functional patch. On F4's tree database, ECO B added 95 cells, passed
-  the frozen check and the scan shift simulation, and equivalence proved
-  every changed register but left 69 filter hash registers undecided (row
-  `eco_b_equiv`). ECO A came to 337 added cells against 300 and failed
-  equivalence on 11 registers. Neither ECO is laid out on a routed base.
+- ECO layouts. `eco/patch.py` derives each patch between the base's
+  synthesis and the revision's, and `eco/apply.tcl` applies it to the base
+  database. The revision's sign-off proves the layout against the base's
+  synthesis with the patch in it, because the revision's own synthesis
+  rebuilds the filter hash trees, which equivalence can't decide. On F4's
+  tree database (run E4) ECO A added 273 cells and ECO B 92, and both
+  passed equivalence, the frozen check and the scan shift simulation.
+  ECO A also passed the RTL comparison. Neither ECO is laid out on a
+  routed base.
 - ECO A holds a lane for up to 129 cycles in a prefix lookup (row
   `eco_a_prefix_hold`).

@@ -48,6 +48,7 @@ netlist; area is standard cells and macros after the stage.
 | F4 | final stage from the routed database, `1f5c31c` | sign-off | -70.5 (SS) | -1.07 | -15.1 ps at FF, 56 endpoints (func); -32.2 ps, 57 (shift) | | routing, DRC and LVS pass | 97,889 standard cells | | as above; IR 2.22% VDD, 2.23% VSS; clk port window 63.8 ps; 447 slew pins; `signoff.csv` |
 | E3 | `ca243ff`, scratch configurations | ECO B and ECO A on F4's tree database, `--only frozen,equiv` | | | | | | ECO B 95 cells added, ECO A 337 | | ECO B: every changed register proved, 69 filter hash registers undecided; ECO A: 11 registers differ |
 | L5 | `422c087` + the model compiled at `-O0` | bench at LANES = 4 and 3 (`tests/lanes`) | | | | | | | | build 108.3 s on two cores (F4: past the 900 s time-out, 1,241.6 s for the bench's main coroutine at `-Os`); workload, index and review pass at both counts; [l5_lanes_build.rst](l5_lanes_build.rst) |
+| E4 | `422c087` with E4's patch derivation, scratch configurations | ECO B and ECO A on F4's tree database, `--only frozen,equiv` | | | | | | ECO B 92 cells added, ECO A 273 | | both pass equiv (6 of 6) and frozen (9 of 9), ECO A passes rtl; [e4_eco_patches.rst](e4_eco_patches.rst) |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
