@@ -83,8 +83,9 @@ $(eval $(call stage,grt,global_route,11_route_repaired.odb,11_global_routed.odb,
 $(eval $(call stage,route,detail_route,11_global_routed.odb,12_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
 $(eval $(call stage,extract,route_extract,12_routed.odb,12_routed_rc.spef,flow/late_stages.tcl flow/late_settings.tcl))
 $(eval $(call stage,eco,route_eco,12_routed_rc.spef,12_eco.odb,flow/eco_procs.tcl flow/late_stages.tcl flow/late_settings.tcl $(RESULTS)/12_routed.odb))
-# FINAL_FROM=12_routed.odb takes the final stage straight from detailed routing, past the ECO stage.
-export FINAL_FROM ?= 12_eco.odb
+# The final stage reads the routed database until the ECO stage's routing completes (run F5 stopped on DRT-1231).
+# FINAL_FROM=12_eco.odb takes it from the ECO stage.
+export FINAL_FROM ?= 12_routed.odb
 $(eval $(call stage,final,final,$(FINAL_FROM),final.odb,flow/late_stages.tcl flow/late_settings.tcl))
 
 # GDS

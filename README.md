@@ -37,6 +37,13 @@ equivalence, gate-level simulation and the crossings pass. Run F3's
 record is [runs/f3_closure_pass.rst](runs/f3_closure_pass.rst), and
 `signoff/pending` lists every open item with its figure.
 
+Run F5 took F4's routed database through the repaired ECO stage (flow of
+`4f721c2`). Its repair and the routing of 4,121 changed nets around the
+other nets' wires worked, but the router stopped on pins without an access
+point, so F5 has no routed result and no sign-off
+([runs/f5_eco_routes.rst](runs/f5_eco_routes.rst)). The table's figures
+stay F4's.
+
 **RTL freeze.** The RTL was frozen at commit `5888d76`. At that RTL,
 synthesis gave 9,811.4 um2 of standard cells (68,535 logic cells, 13,707
 flops, 48 clock gates) and the 19 macros take 26,190.4 um2. At 46%
@@ -104,7 +111,7 @@ The project needs the machine's installed tools and no others:
 | `make repair` | floorplan, power grid, taps, scan replacement, global placement, chain stitching, detailed placement and timing repair |
 | `make cts` | clock gates copied to the leaf level, leaf drivers, one tree a clock, leaf balance, scan chains restitched by leaf, setup and hold repair |
 | `make grt_repair`, `make grt` | a first global route with repair on its parasitics, then a fresh global route |
-| `make route`, `make eco`, `make final` | detailed routing, the ECO stage (repair on the extracted routed database and rerouting of the changed nets), fill and the final database, DEF and netlist |
+| `make route`, `make extract`, `make eco`, `make final` | detailed routing, extraction of the routed database, the ECO stage (repair on the extracted wires and rerouting of the changed nets), fill and the final database, DEF and netlist (from `12_routed.odb` unless `FINAL_FROM=12_eco.odb`) |
 | `make port-paths` | the report of every data port's path to or from its register on the repaired database |
 | `make gds` (the default) | everything above, then the GDS |
 | `make views` | the hand-off views in `build/flow/views` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode at SS, TT and FF, and a Liberty timing model at each corner, each read back in a fresh session |
@@ -150,20 +157,33 @@ four-state reset check with its bad case.
 
 The full list is in `signoff/pending`. By class, from run F4:
 
-- Hold and setup on routes. F4's ECO stage repaired the extracted routed
-  database (485 hold buffers on 409 endpoints, 247 buffers for slew, setup
-  and hold estimated at +11.4 and +10.0 ps), and its incremental global
-  route of 1,568 nets took under a minute. Its detailed route then
-  reported 1.7 million markers a third into its first pass, at 44 GB, and
-  was stopped. The next attempt destroys every wire and routes from the
-  guides, or reroutes the changed nets alone. Until then the final stage
-  reads the routed database (`FINAL_FROM=12_routed.odb`).
+- Hold and setup on routes. F4's ECO route broke down because the
+  extractor had rewritten the routed wires in the same session. With
+  extraction in a stage of its own, run F5's ECO stage
+  ([runs/f5_eco_routes.rst](runs/f5_eco_routes.rst)) repaired F4's routes
+  to +11.4 ps of setup and +10.0 ps of hold in its estimate and routed the
+  4,121 changed nets around the others' wires, but the router stopped
+  twice with DRT-1231 on the scan enable pin of an untouched flop, and
+  each stop discards the attempt's routing. Each pass over the block
+  takes about half an hour, so rerouting incrementally saves little here
+  over destroying every wire and routing from the guides, which F4's own
+  route took to zero markers in 132 minutes. Until a routed ECO
+  completes, the final stage reads the routed database (`FINAL_FROM`
+  defaults to `12_routed.odb`; `FINAL_FROM=12_eco.odb` takes the ECO
+  stage's database).
+- The ECO stage's port-register step compares each register's late
+  arrival with the mean of midpoint arrivals, so it moved 63 leaves where
+  sign-off's own measure put 12 registers outside the window.
 - Shift-mode hold at the reset synchroniser. In shift mode `rst_n` is
-  timed into the first stage with a zero minimum budget (-45.1 ps at SS, -32.2 ps at FF).
+  timed into the first stage with a zero minimum budget (-45.1 ps at SS,
+  -32.2 ps at FF). The ECO stage now puts two buffers ahead of the pin;
+  F5 did not reach sign-off.
 - The `clk` port window: 12 command pin registers up to 63.8 ps after the
-  mean at SS, against 58.8 ps.
+  mean at SS, against 58.8 ps. The ECO stage now takes a balance buffer
+  from each late leaf.
 - Slew. 447 pins at SS, the worst the test enables of lane 1's value-reader
-  clock gate and its copy (648 ps).
+  clock gate and its copy (648 ps). The ECO stage now repairs them with
+  `scan_mode`'s case analysis lifted.
 - Cells without a load. F4's final netlist holds 16 BUFx2 on the tie
   that drove `scan_out[15:0]` before stitching, which the stitch script
   meant to remove, and 8 repair buffers whose nets have no load.
@@ -176,5 +196,11 @@ The full list is in `signoff/pending`. By class, from run F4:
   passed equivalence, the frozen check and the scan shift simulation.
   ECO A also passed the RTL comparison. Neither ECO is laid out on a
   routed base.
+- ECO equivalence. Each revision's `equiv` proves its layout against the
+  base's synthesis with the patch in it, not against the revision's own
+  synthesis. The link to the revision's RTL rests on `rtl` and on a
+  scratch run of `equiv` against the revision's own synthesis, which no
+  make target repeats and which leaves the 69 filter hash registers
+  undecided (run E4).
 - ECO A holds a lane for up to 129 cycles in a prefix lookup (row
   `eco_a_prefix_hold`).

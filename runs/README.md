@@ -49,6 +49,7 @@ netlist; area is standard cells and macros after the stage.
 | E3 | `ca243ff`, scratch configurations | ECO B and ECO A on F4's tree database, `--only frozen,equiv` | | | | | | ECO B 95 cells added, ECO A 337 | | ECO B: every changed register proved, 69 filter hash registers undecided; ECO A: 11 registers differ |
 | L5 | `422c087` + the model compiled at `-O0` | bench at LANES = 4 and 3 (`tests/lanes`) | | | | | | | | build 108.3 s on two cores (F4: past the 900 s time-out, 1,241.6 s for the bench's main coroutine at `-Os`); workload, index and review pass at both counts; [l5_lanes_build.rst](l5_lanes_build.rst) |
 | E4 | `422c087` with E4's patch derivation, scratch configurations | ECO B and ECO A on F4's tree database, `--only frozen,equiv` | | | | | | ECO B 92 cells added, ECO A 273 | | both pass equiv (6 of 6) and frozen (9 of 9), ECO A passes rtl; [e4_eco_patches.rst](e4_eco_patches.rst) |
+| F5 | ECO stage of `4f721c2` on F4's routed database | ECO repair and incremental detailed route, stopped | +11.4 (estimate) | 0 | +10.0 ps (estimate), 383 hold buffers | | DRT-1231 twice; passes 0 and 1 of the second attempt 22,606 and 6,447 markers | 704 new or resized cells | | [f5_eco_routes.rst](f5_eco_routes.rst) |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
