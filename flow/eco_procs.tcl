@@ -30,16 +30,22 @@ proc port_register_clock_pins {clock} {
   return $pins
 }
 
-# A late port register's leaf loses the balance buffer nearest to it, once a round. Its input net is then
+# A late port register's leaf loses the balance buffer nearest to it, once a round. Lateness is measured as
+# sign-off measures it, from each register's midpoint latency at SS to their mean. The leaf's input net is then
 # rewired and must be routed again, so it goes on ::eco_rewired_nets.
 proc advance_late_port_registers {clock window margin rounds} {
-  set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
-    set mean [mean_clock_arrival $clock slow]
+    lassign [::clock_arrival::measure $clock] name latencies means
+    set mean [sta::time_sta_ui [dict get $means slow]]
     set leaves [dict create]
     set worst 0.0
+    set measured 0
     foreach pin [port_register_clock_pins $clock] {
-      set late [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {![dict exists $latencies $pin slow]} {
+        continue
+      }
+      incr measured
+      set late [expr {[sta::time_sta_ui [dict get $latencies $pin slow]] - $mean}]
       set worst [expr {max($worst, $late)}]
       if {$late > $window - $margin} {
         set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
@@ -48,17 +54,20 @@ proc advance_late_port_registers {clock window margin rounds} {
         }
       }
     }
-    puts [format "CLOCK port_registers %s round %d mean %.1f latest %.1f late_leaves %d" $clock $round $mean \
-      $worst [dict size $leaves]]
+    puts [format "CLOCK port_registers %s round %d registers %d mean %.1f latest %.1f late_leaves %d" $clock \
+      $round $measured $mean $worst [dict size $leaves]]
+    if {!$measured} {
+      error "no port register of $clock has a measured latency"
+    }
     if {![dict size $leaves]} {
       return
     }
-    dict for {name leaf} $leaves {
+    dict for {leaf_name leaf} $leaves {
       set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
       set driver [net_driver [$input getNet]]
       set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
       if {$buffer eq "NULL" || ![string match clock_balance_* [$buffer getName]]} {
-        puts "CLOCK port_registers leaf $name has no balance buffer to remove"
+        puts "CLOCK port_registers leaf $leaf_name has no balance buffer to remove"
         continue
       }
       set upstream [[$buffer findITerm A] getNet]
@@ -69,7 +78,7 @@ proc advance_late_port_registers {clock window margin rounds} {
           $load connect $upstream
         }
       }
-      puts "CLOCK port_registers leaf $name removed [$buffer getName]"
+      puts "CLOCK port_registers leaf $leaf_name removed [$buffer getName]"
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $downstream
       lappend ::eco_rewired_nets $upstream
@@ -88,62 +97,3 @@ proc delay_reset_input {pin_name master count} {
   }
 }
 
-# NEIGHBOURS OF CHANGED CELLS
-# A net that keeps its wires but has a pin beside a new, moved or resized cell can be left without an access point,
-# and the router then stops (DRT-1231, on a scan enable pin in this stage's first run). Every net on a cell within
-# dx and dy of a changed cell is routed again.
-proc changed_instances {snapshot} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now} {
-      lappend changed $inst
-    }
-  }
-  return $changed
-}
-
-proc neighbour_nets {changed dx dy} {
-  set bin 2000
-  set bins [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        dict lappend bins $x,$y $inst
-      }
-    }
-  }
-  set nets [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $dx}]
-    set x1 [expr {[$box xMax] + $dx}]
-    set y0 [expr {[$box yMin] - $dy}]
-    set y1 [expr {[$box yMax] + $dy}]
-    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-        if {![dict exists $bins $x,$y]} {
-          continue
-        }
-        foreach other [dict get $bins $x,$y] {
-          set near [$other getBBox]
-          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
-            continue
-          }
-          if {[[$other getMaster] isBlock]} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  return [dict values $nets]
-}

@@ -42,52 +42,34 @@ report_hold_by_clock
 report_check_types -max_slew -max_capacitance -violators
 
 # LEGALISATION
-# Only new and resized cells may move, so that the rest of the routing stands.
+# Only new and resized cells may move, so that the other nets keep their guides.
 set locked [lock_unchanged $placement_before]
 detailed_placement
 unlock $locked
 check_placement -verbose
 
-# ROUTING OF THE CHANGED NETS
-set rerouted [dict create]
-foreach net [concat [changed_nets $placement_before] $eco_rewired_nets [neighbour_nets [changed_instances $placement_before] 500 -1]] {
-  dict set rerouted [$net getName] $net
+# ROUTING
+# Run F5 routed the changed nets around the others' wires. Each pass still took half an hour over the whole block,
+# untouched pins without an access point stopped the router twice (DRT-1231), and 6,447 markers stood after twelve
+# passes. The changed nets get new guides, and then every wire goes and the block is routed again from the guides,
+# as in the route stage.
+set changed [changed_nets $placement_before]
+foreach net $eco_rewired_nets {
+  if {$net ni $changed} {
+    lappend changed $net
+  }
 }
-set changed [dict values $rerouted]
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
+puts "ECO nets_changed [llength $changed]"
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports_dir/congestion_eco.rpt
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO nets_rerouted [llength $changed]"
-global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-  -congestion_report_file $reports_dir/congestion_eco.rpt
-# The router keeps every other net's wires for its first three passes and then repairs what is left around
-# them. Each pass over the whole block takes about half an hour, so the stage stops after a bounded number.
-set eco_route_iterations 12
-# A pin still left without an access point stops the router with DRT-1231, whose pin is read back from this
-# stage's log. Its cell's nets and its neighbours' are then routed again as well, at most twice.
-set stage_log [file join [file dirname $results_dir] logs 12_eco.log]
-set attempts 0
-while {[llength $changed] && [catch {detailed_route -output_drc $reports_dir/route_eco_drc.rpt \
-    -droute_end_iter $eco_route_iterations -verbose 1} message]} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [set handle [open $stage_log]]]]
-  close $handle
-  if {[incr attempts] > 2 || $message ne "DRT-1231" || ![llength $pins]} {
-    error $message
-  }
-  set inst [[ord::get_db_block] findInst [regsub {/[^/]+$} [lindex $pins end] {}]]
-  if {$inst eq "NULL"} {
-    error "$message: no instance for [lindex $pins end]"
-  }
-  set nets [neighbour_nets [list $inst] 1000 300]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO access_retry $attempts pin [lindex $pins end] nets [llength $nets]"
-}
+set eco_route_iterations 10
+detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $eco_route_iterations \
+  -drc_report_iter_step 1 -verbose 1
 report_design_area
 
 save_stage 12_eco.odb

@@ -87,7 +87,9 @@ about half an hour at 10 threads and up to 42 GB.
      - passes 0 and 1 gave 22,606 and 6,447 markers; stopped in pass 2 by
        DRT-1231 on ``gen_lane[0].u_lane/u_searcher.index_slots[127]$_DFF_P_/SE``
    * - 3, after rerouting that cell's 29 nets
-     - see below
+     - ran to its bound of 12 passes: 24,240, 8,009, 7,391, 6,613,
+       6,492, 6,456 and 6,448 markers after passes 0 to 6, and 6,447 from
+       pass 7 on, where each pass took seconds
 
 Each stop discards the attempt's routing, so attempt 3 began again from
 the first pass. Both stops were on a scan flop's scan enable, whose pin
@@ -96,3 +98,24 @@ builds access points for the cells it routes and for their row, and a
 net of an untouched cell that a later pass rips up near a marker then
 has none. Rerouting a neighbourhood after each stop does not reach the
 next such pin.
+
+Attempt 3's passes from 3 on no longer touched most markers. Of the 6,447
+left, 3,090 are shorts, 2,036 end-of-line keep-outs and 455 spacing
+markers, on M3 (2,165) and M2 (1,797) above all, and they stand in a few
+spots: two thirds of them in 20 um squares at (160, 40 to 100), (220, 180),
+(220, 0) and (60, 40 to 100) um. The stage's database
+(``12_eco.odb``) was not taken further.
+
+Rerouting the changed nets alone saved nothing here: the first pass of
+every attempt swept the whole block in about 33 minutes, as F4's full route
+did, and the later passes could not reach markers on untouched nets. The
+ECO stage of the next run therefore gives the changed nets new guides,
+destroys every wire and routes the block again from the guides, as the
+route stage does (F4: zero markers after eight passes in 132 minutes). Its
+port-register step now measures lateness from sign-off's midpoint
+latencies. In that run, started on F4's routes with the flow of the commit
+that brings this record, it read 849 port registers with the latest 63.8 ps
+after the mean at SS (sign-off on F4: 849 and 63.8 ps), took a balance
+buffer from 2 leaves and left the latest at 46.9 ps in its estimate.
+
+Not run on F5: the final stage, the views, sign-off and the own scripts.

@@ -40,7 +40,8 @@ record is [runs/f3_closure_pass.rst](runs/f3_closure_pass.rst), and
 Run F5 took F4's routed database through the repaired ECO stage (flow of
 `4f721c2`). Its repair and the routing of 4,121 changed nets around the
 other nets' wires worked, but the router stopped on pins without an access
-point, so F5 has no routed result and no sign-off
+point and 6,447 markers stood after the last attempt, so F5 has no clean
+routed result and no sign-off
 ([runs/f5_eco_routes.rst](runs/f5_eco_routes.rst)). The table's figures
 stay F4's.
 
@@ -163,17 +164,20 @@ The full list is in `signoff/pending`. By class, from run F4:
   ([runs/f5_eco_routes.rst](runs/f5_eco_routes.rst)) repaired F4's routes
   to +11.4 ps of setup and +10.0 ps of hold in its estimate and routed the
   4,121 changed nets around the others' wires, but the router stopped
-  twice with DRT-1231 on the scan enable pin of an untouched flop, and
-  each stop discards the attempt's routing. Each pass over the block
-  takes about half an hour, so rerouting incrementally saves little here
-  over destroying every wire and routing from the guides, which F4's own
-  route took to zero markers in 132 minutes. Until a routed ECO
+  twice with DRT-1231 on the scan enable pin of an untouched flop, each
+  stop discarding the attempt's routing, and the third attempt ended its
+  12 passes with 6,447 markers. Each pass over the block takes about half
+  an hour, so rerouting incrementally saves nothing here. The ECO stage
+  now destroys every wire after the repair and routes the block again
+  from the guides, as F4's own route did to zero markers in 132 minutes;
+  that run was started and has no result yet. Until a routed ECO
   completes, the final stage reads the routed database (`FINAL_FROM`
   defaults to `12_routed.odb`; `FINAL_FROM=12_eco.odb` takes the ECO
   stage's database).
-- The ECO stage's port-register step compares each register's late
-  arrival with the mean of midpoint arrivals, so it moved 63 leaves where
-  sign-off's own measure put 12 registers outside the window.
+- F5's port-register step compared each register's late arrival with
+  the mean of midpoint arrivals, so it moved 63 leaves where sign-off's
+  own measure put 12 registers outside the window. The step now uses
+  sign-off's midpoint latencies; that is not yet run.
 - Shift-mode hold at the reset synchroniser. In shift mode `rst_n` is
   timed into the first stage with a zero minimum budget (-45.1 ps at SS,
   -32.2 ps at FF). The ECO stage now puts two buffers ahead of the pin;
