@@ -11,7 +11,8 @@ set reports_dir [file join [file dirname $results_dir] reports]
 file mkdir $reports_dir
 
 # BASE STATE
-# A routed base is rerouted incrementally, and a base with global routes only gets an incremental global route.
+# A routed base is routed again in full from updated guides, and a base with global routes only gets an incremental
+# global route.
 # Fill goes before the patch and comes back in the final stage.
 set routed 0
 set guided 0
@@ -421,11 +422,21 @@ if {$routed || $guided} {
     -congestion_report_file $reports_dir/congestion_eco.rpt
 }
 if {$routed} {
-  # The router keeps every other net's wires for its first three passes, and each pass over the whole block takes
-  # about half an hour, so the passes are bounded as in the base's ECO stage. The database is saved before
-  # extraction, which drops the router's patches.
-  set eco_route_iterations 12
-  detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  # A router that keeps the other nets' wires stopped on pins without an access point (DRT-1231) at untouched
+  # cells in the base's ECO runs F5 and F7, so every signal wire goes, as in the base's ECO stage, and the block is
+  # routed again from the guides that the incremental global route has brought up to date. Cells, pins, the clock
+  # tree's cells and the supply mesh stay where they are. The database is saved before extraction, which drops
+  # the router's patches.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "ECO nets_rerouted [expr {$rerouted + [llength $changed]}] of which changed [llength $changed]"
+  detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $route_end_iteration \
+    -drc_report_iter_step 1 -verbose 1
   save_stage 12_eco.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results_dir/12_eco.spef

@@ -35,6 +35,10 @@ repair_design
 read_port_budgets
 
 # SETUP AND HOLD
+# The full reroute below moves slack by a few picoseconds either way, so that hold is repaired here with 5 ps
+# more than the stages before routing keep (late_settings.tcl). Run F7 ended its estimate at +10.0 ps, the old
+# margin exactly, against sign-off's fast corner.
+set eco_hold_margin [expr {$eco_hold_margin + 5.0}]
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilisation
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_utilization $repair_utilisation -max_buffer_percent $hold_buffer_percent
@@ -52,11 +56,15 @@ check_placement -verbose
 # ROUTING
 # Run F5 routed 4,121 changed nets around the others' wires. Each pass took half an hour over the whole block,
 # untouched pins without an access point stopped the router twice (DRT-1231), and 6,447 markers stood after twelve
-# passes. With setup mended by flavour swaps, far fewer nets change here. In the mode "changed" only the changed
-# nets lose their wires. A DRT-1231 stop names its pin in this stage's log, and that cell's nets then lose their
-# wires too before the next attempt, at most three times. In the mode "full" every wire goes and the block is
-# routed again from the guides, as in the route stage.
-set eco_route_mode changed
+# passes. Run F7 rerouted only its 1,050 changed nets, and the router stopped on DRT-1231 again, at the scan
+# enables of untouched flops, and again after that cell's nets were freed. The router's first pass over a routed
+# block still takes the whole block (38 GB, as a full route), and the stop comes from the wires that it keeps:
+# it finds a kept wire on a pin whose access points lie outside its window. In the mode "full" every wire goes
+# and the block is routed again from the guides, which the incremental global route has brought up to date, as
+# in the route stage (run F6: no violation after 8 passes in 59 minutes). In the mode "changed" only the changed
+# nets lose their wires; a DRT-1231 stop names its pin in this stage's log, and that cell's nets then lose their
+# wires too before the next attempt, at most three times.
+set eco_route_mode full
 set changed [changed_nets $placement_before]
 foreach net $eco_rewired_nets {
   if {$net ni $changed} {
@@ -71,7 +79,7 @@ foreach net [expr {$eco_route_mode eq "full" ? [[ord::get_db_block] getNets] : $
     odb::dbWire_destroy [$net getWire]
   }
 }
-set eco_route_iterations 10
+set eco_route_iterations [expr {$eco_route_mode eq "full" ? $route_end_iteration : 10}]
 set stage_log [file join [file dirname $results_dir] logs 12_eco.log]
 set attempts 0
 while {[catch {detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $eco_route_iterations \
