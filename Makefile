@@ -84,11 +84,12 @@ $(eval $(call stage,grt,global_route,11_route_repaired_second.odb,11_global_rout
 $(eval $(call stage,route,detail_route,11_global_routed.odb,12_routed.odb,flow/late_stages.tcl flow/late_settings.tcl))
 $(eval $(call stage,extract,route_extract,12_routed.odb,12_routed_rc.spef,flow/late_stages.tcl flow/late_settings.tcl))
 $(eval $(call stage,eco_vt,route_eco_vt,12_routed_rc.spef,12_eco_vt.odb,flow/vt_procs.tcl flow/late_stages.tcl flow/late_settings.tcl $(RESULTS)/12_routed.odb))
-$(eval $(call stage,eco,route_eco,12_eco_vt.odb,12_eco.odb,flow/route_procs.tcl flow/late_stages.tcl flow/late_settings.tcl $(RESULTS)/12_routed_rc.spef))
-# The final stage reads the threshold-voltage stage's database, which mended setup on run F6's routes without
-# moving a cell, until the ECO stage's routing completes (run F5 stopped on DRT-1231). FINAL_FROM=12_eco.odb takes
-# it from the ECO stage, FINAL_FROM=12_routed.odb straight from detailed routing.
-export FINAL_FROM ?= 12_eco_vt.odb
+$(eval $(call stage,eco,route_eco,12_eco_vt.odb,12_eco.odb,flow/route_procs.tcl flow/slew_procs.tcl flow/late_stages.tcl flow/late_settings.tcl $(RESULTS)/12_routed_rc.spef))
+# The final stage reads the ECO stage's database, which repairs slew and hold on the routed block and routes it
+# again in full. FINAL_FROM=12_eco_vt.odb takes it from the threshold-voltage stage, which mends setup without
+# moving a cell, and FINAL_FROM=12_routed.odb straight from detailed routing. An ECO revision's final stage reads
+# its own 12_eco.odb, so it needs the default.
+export FINAL_FROM ?= 12_eco.odb
 $(eval $(call stage,final,final,$(FINAL_FROM),final.odb,flow/late_stages.tcl flow/late_settings.tcl))
 
 # GDS
@@ -443,7 +444,8 @@ scan-shift-bad: $(RESULTS)/final.odb
 signoff-full: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
-signoff: views views-check-bad-spef signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad bench-lanes
+signoff: views views-check-bad-spef signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad bench-lanes \
+  eco-a-signoff eco-b-signoff views-eco-a views-eco-b eco-a-scan-shift eco-b-scan-shift
 
 ci: signoff-bench eco-a-bench eco-b-bench reset-x reset-x-bad floorplan-check-bad floorplan-check-bad-slvt floorplan-check-bad-die floorplan-check signoff-early
 

@@ -3,6 +3,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] late_stages.tcl]
 source [file join [file dirname [info script]] route_procs.tcl]
+source [file join [file dirname [info script]] slew_procs.tcl]
 # The threshold-voltage stage has mended setup without moving a cell, so this stage starts from its database; the
 # swaps change no pin or wire, and the routed database's extraction stands for it.
 open_stage 12_eco_vt.odb
@@ -45,6 +46,37 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 report_setup_by_clock
 report_hold_by_clock
 report_check_types -max_slew -max_capacitance -violators
+
+# RESET INPUT IN SHIFT MODE
+# In shift mode rst_n is timed into the reset synchroniser's first stage from the earliest register's clock, and
+# that stage sits on a late leaf. Run F8 missed that hold by 3.7 ps at FF with the two buffers of the first route
+# pass (27.7 and 11.9 ps there). This session holds the functional SDC, whose hold false path on that input hides
+# the miss from the repair above, so two more buffers go ahead of the stage. The input has 1,176 ps of setup bound
+# in func and a 3,000 ps budget in shift.
+set reset_load [get_pins {u_reset_sync.stage1_q$_DFF_P_/D}]
+if {[llength $reset_load] != 1} {
+  error "no reset synchroniser first-stage D pin"
+}
+set reset_place [[sta::sta_to_db_inst [get_cells {u_reset_sync.stage1_q$_DFF_P_}]] getLocation]
+foreach index {1 2} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $reset_load \
+    -location [list [ord::dbu_to_microns [lindex $reset_place 0]] [ord::dbu_to_microns [lindex $reset_place 1]]] \
+    -buffer_name reset_delay_eco -net_name reset_delay_eco_net
+}
+puts "RESET delay_buffers 2 more ahead of u_reset_sync.stage1_q\$_DFF_P_/D"
+
+# SLEW ON EXTRACTED WIRES
+# Run F8 left 36 pins over 300 ps at the slow corner after the repair above, 29 of them test enables on the scan
+# mode's nets, which the repair had read as clean on its estimate (slew_procs.tcl). Nets with a pin over 85% of
+# the 320 ps limit on the extracted wires (the repairs' new nets have no parasitics yet) are
+# repaired again on an estimate with three times the signal resistance, since the extracted slew of the worst
+# such net was 2.9 times its estimate. The slew margin of 10% keeps them below 288 ps on that estimate. This comes
+# after timing repair, which needs the extracted wires that the estimate replaces; the buffers go on long wires
+# and constant test enables.
+unset_case_analysis [get_ports scan_mode]
+set slew_nets [slew_nets_over [expr {0.85 * 320}] 320]
+repair_slew_nets $slew_nets 3.0 10
+read_port_budgets
 
 # LEGALISATION
 # Only new and resized cells may move, so that the other nets keep their guides.
