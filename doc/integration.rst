@@ -9,8 +9,9 @@ a register. These notes give what the top needs to place, power, clock and
 time the block. The ports and their behaviour are specified in
 :doc:`interface`, and the function in :doc:`spec`.
 
-Figures name the run that made them. Run F4 is the last whose sign-off
-completed, and it is not signed off (see the README).
+Figures name the run that made them. Run F9 is the last whose sign-off
+completed. It is not signed off: slew misses the limit at 14 pins at SS
+(see the README).
 
 Clocks
 ------
@@ -173,7 +174,8 @@ driver (``BUFx2_ASAP7_75t_R``) and every output with a 5 fF load.
 The registers at the ports must lie within 5% of the period of the mean
 arrival at every corner (59 ps on ``clk``). Run F3 met this on ``dma_clk``
 and ``hclk`` and missed it on ``clk`` by up to 121 ps at SS, at the
-command pin registers.
+command pin registers. Run F9 meets it on all three clocks (``clk`` 46.6 ps
+at SS, ``dma_clk`` 38.2 ps against 50 ps).
 
 Resets
 ------
@@ -240,7 +242,8 @@ when the committed list no longer matches the grid.
 The static drop inside the block is held to 3% of the supply on each rail,
 counted from the bumps. The top's own drop to the bumps adds to it. Run F3
 dropped 3.26% on ``VDD`` and 3.03% on ``VSS``. With M7 at the pitch of M8
-and 2 um top straps, run F4 dropped 2.22% and 2.23%, at the power below.
+and 2 um top straps, run F4 dropped 2.22% and 2.23%, and run F9 2.23% and
+2.22%, at the power below.
 
 Power
 -----
@@ -253,6 +256,8 @@ Power
    * - F3
      - 139.1 mW
    * - F4
+     - 139.0 mW
+   * - F9
      - 139.0 mW
 
 The figure is the sign-off's power at TT in functional mode, with the

@@ -94,7 +94,7 @@ signoff/sst_lookup.toml -j 12 --record``), 2,441 s, excerpt in
      - 2.23% / 2.22%
    * - power at TT, workload
      - not recorded here
-     - 139.0 mW (macros 112.0 mW)
+     - 139.0 mW (112.0 mW of it in the sign-off's macro group)
 
 Bench, mutants, coverage, equivalence, the RTL comparison, gate-level
 simulation, the crossings, the exceptions and the SDC checks pass as well.

@@ -60,6 +60,10 @@ netlist; area is standard cells and macros after the stage.
 | F7 | ECO stage of `3d65a4e` on F6's `12_eco_vt.odb` | ECO repair and routing of the changed nets | +12.4 (estimate) | 0 | +10.0 ps (estimate), 416 hold buffers | | DRT-1231 on untouched flops' SE pins, twice | 101 slew buffers | | see F6's record; not finished |
 | H1 | `38cae1c`, scratch session on F6's first-pass database | hold repair on global-route parasitics read from SPEF, stopped | +24.6 | | 649 endpoints, no progress line in 8 min | | | | | the file source does not make hold repair on a global route quick |
 | V1 | `flow/vt_procs.tcl` of `38cae1c` and its later versions, scratch sessions on F6's tree database | threshold-voltage swaps, placement parasitics | +33.7 to +54.2 (60 ps margin, 323 swaps a path at a time) | | worst -47.2 ps after the setup swaps; -70.3 ps after RVT hold swaps, even with all of them undone | | | | | setup swaps work and leave hold as it was; hold swaps dropped from the stage |
+| F8 | ECO stage of `6203e92` on F6's `12_eco_vt.odb` | ECO repair and full reroute from updated guides, final stage | +7.9 (extracted) | 0 | +5.2 ps clk at FF; 2,053 hold buffers (5,556 in all) | | 0 router violations after 12 passes, 69 min, 41.4 GB | 100,342 standard cells | 40,626 (52%) | [f8_eco_full_route.rst](f8_eco_full_route.rst) |
+| F8 | `6203e92`, `make signoff-full` | full sign-off | +7.9 at SS; met at every corner | 0 | func passes at every corner; shift -3.7 ps at FF (`rst_n` into the reset synchroniser) | | routing, DRC, LVS pass | 73,448 logic cells | | SIGNOFF OPEN, 26 checks pass; slew 79 pins at SS; IR 2.23% / 2.22%; 139.0 mW; [f8_signoff.txt](f8_signoff.txt) |
+| F9 | ECO stage of `99aff99` on F6's `12_eco_vt.odb` | ECO repair with reset buffers and extracted-slew repair, full reroute, final stage | +13.1 (extracted) | 0 | +6.9 ps clk at FF; 5,556 hold buffers | | 0 router violations after 13 passes, 70 min, 41.6 GB | 100,522 standard cells | 40,651 (52%) | [f9_closure.rst](f9_closure.rst); 178 slew buffers on 93 nets; loop +278.3 ps at SS |
+| F9 | `99aff99`, `make signoff-full` | full sign-off | +13.1 at SS; met at every corner | 0 | passes in both modes at every corner (+6.9 ps at FF) | | routing, DRC, LVS pass | 73,448 logic cells | | SIGNOFF FAIL on the stale slack pending row alone, 26 checks pass; slew 14 pins at SS, 4 at FF; IR 2.23% / 2.22%; 139.0 mW; [f9_signoff.txt](f9_signoff.txt) |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
