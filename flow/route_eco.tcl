@@ -78,6 +78,15 @@ set slew_nets [slew_nets_over [expr {0.85 * 320}] 320]
 repair_slew_nets $slew_nets 3.0 10
 read_port_budgets
 
+# CONSTANT NETS
+# Run F10's three last slew pins at SS were loads of constant nets that cross the die from lane 0 (slew_procs.tcl).
+# Each load of a constant net more than 20 um from the net's driver gets a local tie cell. In run F11's placed
+# database every load of a constant net that is not itself a buffer or an inverter lay either within 2 um of its
+# driver (the lanes' wait-id constants beside the shared units' decoders) or 58 um or more away (32 loads, all on
+# nets that leave a lane), so 20 um parts the two groups. The 32 buffers that drove the long wires, and a tie that
+# fed only one of them, are left without a load and go.
+local_ties 20.0
+
 # LEGALISATION
 # Only new and resized cells may move, so that the other nets keep their guides.
 set locked [lock_unchanged $placement_before]
@@ -106,6 +115,14 @@ foreach net $eco_rewired_nets {
 puts "ECO nets_changed [llength $changed] mode $eco_route_mode"
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports_dir/congestion_eco.rpt
+set ties_removed 0
+foreach name $tie_emptied_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    incr ties_removed [remove_unloaded_chain $net]
+  }
+}
+puts "TIE unloaded_cells_removed $ties_removed"
 foreach net [expr {$eco_route_mode eq "full" ? [[ord::get_db_block] getNets] : $changed}] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
