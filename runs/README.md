@@ -64,6 +64,8 @@ netlist; area is standard cells and macros after the stage.
 | F8 | `6203e92`, `make signoff-full` | full sign-off | +7.9 at SS; met at every corner | 0 | func passes at every corner; shift -3.7 ps at FF (`rst_n` into the reset synchroniser) | | routing, DRC, LVS pass | 73,448 logic cells | | SIGNOFF OPEN, 26 checks pass; slew 79 pins at SS; IR 2.23% / 2.22%; 139.0 mW; [f8_signoff.txt](f8_signoff.txt) |
 | F9 | ECO stage of `99aff99` on F6's `12_eco_vt.odb` | ECO repair with reset buffers and extracted-slew repair, full reroute, final stage | +13.1 (extracted) | 0 | +6.9 ps clk at FF; 5,556 hold buffers | | 0 router violations after 13 passes, 70 min, 41.6 GB | 100,522 standard cells | 40,651 (52%) | [f9_closure.rst](f9_closure.rst); 178 slew buffers on 93 nets; loop +278.3 ps at SS |
 | F9 | `99aff99`, `make signoff-full` | full sign-off | +13.1 at SS; met at every corner | 0 | passes in both modes at every corner (+6.9 ps at FF) | | routing, DRC, LVS pass | 73,448 logic cells | | SIGNOFF FAIL on the stale slack pending row alone, 26 checks pass; slew 14 pins at SS, 4 at FF; IR 2.23% / 2.22%; 139.0 mW; [f9_signoff.txt](f9_signoff.txt) |
+| F10 | slew stage of `bb34cbe` on F9's `12_eco.odb`, then the final stage | slew stage and final database | +13.1 (extracted) | 0 | +6.9 ps clk at FF, unchanged by the stage | | | 100,522 standard cells | | [f10_slew_vt.rst](f10_slew_vt.rst); 48 drivers to SLVT; the stage's own check leaves 3 pins over 320 ps at SS, all loads of constant nets, and none at FF; SLVT 11.7%; loop +278.2 ps; the full sign-off did not finish and the databases were lost with the machine |
+| L6 | `bb34cbe`, `make bench-lanes CPUS=12-14` | bench at LANES = 4 (`tests/lanes`) | | | | | | | | workload, index and review pass at four lanes |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
