@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: views views-eco-a views-eco-b views-check-bad-spef unit-sizes eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt_repair_second grt route extract eco eco_vt eco_rc slew_vt final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE eco-a-synth eco-b-synth eco-a-patch eco-b-patch eco-a-layout eco-b-layout eco-a-scan-shift eco-b-scan-shift eco-a-signoff eco-b-signoff
+.PHONY: views views-eco-a views-eco-b views-check-bad-spef unit-sizes eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt_repair_second grt route extract eco eco_vt eco_rc slew_vt slew_size final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE eco-a-synth eco-b-synth eco-a-patch eco-b-patch eco-a-layout eco-b-layout eco-a-scan-shift eco-b-scan-shift eco-a-signoff eco-b-signoff
 all: gds
 
 # HASH STAMPS
@@ -89,12 +89,18 @@ $(eval $(call stage,eco,route_eco,12_eco_vt.odb,12_eco.odb,flow/route_procs.tcl 
 # which moves no cell and no wire. Extraction rewrites the wires in memory, so it runs in a session of its own.
 $(eval $(call stage,eco_rc,route_eco_rc,12_eco.odb,12_eco_rc.spef))
 $(eval $(call stage,slew_vt,route_slew_vt,12_eco_rc.spef,12_slew_vt.odb,flow/vt_procs.tcl flow/slew_procs.tcl \
-  flow/late_stages.tcl flow/late_settings.tcl $(RESULTS)/12_eco.odb))
-# The final stage reads the slew stage's database. FINAL_FROM=12_eco.odb takes it from the ECO stage, which
+  flow/slew_hold_procs.tcl flow/late_stages.tcl flow/late_settings.tcl $(RESULTS)/12_eco.odb))
+# The sizing stage gives the drivers of the nets still near the slew limit twice the drive, legalises those cells
+# alone and routes their nets again.
+$(eval $(call stage,slew_size,route_slew_size,12_slew_vt.odb,12_slew_size.odb,flow/slew_procs.tcl \
+  flow/slew_hold_procs.tcl flow/late_stages.tcl flow/late_settings.tcl $(RESULTS)/12_eco_rc.spef))
+# The final stage reads the sizing stage's database. FINAL_FROM=12_slew_vt.odb takes it from the slew stage,
+# FINAL_FROM=12_eco.odb from the ECO stage, which
 # repairs slew and hold on the routed block and routes it again in full, FINAL_FROM=12_eco_vt.odb from the
 # threshold-voltage stage, which mends setup without moving a cell, and FINAL_FROM=12_routed.odb straight from
-# detailed routing. An ECO revision runs the same slew stage on its own 12_eco.odb, so it needs the default.
-export FINAL_FROM ?= 12_slew_vt.odb
+# detailed routing. An ECO revision runs the same slew and sizing stages on its own 12_eco.odb, so it needs the
+# default.
+export FINAL_FROM ?= 12_slew_size.odb
 $(eval $(call stage,final,final,$(FINAL_FROM),final.odb,flow/late_stages.tcl flow/late_settings.tcl))
 
 # GDS
@@ -393,6 +399,9 @@ $$(ECO_RESULTS_$(1))/final.odb: $$(ECO_RESULTS_$(1))/12_eco.odb
 	$$(ECO_OPENROAD_$(1)) $(abspath flow/route_slew_vt.tcl) > $$(ECO_LOGS_$(1))/12_slew_vt.log 2>&1 \
 	  || { rm -f $$@; tail -20 $$(ECO_LOGS_$(1))/12_slew_vt.log; exit 1; }
 	@grep -h "^SLEW" $$(ECO_LOGS_$(1))/12_slew_vt.log
+	$$(ECO_OPENROAD_$(1)) $(abspath flow/route_slew_size.tcl) > $$(ECO_LOGS_$(1))/12_slew_size.log 2>&1 \
+	  || { rm -f $$@; tail -20 $$(ECO_LOGS_$(1))/12_slew_size.log; exit 1; }
+	@grep -h "^SIZE" $$(ECO_LOGS_$(1))/12_slew_size.log
 	$$(ECO_OPENROAD_$(1)) $(abspath flow/final.tcl) > $$(ECO_LOGS_$(1))/final.log 2>&1 \
 	  || { rm -f $$@; tail -20 $$(ECO_LOGS_$(1))/final.log; exit 1; }
 

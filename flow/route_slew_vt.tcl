@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] late_stages.tcl]
 source [file join [file dirname [info script]] vt_procs.tcl]
 source [file join [file dirname [info script]] slew_procs.tcl]
+source [file join [file dirname [info script]] slew_hold_procs.tcl]
 set slew_from [expr {[info exists ::env(SLEW_FROM)] ? $::env(SLEW_FROM) : "12_eco.odb"}]
 set slew_spef [expr {[info exists ::env(SLEW_SPEF)] ? $::env(SLEW_SPEF) : "12_eco_rc.spef"}]
 open_stage $slew_from
@@ -41,32 +42,6 @@ proc slew_swap_candidate {inst} {
     }
   }
   return [expr {[vt_of [$master getName]] ne "SL"}]
-}
-
-proc net_driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc hold_through {inst} {
-  set worst inf
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {![llength $pin]} {
-      error "hold_through: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach path [find_timing_paths -path_delay min -corner fast -through $pin -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-  }
-  return $worst
 }
 
 proc swap_for_slew {insts round} {
