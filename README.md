@@ -10,7 +10,7 @@ scans the block's prefix-compressed entries and returns the value on a
 fetch port. A 288-bit DMA bus crosses the block in exactly three register
 stages on its own clock. The block has 19 SRAM macros.
 
-![routed layout, run F9 (final database from the ECO stage): lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/f9_layout.png)
+![routed layout, run F11 (final database of the base rebuilt from the committed files): lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/f11_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan in
@@ -21,29 +21,30 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Run F9 is the latest closure run: the
-RTL of `5b62544` through the flow of `99aff99`, with the ECO stage on the
-routed database and the final stage from it (`make gds`, then `make
-signoff-full`, at 10 threads for routing and 12 for the rest). Its
-sign-off is `SIGNOFF FAIL`, with `runs/signoff.csv` from `--record`
-([runs/f9_closure.rst](runs/f9_closure.rst)). Its one failure was the
-pending row on slack, which had nothing left to cover and is now removed;
-with the committed rows, `signoff run --only slack,electrical` on the
-same database passes slack and leaves electrical open.
-Every timing check passes:
-setup at SS, TT and FF in both modes (worst +13.1 ps at SS), hold in both
-modes at every corner, the port windows and the clock-pin slew. Routing,
-DRC, LVS, IR drop, power, the bench, mutants, coverage, equivalence, the
-RTL comparison, gate-level simulation and the crossings pass. What stays
-open is the slew limit: 14 pins over it at SS (worst 371 ps) and 4 at FF
-by under 1 ps. `signoff/pending` lists the open items with their figures.
-The own scripts pass on F9's database and netlist (floorplan check, bump
+The design is **not signed off**. Run F11 is the latest closure run: the
+base rebuilt from the committed files on a new machine, the RTL of
+`5b62544` through the flow of `8be443d` (`make gds` stage by stage, at 10
+threads for routing and 12 for the rest, then `make signoff-full`). Its
+sign-off is `SIGNOFF OPEN` with 27 checks passing and one open,
+electrical, with `runs/signoff.csv` from `--record`
+([runs/f11_rebuild.rst](runs/f11_rebuild.rst),
+[runs/f11_signoff.txt](runs/f11_signoff.txt)). Every timing check passes:
+setup at SS, TT and FF in both modes (worst +14.7 ps at SS), hold in both
+modes at every corner (worst +5.8 ps at FF), the port windows and the
+clock-pin slew. Routing, DRC, LVS, IR drop, power, the bench, mutants,
+coverage, equivalence, the RTL comparison, gate-level simulation and the
+crossings pass. What stays open is the slew limit: 3 pins over it at SS
+(worst 326.4 ps), all loads of one net whose BUFx2 driver is already at
+SLVT. `signoff/pending` lists the open items with their figures.
+The own scripts pass on F11's database and netlist (floorplan check, bump
 points, scan shift through all 16 chains, the four-state reset check,
 the views' read-back), and each fails on its bad case. The bench at four
-lanes was not run.
+lanes passes (run L6).
 
 How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
-[runs/f8_eco_full_route.rst](runs/f8_eco_full_route.rst)):
+[runs/f8_eco_full_route.rst](runs/f8_eco_full_route.rst),
+[runs/f9_closure.rst](runs/f9_closure.rst),
+[runs/f10_slew_vt.rst](runs/f10_slew_vt.rst)):
 
 - Run F6 moved the repairs before routing, in two passes of global route,
   repair and legalisation, and routed with no violation in 59 minutes.
@@ -60,7 +61,18 @@ How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
   repair on the extracted wires (`flow/slew_procs.tcl`): the 217 nets with
   a pin over 85% of the limit were repaired on an estimate with three
   times the wire resistance (178 buffers). It routed with no violation
-  after 13 passes (70 minutes).
+  after 13 passes (70 minutes) and left 14 slew pins at SS and 4 at FF.
+- Run F10 added the slew stage (`make slew_vt`), which swaps the drivers
+  of the nets over 90% of the limit to SLVT on the extracted wires and
+  moves no cell: 3 pins were left, all loads of constant nets that leave
+  lane 0 behind a BUFx2. Its sign-off did not finish before the machine
+  was replaced.
+- Run F11 gives each load of a constant net more than 20 um from its
+  driver a tie cell of its own in the ECO stage (32 loads). Its slew
+  stage left 3 pins on one switching net. The sizing stage of `5f19807`
+  (`make slew_size`: twice the drive for the drivers still near the
+  limit, those cells legalised alone and their nets routed again) is the
+  next attempt; it had not finished a run when this was written.
 
 **RTL freeze.** The RTL was frozen at commit `5888d76`. At that RTL,
 synthesis gave 9,811.4 um2 of standard cells (68,535 logic cells, 13,707
@@ -85,29 +97,29 @@ At the RTL of `5b62544` synthesis gives 10,390.8 um2 of standard cells
 (73,448 logic cells, 14,598 flops, 51 clock gates), 46.8% of the frozen
 core.
 
-The base column is from run F9's sign-off (flow of `99aff99`, `make
-signoff-full`, [runs/f9_signoff.txt](runs/f9_signoff.txt)) unless a row
+The base column is from run F11's sign-off (flow of `8be443d`, `make
+signoff-full`, [runs/f11_signoff.txt](runs/f11_signoff.txt)) unless a row
 names another run. The ECO revisions are not yet laid out on a routed base.
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +13.1 ps at SS, +202.5 at TT, +289.9 at FF (F8: +7.9 at SS; F4: -70.5 ps on 38 endpoints) | not laid out on a routed base | not laid out on a routed base | met |
-| through-bus clock 1.0 GHz, 30 ps | setup +238.6 ps (final stage, extracted) | not laid out on a routed base | not laid out on a routed base | met |
-| fabric clock 400 MHz, 75 ps | setup +589.3 ps (final stage, extracted) | not laid out on a routed base | not laid out on a routed base | met |
-| hold, 8 ps, at SS, TT and FF | +28.5 / +19.1 / +6.9 ps in func and in shift (F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 5,556 hold buffers, 5.5% of the cells | not laid out on a routed base | not laid out on a routed base | met |
-| port registers within 5% of the period of the mean clock arrival | `clk` 46.6 ps at SS (limit 58.8), `dma_clk` 38.2 ps (limit 50), `hclk` 5.2 ps (F4: `clk` 63.8 ps) | not laid out on a routed base | not laid out on a routed base | met |
-| clock-pin slew 60 ps at TT | 33.8 ps at worst | not laid out on a routed base | not laid out on a routed base | met |
-| slew and capacitance limits | slew: 14 pins over 320 ps at SS (worst `_14502_/C1`, 371 ps), none at TT, 4 at FF by under 1 ps (F8: 79, 39, 44; F6: 222 at SS); capacitance within | not laid out on a routed base | not laid out on a routed base | open (three attempts: F6, F8, F9) |
-| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,522 standard cells in the final database | +273 cells on F4's tree database (run E4), limit 300 | +92 cells (run E4), limit 300 | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +14.7 ps at SS, +185.6 at TT, +274.7 at FF (F9: +13.1 at SS; F4: -70.5 ps on 38 endpoints) | not laid out on a routed base | not laid out on a routed base | met |
+| through-bus clock 1.0 GHz, 30 ps | setup +238.1 ps (final stage, extracted) | not laid out on a routed base | not laid out on a routed base | met |
+| fabric clock 400 MHz, 75 ps | setup +588.0 ps (final stage, extracted) | not laid out on a routed base | not laid out on a routed base | met |
+| hold, 8 ps, at SS, TT and FF | +29.2 / +19.6 / +5.8 ps in func and in shift (F9: +6.9 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,494 hold buffers (4,492 at the tree, 2,002 in the ECO stage), 6.5% of the cells | not laid out on a routed base | not laid out on a routed base | met |
+| port registers within 5% of the period of the mean clock arrival | `clk` 42.2 ps at SS (limit 58.8), `dma_clk` 27.2 ps (limit 50), `hclk` 5.4 ps (F4: `clk` 63.8 ps) | not laid out on a routed base | not laid out on a routed base | met |
+| clock-pin slew 60 ps at TT | 33.7 ps at worst | not laid out on a routed base | not laid out on a routed base | met |
+| slew and capacitance limits | slew: 3 pins over 320 ps at SS (worst `_16483_/A`, 326.4 ps, all on one net), none at TT or FF (F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance within (18.4 fF worst at SS, limit 23.0) | not laid out on a routed base | not laid out on a routed base | open (four attempts: F6, F8, F9, F10) |
+| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,402 standard cells in the final database | +273 cells on F4's tree database (run E4), limit 300 | +92 cells (run E4), limit 300 | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench, `make eco-a-bench`) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
 | a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | 129 cycles in prefix lookups, 126 in full ones (row `eco_a_prefix_hold`, open) | bench passes (`make eco-b-bench`); its lane-hold figure was not recorded | met in simulation |
-| SLVT at most 25% of cells | 11.7% in F9's final database | not laid out on a routed base | not laid out on a routed base | met |
-| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database | not laid out on a routed base | not laid out on a routed base | met |
-| routing on M1 to M7, supply to M9 | no router violation after 13 passes; routing, DRC and LVS pass (0 shorts, 0 opens) | not laid out on a routed base | not laid out on a routed base | met |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 2.23% VDD, 2.22% VSS | not laid out on a routed base | not laid out on a routed base | met |
-| power at the workload | 139.0 mW at TT | not laid out on a routed base | not laid out on a routed base | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F9's final netlist, and the swapped-chain case fails | chains of the base with new flops joined; shift simulation passed on the tree database (E4) | as ECO A | met in simulation |
+| SLVT at most 25% of cells | 11.7% in F11's final database | not laid out on a routed base | not laid out on a routed base | met |
+| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (40,634 um2 of cells and macros) | not laid out on a routed base | not laid out on a routed base | met |
+| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's 12 passes; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | not laid out on a routed base | not laid out on a routed base | met |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | not laid out on a routed base | not laid out on a routed base | met |
+| power at the workload | 139.0 mW at TT (bench workload) | not laid out on a routed base | not laid out on a routed base | reported |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F11's final netlist, and the swapped-chain case fails | chains of the base with new flops joined; shift simulation passed on the tree database (E4) | as ECO A | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | not run on the revision | not run on the revision | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | not run on the revision (CI runs lock, design and bench) | not run on the revision (CI runs lock, design and bench) | met |
 | mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | not run on the revision | not run on the revision | met |
@@ -131,7 +143,8 @@ The project needs the machine's installed tools and no others:
 | `make repair` | floorplan, power grid, taps, scan replacement, global placement, chain stitching, detailed placement and timing repair |
 | `make cts` | clock gates copied to the leaf level, leaf drivers, one tree a clock, leaf balance, scan chains restitched by leaf, setup and hold repair |
 | `make grt_repair`, `make grt_repair_second`, `make grt` | two passes of a global route with electrical and setup repair on its parasitics and legalisation (the first also moves late `clk` port registers' leaves earlier and delays the reset input), then a fresh global route |
-| `make route`, `make extract`, `make eco_vt`, `make eco`, `make final` | detailed routing, extraction of the routed database, the threshold-voltage ECO stage (setup paths mended by swapping cells between flavours of one outline, with no cell moved and no wire changed), the ECO stage on its database (port register leaves, slew, setup and hold repair on the extracted wires, two more buffers ahead of the reset synchroniser, a slew repair of the nets near the limit on a scaled estimate, then the whole block routed again from updated guides), fill and the final database, DEF and netlist (from `12_eco.odb` unless `FINAL_FROM=12_eco_vt.odb` or `FINAL_FROM=12_routed.odb`) |
+| `make route`, `make extract`, `make eco_vt`, `make eco`, `make final` | detailed routing, extraction of the routed database, the threshold-voltage ECO stage (setup paths mended by swapping cells between flavours of one outline, with no cell moved and no wire changed), the ECO stage on its database (port register leaves, slew, setup and hold repair on the extracted wires, two more buffers ahead of the reset synchroniser, a slew repair of the nets near the limit on a scaled estimate, then the whole block routed again from updated guides), fill and the final database, DEF and netlist (from `12_slew_size.odb` unless `FINAL_FROM` names another stage's database) |
+| `make eco_rc`, `make slew_vt`, `make slew_size` | extraction of the ECO stage's database in a session of its own, the slew stage (the drivers of nets over 90% of the slew limit on the extracted wires swapped to SLVT, no cell moved), and the sizing stage (the drivers still over 95% of the limit given twice the drive, legalised alone, their nets routed again); the final stage reads `12_slew_size.odb` |
 | `make port-paths` | the report of every data port's path to or from its register on the repaired database |
 | `make gds` (the default) | everything above, then the GDS |
 | `make views` | the hand-off views in `build/flow/views` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode at SS, TT and FF, and a Liberty timing model at each corner, each read back in a fresh session |
@@ -175,18 +188,20 @@ four-state reset check with its bad case.
 
 ## Open items
 
-The full list is in `signoff/pending`. From run F9:
+The full list is in `signoff/pending`. From run F11:
 
-- **Slew.** 14 pins over the limit at SS
-  (worst 371 ps) and 4 at FF by under 1 ps. Three repairs were tried: on
-  global-route parasitics in two passes (F6: 222 pins at SS left), on the
-  routed database with the new nets unestimated (F8: 79), and on the nets
-  over 85% of the limit with three times the estimate's wire resistance
-  (F9: 14). The pins left sit on long two- and three-pin nets whose small
-  drivers already give 280 to 334 ps at their outputs on the extracted
-  wires ([runs/f9_closure.rst](runs/f9_closure.rst)). The next repair
-  scales the estimate's capacitance too, or sizes those drivers on the
-  extracted wires. Each try costs a full reroute (70 minutes).
+- **Slew.** 3 pins over the limit at SS (worst 326.4 ps), all loads of
+  net `_06607_`: a BUFx2 already at SLVT drives 43.6 fF to seven loads in
+  two groups about 70 um apart. Four repairs were tried: on global-route
+  parasitics in two passes (F6: 222 pins at SS left), on the routed
+  database with the new nets unestimated (F8: 79), on the nets over 85%
+  of the limit with three times the estimate's wire resistance (F9: 14),
+  and SLVT swaps of the drivers on the extracted wires (F10: 3, on
+  constant nets, which F11's local ties removed). The sizing stage
+  (`make slew_size`, `flow/route_slew_size.tcl`) resizes such drivers and
+  routes their nets again; a scratch session on F11's slew-stage database
+  picked two drivers (BUFx2 to BUFx4, AND2x2 to AND2x4) and read no pin
+  over the limit on the old wires, but the stage has not finished a run.
 - **ECO revisions.** Neither ECO is laid out on a routed base.
   `eco/apply.tcl` now routes a revision again in full from updated guides,
   as the base's ECO stage does, because the changed-net route stopped on
@@ -201,13 +216,13 @@ The full list is in `signoff/pending`. From run F9:
   scratch run of `equiv` against the revision's own synthesis, which no
   make target repeats and which leaves the 69 filter hash registers
   undecided (run E4).
-- The bench at four lanes (`make bench-lanes`) did not run on F9. In F4
-  it did not build within the script's 15-minute time-out.
 - `duplicates` pairs:
   - the reset buffers' odb insertion in `flow/route_procs.tcl` with the
     leaf balance's in `flow/late_stages.tcl`;
   - the dont_touch loops of `flow/slew_procs.tcl` with those of
-    `eco/apply.tcl`.
+    `eco/apply.tcl`;
+  - the detailed-route retry loop of `flow/route_slew_size.tcl` with the
+    one in `flow/route_eco.tcl`.
 
   Sharing one procedure changes a stage's inputs and reruns it (the tree
   stage, or the ECO stage's 85 minutes), so each waits for the next change
@@ -215,7 +230,9 @@ The full list is in `signoff/pending`. From run F9:
   as found; it was read in the router's source and not shown by a test
   ([runs/f8_eco_full_route.rst](runs/f8_eco_full_route.rst)), and it
   waits for the same reason.
-- Cells without a load. F4's final netlist held 16 BUFx2 on the tie that
-  drove `scan_out[15:0]` before stitching, which the stitch script meant
-  to remove, and 8 repair buffers whose nets have no load. F9's netlist
-  was not counted for this.
+- Cells without a load. F10's final database held 91 (a probe in
+  OpenROAD): 67 dummy loads of the tree builder (`clkload*`), 16 BUFx2 on
+  the tie that drove `scan_out[15:0]` before stitching, which the stitch
+  script meant to remove, and 8 repair buffers whose nets lost their
+  loads. F11's ECO stage removes the 32 buffers and one tie that its
+  local ties leave without a load; F11's database was not counted.

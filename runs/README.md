@@ -66,6 +66,10 @@ netlist; area is standard cells and macros after the stage.
 | F9 | `99aff99`, `make signoff-full` | full sign-off | +13.1 at SS; met at every corner | 0 | passes in both modes at every corner (+6.9 ps at FF) | | routing, DRC, LVS pass | 73,448 logic cells | | SIGNOFF FAIL on the stale slack pending row alone, 26 checks pass; slew 14 pins at SS, 4 at FF; IR 2.23% / 2.22%; 139.0 mW; [f9_signoff.txt](f9_signoff.txt) |
 | F10 | slew stage of `bb34cbe` on F9's `12_eco.odb`, then the final stage | slew stage and final database | +13.1 (extracted) | 0 | +6.9 ps clk at FF, unchanged by the stage | | | 100,522 standard cells | | [f10_slew_vt.rst](f10_slew_vt.rst); 48 drivers to SLVT; the stage's own check leaves 3 pins over 320 ps at SS, all loads of constant nets, and none at FF; SLVT 11.7%; loop +278.2 ps; the full sign-off did not finish and the databases were lost with the machine |
 | L6 | `bb34cbe`, `make bench-lanes CPUS=12-14` | bench at LANES = 4 (`tests/lanes`) | | | | | | | | workload, index and review pass at four lanes |
+| F11 | RTL of `5b62544`, flow of `8be443d`, new machine | clock tree | +39.2 | 0 | +5.0 ps (FF, placement parasitics), 4,492 hold buffers | | | | | [f11_rebuild.rst](f11_rebuild.rst); synthesis and tree equal to F4's and F6's |
+| F11 | | third global route | +33.2 | 0 | -32.3 ps clk (38 endpoints) | 18 | | | | first global route -29.2 ps setup as F4 (F6: -130.6) |
+| F11 | | ECO stage, slew stage, final stage | +14.7 (extracted) | 0 | +5.8 ps clk at FF; 6,494 hold buffers | | 0 router violations after 12 passes of the full reroute | 100,402 standard cells | 40,634 (52%) | 32 loads to local ties; 51 SLVT swaps; loop +283.3 ps at SS |
+| F11 | `8be443d`, `make signoff-full` | full sign-off | +14.7 at SS; met at every corner | 0 | passes in both modes at every corner (+5.8 ps at FF) | | routing, DRC, LVS pass | 73,448 logic cells | | SIGNOFF OPEN, 27 checks pass; slew 3 pins at SS on one net (326.4 ps); IR 2.17% / 2.16%; 139.0 mW; [f11_signoff.txt](f11_signoff.txt), `signoff.csv` |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
