@@ -178,3 +178,11 @@ hold through it at FF 47.8 to 37.0 ps) and
 then read no pin over 320 ps on the old wires. The third net was not
 resized: its driver is not a cell that the stage may resize (a register,
 a clock-net cell or a port).
+
+Run F12 (``make slew_size THREADS=10 CPUS=0-9`` on F11's databases, flow
+of ``5f19807``, log ``12_slew_size.log``) made the same two resizes,
+changed 5 nets, and passed pin access and the first pass of the
+changed-net route with no DRT-1231 stop: 21 markers after that pass (14
+minutes, 41.3 GB peak). The router's second pass also took the whole
+block, and the run was in that pass when this was written, so F12 has
+no routed database, final stage or sign-off yet.

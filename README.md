@@ -72,7 +72,8 @@ How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
   stage left 3 pins on one switching net. The sizing stage of `5f19807`
   (`make slew_size`: twice the drive for the drivers still near the
   limit, those cells legalised alone and their nets routed again) is the
-  next attempt; it had not finished a run when this was written.
+  next attempt; its first run (F12) had not finished when this was
+  committed.
 
 **RTL freeze.** The RTL was frozen at commit `5888d76`. At that RTL,
 synthesis gave 9,811.4 um2 of standard cells (68,535 logic cells, 13,707
@@ -201,7 +202,9 @@ The full list is in `signoff/pending`. From run F11:
   (`make slew_size`, `flow/route_slew_size.tcl`) resizes such drivers and
   routes their nets again; a scratch session on F11's slew-stage database
   picked two drivers (BUFx2 to BUFx4, AND2x2 to AND2x4) and read no pin
-  over the limit on the old wires, but the stage has not finished a run.
+  over the limit on the old wires. Its first run (F12) routed the 5
+  changed nets with no DRT-1231 stop (21 markers after the first pass)
+  and had not finished when this was committed.
 - **ECO revisions.** Neither ECO is laid out on a routed base.
   `eco/apply.tcl` now routes a revision again in full from updated guides,
   as the base's ECO stage does, because the changed-net route stopped on
