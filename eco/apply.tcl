@@ -241,7 +241,14 @@ foreach item $new_flops {
   set leaf_net [[lindex $best 0] getNet]
   [$flop findITerm CLK] connect $leaf_net
   touch $leaf_net
-  puts [format "ECO clock %s on %s at %.1f um" [$flop getName] [$leaf_net getName] [microns [lindex $best 1]]]
+  # The flop then moves to its leaf driver, among the registers that the leaf already clocks, so that its clock
+  # wire is as short as theirs and its scan neighbour is one of them. Its data nets are the patch's and get
+  # repair below. In a scratch run on the tree database the new next_cmd bits of the lanes stayed 88 to 185 um
+  # from their leaves at the centre of their data neighbours.
+  set leaf_driver [[lindex $best 0] getInst]
+  $flop setLocation {*}[$leaf_driver getLocation]
+  puts [format "ECO clock %s on %s at %.1f um, moved to its leaf driver %s" [$flop getName] [$leaf_net getName] \
+    [microns [lindex $best 1]] [$leaf_driver getName]]
 }
 
 # SCAN CHAINS
@@ -302,6 +309,9 @@ foreach item $new_flops {
   dict set chains $index [linsert $members [expr {$position + 1}] [list $clock [string map {\\ {}} [$flop getName]]]]
   puts [format "ECO chain %s joins chain %d after position %d (%s, %.1f um, %s leaf)" [$flop getName] $index \
     $position [$previous getName] [microns [lindex $rank 1]] [expr {[lindex $rank 0] ? "another" : "its own"}]]
+  # The cell that now takes its scan input from the new flop: a register whose logic changes in scan mode only,
+  # which the revision's [frozen] except list names.
+  puts "ECO chain_follower [[$follower getInst] getName] after [$flop getName]"
 }
 
 set output [open $results_dir/scan_chains_leaf.txt.tmp w]

@@ -1,7 +1,7 @@
 name,figure,value
 sst_lookup,bench_lane_hold_max,126
 sst_lookup,bench_lookup_mps,23.56
-sst_lookup,cell_area_um2,14106.1
+sst_lookup,cell_area_um2,14106.2
 sst_lookup,core_area_um2,78163.3
 sst_lookup,die_area_um2,80705.5
 sst_lookup,die_aspect,2

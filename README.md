@@ -10,7 +10,7 @@ scans the block's prefix-compressed entries and returns the value on a
 fetch port. A 288-bit DMA bus crosses the block in exactly three register
 stages on its own clock. The block has 19 SRAM macros.
 
-![routed layout, run F11 (final database of the base rebuilt from the committed files): lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/f11_layout.png)
+![routed layout, run F12 (final database of the base revision): lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/f12_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan in
@@ -21,30 +21,37 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Run F11 is the latest closure run: the
-base rebuilt from the committed files on a new machine, the RTL of
-`5b62544` through the flow of `8be443d` (`make gds` stage by stage, at 10
-threads for routing and 12 for the rest, then `make signoff-full`). Its
-sign-off is `SIGNOFF OPEN` with 27 checks passing and one open,
-electrical, with `runs/signoff.csv` from `--record`
-([runs/f11_rebuild.rst](runs/f11_rebuild.rst),
-[runs/f11_signoff.txt](runs/f11_signoff.txt)). Every timing check passes:
-setup at SS, TT and FF in both modes (worst +14.7 ps at SS), hold in both
-modes at every corner (worst +5.8 ps at FF), the port windows and the
-clock-pin slew. Routing, DRC, LVS, IR drop, power, the bench, mutants,
-coverage, equivalence, the RTL comparison, gate-level simulation and the
-crossings pass. What stays open is the slew limit: 3 pins over it at SS
-(worst 326.4 ps), all loads of one net whose BUFx2 driver is already at
-SLVT. `signoff/pending` lists the open items with their figures.
-The own scripts pass on F11's database and netlist (floorplan check, bump
-points, scan shift through all 16 chains, the four-state reset check,
-the views' read-back), and each fails on its bad case. The bench at four
-lanes passes (run L6).
+**Base revision: `SIGNOFF PASS`.** Run F12 is the closing run of the base
+revision: run F11's databases (the RTL of `5b62544` through the flow of
+`8be443d`) with the sizing stage of `5f19807` (`make slew_size`, then
+`make gds`), signed off by `make signoff-full` with the flow of `7f5e0fa`
+and the pending row of the slew class removed
+([runs/f12_slew_size.rst](runs/f12_slew_size.rst),
+[runs/f12_signoff.txt](runs/f12_signoff.txt), `runs/signoff.csv` from
+`--record`). All 28 checks that have something to judge pass: setup at
+SS, TT and FF in both modes (worst +14.7 ps at SS), hold in both modes at
+every corner (worst +5.8 ps at FF), the port windows, the clock-pin slew,
+slew and capacitance at every corner (worst slew 309.1 ps at SS against
+320), routing, DRC, LVS, IR drop, power, the bench, mutants, coverage,
+equivalence, the RTL comparison, gate-level simulation and the crossings.
+The own scripts pass on F12's database and netlist (floorplan check, bump
+points, scan shift through all 16 chains, the four-state reset check, the
+views' read-back), and each fails on its bad case. The bench at four
+lanes passes (run L6). These figures come from the final database that
+the cache kept from F11 and F12; `make signoff` from a clean checkout has
+not run on this flow.
+
+**The block is not released.** Neither ECO revision is laid out on the
+signed-off base yet, so neither has a sign-off, views or a scan shift
+simulation, and ECO A's prefix lookups hold a lane for 129 cycles against
+128 (row `eco_a_prefix_hold`). No release is declared. `signoff/pending`
+lists the open items.
 
 How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
 [runs/f8_eco_full_route.rst](runs/f8_eco_full_route.rst),
 [runs/f9_closure.rst](runs/f9_closure.rst),
-[runs/f10_slew_vt.rst](runs/f10_slew_vt.rst)):
+[runs/f10_slew_vt.rst](runs/f10_slew_vt.rst),
+[runs/f11_rebuild.rst](runs/f11_rebuild.rst)):
 
 - Run F6 moved the repairs before routing, in two passes of global route,
   repair and legalisation, and routed with no violation in 59 minutes.
@@ -65,15 +72,15 @@ How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
 - Run F10 added the slew stage (`make slew_vt`), which swaps the drivers
   of the nets over 90% of the limit to SLVT on the extracted wires and
   moves no cell: 3 pins were left, all loads of constant nets that leave
-  lane 0 behind a BUFx2. Its sign-off did not finish before the machine
-  was replaced.
+  lane 0 behind a BUFx2.
 - Run F11 gives each load of a constant net more than 20 um from its
   driver a tie cell of its own in the ECO stage (32 loads). Its slew
-  stage left 3 pins on one switching net. The sizing stage of `5f19807`
-  (`make slew_size`: twice the drive for the drivers still near the
-  limit, those cells legalised alone and their nets routed again) is the
-  next attempt; its first run (F12) had not finished when this was
-  committed.
+  stage left 3 pins on one switching net, whose BUFx2 driver was already
+  at SLVT.
+- Run F12's sizing stage gave that driver and one AND2 twice the drive,
+  legalised the two cells alone and routed their 5 nets again around the
+  kept wires (0 markers after the second pass, 30 minutes). No slew pin is
+  left over the limit.
 
 **RTL freeze.** The RTL was frozen at commit `5888d76`. At that RTL,
 synthesis gave 9,811.4 um2 of standard cells (68,535 logic cells, 13,707
@@ -98,9 +105,10 @@ At the RTL of `5b62544` synthesis gives 10,390.8 um2 of standard cells
 (73,448 logic cells, 14,598 flops, 51 clock gates), 46.8% of the frozen
 core.
 
-The base column is from run F11's sign-off (flow of `8be443d`, `make
-signoff-full`, [runs/f11_signoff.txt](runs/f11_signoff.txt)) unless a row
-names another run. The ECO revisions are not yet laid out on a routed base.
+The base column is from run F12's sign-off (F11's databases with the
+sizing stage, `make signoff-full` with the flow of `7f5e0fa`,
+[runs/f12_signoff.txt](runs/f12_signoff.txt)) unless a row names another
+run; F12's timing, power and IR figures equal F11's. The ECO revisions are not yet laid out on a routed base.
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
@@ -110,17 +118,17 @@ names another run. The ECO revisions are not yet laid out on a routed base.
 | hold, 8 ps, at SS, TT and FF | +29.2 / +19.6 / +5.8 ps in func and in shift (F9: +6.9 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,494 hold buffers (4,492 at the tree, 2,002 in the ECO stage), 6.5% of the cells | not laid out on a routed base | not laid out on a routed base | met |
 | port registers within 5% of the period of the mean clock arrival | `clk` 42.2 ps at SS (limit 58.8), `dma_clk` 27.2 ps (limit 50), `hclk` 5.4 ps (F4: `clk` 63.8 ps) | not laid out on a routed base | not laid out on a routed base | met |
 | clock-pin slew 60 ps at TT | 33.7 ps at worst | not laid out on a routed base | not laid out on a routed base | met |
-| slew and capacitance limits | slew: 3 pins over 320 ps at SS (worst `_16483_/A`, 326.4 ps, all on one net), none at TT or FF (F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance within (18.4 fF worst at SS, limit 23.0) | not laid out on a routed base | not laid out on a routed base | open (four attempts: F6, F8, F9, F10) |
+| slew and capacitance limits | no pin over at any corner: worst slew 309.1 ps at SS (limit 320), 291.2 at TT, 297.9 at FF (F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 18.4 fF worst at SS (limit 23.0) | not laid out on a routed base | not laid out on a routed base | met (sixth attempt, F12) |
 | about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,402 standard cells in the final database | +273 cells on F4's tree database (run E4), limit 300 | +92 cells (run E4), limit 300 | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench, `make eco-a-bench`) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
 | a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | 129 cycles in prefix lookups, 126 in full ones (row `eco_a_prefix_hold`, open) | bench passes (`make eco-b-bench`); its lane-hold figure was not recorded | met in simulation |
-| SLVT at most 25% of cells | 11.7% in F11's final database | not laid out on a routed base | not laid out on a routed base | met |
+| SLVT at most 25% of cells | 11.7% in F12's final database | not laid out on a routed base | not laid out on a routed base | met |
 | outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (40,634 um2 of cells and macros) | not laid out on a routed base | not laid out on a routed base | met |
 | routing on M1 to M7, supply to M9 | no router violation after the ECO stage's 12 passes; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | not laid out on a routed base | not laid out on a routed base | met |
 | static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | not laid out on a routed base | not laid out on a routed base | met |
 | power at the workload | 139.0 mW at TT (bench workload) | not laid out on a routed base | not laid out on a routed base | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F11's final netlist, and the swapped-chain case fails | chains of the base with new flops joined; shift simulation passed on the tree database (E4) | as ECO A | met in simulation |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | chains of the base with new flops joined; shift simulation passed on the tree database (E4) | as ECO A | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | not run on the revision | not run on the revision | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | not run on the revision (CI runs lock, design and bench) | not run on the revision (CI runs lock, design and bench) | met |
 | mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | not run on the revision | not run on the revision | met |
@@ -189,28 +197,23 @@ four-state reset check with its bad case.
 
 ## Open items
 
-The full list is in `signoff/pending`. From run F11:
+The full list is in `signoff/pending`. From run F12 and this checkout:
 
-- **Slew.** 3 pins over the limit at SS (worst 326.4 ps), all loads of
-  net `_06607_`: a BUFx2 already at SLVT drives 43.6 fF to seven loads in
-  two groups about 70 um apart. Four repairs were tried: on global-route
-  parasitics in two passes (F6: 222 pins at SS left), on the routed
-  database with the new nets unestimated (F8: 79), on the nets over 85%
-  of the limit with three times the estimate's wire resistance (F9: 14),
-  and SLVT swaps of the drivers on the extracted wires (F10: 3, on
-  constant nets, which F11's local ties removed). The sizing stage
-  (`make slew_size`, `flow/route_slew_size.tcl`) resizes such drivers and
-  routes their nets again; a scratch session on F11's slew-stage database
-  picked two drivers (BUFx2 to BUFx4, AND2x2 to AND2x4) and read no pin
-  over the limit on the old wires. Its first run (F12) routed the 5
-  changed nets with no DRT-1231 stop (21 markers after the first pass)
-  and had not finished when this was committed.
-- **ECO revisions.** Neither ECO is laid out on a routed base.
-  `eco/apply.tcl` now routes a revision again in full from updated guides,
-  as the base's ECO stage does, because the changed-net route stopped on
-  DRT-1231 in F5 and F7. `make signoff` now includes both revisions'
-  layouts, sign-off runs, views and scan shift simulations, which have not
-  run. No release is declared.
+- **ECO revisions.** Neither ECO is laid out on the signed-off base yet;
+  the layout of ECO A on F12's final database was running when this was
+  committed. `eco/apply.tcl` routes a revision again in full from updated
+  guides, as the base's ECO stage does, because the changed-net route
+  stopped on DRT-1231 in F5 and F7. It now moves each new flop to the leaf
+  driver that clocks it: a scratch application of ECO A to the tree
+  database had left the lanes' new `next_cmd` bits 88 to 185 um from
+  their leaves and their scan neighbours. It also prints, for each new
+  flop, the register that now takes its scan input from it. That
+  register's logic changes in scan mode only, and a scratch run of
+  `frozen` with `logic` kept named those registers with the ones whose
+  function the ECO changes, so each revision's `[frozen]` except list can
+  only be finished from its own layout's log. `make signoff` includes both
+  revisions' layouts, sign-off runs, views and scan shift simulations,
+  which have not run. No release is declared.
 - ECO A holds a lane for up to 129 cycles in a prefix lookup (row
   `eco_a_prefix_hold`).
 - ECO equivalence. Each revision's `equiv` proves its layout against the

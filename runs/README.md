@@ -70,7 +70,8 @@ netlist; area is standard cells and macros after the stage.
 | F11 | | third global route | +33.2 | 0 | -32.3 ps clk (38 endpoints) | 18 | | | | first global route -29.2 ps setup as F4 (F6: -130.6) |
 | F11 | | ECO stage, slew stage, final stage | +14.7 (extracted) | 0 | +5.8 ps clk at FF; 6,494 hold buffers | | 0 router violations after 12 passes of the full reroute | 100,402 standard cells | 40,634 (52%) | 32 loads to local ties; 51 SLVT swaps; loop +283.3 ps at SS |
 | F11 | `8be443d`, `make signoff-full` | full sign-off | +14.7 at SS; met at every corner | 0 | passes in both modes at every corner (+5.8 ps at FF) | | routing, DRC, LVS pass | 73,448 logic cells | | SIGNOFF OPEN, 27 checks pass; slew 3 pins at SS on one net (326.4 ps); IR 2.17% / 2.16%; 139.0 mW; [f11_signoff.txt](f11_signoff.txt), `signoff.csv` |
-| F12 | sizing stage of `5f19807` on F11's `12_slew_vt.odb` | changed-net detailed route, first pass | | | | | 21 markers after the first pass, no DRT-1231 stop | 2 cells resized | | see [f11_rebuild.rst](f11_rebuild.rst); unfinished when committed |
+| F12 | sizing stage of `5f19807` on F11's `12_slew_vt.odb` | sizing stage, final stage | +14.7 (extracted) | 0 | +5.8 ps clk at FF | | 21 markers after the changed-net route's first pass, 0 after the second, no DRT-1231 stop | 2 cells resized (BUFx2 to BUFx4, AND2x2 to AND2x4), 100,402 standard cells | 40,634 (52%) | [f12_slew_size.rst](f12_slew_size.rst) |
+| F12 | `7f5e0fa`, `make signoff-full` | full sign-off | +14.7 at SS; met at every corner | 0 | passes in both modes at every corner (+5.8 ps at FF) | | routing, DRC, LVS pass | 73,448 logic cells | | first run failed only on the stale pending row of the slew class (no slew pin over, worst 309.1 ps at SS); with the row removed SIGNOFF PASS, 28 checks; [f12_signoff.txt](f12_signoff.txt), [f12_layout.png](f12_layout.png), `signoff.csv` |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
