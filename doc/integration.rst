@@ -9,9 +9,9 @@ a register. These notes give what the top needs to place, power, clock and
 time the block. The ports and their behaviour are specified in
 :doc:`interface`, and the function in :doc:`spec`.
 
-Figures name the run that made them. Run F9 is the last whose sign-off
-completed. It is not signed off: slew misses the limit at 14 pins at SS
-(see the README).
+Figures name the run that made them. Run F12 is the base revision's
+closing run, signed off by ``make signoff-full`` (``SIGNOFF PASS``, see
+the README). The ECO revisions have no sign-off yet.
 
 Clocks
 ------
@@ -174,8 +174,9 @@ driver (``BUFx2_ASAP7_75t_R``) and every output with a 5 fF load.
 The registers at the ports must lie within 5% of the period of the mean
 arrival at every corner (59 ps on ``clk``). Run F3 met this on ``dma_clk``
 and ``hclk`` and missed it on ``clk`` by up to 121 ps at SS, at the
-command pin registers. Run F9 meets it on all three clocks (``clk`` 46.6 ps
-at SS, ``dma_clk`` 38.2 ps against 50 ps).
+command pin registers. Run F9 met it on all three clocks (``clk`` 46.6 ps
+at SS, ``dma_clk`` 38.2 ps against 50 ps), and run F12 meets it with
+``clk`` at 42.2 ps, ``dma_clk`` at 27.2 ps and ``hclk`` at 5.4 ps at SS.
 
 Resets
 ------
@@ -242,8 +243,8 @@ when the committed list no longer matches the grid.
 The static drop inside the block is held to 3% of the supply on each rail,
 counted from the bumps. The top's own drop to the bumps adds to it. Run F3
 dropped 3.26% on ``VDD`` and 3.03% on ``VSS``. With M7 at the pitch of M8
-and 2 um top straps, run F4 dropped 2.22% and 2.23%, and run F9 2.23% and
-2.22%, at the power below.
+and 2 um top straps, run F4 dropped 2.22% and 2.23%, run F9 2.23% and
+2.22%, and run F12 2.17% and 2.16%, at the power below.
 
 Power
 -----
@@ -258,6 +259,8 @@ Power
    * - F4
      - 139.0 mW
    * - F9
+     - 139.0 mW
+   * - F12
      - 139.0 mW
 
 The figure is the sign-off's power at TT in functional mode, with the

@@ -3,6 +3,7 @@ set clock_tree_built 1
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname $eco_dir] flow common.tcl]
 source [file join [file dirname $eco_dir] flow late_stages.tcl]
+set eco_route_setup_floor -50.0   ;# ps of clk setup on the global route below which detailed routing does not start
 read_db $::env(ECO_BASE_ODB)
 read_constraints
 set block [ord::get_db_block]
@@ -11,8 +12,8 @@ set reports_dir [file join [file dirname $results_dir] reports]
 file mkdir $reports_dir
 
 # BASE STATE
-# A routed base is routed again in full from updated guides, and a base with global routes only gets an incremental
-# global route.
+# A routed base is global-routed again from scratch and then routed again in full, and a base with global routes
+# only gets an incremental global route.
 # Fill goes before the patch and comes back in the final stage.
 set routed 0
 set guided 0
@@ -40,6 +41,8 @@ set placement_before [placement_snapshot]
 if {$routed || $guided} {
   set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
   set_global_routing_layer_adjustment M6 $over_macro_adjustment
+}
+if {$guided && !$routed} {
   global_route -start_incremental
 }
 
@@ -228,9 +231,11 @@ foreach item $new_flops {
   set leaves {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {$clock_kind eq "gate" && ($name eq $clock_name || [string match ${clock_name}_clone* $name])} {
+    # Names are compared as strings: string match would read the brackets of a lane's index as a character class,
+    # which left the lanes' gate copies out and put their new flops on the first gate (ECO A's first layout).
+    if {$clock_kind eq "gate" && ($name eq $clock_name || [string first ${clock_name}_clone $name] == 0)} {
       lappend leaves [$inst findITerm GCLK]
-    } elseif {$clock_kind eq "port" && [string match ${clock_name}_leaf_driver* $name]} {
+    } elseif {$clock_kind eq "port" && [string first ${clock_name}_leaf_driver $name] == 0} {
       lappend leaves [$inst findITerm Y]
     }
   }
@@ -427,16 +432,18 @@ foreach net $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-if {$routed || $guided} {
+if {$guided && !$routed} {
   global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
     -congestion_report_file $reports_dir/congestion_eco.rpt
 }
 if {$routed} {
   # A router that keeps the other nets' wires stopped on pins without an access point (DRT-1231) at untouched
-  # cells in the base's ECO runs F5 and F7, so every signal wire goes, as in the base's ECO stage, and the block is
-  # routed again from the guides that the incremental global route has brought up to date. Cells, pins, the clock
-  # tree's cells and the supply mesh stay where they are. The database is saved before extraction, which drops
-  # the router's patches.
+  # cells in the base's ECO runs F5 and F7, so every signal wire goes, as in the base's ECO stage. Cells, pins, the
+  # clock tree's cells and the supply mesh stay where they are. The block is then global-routed from scratch, as in
+  # the base's route stage. ECO A's first layout took the incremental global route instead: it finished with
+  # congestion by the command ingress at the north edge, where the patch put most of its cells, and sent new nets
+  # round long detours (eco_a_net_393's guide ran 140 um south and back on M5 for loads 14 um apart), which the
+  # router followed, so that clk missed setup by 554.4 ps on 195 endpoints.
   set rerouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -445,6 +452,24 @@ if {$routed} {
     }
   }
   puts "ECO nets_rerouted [expr {$rerouted + [llength $changed]}] of which changed [llength $changed]"
+  pin_access
+  global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports_dir/congestion_eco.rpt \
+    -allow_congestion
+
+  # TIMING ON THE GLOBAL ROUTE
+  # Detailed routing starts only when clk setup on the global route's parasitics is within the floor: the base
+  # read +33.2 ps there in run F11 and +14.7 ps once extracted.
+  estimate_parasitics -global_routing
+  read_port_budgets
+  report_setup_by_clock
+  report_hold_by_clock
+  set worst [get_property [lindex [find_timing_paths -path_group clk -group_path_count 1] 0] slack]
+  puts [format "ECO global_route clk_setup_ps %.1f floor_ps %.1f" $worst $eco_route_setup_floor]
+  if {$worst < $eco_route_setup_floor} {
+    report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout}
+    error [format "clk setup %.1f ps on the global route, under the floor of %.1f ps: detailed routing not started" \
+      $worst $eco_route_setup_floor]
+  }
   detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $route_end_iteration \
     -drc_report_iter_step 1 -verbose 1
   save_stage 12_eco.odb

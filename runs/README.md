@@ -72,6 +72,7 @@ netlist; area is standard cells and macros after the stage.
 | F11 | `8be443d`, `make signoff-full` | full sign-off | +14.7 at SS; met at every corner | 0 | passes in both modes at every corner (+5.8 ps at FF) | | routing, DRC, LVS pass | 73,448 logic cells | | SIGNOFF OPEN, 27 checks pass; slew 3 pins at SS on one net (326.4 ps); IR 2.17% / 2.16%; 139.0 mW; [f11_signoff.txt](f11_signoff.txt), `signoff.csv` |
 | F12 | sizing stage of `5f19807` on F11's `12_slew_vt.odb` | sizing stage, final stage | +14.7 (extracted) | 0 | +5.8 ps clk at FF | | 21 markers after the changed-net route's first pass, 0 after the second, no DRT-1231 stop | 2 cells resized (BUFx2 to BUFx4, AND2x2 to AND2x4), 100,402 standard cells | 40,634 (52%) | [f12_slew_size.rst](f12_slew_size.rst) |
 | F12 | `7f5e0fa`, `make signoff-full` | full sign-off | +14.7 at SS; met at every corner | 0 | passes in both modes at every corner (+5.8 ps at FF) | | routing, DRC, LVS pass | 73,448 logic cells | | first run failed only on the stale pending row of the slew class (no slew pin over, worst 309.1 ps at SS); with the row removed SIGNOFF PASS, 28 checks; [f12_signoff.txt](f12_signoff.txt), [f12_layout.png](f12_layout.png), `signoff.csv` |
+| A1 | `d936546`, `make eco-a-layout` on F12 | ECO A, ECO stage (full reroute from an incremental global route), slew and sizing stages; stopped | -554.4 (extracted) | -51.2 | +7.1 ps clk at FF | congestion (GRT-0115) | 0 router violations after 17 passes | 253 cells added, 13 flops | | new nets by the command ingress routed round detours of the global route; [a1_eco_a_layout.rst](a1_eco_a_layout.rst) |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
