@@ -41,11 +41,16 @@ lanes passes (run L6). These figures come from the final database that
 the cache kept from F11 and F12; `make signoff` from a clean checkout has
 not run on this flow.
 
-**The block is not released.** Neither ECO revision is laid out on the
-signed-off base yet, so neither has a sign-off, views or a scan shift
-simulation, and ECO A's prefix lookups hold a lane for 129 cycles against
-128 (row `eco_a_prefix_hold`). No release is declared. `signoff/pending`
-lists the open items.
+**The block is not released.** Neither ECO revision has a sign-off on
+the signed-off base yet. ECO A's first layout on F12 (run A1,
+[runs/a1_eco_a_layout.rst](runs/a1_eco_a_layout.rst)) followed an
+incremental global route that sent the patch's nets by the command
+ingress round long detours and missed `clk` setup by 554.4 ps; the ECO
+layout now global-routes the block from scratch and checks setup on that
+route before detailed routing (`163edf8`), and its second layout (run A2)
+read +31.0 ps there. ECO B has not been laid out on F12. ECO A's prefix
+lookups hold a lane for 129 cycles against 128 (row `eco_a_prefix_hold`).
+No release is declared. `signoff/pending` lists the open items.
 
 How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
 [runs/f8_eco_full_route.rst](runs/f8_eco_full_route.rst),
@@ -199,21 +204,26 @@ four-state reset check with its bad case.
 
 The full list is in `signoff/pending`. From run F12 and this checkout:
 
-- **ECO revisions.** Neither ECO is laid out on the signed-off base yet;
-  the layout of ECO A on F12's final database was running when this was
-  committed. `eco/apply.tcl` routes a revision again in full from updated
-  guides, as the base's ECO stage does, because the changed-net route
-  stopped on DRT-1231 in F5 and F7. It now moves each new flop to the leaf
-  driver that clocks it: a scratch application of ECO A to the tree
-  database had left the lanes' new `next_cmd` bits 88 to 185 um from
-  their leaves and their scan neighbours. It also prints, for each new
-  flop, the register that now takes its scan input from it. That
-  register's logic changes in scan mode only, and a scratch run of
-  `frozen` with `logic` kept named those registers with the ones whose
-  function the ECO changes, so each revision's `[frozen]` except list can
-  only be finished from its own layout's log. `make signoff` includes both
-  revisions' layouts, sign-off runs, views and scan shift simulations,
-  which have not run. No release is declared.
+- **ECO revisions.** ECO A's second layout (run A2) was in its detailed
+  route when this was committed; ECO B has no layout on F12. Each layout
+  routes every wire again (about 100 minutes at up to 41.4 GB of the
+  machine's 47), so the two can't run side by side, nor beside a sign-off.
+  `eco/apply.tcl` moves each new flop to the leaf driver that clocks it
+  and prints, for each new flop, the register that now takes its scan
+  input from it. That register's logic changes in scan mode only, and
+  `frozen` with `logic` kept names it with the registers whose function
+  the ECO changes, so a revision's `[frozen]` except list is finished from
+  its own layout's log: ECO A's names A2's followers, and ECO B's keeps
+  `logic` out until its layout has run. `make signoff` includes both
+  revisions' layouts, sign-off runs, views and scan shift simulations.
+  No release is declared.
+- **Release run.** `make signoff` from an empty build folder takes longer
+  than a session: about 5.5 hours to the base's GDS (F11 and F12 stage
+  times), then two ECO layouts of about 2.5 hours each, which the
+  machine's memory allows only one after the other, and three sign-offs
+  of about 40 minutes. It has not run on this flow; the stages redo
+  themselves by content, so a run that stops goes on from its last
+  finished stage with the same build folder.
 - ECO A holds a lane for up to 129 cycles in a prefix lookup (row
   `eco_a_prefix_hold`).
 - ECO equivalence. Each revision's `equiv` proves its layout against the
