@@ -145,10 +145,6 @@ module = "clock_gate"
 reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
 
 [[mutants.keep]]
-module = "sync_cell"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
-
-[[mutants.keep]]
 module = "reset_sync"
 reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
 

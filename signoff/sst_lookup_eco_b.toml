@@ -136,10 +136,6 @@ module = "clock_gate"
 reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
-module = "sync_cell"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
-
-[[mutants.keep]]
 module = "reset_sync"
 reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
 

@@ -47,8 +47,16 @@ the signed-off base yet. ECO A's first layout on F12 (run A1,
 incremental global route that sent the patch's nets by the command
 ingress round long detours and missed `clk` setup by 554.4 ps; the ECO
 layout now global-routes the block from scratch and checks setup on that
-route before detailed routing (`163edf8`), and its second layout (run A2)
-read +31.0 ps there. ECO B has not been laid out on F12. ECO A's prefix
+route before detailed routing (`163edf8`). Its second layout (run A2,
+[runs/a2_eco_a_layout.rst](runs/a2_eco_a_layout.rst)) read +31.0 ps there
+and routed in 63 minutes, and its sign-off passes 26 checks, `frozen`
+with `logic` kept, `equiv` and `rtl` among them, and fails on setup
+(-8.8 ps at SS on a lane 0 RAM path of the base), hold (-2.7 ps at FF on
+one `u_dma_pipe` scan path), 10 slew pins at SS, and a mutants
+configuration entry since removed (rows `sst_lookup_eco_a:slack` and
+`sst_lookup_eco_a:electrical`). Routing every net again moves the base's
+nets too, and the revision's flow has no repair on its extracted wires
+after that route. ECO B has not been laid out on F12. ECO A's prefix
 lookups hold a lane for 129 cycles against 128 (row `eco_a_prefix_hold`).
 No release is declared. `signoff/pending` lists the open items.
 
@@ -113,30 +121,30 @@ core.
 The base column is from run F12's sign-off (F11's databases with the
 sizing stage, `make signoff-full` with the flow of `7f5e0fa`,
 [runs/f12_signoff.txt](runs/f12_signoff.txt)) unless a row names another
-run; F12's timing, power and IR figures equal F11's. The ECO revisions are not yet laid out on a routed base.
+run; F12's timing, power and IR figures equal F11's. The ECO A column is from run A2's sign-off (`make eco-a-signoff`, `SIGNOFF FAIL` on slack, electrical and a mutants configuration entry, [runs/a2_signoff.txt](runs/a2_signoff.txt)); ECO B is not laid out on F12.
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +14.7 ps at SS, +185.6 at TT, +274.7 at FF (F9: +13.1 at SS; F4: -70.5 ps on 38 endpoints) | not laid out on a routed base | not laid out on a routed base | met |
-| through-bus clock 1.0 GHz, 30 ps | setup +238.1 ps (final stage, extracted) | not laid out on a routed base | not laid out on a routed base | met |
-| fabric clock 400 MHz, 75 ps | setup +588.0 ps (final stage, extracted) | not laid out on a routed base | not laid out on a routed base | met |
-| hold, 8 ps, at SS, TT and FF | +29.2 / +19.6 / +5.8 ps in func and in shift (F9: +6.9 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,494 hold buffers (4,492 at the tree, 2,002 in the ECO stage), 6.5% of the cells | not laid out on a routed base | not laid out on a routed base | met |
-| port registers within 5% of the period of the mean clock arrival | `clk` 42.2 ps at SS (limit 58.8), `dma_clk` 27.2 ps (limit 50), `hclk` 5.4 ps (F4: `clk` 63.8 ps) | not laid out on a routed base | not laid out on a routed base | met |
-| clock-pin slew 60 ps at TT | 33.7 ps at worst | not laid out on a routed base | not laid out on a routed base | met |
-| slew and capacitance limits | no pin over at any corner: worst slew 309.1 ps at SS (limit 320), 291.2 at TT, 297.9 at FF (F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 18.4 fF worst at SS (limit 23.0) | not laid out on a routed base | not laid out on a routed base | met (sixth attempt, F12) |
-| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,402 standard cells in the final database | +273 cells on F4's tree database (run E4), limit 300 | +92 cells (run E4), limit 300 | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +14.7 ps at SS, +185.6 at TT, +274.7 at FF (F9: +13.1 at SS; F4: -70.5 ps on 38 endpoints) | A2: setup -8.8 ps at SS on 5 endpoints (a lane 0 RAM path of the base), +200.8 at TT, +288.6 at FF; A1: -554.4 ps; loop +266.2 ps at SS | not laid out on a routed base | met |
+| through-bus clock 1.0 GHz, 30 ps | setup +238.1 ps (final stage, extracted) | A2: +251.3 ps (final stage, extracted) | not laid out on a routed base | met |
+| fabric clock 400 MHz, 75 ps | setup +588.0 ps (final stage, extracted) | A2: +588.8 ps (final stage, extracted) | not laid out on a routed base | met |
+| hold, 8 ps, at SS, TT and FF | +29.2 / +19.6 / +5.8 ps in func and in shift (F9: +6.9 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,494 hold buffers (4,492 at the tree, 2,002 in the ECO stage), 6.5% of the cells | A2: +28.0 / +7.5 / -2.7 ps (one `u_dma_pipe` scan path at FF, both modes) | not laid out on a routed base | met |
+| port registers within 5% of the period of the mean clock arrival | `clk` 42.2 ps at SS (limit 58.8), `dma_clk` 27.2 ps (limit 50), `hclk` 5.4 ps (F4: `clk` 63.8 ps) | A2: `clk` 48.4 ps, `dma_clk` 32.9 ps, `hclk` 5.7 ps at SS | not laid out on a routed base | met |
+| clock-pin slew 60 ps at TT | 33.7 ps at worst | A2: 33.3 ps | not laid out on a routed base | met |
+| slew and capacitance limits | no pin over at any corner: worst slew 309.1 ps at SS (limit 320), 291.2 at TT, 297.9 at FF (F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 18.4 fF worst at SS (limit 23.0) | A2: 10 slew pins over 320 ps at SS (worst 377.8 ps), none at TT or FF; capacitance within (21.3 fF worst) | not laid out on a routed base | met (sixth attempt, F12) |
+| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,402 standard cells in the final database | A2: +256 cells added (limit 300), 73 removed, 98 resized, 14 moved (limit 1,500); 100,585 standard cells | +92 cells (run E4), limit 300 | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench, `make eco-a-bench`) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
 | a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | 129 cycles in prefix lookups, 126 in full ones (row `eco_a_prefix_hold`, open) | bench passes (`make eco-b-bench`); its lane-hold figure was not recorded | met in simulation |
-| SLVT at most 25% of cells | 11.7% in F12's final database | not laid out on a routed base | not laid out on a routed base | met |
-| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (40,634 um2 of cells and macros) | not laid out on a routed base | not laid out on a routed base | met |
-| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's 12 passes; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | not laid out on a routed base | not laid out on a routed base | met |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | not laid out on a routed base | not laid out on a routed base | met |
-| power at the workload | 139.0 mW at TT (bench workload) | not laid out on a routed base | not laid out on a routed base | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | chains of the base with new flops joined; shift simulation passed on the tree database (E4) | as ECO A | met in simulation |
+| SLVT at most 25% of cells | 11.7% in F12's final database | A2: 11.8% | not laid out on a routed base | met |
+| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (40,634 um2 of cells and macros) | A2: outline and pins unchanged (`frozen` passes) | not laid out on a routed base | met |
+| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's 12 passes; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | A2: 0 router violations after 13 passes from a fresh global route; routing, DRC and LVS pass | not laid out on a routed base | met |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | A2: 2.17% VDD, 2.16% VSS | not laid out on a routed base | met |
+| power at the workload | 139.0 mW at TT (bench workload) | A2: 139.0 mW at TT | not laid out on a routed base | reported |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | A2: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A2's final netlist | as ECO A | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | not run on the revision | not run on the revision | met in simulation |
-| coverage 90% of lines and branches | 100% of lines and branches | not run on the revision (CI runs lock, design and bench) | not run on the revision (CI runs lock, design and bench) | met |
-| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | not run on the revision | not run on the revision | met |
+| coverage 90% of lines and branches | 100% of lines and branches | A2: coverage passes in the full sign-off | not run on the revision (CI runs lock, design and bench) | met |
+| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A2: the check failed on a configuration entry (`sync_cell`, no instance), since removed | not run on the revision | met |
 
 ## Tools
 
@@ -204,8 +212,11 @@ four-state reset check with its bad case.
 
 The full list is in `signoff/pending`. From run F12 and this checkout:
 
-- **ECO revisions.** ECO A's second layout (run A2) was in its detailed
-  route when this was committed; ECO B has no layout on F12. Each layout
+- **ECO revisions.** ECO A's layout (run A2) misses setup, hold and slew
+  by small amounts after its full reroute; a repair stage on the
+  revision's extracted wires (flavour swaps for setup, delay cells with a
+  changed-net route for hold, the slew and sizing stages) is the next
+  change. ECO B has no layout on F12. Each layout
   routes every wire again (about 100 minutes at up to 41.4 GB of the
   machine's 47), so the two can't run side by side, nor beside a sign-off.
   `eco/apply.tcl` moves each new flop to the leaf driver that clocks it

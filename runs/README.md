@@ -73,6 +73,8 @@ netlist; area is standard cells and macros after the stage.
 | F12 | sizing stage of `5f19807` on F11's `12_slew_vt.odb` | sizing stage, final stage | +14.7 (extracted) | 0 | +5.8 ps clk at FF | | 21 markers after the changed-net route's first pass, 0 after the second, no DRT-1231 stop | 2 cells resized (BUFx2 to BUFx4, AND2x2 to AND2x4), 100,402 standard cells | 40,634 (52%) | [f12_slew_size.rst](f12_slew_size.rst) |
 | F12 | `7f5e0fa`, `make signoff-full` | full sign-off | +14.7 at SS; met at every corner | 0 | passes in both modes at every corner (+5.8 ps at FF) | | routing, DRC, LVS pass | 73,448 logic cells | | first run failed only on the stale pending row of the slew class (no slew pin over, worst 309.1 ps at SS); with the row removed SIGNOFF PASS, 28 checks; [f12_signoff.txt](f12_signoff.txt), [f12_layout.png](f12_layout.png), `signoff.csv` |
 | A1 | `d936546`, `make eco-a-layout` on F12 | ECO A, ECO stage (full reroute from an incremental global route), slew and sizing stages; stopped | -554.4 (extracted) | -51.2 | +7.1 ps clk at FF | congestion (GRT-0115) | 0 router violations after 17 passes | 253 cells added, 13 flops | | new nets by the command ingress routed round detours of the global route; [a1_eco_a_layout.rst](a1_eco_a_layout.rst) |
+| A2 | `163edf8`, `make eco-a-layout` on F12 | ECO A, ECO stage (fresh global route, full reroute), slew, sizing and final stages, GDS | +31.0 on the global route, -8.8 extracted | -0.0195 | -2.7 ps `dma_clk` at FF (1 endpoint) | congestion (GRT-0115) | 0 router violations after 13 passes (63 minutes) | 256 cells added, 14 moved | | [a2_eco_a_layout.rst](a2_eco_a_layout.rst), [a2_layout.png](a2_layout.png) |
+| A2 | `9f72539` configuration, `make eco-a-signoff` | ECO A full sign-off | -8.8 at SS | -0.0195 | -2.7 ps at FF, both modes | | routing, DRC, LVS pass | | | SIGNOFF FAIL: 26 pass; slack, electrical (10 slew pins at SS) and mutants (a `sync_cell` keep entry with no instance) fail; frozen with `logic` passes; [a2_signoff.txt](a2_signoff.txt) |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
