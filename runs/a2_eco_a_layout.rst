@@ -122,7 +122,11 @@ Sign-off
      - pass
 
 The ``sync_cell`` entry was removed from both revisions'
-configurations after this run. Own scripts on A2's final database:
+configurations after this run, and ``signoff run
+signoff/sst_lookup_eco_a.toml --only mutants -j 12`` (its own ``--out``)
+then passed: 26 of 30 mutants caught (3 more proved equivalent), 86.7%
+against 85%, and 17 of 20 in control logic, 85% against 70%, with the
+draw on the units that the patch changes. Own scripts on A2's final database:
 ``make eco-a-scan-shift`` shifted all 16 chains (14,611 flops, the 13 new
 ones among them) with no mismatch, and ``make views-eco-a`` wrote every
 view and read it back.

@@ -53,10 +53,10 @@ and routed in 63 minutes, and its sign-off passes 26 checks, `frozen`
 with `logic` kept, `equiv` and `rtl` among them, and fails on setup
 (-8.8 ps at SS on a lane 0 RAM path of the base), hold (-2.7 ps at FF on
 one `u_dma_pipe` scan path), 10 slew pins at SS, and a mutants
-configuration entry since removed (rows `sst_lookup_eco_a:slack` and
-`sst_lookup_eco_a:electrical`). Routing every net again moves the base's
+configuration entry, since removed, after which `--only mutants` passes
+(rows `sst_lookup_eco_a:slack` and `sst_lookup_eco_a:electrical`). Routing every net again moves the base's
 nets too, and the revision's flow has no repair on its extracted wires
-after that route. ECO B has not been laid out on F12. ECO A's prefix
+after that route. ECO B's first layout on F12 read -37.2 ps of clk setup on its global route, within the -50 ps floor, and was in its detailed route when this was committed. ECO A's prefix
 lookups hold a lane for 129 cycles against 128 (row `eco_a_prefix_hold`).
 No release is declared. `signoff/pending` lists the open items.
 
@@ -144,7 +144,7 @@ run; F12's timing, power and IR figures equal F11's. The ECO A column is from ru
 | scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | A2: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A2's final netlist | as ECO A | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | not run on the revision | not run on the revision | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | A2: coverage passes in the full sign-off | not run on the revision (CI runs lock, design and bench) | met |
-| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A2: the check failed on a configuration entry (`sync_cell`, no instance), since removed | not run on the revision | met |
+| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A2: the full sign-off failed on a configuration entry (`sync_cell`, no instance); with it removed, `--only mutants` passes: 26 of 30 (86.7%), 17 of 20 in control logic | not run on the revision | met |
 
 ## Tools
 
@@ -216,7 +216,9 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
   by small amounts after its full reroute; a repair stage on the
   revision's extracted wires (flavour swaps for setup, delay cells with a
   changed-net route for hold, the slew and sizing stages) is the next
-  change. ECO B has no layout on F12. Each layout
+  change. ECO B's first layout on F12 had reached its detailed route
+  (-37.2 ps on the global route), and its `[frozen]` table now keeps
+  `logic`, with the scan followers that layout's log named. Each layout
   routes every wire again (about 100 minutes at up to 41.4 GB of the
   machine's 47), so the two can't run side by side, nor beside a sign-off.
   `eco/apply.tcl` moves each new flop to the leaf driver that clocks it
@@ -224,8 +226,8 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
   input from it. That register's logic changes in scan mode only, and
   `frozen` with `logic` kept names it with the registers whose function
   the ECO changes, so a revision's `[frozen]` except list is finished from
-  its own layout's log: ECO A's names A2's followers, and ECO B's keeps
-  `logic` out until its layout has run. `make signoff` includes both
+  its own layout's log: ECO A's names A2's followers, and ECO B's those
+  of its first layout on F12. `make signoff` includes both
   revisions' layouts, sign-off runs, views and scan shift simulations.
   No release is declared.
 - **Release run.** `make signoff` from an empty build folder takes longer
