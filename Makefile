@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: views views-eco-a views-eco-b views-check-bad-spef unit-sizes eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt_repair_second grt route extract eco eco_vt eco_rc slew_vt slew_size final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE eco-a-synth eco-b-synth eco-a-patch eco-b-patch eco-a-layout eco-b-layout eco-a-scan-shift eco-b-scan-shift eco-a-signoff eco-b-signoff
+.PHONY: views views-eco-a views-eco-b views-check-bad-spef unit-sizes eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt_repair_second grt route extract eco eco_vt eco_rc slew_vt slew_size final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE eco-a-synth eco-b-synth eco-a-patch eco-b-patch eco-a-layout eco-b-layout eco-a-scan-shift eco-b-scan-shift eco-a-signoff eco-b-signoff eco-a-reset-x eco-b-reset-x
 all: gds
 
 # HASH STAMPS
@@ -214,6 +214,10 @@ eco-$(1)-tree:
 
 eco-$(1)-bench: eco-$(1)-tree
 	signoff run signoff/sst_lookup_eco_$(1).toml --only lock,design,bench --out build/signoff-ci/eco_$(1)
+
+# The four-state reset check on the revision's RTL, with the base's bench: the revisions change no port.
+eco-$(1)-reset-x: eco-$(1)-tree
+	tests/reset_x/run.sh build/eco_$(1)/reset_x build/eco_$(1)
 endef
 
 $(eval $(call eco_revision,a))
@@ -364,6 +368,24 @@ eco_flatten = taskset -c $(CPUS) yosys -q -l $(3) -p "$(foreach lib,$(ECO_LIBERT
   read_verilog $(1); hierarchy -top sst_lookup; setattr -mod -unset keep_hierarchy; flatten -separator /; \
   write_json $(2)" > /dev/null
 
+# Each stage after the patch is redone when its script, the project's common files or its input files change in
+# content: extraction of the ECO route, the slew stage's flavour swaps, the repair stage (eco/repair.tcl: setup by
+# flavour swaps, hold by delay cells, slew on register-driven nets by buffers, and a route of the changed nets),
+# extraction of the repaired database, the sizing stage, and the final stage with fill.
+# eco_stage(revision, stage, script, output, input files, environment)
+define eco_stage
+$$(ECO_FLOW_$(1))/stamps/$(2).sha: FORCE $(5)
+	@{ sha256sum $(3) $(COMMON) flow/late_stages.tcl flow/late_settings.tcl $(5); echo '$(SETTINGS) | $(6)'; } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco-$(1) $(2): inputs changed"; fi
+$$(ECO_RESULTS_$(1))/$(4): $$(ECO_FLOW_$(1))/stamps/$(2).sha
+	@date +%s > $$(ECO_LOGS_$(1))/$(2).start
+	$(if $(6),export $(6);) $$(ECO_OPENROAD_$(1)) $(abspath $(3)) > $$(ECO_LOGS_$(1))/$(basename $(4)).log 2>&1 \
+	  || { rm -f $$@; tail -20 $$(ECO_LOGS_$(1))/$(basename $(4)).log; exit 1; }
+	@grep -h "^SLEW\|^SIZE\|^REPAIR\|^VT\|^TIMING\|^CELLS" $$(ECO_LOGS_$(1))/$(basename $(4)).log || true
+	@echo "STAGE eco-$(1) $(2) seconds $$$$(( $$$$(date +%s) - $$$$(cat $$(ECO_LOGS_$(1))/$(2).start) ))"
+endef
+
 define eco_layout
 ECO_RESULTS_$(1) := build/eco_$(1)/flow/results
 ECO_LOGS_$(1) := $(abspath build/eco_$(1)/flow/logs)
@@ -393,18 +415,6 @@ $$(ECO_RESULTS_$(1))/12_eco.odb: $$(ECO_FLOW_$(1))/stamps/patch.sha
 	  || { tail -20 $$(ECO_LOGS_$(1))/12_eco.log; exit 1; }
 	@grep -h "^ECO\|^TIMING\|^CELLS" $$(ECO_LOGS_$(1))/12_eco.log
 
-$$(ECO_RESULTS_$(1))/final.odb: $$(ECO_RESULTS_$(1))/12_eco.odb
-	$$(ECO_OPENROAD_$(1)) $(abspath flow/route_eco_rc.tcl) > $$(ECO_LOGS_$(1))/12_eco_rc.log 2>&1 \
-	  || { rm -f $$@; tail -20 $$(ECO_LOGS_$(1))/12_eco_rc.log; exit 1; }
-	$$(ECO_OPENROAD_$(1)) $(abspath flow/route_slew_vt.tcl) > $$(ECO_LOGS_$(1))/12_slew_vt.log 2>&1 \
-	  || { rm -f $$@; tail -20 $$(ECO_LOGS_$(1))/12_slew_vt.log; exit 1; }
-	@grep -h "^SLEW" $$(ECO_LOGS_$(1))/12_slew_vt.log
-	$$(ECO_OPENROAD_$(1)) $(abspath flow/route_slew_size.tcl) > $$(ECO_LOGS_$(1))/12_slew_size.log 2>&1 \
-	  || { rm -f $$@; tail -20 $$(ECO_LOGS_$(1))/12_slew_size.log; exit 1; }
-	@grep -h "^SIZE" $$(ECO_LOGS_$(1))/12_slew_size.log
-	$$(ECO_OPENROAD_$(1)) $(abspath flow/final.tcl) > $$(ECO_LOGS_$(1))/final.log 2>&1 \
-	  || { rm -f $$@; tail -20 $$(ECO_LOGS_$(1))/final.log; exit 1; }
-
 # The stream-out runs in the revision's own ORFS folder, as the base's gds rule does in its own.
 $$(ECO_RESULTS_$(1))/final.gds: $$(ECO_RESULTS_$(1))/final.odb
 	mkdir -p $$(ECO_ORFS_$(1))/results/asap7/sst_lookup/base
@@ -428,6 +438,21 @@ endef
 
 $(eval $(call eco_layout,a))
 $(eval $(call eco_layout,b))
+
+# The stages after the patch, for each revision.
+define eco_stages
+$(call eco_stage,$(1),eco_rc,flow/route_eco_rc.tcl,12_eco_rc.spef,build/eco_$(1)/flow/results/12_eco.odb,)
+$(call eco_stage,$(1),slew_vt,flow/route_slew_vt.tcl,12_slew_vt.odb,build/eco_$(1)/flow/results/12_eco.odb build/eco_$(1)/flow/results/12_eco_rc.spef \
+  flow/vt_procs.tcl flow/slew_procs.tcl flow/slew_hold_procs.tcl,)
+$(call eco_stage,$(1),repair,eco/repair.tcl,12_repair.odb,build/eco_$(1)/flow/results/12_slew_vt.odb build/eco_$(1)/flow/results/12_eco_rc.spef flow/vt_procs.tcl \
+  flow/slew_procs.tcl,)
+$(call eco_stage,$(1),repair_rc,flow/route_eco_rc.tcl,12_repair_rc.spef,build/eco_$(1)/flow/results/12_repair.odb,RC_FROM=12_repair.odb RC_SPEF=12_repair_rc.spef)
+$(call eco_stage,$(1),slew_size,flow/route_slew_size.tcl,12_slew_size.odb,build/eco_$(1)/flow/results/12_repair.odb build/eco_$(1)/flow/results/12_repair_rc.spef \
+  flow/slew_procs.tcl flow/slew_hold_procs.tcl,SIZE_FROM=12_repair.odb SIZE_SPEF=12_repair_rc.spef)
+$(call eco_stage,$(1),final,flow/final.tcl,final.odb,build/eco_$(1)/flow/results/12_slew_size.odb,FINAL_FROM=12_slew_size.odb)
+endef
+
+$(foreach revision,a b,$(eval $(call eco_stages,$(revision))))
 
 # POWER SOURCES
 # signoff/power_sources.toml is generated from the power grid and committed. The check target fails when the
@@ -464,7 +489,7 @@ signoff-full: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 signoff: views views-check-bad-spef signoff-full power-sources-check floorplan-check-final scan-shift scan-shift-bad reset-x reset-x-bad bench-lanes \
-  eco-a-signoff eco-b-signoff views-eco-a views-eco-b eco-a-scan-shift eco-b-scan-shift
+  eco-a-signoff eco-b-signoff views-eco-a views-eco-b eco-a-scan-shift eco-b-scan-shift eco-a-reset-x eco-b-reset-x
 
 ci: signoff-bench eco-a-bench eco-b-bench reset-x reset-x-bad floorplan-check-bad floorplan-check-bad-slvt floorplan-check-bad-die floorplan-check signoff-early
 

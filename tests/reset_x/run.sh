@@ -4,12 +4,13 @@ out=$1
 root=${2:-.}
 mkdir -p "$out"
 
-files=$(python3 -c "import json,sys; print(' '.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$root")
+# A revision's design.json (eco/tree_paths.py) names its files from the project's root already.
+files=$(python3 -c "import json,sys; r = sys.argv[1]; print(' '.join(f if f.startswith(r + '/') else r + '/' + f for f in json.load(open(r + '/design.json'))['files']))" "$root")
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The kit's sequential models give the clock gate; the macros use the project's own models.
 iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb \
-  $files "$root"/models/*.sv "$cells" "$root/tests/reset_x/reset_x_tb.sv" > "$out/compile.log" 2>&1 || {
+  $files "$root"/models/*.sv "$cells" "$(dirname "$0")/reset_x_tb.sv" > "$out/compile.log" 2>&1 || {
   cat "$out/compile.log"
   echo "RESET_X FAIL: compile"
   exit 1

@@ -142,7 +142,7 @@ run; F12's timing, power and IR figures equal F11's. The ECO A column is from ru
 | static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | A2: 2.17% VDD, 2.16% VSS | not laid out on a routed base | met |
 | power at the workload | 139.0 mW at TT (bench workload) | A2: 139.0 mW at TT | not laid out on a routed base | reported |
 | scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | A2: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A2's final netlist | as ECO A | met in simulation |
-| no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | not run on the revision | not run on the revision | met in simulation |
+| no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | passes on the revision's RTL (`make eco-a-reset-x`, 2,512 samples) | passes on the revision's RTL (`make eco-b-reset-x`, 2,512 samples) | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | A2: coverage passes in the full sign-off | not run on the revision (CI runs lock, design and bench) | met |
 | mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A2: the full sign-off failed on a configuration entry (`sync_cell`, no instance); with it removed, `--only mutants` passes: 26 of 30 (86.7%), 17 of 20 in control logic | not run on the revision | met |
 
@@ -181,8 +181,9 @@ The project needs the machine's installed tools and no others:
 | `make eco-a-bench`, `make eco-b-bench` | the revision's copy, then `signoff run` with its configuration `--only lock,design,bench` |
 | `make eco-a-synth`, `make eco-b-synth` | the revision's copy synthesised with the base's ORFS settings to `build/eco_NAME/flow/results/1_synth.v` |
 | `make eco-a-patch`, `make eco-b-patch` | the functional patch between the base's synthesis and the revision's (`eco/patch.py`), with `1_synth_patched.v`, the base's synthesis with the patch in it, which the revision's sign-off reads as its synthesised netlist, then the patch applied to the base database by `eco/apply.tcl`: new cells placed and legalised with the base locked, new flops on their own clock gate's nearest leaf and in the nearest chain (`scan_chains_leaf.txt` of the revision), repair of the patch's own nets and a full reroute from updated guides, to `12_eco.odb` |
-| `make eco-a-layout`, `make eco-b-layout` | the patch, then the base's final stage and GDS rule on the revision, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
+| `make eco-a-layout`, `make eco-b-layout` | the patch, then, each stamped by content: extraction of the revision's route, the slew stage, the repair stage (`eco/repair.tcl`: setup by flavour swaps, hold by one RVT buffer ahead of each endpoint under 4 ps at FF, slew on register-driven nets by buffers, and a route of the changed nets), extraction again, the sizing stage on that extraction, the final stage and the GDS, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
 | `make eco-a-scan-shift`, `make eco-b-scan-shift`, `make eco-a-signoff`, `make eco-b-signoff` | the scan shift simulation through the revision's chains on its final netlist, and the revision's whole `signoff` run with `--record` |
+| `make eco-a-reset-x`, `make eco-b-reset-x` | the four-state reset check (`tests/reset_x`) on the revision's RTL copy; the revisions change no port, so the base's bench serves |
 
 `build/` may be a link to a cache folder. Every stage redoes itself when the
 content of its inputs changes. `make -k signoff` goes on to the own scripts
