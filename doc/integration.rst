@@ -11,7 +11,10 @@ time the block. The ports and their behaviour are specified in
 
 Figures name the run that made them. Run F12 is the base revision's
 closing run, signed off by ``make signoff-full`` (``SIGNOFF PASS``, see
-the README). The ECO revisions have no sign-off yet.
+the README). ECO A's run A3 is signed off too (``make eco-a-signoff``,
+``SIGNOFF PASS``); its figures at the ports equal the base's within a few
+picoseconds (port windows at SS: ``clk`` 48.4 ps against the base's 42.2,
+``dma_clk`` 32.8 against 27.2). ECO B has no sign-off yet.
 
 Clocks
 ------

@@ -7,11 +7,14 @@
 # stage passes over registers. This stage repairs the three classes on the slew stage's database and the ECO
 # route's extraction, with as few new cells as possible, since the revision may add 300 cells in all:
 # - setup by flavour swaps along the missing paths (vt_procs.tcl), which move no cell and no wire;
+# - slew: a net with a pin over 95% of the limit gets a buffer beside its driver where a register drives it, and
+#   a driver of twice the drive otherwise, as the base's sizing stage gives (route_slew_size.tcl);
 # - hold by one RVT buffer ahead of each endpoint below the hold target at FF, where the endpoint's setup slack
-#   at SS can give the buffer's delay;
-# - slew on nets driven by a register, by buffers from repair_design on those nets alone (slew_procs.tcl).
-# Only the new cells may move in legalisation, and only the nets on new cells lose their wires and are routed
-# again. The sizing stage that follows reads this stage's own extraction.
+#   at SS can give the buffer's delay.
+# Only the new and resized cells may move in legalisation, and only their nets lose their wires and are routed
+# again. The router's passes can move neighbouring wires too, so the stage runs a second time on the extraction of
+# its first route (REPAIR_FROM, REPAIR_SPEF and REPAIR_TO name the databases), and the final stage reads the
+# second pass's database.
 set timing_corners {slow fast}
 set clock_tree_built 1
 set eco_dir [file dirname [file normalize [info script]]]
@@ -19,8 +22,10 @@ source [file join [file dirname $eco_dir] flow common.tcl]
 source [file join [file dirname $eco_dir] flow late_stages.tcl]
 source [file join [file dirname $eco_dir] flow vt_procs.tcl]
 source [file join [file dirname $eco_dir] flow slew_procs.tcl]
+source [file join [file dirname $eco_dir] flow slew_hold_procs.tcl]
 set repair_from [expr {[info exists ::env(REPAIR_FROM)] ? $::env(REPAIR_FROM) : "12_slew_vt.odb"}]
 set repair_spef [expr {[info exists ::env(REPAIR_SPEF)] ? $::env(REPAIR_SPEF) : "12_eco_rc.spef"}]
+set repair_to [expr {[info exists ::env(REPAIR_TO)] ? $::env(REPAIR_TO) : "12_repair.odb"}]
 set repair_setup_margin 10.0         ;# ps at SS, as the base's threshold-voltage stage (late_settings.tcl)
 set repair_hold_target 4.0           ;# ps at FF; run A2's flow and sign-off read the same -2.7 ps there
 set repair_hold_setup_floor 40.0     ;# ps at SS that an endpoint must keep to take a hold buffer
@@ -28,6 +33,8 @@ set repair_hold_master BUFx2_ASAP7_75t_R
 set repair_hold_cap 20               ;# hold buffers at most, of the revision's 300 new cells
 set repair_slew_pick 304.0           ;# ps at SS, 95% of the 320 ps limit, as the sizing stage's pick
 set repair_slvt_limit 25.0           ;# percent of the cells, the specification's limit
+set repair_slew_master BUFx4_ASAP7_75t_SL
+set repair_scan_guard 40.0           ;# ps of hold at FF under which a buffered net's scan input gets a delay cell
 
 open_stage $repair_from
 set reports_dir [file join [file dirname $results_dir] reports]
@@ -46,16 +53,147 @@ report_vt_share
 set setup_swaps [speed_up_setup $repair_setup_margin 8 $repair_slvt_limit]
 puts "REPAIR setup_swaps $setup_swaps"
 
-# Every later change adds a cell, so the snapshot is taken after the swaps and the swapped cells keep their wires.
+# The later changes add or resize cells, so the snapshot is taken after the swaps, and the swapped cells keep their
+# wires.
 set placement_before [placement_snapshot]
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
 set_global_routing_layer_adjustment M6 $over_macro_adjustment
 global_route -start_incremental
 
+# SLEW
+# The case analysis on scan_mode is lifted while the nets are picked, so that scan links are judged too.
+unset_case_analysis [get_ports scan_mode]
+set register_nets {}
+set size_drivers [dict create]
+foreach net [slew_nets_over $repair_slew_pick 320] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    error "slew: net [$net getName] has no driver"
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
+    lappend register_nets $net
+    puts "REPAIR slew net [$net getName] driver [$inst getName] $master, buffer"
+  } else {
+    dict set size_drivers [$inst getName] $inst
+  }
+}
+
+# A register's net: the buffer beside the register drives the long wire, so the register sees a short one and the
+# far loads a sharp edge, which comes earlier too. Run A3's first repair stage gave four such nets (three on clk) a
+# buffer and no more, and clk hold at FF then read -6.8 ps on one endpoint on the extraction after its route, where
+# it had read +5.0 ps or more before; the changed nets were only those of the new buffers. Each scan input on such
+# a net whose hold at FF stood under the guard before gets a delay cell ahead of it; scan paths have some 800 ps
+# of setup to give.
+proc endpoint_hold_slack {pin} {
+  set worst inf
+  foreach path [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc buffer_at {master pin prefix} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set place [$inst getLocation]
+  insert_buffer -buffer_cell $master -load_pins $pin \
+    -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
+    -buffer_name $prefix -net_name ${prefix}_net
+}
+
+set slew_buffers 0
+set scan_guards 0
+foreach net $register_nets {
+  set guarded {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      set name [[$iterm getInst] getName]/SI
+      set slack [endpoint_hold_slack [get_pins $name]]
+      if {$slack < $repair_scan_guard} {
+        lappend guarded [list $name $slack]
+      }
+    }
+  }
+  set driver [[net_driver $net] getInst]
+  set place [$driver getLocation]
+  insert_buffer -net [$net getName] -buffer_cell $repair_slew_master \
+    -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  incr slew_buffers
+  puts "REPAIR slew buffer on [$net getName] beside [$driver getName]"
+  foreach item $guarded {
+    lassign $item name slack
+    buffer_at $repair_hold_master [get_pins $name] eco_scan_guard
+    incr scan_guards
+    puts [format "REPAIR scan_guard %s hold %.1f ps before" $name $slack]
+  }
+}
+
+# Any other driver takes the smallest master of its function and flavour with at least twice its drive. A resize
+# is undone where the worst hold path through the cell at FF then ends below both its slack before and the ECO hold
+# margin.
+proc stronger_drive {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base drive fast vt]} {
+    return NULL
+  }
+  for {set candidate_drive [expr {2 * $drive}]} {$candidate_drive <= 4 * $drive} {incr candidate_drive} {
+    foreach suffix {"" f} {
+      set name ${base}x${candidate_drive}${suffix}_ASAP7_75t_$vt
+      set candidate [[ord::get_db] findMaster $name]
+      if {$candidate eq "NULL" || ![llength [get_lib_cells -quiet */$name]]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        return $candidate
+      }
+    }
+  }
+  return NULL
+}
+
+set resized 0
+dict for {name inst} $size_drivers {
+  set old [$inst getMaster]
+  if {[$old getType] ne "CORE" || [regexp {^(ICG|TAPCELL|FILLER|DECAP|TIE)} [$old getName]]} {
+    puts "REPAIR slew driver $name [$old getName] is not sized"
+    continue
+  }
+  set new [stronger_drive $old]
+  if {$new eq "NULL"} {
+    puts "REPAIR slew driver $name [$old getName] has no stronger master"
+    continue
+  }
+  set before [hold_through $inst]
+  $inst swapMaster $new
+  set after [hold_through $inst]
+  if {$after < $before && $after < $eco_hold_margin} {
+    $inst swapMaster $old
+    puts [format "REPAIR slew driver %s %s undone, hold %.1f to %.1f ps" $name [$new getName] $before $after]
+  } else {
+    incr resized
+    puts [format "REPAIR slew driver %s %s to %s, hold %.1f to %.1f ps" $name [$old getName] [$new getName] \
+      $before $after]
+  }
+}
+set slew_nets [expr {[llength $register_nets] + [dict size $size_drivers]}]
+puts "REPAIR slew_nets $slew_nets buffers $slew_buffers scan_guards $scan_guards resized $resized"
+read_port_budgets
+report_setup_by_clock
+report_hold_by_clock
+
 # HOLD BY DELAY CELLS
-# Each round reads the endpoints below the target at FF once, then puts one buffer at each, beside the endpoint's
-# cell, the worst first. An endpoint takes at most two buffers, and a port or an endpoint without the setup slack
-# takes none; past the cap the endpoints are named in the log and left.
+# The nets that the slew repair changed keep their extracted wires or have none, so this is an estimate for
+# them; the scan guards above cover the case that is known to fail. Each round reads the endpoints below the target
+# at FF once, then puts one buffer at each, beside the endpoint's cell, the worst first. An endpoint takes at most
+# two buffers, and a port or an endpoint without the setup slack takes none; past the cap the endpoints are named
+# in the log and left.
 proc endpoint_setup_slack {pin} {
   set worst inf
   foreach path [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1] {
@@ -93,11 +231,7 @@ for {set round 0} {$round < 2} {incr round} {
       puts [format "REPAIR hold %s %.1f ps, the cap of %d buffers is reached" $name $slack $repair_hold_cap]
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set place [$inst getLocation]
-    insert_buffer -buffer_cell $repair_hold_master -load_pins $pin \
-      -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
-      -buffer_name eco_hold -net_name eco_hold_net
+    buffer_at $repair_hold_master $pin eco_hold
     dict incr hold_taken $name
     incr hold_buffers
     incr round_buffers
@@ -111,74 +245,30 @@ puts "REPAIR hold_buffers $hold_buffers"
 report_setup_by_clock
 report_hold_by_clock
 
-# SLEW ON NETS THAT A REGISTER DRIVES
-# The case analysis on scan_mode is lifted while the nets are picked, so that scan links are judged too. Nets with
-# any other driver are left to the sizing stage. The repair works on an estimate, which replaces the extraction,
-# so it comes last.
-unset_case_analysis [get_ports scan_mode]
-# The registers themselves are held, so that the repair buffers their nets and does not resize a clock sink.
-set register_nets {}
-set registers {}
-foreach net [slew_nets_over $repair_slew_pick 320] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
-        lappend register_nets $net
-        if {![[$iterm getInst] isDoNotTouch]} {
-          [$iterm getInst] setDoNotTouch 1
-          lappend registers [$iterm getInst]
-        }
-        puts "REPAIR slew net [$net getName] driver [[$iterm getInst] getName] $master"
-      }
-    }
-  }
-}
-set slew_buffers 0
-if {[llength $register_nets]} {
-  set slew_buffers [repair_slew_nets $register_nets 3.0 10]
-}
-foreach inst $registers {
-  $inst setDoNotTouch 0
-}
-# Should the repair leave the nets as they are, each gets one SLVT BUFx4 beside its register, which then drives a
-# short wire while the buffer drives the long one.
-if {[llength $register_nets] && !$slew_buffers} {
-  foreach net $register_nets {
-    set driver [[net_driver $net] getInst]
-    set place [$driver getLocation]
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_SL \
-      -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
-      -buffer_name eco_slew -net_name eco_slew_net
-    incr slew_buffers
-    puts "REPAIR slew buffer on [$net getName] beside [$driver getName]"
-  }
-}
-puts "REPAIR slew_nets [llength $register_nets] slew_buffers $slew_buffers"
-read_port_budgets
 
 # LEGALISATION AND ROUTING
-# Only the new cells may move. Their nets lose their wires; a DRT-1231 stop names its pin in this stage's log, and
-# that cell's nets lose their wires too before the next attempt, at most three times.
+# Only the new and resized cells may move. Their nets lose their wires; a DRT-1231 stop names its pin in this
+# stage's log, and that cell's nets lose their wires too before the next attempt, at most three times.
 set locked [lock_unchanged $placement_before]
 detailed_placement
 unlock $locked
 check_placement -verbose
 set changed [changed_nets $placement_before]
-puts "REPAIR cells_added [expr {$hold_buffers + $slew_buffers}] nets_changed [llength $changed]"
+set added [expr {$hold_buffers + $slew_buffers + $scan_guards}]
+puts "REPAIR cells_added $added resized $resized nets_changed [llength $changed]"
 if {![llength $changed]} {
   global_route -end_incremental
 } else {
   global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $reports_dir/congestion_repair.rpt
+    -congestion_report_file $reports_dir/congestion_[file rootname $repair_to].rpt
   foreach net $changed {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set stage_log [file join [file dirname $results_dir] logs 12_repair.log]
+  set stage_log [file join [file dirname $results_dir] logs [file rootname $repair_to].log]
   set attempts 0
-  while {[catch {detailed_route -output_drc $reports_dir/route_repair_drc.rpt -droute_end_iter 10 \
+  while {[catch {detailed_route -output_drc $reports_dir/route_[file rootname $repair_to]_drc.rpt -droute_end_iter 10 \
       -drc_report_iter_step 1 -verbose 1} message]} {
     set handle [open $stage_log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
@@ -205,4 +295,4 @@ if {![llength $changed]} {
 report_design_area
 report_vt_share
 
-save_stage 12_repair.odb
+save_stage $repair_to

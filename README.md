@@ -41,24 +41,33 @@ lanes passes (run L6). These figures come from the final database that
 the cache kept from F11 and F12; `make signoff` from a clean checkout has
 not run on this flow.
 
-**The block is not released.** Neither ECO revision has a sign-off on
-the signed-off base yet. ECO A's first layout on F12 (run A1,
-[runs/a1_eco_a_layout.rst](runs/a1_eco_a_layout.rst)) followed an
-incremental global route that sent the patch's nets by the command
-ingress round long detours and missed `clk` setup by 554.4 ps; the ECO
-layout now global-routes the block from scratch and checks setup on that
-route before detailed routing (`163edf8`). Its second layout (run A2,
-[runs/a2_eco_a_layout.rst](runs/a2_eco_a_layout.rst)) read +31.0 ps there
-and routed in 63 minutes, and its sign-off passes 26 checks, `frozen`
-with `logic` kept, `equiv` and `rtl` among them, and fails on setup
-(-8.8 ps at SS on a lane 0 RAM path of the base), hold (-2.7 ps at FF on
-one `u_dma_pipe` scan path), 10 slew pins at SS, and a mutants
-configuration entry, since removed, after which `--only mutants` passes
-(rows `sst_lookup_eco_a:slack` and `sst_lookup_eco_a:electrical`). Routing every net again moves the base's
-nets too, and the revision's flow has no repair on its extracted wires
-after that route. ECO B's first layout on F12 read -37.2 ps of clk setup on its global route, within the -50 ps floor, and was in its detailed route when this was committed. ECO A's prefix
-lookups hold a lane for 129 cycles against 128 (row `eco_a_prefix_hold`).
-No release is declared. `signoff/pending` lists the open items.
+**ECO A: `SIGNOFF PASS`.** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
+[runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
+revision through the stages after the patch of this commit: the slew
+stage, the repair stage (`eco/repair.tcl`) twice, the final stage and the
+GDS. `make eco-a-signoff` passes all 29 checks that have something to
+judge: setup +11.1 ps at SS, hold +5.0 ps at FF in both modes, no slew pin
+over the limit (309.7 ps at SS), `frozen` with logic, pins, outline and
+clock tree kept (263 cells added against 300, 14 moved against 1,500),
+`equiv`, `rtl`, the bench, mutants (26 of 30) and coverage, routing, DRC,
+LVS and IR drop. The compare-and-advance loop keeps +266.2 ps at SS. Its
+scan shift, views and four-state reset check pass. Runs A1 and A2 came
+before it ([runs/a1_eco_a_layout.rst](runs/a1_eco_a_layout.rst),
+[runs/a2_eco_a_layout.rst](runs/a2_eco_a_layout.rst)): an incremental
+global route cost 554.4 ps of setup, and a fresh one left small setup,
+hold and slew misses after the full reroute, which the repair stage now
+mends. ECO A's prefix lookups hold a lane for 129 cycles against 128 (row
+`eco_a_prefix_hold`, open).
+
+**ECO B: not signed off.** Run B1 routed the patch on F12 with no
+violation (fresh global route, clk setup -37.2 ps there, -55.1 ps on 2
+endpoints once extracted) and its slew stage's SLVT swaps brought clk
+setup to -0.3 ps. Its repair stage, final stage and sign-off had not
+finished when this was committed.
+
+**The block is not released.** The release run (`make signoff` from a
+clean checkout) has not run, and ECO B has no sign-off. `signoff/pending`
+lists the open items.
 
 How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
 [runs/f8_eco_full_route.rst](runs/f8_eco_full_route.rst),
@@ -121,30 +130,33 @@ core.
 The base column is from run F12's sign-off (F11's databases with the
 sizing stage, `make signoff-full` with the flow of `7f5e0fa`,
 [runs/f12_signoff.txt](runs/f12_signoff.txt)) unless a row names another
-run; F12's timing, power and IR figures equal F11's. The ECO A column is from run A2's sign-off (`make eco-a-signoff`, `SIGNOFF FAIL` on slack, electrical and a mutants configuration entry, [runs/a2_signoff.txt](runs/a2_signoff.txt)); ECO B is not laid out on F12.
+run; F12's timing, power and IR figures equal F11's. The ECO A column is from run A3's sign-off (`make eco-a-signoff`, `SIGNOFF PASS`,
+[runs/a3_signoff.txt](runs/a3_signoff.txt)) with the stages after the
+patch of the commit that records it; ECO B's column is from run B1's
+route and slew stage unless a row names another run.
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +14.7 ps at SS, +185.6 at TT, +274.7 at FF (F9: +13.1 at SS; F4: -70.5 ps on 38 endpoints) | A2: setup -8.8 ps at SS on 5 endpoints (a lane 0 RAM path of the base), +200.8 at TT, +288.6 at FF; A1: -554.4 ps; loop +266.2 ps at SS | not laid out on a routed base | met |
-| through-bus clock 1.0 GHz, 30 ps | setup +238.1 ps (final stage, extracted) | A2: +251.3 ps (final stage, extracted) | not laid out on a routed base | met |
-| fabric clock 400 MHz, 75 ps | setup +588.0 ps (final stage, extracted) | A2: +588.8 ps (final stage, extracted) | not laid out on a routed base | met |
-| hold, 8 ps, at SS, TT and FF | +29.2 / +19.6 / +5.8 ps in func and in shift (F9: +6.9 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,494 hold buffers (4,492 at the tree, 2,002 in the ECO stage), 6.5% of the cells | A2: +28.0 / +7.5 / -2.7 ps (one `u_dma_pipe` scan path at FF, both modes) | not laid out on a routed base | met |
-| port registers within 5% of the period of the mean clock arrival | `clk` 42.2 ps at SS (limit 58.8), `dma_clk` 27.2 ps (limit 50), `hclk` 5.4 ps (F4: `clk` 63.8 ps) | A2: `clk` 48.4 ps, `dma_clk` 32.9 ps, `hclk` 5.7 ps at SS | not laid out on a routed base | met |
-| clock-pin slew 60 ps at TT | 33.7 ps at worst | A2: 33.3 ps | not laid out on a routed base | met |
-| slew and capacitance limits | no pin over at any corner: worst slew 309.1 ps at SS (limit 320), 291.2 at TT, 297.9 at FF (F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 18.4 fF worst at SS (limit 23.0) | A2: 10 slew pins over 320 ps at SS (worst 377.8 ps), none at TT or FF; capacitance within (21.3 fF worst) | not laid out on a routed base | met (sixth attempt, F12) |
-| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,402 standard cells in the final database | A2: +256 cells added (limit 300), 73 removed, 98 resized, 14 moved (limit 1,500); 100,585 standard cells | +92 cells (run E4), limit 300 | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +14.7 ps at SS, +185.6 at TT, +274.7 at FF (F9: +13.1 at SS; F4: -70.5 ps on 38 endpoints) | A3: setup +11.1 ps at SS, +200.8 at TT, +288.6 at FF (A2: -8.8 ps at SS; A1: -554.4 ps); loop +266.2 ps at SS | B1: -55.1 ps at SS on 2 endpoints extracted after the route, -0.3 ps after the slew stage; no repair stage yet | met |
+| through-bus clock 1.0 GHz, 30 ps | setup +238.1 ps (final stage, extracted) | A3: +251.3 ps (final stage, extracted) | B1: +248.6 ps (extracted) | met |
+| fabric clock 400 MHz, 75 ps | setup +588.0 ps (final stage, extracted) | A3: +588.9 ps (final stage, extracted) | B1: +589.1 ps (extracted) | met |
+| hold, 8 ps, at SS, TT and FF | +29.2 / +19.6 / +5.8 ps in func and in shift (F9: +6.9 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,494 hold buffers (4,492 at the tree, 2,002 in the ECO stage), 6.5% of the cells | A3: +28.0 / +18.0 / +5.0 ps in both modes (A2: -2.7 ps at FF); 3 hold buffers in the repair stage | B1: +1.8 ps `clk` at FF (flow's extraction); no sign-off | met |
+| port registers within 5% of the period of the mean clock arrival | `clk` 42.2 ps at SS (limit 58.8), `dma_clk` 27.2 ps (limit 50), `hclk` 5.4 ps (F4: `clk` 63.8 ps) | A3: `clk` 48.4 ps, `dma_clk` 32.8 ps, `hclk` 5.7 ps at SS | no sign-off | met |
+| clock-pin slew 60 ps at TT | 33.7 ps at worst | A3: 33.3 ps | no sign-off | met |
+| slew and capacitance limits | no pin over at any corner: worst slew 309.1 ps at SS (limit 320), 291.2 at TT, 297.9 at FF (F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 18.4 fF worst at SS (limit 23.0) | A3: no pin over at any corner, worst slew 309.7 ps at SS, 296.7 at TT, 298.6 at FF (A2: 10 pins at SS, 377.8 ps); capacitance 21.3 fF worst | B1: the slew stage left 17 pins over 320 ps on 9 nets at SS on the flow's extraction; no repair stage yet | met (sixth attempt, F12) |
+| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,402 standard cells in the final database | A3: +263 cells added (limit 300), 73 removed, 147 resized, 14 moved (limit 1,500); 100,592 standard cells | B1: +85 cells and 7 repair cells in the patch, 100,493 standard cells; no sign-off | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench, `make eco-a-bench`) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
 | a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | 129 cycles in prefix lookups, 126 in full ones (row `eco_a_prefix_hold`, open) | bench passes (`make eco-b-bench`); its lane-hold figure was not recorded | met in simulation |
-| SLVT at most 25% of cells | 11.7% in F12's final database | A2: 11.8% | not laid out on a routed base | met |
-| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (40,634 um2 of cells and macros) | A2: outline and pins unchanged (`frozen` passes) | not laid out on a routed base | met |
-| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's 12 passes; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | A2: 0 router violations after 13 passes from a fresh global route; routing, DRC and LVS pass | not laid out on a routed base | met |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | A2: 2.17% VDD, 2.16% VSS | not laid out on a routed base | met |
-| power at the workload | 139.0 mW at TT (bench workload) | A2: 139.0 mW at TT | not laid out on a routed base | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | A2: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A2's final netlist | as ECO A | met in simulation |
+| SLVT at most 25% of cells | 11.7% in F12's final database | A3: 11.8% | B1: 11.8% after the slew stage | met |
+| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (40,634 um2 of cells and macros) | A3: outline and pins unchanged (`frozen` passes) | B1: outline and pins fixed by the ECO script; no sign-off | met |
+| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's 12 passes; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B1: 0 router violations after the full reroute | met |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | A3: 2.17% VDD, 2.16% VSS | no sign-off | met |
+| power at the workload | 139.0 mW at TT (bench workload) | A3: 139.0 mW at TT | no sign-off | reported |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B1: the 9 new flops joined chains of their own clocks; not simulated on a final netlist yet | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | passes on the revision's RTL (`make eco-a-reset-x`, 2,512 samples) | passes on the revision's RTL (`make eco-b-reset-x`, 2,512 samples) | met in simulation |
-| coverage 90% of lines and branches | 100% of lines and branches | A2: coverage passes in the full sign-off | not run on the revision (CI runs lock, design and bench) | met |
-| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A2: the full sign-off failed on a configuration entry (`sync_cell`, no instance); with it removed, `--only mutants` passes: 26 of 30 (86.7%), 17 of 20 in control logic | not run on the revision | met |
+| coverage 90% of lines and branches | 100% of lines and branches | A3: coverage passes in the full sign-off (100% of lines and branches) | not run on the revision (CI runs lock, design and bench) | met |
+| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A3: 26 of 30 (86.7%), 17 of 20 in control logic, in the full sign-off (A2 failed on a configuration entry since removed) | not run on the revision | met |
 
 ## Tools
 
@@ -181,7 +193,7 @@ The project needs the machine's installed tools and no others:
 | `make eco-a-bench`, `make eco-b-bench` | the revision's copy, then `signoff run` with its configuration `--only lock,design,bench` |
 | `make eco-a-synth`, `make eco-b-synth` | the revision's copy synthesised with the base's ORFS settings to `build/eco_NAME/flow/results/1_synth.v` |
 | `make eco-a-patch`, `make eco-b-patch` | the functional patch between the base's synthesis and the revision's (`eco/patch.py`), with `1_synth_patched.v`, the base's synthesis with the patch in it, which the revision's sign-off reads as its synthesised netlist, then the patch applied to the base database by `eco/apply.tcl`: new cells placed and legalised with the base locked, new flops on their own clock gate's nearest leaf and in the nearest chain (`scan_chains_leaf.txt` of the revision), repair of the patch's own nets and a full reroute from updated guides, to `12_eco.odb` |
-| `make eco-a-layout`, `make eco-b-layout` | the patch, then, each stamped by content: extraction of the revision's route, the slew stage, the repair stage (`eco/repair.tcl`: setup by flavour swaps, hold by one RVT buffer ahead of each endpoint under 4 ps at FF, slew on register-driven nets by buffers, and a route of the changed nets), extraction again, the sizing stage on that extraction, the final stage and the GDS, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
+| `make eco-a-layout`, `make eco-b-layout` | the patch, then, each stamped by content: extraction of the revision's route, the slew stage, the repair stage (`eco/repair.tcl`: setup by flavour swaps, slew by a buffer beside each register that drives a net over 95% of the limit and a driver of twice the drive on the others, hold by one RVT buffer ahead of each endpoint under 4 ps at FF, and a route of the changed nets), extraction of that route, a second pass of the repair stage on it, the final stage and the GDS, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
 | `make eco-a-scan-shift`, `make eco-b-scan-shift`, `make eco-a-signoff`, `make eco-b-signoff` | the scan shift simulation through the revision's chains on its final netlist, and the revision's whole `signoff` run with `--record` |
 | `make eco-a-reset-x`, `make eco-b-reset-x` | the four-state reset check (`tests/reset_x`) on the revision's RTL copy; the revisions change no port, so the base's bench serves |
 
@@ -213,24 +225,15 @@ four-state reset check with its bad case.
 
 The full list is in `signoff/pending`. From run F12 and this checkout:
 
-- **ECO revisions.** ECO A's layout (run A2) misses setup, hold and slew
-  by small amounts after its full reroute; a repair stage on the
-  revision's extracted wires (flavour swaps for setup, delay cells with a
-  changed-net route for hold, the slew and sizing stages) is the next
-  change. ECO B's first layout on F12 had reached its detailed route
-  (-37.2 ps on the global route), and its `[frozen]` table now keeps
-  `logic`, with the scan followers that layout's log named. Each layout
-  routes every wire again (about 100 minutes at up to 41.4 GB of the
-  machine's 47), so the two can't run side by side, nor beside a sign-off.
-  `eco/apply.tcl` moves each new flop to the leaf driver that clocks it
-  and prints, for each new flop, the register that now takes its scan
-  input from it. That register's logic changes in scan mode only, and
-  `frozen` with `logic` kept names it with the registers whose function
-  the ECO changes, so a revision's `[frozen]` except list is finished from
-  its own layout's log: ECO A's names A2's followers, and ECO B's those
-  of its first layout on F12. `make signoff` includes both
-  revisions' layouts, sign-off runs, views and scan shift simulations.
-  No release is declared.
+- **ECO B.** Run B1 routed the patch on F12 (0 violations) and its slew
+  stage left clk setup at -0.3 ps on the flow's extraction and 17 slew
+  pins over 320 ps on 9 nets. Its repair stage (twice), final stage, GDS
+  and sign-off come next (`make eco-b-layout`, `make eco-b-signoff`). Its
+  `[frozen]` except list names the eight scan followers that B1's log
+  printed, the same as those of its first layout; no frozen check has run
+  on a finished ECO B layout yet. Each layout's full reroute peaks at
+  41.5 GB of the machine's 47, and each repair route at 41.4 GB, so
+  layouts and sign-offs run one after the other.
 - **Release run.** `make signoff` from an empty build folder takes longer
   than a session: about 5.5 hours to the base's GDS (F11 and F12 stage
   times), then two ECO layouts of about 2.5 hours each, which the
@@ -252,7 +255,8 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
   - the dont_touch loops of `flow/slew_procs.tcl` with those of
     `eco/apply.tcl`;
   - the detailed-route retry loop of `flow/route_slew_size.tcl` with the
-    one in `flow/route_eco.tcl`.
+    one in `flow/route_eco.tcl`, and both with the one in
+    `eco/repair.tcl`.
 
   Sharing one procedure changes a stage's inputs and reruns it (the tree
   stage, or the ECO stage's 85 minutes), so each waits for the next change

@@ -75,6 +75,9 @@ netlist; area is standard cells and macros after the stage.
 | A1 | `d936546`, `make eco-a-layout` on F12 | ECO A, ECO stage (full reroute from an incremental global route), slew and sizing stages; stopped | -554.4 (extracted) | -51.2 | +7.1 ps clk at FF | congestion (GRT-0115) | 0 router violations after 17 passes | 253 cells added, 13 flops | | new nets by the command ingress routed round detours of the global route; [a1_eco_a_layout.rst](a1_eco_a_layout.rst) |
 | A2 | `163edf8`, `make eco-a-layout` on F12 | ECO A, ECO stage (fresh global route, full reroute), slew, sizing and final stages, GDS | +31.0 on the global route, -8.8 extracted | -0.0195 | -2.7 ps `dma_clk` at FF (1 endpoint) | congestion (GRT-0115) | 0 router violations after 13 passes (63 minutes) | 256 cells added, 14 moved | | [a2_eco_a_layout.rst](a2_eco_a_layout.rst), [a2_layout.png](a2_layout.png) |
 | A2 | `9f72539` configuration, `make eco-a-signoff` | ECO A full sign-off | -8.8 at SS | -0.0195 | -2.7 ps at FF, both modes | | routing, DRC, LVS pass | | | SIGNOFF FAIL: 26 pass; slack, electrical (10 slew pins at SS) and mutants (a `sync_cell` keep entry with no instance) fail; frozen with `logic` passes; [a2_signoff.txt](a2_signoff.txt) |
+| B1 | `017c58c`, `make build/eco_b/flow/results/12_eco.odb` on F12, then the slew stage | ECO B, ECO stage (fresh global route, full reroute), extraction, slew stage | -37.2 on the global route, -55.1 extracted (2 endpoints), -0.3 after the slew stage's 85 SLVT swaps | | +1.8 ps `clk` at FF | congestion (GRT-0115) | 0 router violations | 85 cells added, 9 flops, 7 repair cells; 100,493 standard cells | | the repair stage and sign-off wait for the next session |
+| A3 | stages after the patch of this commit, on A2's `12_eco.odb` | ECO A, slew stage, repair stage twice, final stage, GDS | +11.1 (extracted) | 0 | +5.0 ps `clk` at FF | | 0 router violations after each changed-net route | 263 cells added, 147 resized, 14 moved; 100,592 standard cells | 14,128 cells | [a3_eco_a_repair.rst](a3_eco_a_repair.rst) |
+| A3 | this commit, `make eco-a-signoff` | ECO A full sign-off | +11.1 at SS | 0 | +5.0 ps at FF, both modes | | routing, DRC, LVS pass | | | **SIGNOFF PASS**, 29 checks; no slew pin over (309.7 ps at SS); mutants 26 of 30; loop +266.2 ps; [a3_signoff.txt](a3_signoff.txt), `signoff.csv` |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
