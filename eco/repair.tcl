@@ -256,20 +256,27 @@ check_placement -verbose
 set changed [changed_nets $placement_before]
 set added [expr {$hold_buffers + $slew_buffers + $scan_guards}]
 puts "REPAIR cells_added $added resized $resized nets_changed [llength $changed]"
-if {![llength $changed]} {
-  global_route -end_incremental
-} else {
-  global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $reports_dir/congestion_[file rootname $repair_to].rpt
-  foreach net $changed {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# The router's report after its last pass gives the markers left; a missing report stops the stage. Should markers
+# stand after the route of the changed nets, every net that a marker names loses its wires too and is routed
+# again, and should any still stand, every wire goes and the block is routed again from the guides, as the ECO
+# stage does. Run B2's first repair route (ECO B) held at 375 markers from its fourth pass to its tenth, in the
+# shared units between x = 150 and 250 um, on the long nets of a resized OR3 and on the neighbours' kept wires.
+proc free_wires {nets} {
+  set freed 0
+  foreach net $nets {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr freed
     }
   }
-  set stage_log [file join [file dirname $results_dir] logs [file rootname $repair_to].log]
+  return $freed
+}
+
+proc route_markers {report iterations stage_log} {
+  file delete -force $report
   set attempts 0
-  while {[catch {detailed_route -output_drc $reports_dir/route_[file rootname $repair_to]_drc.rpt -droute_end_iter 10 \
-      -drc_report_iter_step 1 -verbose 1} message]} {
+  while {[catch {detailed_route -output_drc $report -droute_end_iter $iterations -drc_report_iter_step 1 \
+      -verbose 1} message]} {
     set handle [open $stage_log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
     close $handle
@@ -281,15 +288,44 @@ if {![llength $changed]} {
     if {$inst eq "NULL"} {
       error "detailed route: $message, and no instance for $pin"
     }
-    set freed 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
+    set freed [free_wires [lmap iterm [$inst getITerms] {$iterm getNet}]]
     puts "REPAIR access_retry $attempts pin $pin nets_freed $freed"
+  }
+  if {![file exists $report]} {
+    error "detailed route: no report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  return [list [regexp -all {violation type:} $text] $text]
+}
+
+if {![llength $changed]} {
+  global_route -end_incremental
+} else {
+  global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports_dir/congestion_[file rootname $repair_to].rpt
+  free_wires $changed
+  set stage_log [file join [file dirname $results_dir] logs [file rootname $repair_to].log]
+  set report $reports_dir/route_[file rootname $repair_to]_drc.rpt
+  lassign [route_markers $report 10 $stage_log] markers text
+  puts "REPAIR route markers $markers"
+  if {$markers} {
+    set named [dict create]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+      dict set named $name [[ord::get_db_block] findNet $name]
+    }
+    set freed [free_wires [dict values $named]]
+    lassign [route_markers $report 10 $stage_log] markers text
+    puts "REPAIR route_marked_nets nets_freed $freed markers $markers"
+  }
+  if {$markers} {
+    set freed [free_wires [[ord::get_db_block] getNets]]
+    lassign [route_markers $report $route_end_iteration $stage_log] markers text
+    puts "REPAIR route_full nets_freed $freed markers $markers"
+  }
+  if {$markers} {
+    error "detailed route: $markers markers after the full reroute"
   }
 }
 report_design_area
