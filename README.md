@@ -62,8 +62,13 @@ mends. ECO A's prefix lookups hold a lane for 129 cycles against 128 (row
 **ECO B: not signed off.** Run B1 routed the patch on F12 with no
 violation (fresh global route, clk setup -37.2 ps there, -55.1 ps on 2
 endpoints once extracted) and its slew stage's SLVT swaps brought clk
-setup to -0.3 ps. Its repair stage, final stage and sign-off had not
-finished when this was committed.
+setup to -0.3 ps. Its first repair stage (run B2: 40 flavour swaps,
+clk setup +10.7 ps, 3 slew buffers, 14 drivers resized, 1 hold buffer,
+clk hold +4.5 ps on the new extraction) routed its 42 changed nets to 375
+markers that stood from the fourth pass to the tenth, and saved the
+database all the same; the repair stage now judges the router's last
+report and routes again (`db847cd`). That layout was running again when
+this was committed; ECO B has no sign-off.
 
 **The block is not released.** The release run (`make signoff` from a
 clean checkout) has not run, and ECO B has no sign-off. `signoff/pending`
@@ -227,8 +232,10 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
 
 - **ECO B.** Run B1 routed the patch on F12 (0 violations) and its slew
   stage left clk setup at -0.3 ps on the flow's extraction and 17 slew
-  pins over 320 ps on 9 nets. Its repair stage (twice), final stage, GDS
-  and sign-off come next (`make eco-b-layout`, `make eco-b-signoff`). Its
+  pins over 320 ps on 9 nets. Run B2's repair route left 375 markers in
+  the shared units; with the route judged by its report, the repair stage
+  (twice), final stage, GDS and sign-off come next (`make eco-b-layout`,
+  `make eco-b-signoff`). Its
   `[frozen]` except list names the eight scan followers that B1's log
   printed, the same as those of its first layout; no frozen check has run
   on a finished ECO B layout yet. Each layout's full reroute peaks at
