@@ -67,8 +67,12 @@ clk setup +10.7 ps, 3 slew buffers, 14 drivers resized, 1 hold buffer,
 clk hold +4.5 ps on the new extraction) routed its 42 changed nets to 375
 markers that stood from the fourth pass to the tenth, and saved the
 database all the same; the repair stage now judges the router's last
-report and routes again (`db847cd`). That layout was running again when
-this was committed; ECO B has no sign-off.
+report and routes again (`db847cd`). Run again so, the route again held
+375 markers, and again after the 173 nets that they named lost their
+wires and were routed again; the full reroute that follows was running
+at the stop. The markers do not move with the nets, so their cause lies
+in the cells that the repair placed or resized, not yet found. ECO B has
+no sign-off.
 
 **The block is not released.** The release run (`make signoff` from a
 clean checkout) has not run, and ECO B has no sign-off. `signoff/pending`

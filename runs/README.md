@@ -78,7 +78,7 @@ netlist; area is standard cells and macros after the stage.
 | B1 | `017c58c`, `make build/eco_b/flow/results/12_eco.odb` on F12, then the slew stage | ECO B, ECO stage (fresh global route, full reroute), extraction, slew stage | -37.2 on the global route, -55.1 extracted (2 endpoints), -0.3 after the slew stage's 85 SLVT swaps | | +1.8 ps `clk` at FF | congestion (GRT-0115) | 0 router violations | 85 cells added, 9 flops, 7 repair cells; 100,493 standard cells | | the repair stage and sign-off wait for the next session |
 | A3 | stages after the patch of this commit, on A2's `12_eco.odb` | ECO A, slew stage, repair stage twice, final stage, GDS | +11.1 (extracted) | 0 | +5.0 ps `clk` at FF | | 0 router violations after each changed-net route | 263 cells added, 147 resized, 14 moved; 100,592 standard cells | 14,128 cells | [a3_eco_a_repair.rst](a3_eco_a_repair.rst) |
 | A3 | this commit, `make eco-a-signoff` | ECO A full sign-off | +11.1 at SS | 0 | +5.0 ps at FF, both modes | | routing, DRC, LVS pass | | | **SIGNOFF PASS**, 29 checks; no slew pin over (309.7 ps at SS); mutants 26 of 30; loop +266.2 ps; [a3_signoff.txt](a3_signoff.txt), `signoff.csv` |
-| B2 | `a438052`, `make eco-b-layout` on B1's slew stage | ECO B, repair stage, stopped in its final stage | +10.7 (flow, before the route) | 0 | +4.5 ps `clk` at FF on the extraction after the route | | 375 markers from the fourth to the tenth pass of the changed-net route (202 shorts, 119 end-of-line keep-outs), between x = 150 and 250 um in the shared units, on the long nets of the resized OR3 `_14103_` and neighbours' kept wires; the stage saved the database all the same | 4 cells added, 14 resized | | the repair stage now judges the route by its report and routes again (`db847cd`); rerun running at the commit |
+| B2 | `a438052`, `make eco-b-layout` on B1's slew stage | ECO B, repair stage, stopped in its final stage | +10.7 (flow, before the route) | 0 | +4.5 ps `clk` at FF on the extraction after the route | | 375 markers from the fourth to the tenth pass of the changed-net route (202 shorts, 119 end-of-line keep-outs), between x = 150 and 250 um in the shared units, on the long nets of the resized OR3 `_14103_` and neighbours' kept wires; the stage saved the database all the same | 4 cells added, 14 resized | | the repair stage now judges the route by its report and routes again (`db847cd`); run again with it: 375 markers after the changed-net route, 375 after the 173 named nets were routed again, and the full reroute was running at the stop |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
