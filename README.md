@@ -70,7 +70,7 @@ database all the same; the repair stage now judges the router's last
 report and routes again (`db847cd`). Run again so, the route again held
 375 markers, and again after the 173 nets that they named lost their
 wires and were routed again; the full reroute that follows was running
-at the stop. The markers do not move with the nets, so their cause lies
+at the stop. The markers did not move with the nets, so their cause likely lies
 in the cells that the repair placed or resized, not yet found. ECO B has
 no sign-off.
 
