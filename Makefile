@@ -371,8 +371,8 @@ eco_flatten = taskset -c $(CPUS) yosys -q -l $(3) -p "$(foreach lib,$(ECO_LIBERT
 # Each stage after the patch is redone when its script, the project's common files or its input files change in
 # content: extraction of the ECO route, the slew stage's flavour swaps, the repair stage (eco/repair.tcl: setup by
 # flavour swaps, slew by buffers on register-driven nets and stronger drivers on the others, hold by delay cells,
-# and one route of the changed nets), extraction of its route, a second pass of the repair stage on that
-# extraction, and the final stage with fill. The base's sizing stage is left out: the repair stage sizes the same
+# legalisation), the route of the changed nets (eco/repair_route.tcl, each detailed route in a process of its own),
+# extraction of its route, a second pass of both on that extraction, and the final stage with fill. The base's sizing stage is left out: the repair stage sizes the same
 # drivers.
 # eco_stage(revision, stage, script, output, input files, environment)
 define eco_stage
@@ -446,11 +446,13 @@ define eco_stages
 $(call eco_stage,$(1),eco_rc,flow/route_eco_rc.tcl,12_eco_rc.spef,build/eco_$(1)/flow/results/12_eco.odb,)
 $(call eco_stage,$(1),slew_vt,flow/route_slew_vt.tcl,12_slew_vt.odb,build/eco_$(1)/flow/results/12_eco.odb build/eco_$(1)/flow/results/12_eco_rc.spef \
   flow/vt_procs.tcl flow/slew_procs.tcl flow/slew_hold_procs.tcl,)
-$(call eco_stage,$(1),repair,eco/repair.tcl,12_repair.odb,build/eco_$(1)/flow/results/12_slew_vt.odb build/eco_$(1)/flow/results/12_eco_rc.spef flow/vt_procs.tcl \
+$(call eco_stage,$(1),repair,eco/repair.tcl,12_repair_placed.odb,build/eco_$(1)/flow/results/12_slew_vt.odb build/eco_$(1)/flow/results/12_eco_rc.spef flow/vt_procs.tcl \
   flow/slew_procs.tcl flow/slew_hold_procs.tcl,)
+$(call eco_stage,$(1),repair_route,eco/repair_route.tcl,12_repair.odb,build/eco_$(1)/flow/results/12_repair_placed.odb,ROUTE_FROM=12_repair_placed.odb ROUTE_TO=12_repair.odb)
 $(call eco_stage,$(1),repair_rc,flow/route_eco_rc.tcl,12_repair_rc.spef,build/eco_$(1)/flow/results/12_repair.odb,RC_FROM=12_repair.odb RC_SPEF=12_repair_rc.spef)
-$(call eco_stage,$(1),repair_second,eco/repair.tcl,12_repair_second.odb,build/eco_$(1)/flow/results/12_repair.odb \
+$(call eco_stage,$(1),repair_second,eco/repair.tcl,12_repair_second_placed.odb,build/eco_$(1)/flow/results/12_repair.odb \
   build/eco_$(1)/flow/results/12_repair_rc.spef flow/vt_procs.tcl flow/slew_procs.tcl flow/slew_hold_procs.tcl,REPAIR_FROM=12_repair.odb REPAIR_SPEF=12_repair_rc.spef REPAIR_TO=12_repair_second.odb)
+$(call eco_stage,$(1),repair_second_route,eco/repair_route.tcl,12_repair_second.odb,build/eco_$(1)/flow/results/12_repair_second_placed.odb,ROUTE_FROM=12_repair_second_placed.odb ROUTE_TO=12_repair_second.odb)
 $(call eco_stage,$(1),final,flow/final.tcl,final.odb,build/eco_$(1)/flow/results/12_repair_second.odb,FINAL_FROM=12_repair_second.odb)
 endef
 

@@ -246,9 +246,9 @@ report_setup_by_clock
 report_hold_by_clock
 
 
-# LEGALISATION AND ROUTING
-# Only the new and resized cells may move. Their nets lose their wires; a DRT-1231 stop names its pin in this
-# stage's log, and that cell's nets lose their wires too before the next attempt, at most three times.
+# LEGALISATION
+# Only the new and resized cells may move. Their nets lose their wires here and keep their new guides; the route
+# stage (eco/repair_route.tcl) routes them in processes of its own and writes REPAIR_TO.
 set locked [lock_unchanged $placement_before]
 detailed_placement
 unlock $locked
@@ -256,11 +256,6 @@ check_placement -verbose
 set changed [changed_nets $placement_before]
 set added [expr {$hold_buffers + $slew_buffers + $scan_guards}]
 puts "REPAIR cells_added $added resized $resized nets_changed [llength $changed]"
-# The router's report after its last pass gives the markers left; a missing report stops the stage. Should markers
-# stand after the route of the changed nets, every net that a marker names loses its wires too and is routed
-# again, and should any still stand, every wire goes and the block is routed again from the guides, as the ECO
-# stage does. Run B2's first repair route (ECO B) held at 375 markers from its fourth pass to its tenth, in the
-# shared units between x = 150 and 250 um, on the long nets of a resized OR3 and on the neighbours' kept wires.
 proc free_wires {nets} {
   set freed 0
   foreach net $nets {
@@ -272,63 +267,19 @@ proc free_wires {nets} {
   return $freed
 }
 
-proc route_markers {report iterations stage_log} {
-  file delete -force $report
-  set attempts 0
-  while {[catch {detailed_route -output_drc $report -droute_end_iter $iterations -drc_report_iter_step 1 \
-      -verbose 1} message]} {
-    set handle [open $stage_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {[incr attempts] > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
-      error "detailed route: $message"
-    }
-    set pin [lindex $pins end]
-    set inst [[ord::get_db_block] findInst [regsub {/[^/]+$} $pin {}]]
-    if {$inst eq "NULL"} {
-      error "detailed route: $message, and no instance for $pin"
-    }
-    set freed [free_wires [lmap iterm [$inst getITerms] {$iterm getNet}]]
-    puts "REPAIR access_retry $attempts pin $pin nets_freed $freed"
-  }
-  if {![file exists $report]} {
-    error "detailed route: no report $report"
-  }
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  return [list [regexp -all {violation type:} $text] $text]
-}
-
 if {![llength $changed]} {
   global_route -end_incremental
 } else {
   global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
     -congestion_report_file $reports_dir/congestion_[file rootname $repair_to].rpt
   free_wires $changed
-  set stage_log [file join [file dirname $results_dir] logs [file rootname $repair_to].log]
-  set report $reports_dir/route_[file rootname $repair_to]_drc.rpt
-  lassign [route_markers $report 10 $stage_log] markers text
-  puts "REPAIR route markers $markers"
-  if {$markers} {
-    set named [dict create]
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-      dict set named $name [[ord::get_db_block] findNet $name]
-    }
-    set freed [free_wires [dict values $named]]
-    lassign [route_markers $report 10 $stage_log] markers text
-    puts "REPAIR route_marked_nets nets_freed $freed markers $markers"
-  }
-  if {$markers} {
-    set freed [free_wires [[ord::get_db_block] getNets]]
-    lassign [route_markers $report $route_end_iteration $stage_log] markers text
-    puts "REPAIR route_full nets_freed $freed markers $markers"
-  }
-  if {$markers} {
-    error "detailed route: $markers markers after the full reroute"
-  }
 }
 report_design_area
 report_vt_share
 
-save_stage $repair_to
+set placed_to [file rootname $repair_to]_placed.odb
+save_stage $placed_to
+set handle [open $results_dir/[file rootname $placed_to].nets w]
+puts $handle "nets_to_route [llength $changed]"
+close $handle
+
