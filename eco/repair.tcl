@@ -11,10 +11,11 @@
 #   a driver of twice the drive otherwise, as the base's sizing stage gives (route_slew_size.tcl);
 # - hold by one RVT buffer ahead of each endpoint below the hold target at FF, where the endpoint's setup slack
 #   at SS can give the buffer's delay.
-# Only the new and resized cells may move in legalisation, and only their nets lose their wires and are routed
-# again. The router's passes can move neighbouring wires too, so the stage runs a second time on the extraction of
-# its first route (REPAIR_FROM, REPAIR_SPEF and REPAIR_TO name the databases), and the final stage reads the
-# second pass's database.
+# Only the new and resized cells may move in legalisation, and only their nets lose their wires. The stage saves
+# that database as REPAIR_TO's name with _placed, and the route stage (eco/repair_route.tcl) routes it to REPAIR_TO.
+# The router's passes can move neighbouring wires too, so both run a second time on the extraction of the first
+# route (REPAIR_FROM, REPAIR_SPEF and REPAIR_TO name the databases), and the final stage reads the second pass's
+# database.
 set timing_corners {slow fast}
 set clock_tree_built 1
 set eco_dir [file dirname [file normalize [info script]]]
@@ -34,6 +35,7 @@ set repair_hold_cap 20               ;# hold buffers at most, of the revision's 
 set repair_slew_pick 304.0           ;# ps at SS, 95% of the 320 ps limit, as the sizing stage's pick
 set repair_slvt_limit 25.0           ;# percent of the cells, the specification's limit
 set repair_slew_master BUFx4_ASAP7_75t_SL
+set repair_cap_pick 0.95             ;# of a pin's capacitance limit, as the slew pick
 set repair_scan_guard 40.0           ;# ps of hold at FF under which a buffered net's scan input gets a delay cell
 
 open_stage $repair_from
@@ -158,30 +160,74 @@ proc stronger_drive {master} {
   return NULL
 }
 
-set resized 0
-dict for {name inst} $size_drivers {
+proc resize_driver {name inst reason} {
+  global eco_hold_margin
   set old [$inst getMaster]
   if {[$old getType] ne "CORE" || [regexp {^(ICG|TAPCELL|FILLER|DECAP|TIE)} [$old getName]]} {
-    puts "REPAIR slew driver $name [$old getName] is not sized"
-    continue
+    puts "REPAIR $reason driver $name [$old getName] is not sized"
+    return 0
   }
   set new [stronger_drive $old]
   if {$new eq "NULL"} {
-    puts "REPAIR slew driver $name [$old getName] has no stronger master"
-    continue
+    puts "REPAIR $reason driver $name [$old getName] has no stronger master"
+    return 0
   }
   set before [hold_through $inst]
   $inst swapMaster $new
   set after [hold_through $inst]
   if {$after < $before && $after < $eco_hold_margin} {
     $inst swapMaster $old
-    puts [format "REPAIR slew driver %s %s undone, hold %.1f to %.1f ps" $name [$new getName] $before $after]
-  } else {
-    incr resized
-    puts [format "REPAIR slew driver %s %s to %s, hold %.1f to %.1f ps" $name [$old getName] [$new getName] \
-      $before $after]
+    puts [format "REPAIR %s driver %s %s undone, hold %.1f to %.1f ps" $reason $name [$new getName] $before $after]
+    return 0
   }
+  puts [format "REPAIR %s driver %s %s to %s, hold %.1f to %.1f ps" $reason $name [$old getName] [$new getName] \
+    $before $after]
+  return 1
 }
+
+set resized 0
+dict for {name inst} $size_drivers {
+  incr resized [resize_driver $name $inst slew]
+}
+
+# CAPACITANCE
+# Run B3's sign-off read lane_res_data[260] at 23.93 fF against its AOI21x1 driver's limit of 23.04 fF at every
+# corner: a 62 um net between lane 1 and the result arbiter after the revision's full reroute. The flow's
+# extraction read the same. In this OpenSTA, report_check_types -max_capacitance -violators lists no pin even
+# with that one over, while the report without -violators gives the worst pin; so the worst pin is read one at a
+# time, and its driver takes the stronger master as above until the worst pin stands within the pick of its
+# limit. A driver that cannot be resized ends the loop, and the pin is named in the log.
+proc worst_capacitance_pin {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $text -> name limit cap]} {
+    error "capacitance: no pin in the report:\n$text"
+  }
+  return [list $name $limit $cap]
+}
+set cap_resized 0
+set cap_seen {}
+while 1 {
+  lassign [worst_capacitance_pin] name limit cap
+  if {$cap <= $repair_cap_pick * $limit} {
+    puts [format "REPAIR capacitance worst %s %.2f fF of %.2f" $name $cap $limit]
+    break
+  }
+  if {![llength [get_pins -quiet $name]]} {
+    puts [format "REPAIR capacitance left %s %.2f fF of %.2f, not a cell's pin" $name $cap $limit]
+    break
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+  if {[$inst getName] in $cap_seen || ![resize_driver [$inst getName] $inst capacitance]} {
+    puts [format "REPAIR capacitance left %s %.2f fF of %.2f" $name $cap $limit]
+    break
+  }
+  lappend cap_seen [$inst getName]
+  incr cap_resized
+  incr resized
+}
+puts "REPAIR capacitance resized $cap_resized"
 set slew_nets [expr {[llength $register_nets] + [dict size $size_drivers]}]
 puts "REPAIR slew_nets $slew_nets buffers $slew_buffers scan_guards $scan_guards resized $resized"
 read_port_budgets
@@ -274,12 +320,24 @@ if {![llength $changed]} {
     -congestion_report_file $reports_dir/congestion_[file rootname $repair_to].rpt
   free_wires $changed
 }
+# The route stage routes every net that has no wires now. The changed nets are not all of them: a resize that the
+# hold guard undid leaves the cell as it was, but the incremental global route has taken its nets' wires all the
+# same. Run B3's second pass undid one such resize, found no changed net and skipped its route, and the final
+# database had two nets without wires.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "REPAIR nets_to_route [llength $unrouted], of which changed [llength $changed]"
 report_design_area
 report_vt_share
 
 set placed_to [file rootname $repair_to]_placed.odb
 save_stage $placed_to
 set handle [open $results_dir/[file rootname $placed_to].nets w]
-puts $handle "nets_to_route [llength $changed]"
+puts $handle "nets_to_route [llength $unrouted]"
 close $handle
 

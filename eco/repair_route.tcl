@@ -175,6 +175,8 @@ proc route_step {from free iterations} {
 
 if {!$to_route} {
   file copy -force $results_dir/$route_from $results_dir/$route_to.tmp
+  # file copy keeps the source's date, which is older than this stage's stamp.
+  file mtime $results_dir/$route_to.tmp [clock seconds]
   file rename -force $results_dir/$route_to.tmp $results_dir/$route_to
   puts "REPAIR route none"
 } else {
