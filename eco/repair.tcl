@@ -195,8 +195,10 @@ dict for {name inst} $size_drivers {
 # corner: a 62 um net between lane 1 and the result arbiter after the revision's full reroute. The flow's
 # extraction read the same. In this OpenSTA, report_check_types -max_capacitance -violators lists no pin even
 # with that one over, while the report without -violators gives the worst pin; so the worst pin is read one at a
-# time, and its driver takes the stronger master as above until the worst pin stands within the pick of its
-# limit. A driver that cannot be resized ends the loop, and the pin is named in the log.
+# time until it stands within the pick of its limit. Its driver takes the stronger master as above; a driver with
+# none (AOI21 has no x2 in the kit) or whose resize the hold guard undid gets a buffer beside it, which then
+# drives the long wire. The buffered net keeps its old extraction in this session, so the loop stops when a driver
+# comes back; the second pass reads the route's new extraction.
 proc worst_capacitance_pin {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance
@@ -207,6 +209,7 @@ proc worst_capacitance_pin {} {
   return [list $name $limit $cap]
 }
 set cap_resized 0
+set cap_buffers 0
 set cap_seen {}
 while 1 {
   lassign [worst_capacitance_pin] name limit cap
@@ -219,15 +222,25 @@ while 1 {
     break
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
-  if {[$inst getName] in $cap_seen || ![resize_driver [$inst getName] $inst capacitance]} {
-    puts [format "REPAIR capacitance left %s %.2f fF of %.2f" $name $cap $limit]
+  if {[$inst getName] in $cap_seen} {
+    puts [format "REPAIR capacitance stops at %s %.2f fF of %.2f, repaired once in this pass" $name $cap $limit]
     break
   }
   lappend cap_seen [$inst getName]
-  incr cap_resized
-  incr resized
+  if {[resize_driver [$inst getName] $inst capacitance]} {
+    incr cap_resized
+    incr resized
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+  set place [$inst getLocation]
+  insert_buffer -net [$net getName] -buffer_cell $repair_slew_master \
+    -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
+    -buffer_name eco_cap -net_name eco_cap_net
+  incr cap_buffers
+  puts [format "REPAIR capacitance buffer on %s beside %s, %.2f fF of %.2f" [$net getName] [$inst getName] $cap $limit]
 }
-puts "REPAIR capacitance resized $cap_resized"
+puts "REPAIR capacitance resized $cap_resized buffers $cap_buffers"
 set slew_nets [expr {[llength $register_nets] + [dict size $size_drivers]}]
 puts "REPAIR slew_nets $slew_nets buffers $slew_buffers scan_guards $scan_guards resized $resized"
 read_port_budgets
@@ -300,7 +313,7 @@ detailed_placement
 unlock $locked
 check_placement -verbose
 set changed [changed_nets $placement_before]
-set added [expr {$hold_buffers + $slew_buffers + $scan_guards}]
+set added [expr {$hold_buffers + $slew_buffers + $scan_guards + $cap_buffers}]
 puts "REPAIR cells_added $added resized $resized nets_changed [llength $changed]"
 proc free_wires {nets} {
   set freed 0
