@@ -1,0 +1,110 @@
+Runs B3 and B4: ECO B's repair stage, its route in processes of its own
+=========================================================================
+
+Both runs start from run B1's routed revision
+(``build/eco_b/flow/results/12_eco.odb``: the patch of
+``eco/b/eco_b.patch`` applied to run F12's final database by
+``eco/apply.tcl`` and routed in full with no violation) and its slew
+stage (``12_slew_vt.odb``, clk setup -0.3 ps on the ECO route's
+extraction). ``make eco-b-layout THREADS=10 CPUS=0-9``, then ``make
+eco-b-signoff THREADS=12`` on cores 0 to 11.
+
+The 375 markers of run B2
+-------------------------
+
+Run B2's repair stage routed its 42 changed nets in its own OpenROAD
+session. The log of its second attempt (the route judged by the router's
+report, ``db847cd``) shows the cause:
+
+- the first ``detailed_route`` stopped in its first pass with DRT-1231
+  (``gen_lane[1].u_lane/fetch_data[29]$_DFFE_PP_/SE`` without an access
+  point) at about 85% of the die, with 375 markers counted;
+- the stage freed that cell's five nets and called ``detailed_route``
+  again in the same session. That route's first pass began at "10% with
+  375 violations", and it ended at 375 after ten passes;
+- the route of the 173 nets that the markers named began at 375 too and
+  ended at 375;
+- the full reroute, after every wire had been removed, again began its
+  first pass at "10% with 375 violations".
+
+A route with no wires to check cannot begin with 375 markers of its own,
+so the router kept the stopped route's state within the session. Runs F5
+and F7 had stopped on DRT-1231 twice in one session each, with 22,606
+and 6,447 markers in the second attempt's first passes
+(`f5_eco_routes.rst <f5_eco_routes.rst>`_). The router's source was not
+read for this; the logs are the evidence.
+
+Run B3: the route in its own processes (``f76eb86``)
+----------------------------------------------------
+
+The repair stage (``eco/repair.tcl``) now ends with its legalised
+database, the changed nets without wires and with their new guides
+(``12_repair_placed.odb``). A stage of its own (``eco/repair_route.tcl``)
+routes it, each ``detailed_route`` in a new OpenROAD process that reads
+only the database: after a DRT-1231 stop, that cell's nets lose their
+wires and the route starts again in a new process; markers left make the
+nets that they name route again, and then the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - repair, first pass
+     - as B2: 40 flavour swaps (clk setup -0.3 to +10.7 ps), 3 slew
+       buffers beside registers, 14 drivers at twice the drive, 1 resize
+       undone by the hold guard (``gen_lane[1].u_lane/_30480_``), 1 hold
+       buffer (``gen_lane[1]`` ``u_filter_lo`` ``wd_in[102]``); 4 cells
+       added, 42 changed nets; 5 minutes
+   * - route, first process
+     - DRT-1231 at the same pin after 914 s
+   * - route, second process
+     - 601, 26, 7, 1, 1 and 0 markers: the first pass began at 0, not at
+       375; 0 markers after about 27 minutes
+   * - extraction; second pass
+     - clk setup +10.7 ps, hold clk +4.5, dma_clk +6.1, hclk +15.2 ps;
+       the second pass tried ``_30480_`` again, undid it, counted no
+       changed net and skipped its route
+   * - final stage
+     - clk hold -9.5 ps at FF on ``gen_lane[1].u_lane/u_filter_lo``
+       ``wd_in[21]``, behind ``_30480_``
+
+A probe on the databases counted the nets without wires: none in
+``12_repair.odb``, two in ``12_repair_second.odb`` and in ``final.odb``
+(``gen_lane[1].u_lane/_02621_`` and ``beat_data[21]``, the input and
+output of ``_30480_``). The undone resize leaves the cell as it was, but
+the incremental global route had taken its nets' wires all the same; the
+first pass routed them with the changed nets, and the second pass, which
+changed no cell, did not route at all.
+
+B3's sign-off (`b3_signoff.txt <b3_signoff.txt>`_): ``SIGNOFF FAIL``, 24
+checks pass; ``routing``, ``lvs`` and ``parasitics`` fail on those two
+open nets, ``slack`` on the -9.5 ps hold that the open net gives at FF
+(both modes), and ``electrical`` on one capacitance pin:
+``lane_res_data[260]``, a 62 um net from lane 1's ``_30839_`` (AOI21x1,
+SLVT) at (174, 162) to the result arbiter at (236, 162), at 23.93 fF
+against 23.04 at SS (24.04 at FF). The flow's extraction read the same
+23.93 fF, but the repair stage picks slew only, and
+``report_check_types -max_capacitance -violators`` printed no pin in a
+probe, while the same report without ``-violators`` gave this one as
+violated. What passed: setup +10.7 ps at SS, ``frozen`` (96 cells added,
+3 removed, 118 resized, 11 moved, 67,279 nets rerouted), ``equiv``,
+``rtl``, ``gatesim``, ``bench`` (23.56 lookups a microsecond, lane hold
+126 cycles), ``coverage``, ``mutants`` (27 of 30, 16 of 20 in control
+logic), slew (worst 297.7 ps at SS), the port windows (clk 50.4 ps,
+dma_clk 22.8 ps), clock-pin slew 34.0 ps at TT, DRC, IR drop (2.17% and
+2.15%) and power (139.0 mW).
+
+Run B4: every unrouted net, and capacitance (``cf6f3bc``)
+---------------------------------------------------------
+
+- The repair stage counts every signal net without wires after its
+  global route, not only the changed nets, and the route stage routes
+  them.
+- The worst capacitance pin is read one at a time, until it stands within
+  95% of its limit; its driver takes the master of twice the drive with
+  the hold guard, or, with none, a buffer (BUFx4, SLVT) beside it that
+  drives the long wire. The first try of B4 (``b81d732``) found that
+  AOI21 has no x2 in the kit and was stopped in its route.
+
+B4's figures follow below when the run ends.
