@@ -67,6 +67,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 set register_nets {}
 set size_drivers [dict create]
+set size_nets [dict create]
 foreach net [slew_nets_over $repair_slew_pick 320] {
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
@@ -79,6 +80,7 @@ foreach net [slew_nets_over $repair_slew_pick 320] {
     puts "REPAIR slew net [$net getName] driver [$inst getName] $master, buffer"
   } else {
     dict set size_drivers [$inst getName] $inst
+    dict set size_nets [$inst getName] $net
   }
 }
 
@@ -185,9 +187,44 @@ proc resize_driver {name inst reason} {
   return 1
 }
 
+# A driver without a stronger master, or whose resize the hold guard undid, gets a buffer beside it that drives
+# the long wire, as a register does, where the worst path through it keeps the hold step's setup floor at SS. Run
+# B4's sign-off read gen_lane[1].u_lane/_30480_ (INVx1, RVT) at 324.6 ps at SS into two macro inputs: both passes
+# had undone its INVx2, which took the hold at FF of one of those inputs from 22.6 to 1.2 ps. The buffer adds
+# delay on those paths instead. Clock gates, ties and the other cells that are not sized get none.
+proc buffer_beside_driver {net inst reason} {
+  global repair_slew_master repair_hold_setup_floor
+  set master [[$inst getMaster] getName]
+  if {[$net getSigType] eq "CLOCK" || [regexp {^(ICG|TAPCELL|FILLER|DECAP|TIE)} $master]} {
+    puts "REPAIR $reason net [$net getName] driver [$inst getName] $master gets no buffer"
+    return 0
+  }
+  set driver [net_driver $net]
+  set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+  set setup inf
+  foreach path [find_timing_paths -path_delay max -corner slow -through $pin -group_path_count 1] {
+    set setup [expr {min($setup, [get_property $path slack])}]
+  }
+  if {$setup < $repair_hold_setup_floor} {
+    puts [format "REPAIR %s net %s driver %s gets no buffer, setup %.1f ps" $reason [$net getName] [$inst getName] \
+      $setup]
+    return 0
+  }
+  set place [$inst getLocation]
+  insert_buffer -net [$net getName] -buffer_cell $repair_slew_master \
+    -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
+    -buffer_name eco_$reason -net_name eco_${reason}_net
+  puts [format "REPAIR %s buffer on %s beside %s, setup %.1f ps" $reason [$net getName] [$inst getName] $setup]
+  return 1
+}
+
 set resized 0
 dict for {name inst} $size_drivers {
-  incr resized [resize_driver $name $inst slew]
+  if {[resize_driver $name $inst slew]} {
+    incr resized
+  } elseif {[buffer_beside_driver [dict get $size_nets $name] $inst slew]} {
+    incr slew_buffers
+  }
 }
 
 # CAPACITANCE
@@ -233,12 +270,11 @@ while 1 {
     continue
   }
   set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-  set place [$inst getLocation]
-  insert_buffer -net [$net getName] -buffer_cell $repair_slew_master \
-    -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
-    -buffer_name eco_cap -net_name eco_cap_net
+  if {![buffer_beside_driver $net $inst capacitance]} {
+    puts [format "REPAIR capacitance left %s %.2f fF of %.2f" $name $cap $limit]
+    break
+  }
   incr cap_buffers
-  puts [format "REPAIR capacitance buffer on %s beside %s, %.2f fF of %.2f" [$net getName] [$inst getName] $cap $limit]
 }
 puts "REPAIR capacitance resized $cap_resized buffers $cap_buffers"
 set slew_nets [expr {[llength $register_nets] + [dict size $size_drivers]}]
