@@ -107,4 +107,45 @@ Run B4: every unrouted net, and capacitance (``cf6f3bc``)
   drives the long wire. The first try of B4 (``b81d732``) found that
   AOI21 has no x2 in the kit and was stopped in its route.
 
-B4's figures follow below when the run ends.
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - repair, first pass
+     - as B3, and ``lane_res_data[260]``: AOI21x1 has no stronger master,
+       so an SLVT BUFx4 beside it; 5 cells added, 46 nets to route (44
+       changed, 2 of the undone resize)
+   * - route
+     - DRT-1231 at the same pin after 857 s; then 555, 38, 26, 9 and 0
+       markers in a new process
+   * - second pass
+     - no change; worst capacitance 18.99 fF of 23.04; ``_30480_``'s
+       INVx2 undone again (hold at FF 22.6 to 1.2 ps), its 2 nets routed
+       again (0 markers)
+   * - final stage
+     - setup clk +10.7, dma_clk +248.6, hclk +588.6 ps; hold clk +4.5,
+       dma_clk +5.8, hclk +15.2 ps; 100,498 standard cells
+
+B4's sign-off (`b4_signoff.txt <b4_signoff.txt>`_): ``SIGNOFF FAIL``, 28
+checks pass and ``electrical`` fails on one pin: ``_30480_/Y`` (INVx1,
+RVT) at 324.6 ps of slew at SS against 320, in both modes, into
+``wd_in[21]`` of lane 1's two filter macros. Both repair passes had
+undone its INVx2 on hold. Everything else passes: setup +10.7 ps at SS
+(+203.2 at TT, +290.9 at FF), hold +23.5 / +15.4 / +4.5 ps at SS / TT /
+FF in both modes, capacitance 18.99 fF at worst, ``frozen`` (97 cells
+added, 3 removed, 118 resized, 11 moved, 67,280 nets rerouted), routing,
+DRC, LVS and parasitics, IR drop 2.17% and 2.15%, power 139.0 mW, port
+windows clk 50.6 ps and dma_clk 22.8 ps, clock-pin slew 34.0 ps,
+``mutants`` 27 of 30 (16 of 20 in control logic), ``equiv``, ``rtl``,
+``gatesim``, ``bench`` and ``coverage``.
+
+Run B5: a buffer where a resize cannot serve (``5a98ff7``)
+----------------------------------------------------------
+
+A slew or capacitance driver that has no stronger master, or whose resize
+the hold guard undid, now gets an SLVT BUFx4 beside it that drives the
+long wire, where the worst path through the driver keeps 40 ps of setup
+at SS. The buffer adds delay on the hold path that the INVx2 shortened.
+B5's first pass buffered ``beat_data[21]`` beside ``_30480_`` (setup
+780.8 ps) and ``lane_res_data[260]`` beside ``_30839_`` (453.4 ps).

@@ -202,7 +202,7 @@ The project needs the machine's installed tools and no others:
 | `make eco-a-bench`, `make eco-b-bench` | the revision's copy, then `signoff run` with its configuration `--only lock,design,bench` |
 | `make eco-a-synth`, `make eco-b-synth` | the revision's copy synthesised with the base's ORFS settings to `build/eco_NAME/flow/results/1_synth.v` |
 | `make eco-a-patch`, `make eco-b-patch` | the functional patch between the base's synthesis and the revision's (`eco/patch.py`), with `1_synth_patched.v`, the base's synthesis with the patch in it, which the revision's sign-off reads as its synthesised netlist, then the patch applied to the base database by `eco/apply.tcl`: new cells placed and legalised with the base locked, new flops on their own clock gate's nearest leaf and in the nearest chain (`scan_chains_leaf.txt` of the revision), repair of the patch's own nets and a full reroute from updated guides, to `12_eco.odb` |
-| `make eco-a-layout`, `make eco-b-layout` | the patch, then, each stamped by content: extraction of the revision's route, the slew stage, the repair stage (`eco/repair.tcl`: setup by flavour swaps, slew by a buffer beside each register that drives a net over 95% of the limit and a driver of twice the drive on the others, hold by one RVT buffer ahead of each endpoint under 4 ps at FF, and a route of the changed nets), extraction of that route, a second pass of the repair stage on it, the final stage and the GDS, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
+| `make eco-a-layout`, `make eco-b-layout` | the patch, then, each stamped by content: extraction of the revision's route, the slew stage, the repair stage (`eco/repair.tcl`: setup by flavour swaps; slew by a buffer beside each register that drives a net over 95% of the limit and a driver of twice the drive on the others; capacitance by the same for the worst pin until it stands within 95% of its limit; a buffer beside a driver that has no stronger master or whose resize the hold guard undid; hold by one RVT buffer ahead of each endpoint under 4 ps at FF; legalisation of the new and resized cells), the route of every net left without wires (`eco/repair_route.tcl`, each detailed route in an OpenROAD process of its own), extraction of that route, a second pass of both on it, the final stage and the GDS, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
 | `make eco-a-scan-shift`, `make eco-b-scan-shift`, `make eco-a-signoff`, `make eco-b-signoff` | the scan shift simulation through the revision's chains on its final netlist, and the revision's whole `signoff` run with `--record` |
 | `make eco-a-reset-x`, `make eco-b-reset-x` | the four-state reset check (`tests/reset_x`) on the revision's RTL copy; the revisions change no port, so the base's bench serves |
 
