@@ -14,7 +14,9 @@ closing run, signed off by ``make signoff-full`` (``SIGNOFF PASS``, see
 the README). ECO A's run A3 is signed off too (``make eco-a-signoff``,
 ``SIGNOFF PASS``); its figures at the ports equal the base's within a few
 picoseconds (port windows at SS: ``clk`` 48.4 ps against the base's 42.2,
-``dma_clk`` 32.8 against 27.2). ECO B has no sign-off yet.
+``dma_clk`` 32.8 against 27.2). ECO B's run B5 is signed off too
+(``make eco-b-signoff``, ``SIGNOFF PASS``; ``clk`` 50.6 ps, ``dma_clk``
+22.8 ps).
 
 Clocks
 ------

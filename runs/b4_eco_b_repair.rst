@@ -149,3 +149,75 @@ long wire, where the worst path through the driver keeps 40 ps of setup
 at SS. The buffer adds delay on the hold path that the INVx2 shortened.
 B5's first pass buffered ``beat_data[21]`` beside ``_30480_`` (setup
 780.8 ps) and ``lane_res_data[260]`` beside ``_30839_`` (453.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - repair, first pass
+     - 40 flavour swaps; 4 slew buffers (3 beside registers, 1 beside
+       ``_30480_``, setup 780.8 ps), 14 drivers at twice the drive, 1
+       capacitance buffer beside ``_30839_``, 1 hold buffer; 6 cells
+       added, 47 nets to route; 250 s
+   * - route
+     - DRT-1231 at the same pin after 885 s; then 547, 36, 20 and 0
+       markers in a new process
+   * - second pass
+     - hold at FF 2.2 ps on ``u_filter_lo`` ``wd_in[21]`` (the buffer
+       beside the inverter made its path faster): 1 hold buffer; 2 nets
+       routed (48, 3, 1 and 0 markers)
+   * - final stage
+     - setup clk +10.7, dma_clk +248.6, hclk +588.6 ps; hold clk +4.5,
+       dma_clk +5.8, hclk +15.2 ps
+
+B5's sign-off (`b5_signoff.txt <b5_signoff.txt>`_, ``make eco-b-signoff
+THREADS=10`` on cores 0 to 9): ``SIGNOFF PASS sst_lookup_eco_b: 29
+passed`` (antenna, rebuilt, levels, faults and record not applicable),
+2,115 s to its last check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run B5
+   * - ``frozen`` (logic, pins, outline, clock tree kept)
+     - 99 cells added (goal 300), 3 removed, 118 resized, 11 moved (goal
+       1,500), 67,282 nets rerouted
+   * - setup, func, SS / TT / FF
+     - +10.7 / +203.2 / +290.9 ps
+   * - hold, SS / TT / FF, both modes
+     - +23.5 / +15.4 / +4.5 ps
+   * - slew, worst at SS / TT / FF (limit 320 ps)
+     - 297.7 / 274.5 / 285.5 ps, no pin over
+   * - capacitance, worst (limit 23.04 fF)
+     - 18.99 fF
+   * - port registers from the mean at SS
+     - ``clk`` 50.6 ps (limit 58.8), ``dma_clk`` 22.8 ps (limit 50),
+       ``hclk`` 4.7 ps
+   * - clock-pin slew at TT
+     - 34.0 ps (limit 60)
+   * - routing, DRC, LVS, parasitics
+     - pass
+   * - IR drop; power at TT
+     - 2.17% / 2.15%; 139.0 mW
+   * - ``mutants``
+     - 26 of 30 (86.7%), 16 of 20 in control logic (B4's draw: 27 of 30)
+   * - ``equiv``, ``rtl``, ``gatesim``, ``bench``, ``coverage``
+     - pass; bench 23.56 lookups a microsecond, lane hold 126 cycles
+
+Own scripts on B5's final database: ``make eco-b-scan-shift`` (16
+chains, 14,607 flops, two seeds, no mismatch) and ``make views-eco-b``
+pass. The picture is `b5_layout.png <b5_layout.png>`_. The first try of
+the scan shift stopped at once, because it was started beside the
+sign-off's make and both wrote the same stamp file; it passed when run
+alone. The stamps' contents were unchanged.
+
+What stays open
+---------------
+
+- The first route process stops on DRT-1231 at the same scan enable pin
+  in every run (B3 to B5); why that pin loses its access point was not
+  looked into.
+- The hold buffer of the second pass stands at the macro's origin, not at
+  its pin (the stage's ``buffer_at`` takes the instance's location).

@@ -59,24 +59,35 @@ hold and slew misses after the full reroute, which the repair stage now
 mends. ECO A's prefix lookups hold a lane for 129 cycles against 128 (row
 `eco_a_prefix_hold`, open).
 
-**ECO B: not signed off.** Run B1 routed the patch on F12 with no
-violation (fresh global route, clk setup -37.2 ps there, -55.1 ps on 2
-endpoints once extracted) and its slew stage's SLVT swaps brought clk
-setup to -0.3 ps. Its first repair stage (run B2: 40 flavour swaps,
-clk setup +10.7 ps, 3 slew buffers, 14 drivers resized, 1 hold buffer,
-clk hold +4.5 ps on the new extraction) routed its 42 changed nets to 375
-markers that stood from the fourth pass to the tenth, and saved the
-database all the same; the repair stage now judges the router's last
-report and routes again (`db847cd`). Run again so, the route again held
-375 markers, and again after the 173 nets that they named lost their
-wires and were routed again; the full reroute that follows was running
-at the stop. The markers did not move with the nets, so their cause likely lies
-in the cells that the repair placed or resized, not yet found. ECO B has
-no sign-off.
+**ECO B: `SIGNOFF PASS`.** Run B5 ([runs/b4_eco_b_repair.rst](runs/b4_eco_b_repair.rst),
+[runs/b5_signoff.txt](runs/b5_signoff.txt)) takes run B1's routed
+revision (the patch on F12, routed in full with no violation, clk setup
+-0.3 ps after the slew stage) through the stages after the patch of this
+commit. `make eco-b-signoff` passes all 29 checks that have something to
+judge: setup +10.7 ps at SS, hold +4.5 ps at FF in both modes, no slew
+or capacitance pin over its limit, `frozen` with logic, pins, outline and
+clock tree kept (99 cells added against 300, 11 moved against 1,500),
+`equiv`, `rtl`, the bench, mutants and coverage, routing, DRC, LVS and IR
+drop. Its scan shift (16 chains, 14,607 flops) and views pass, and its
+four-state reset check passes on the revision's RTL. Runs B2 to B4 came
+before it:
+- B2's repair route held 375 markers. Its first `detailed_route` had
+  stopped on DRT-1231, and every later route in that OpenROAD session
+  began with the stopped one's 375 markers, the full reroute from no
+  wires too. The route is now a stage of its own, each detailed route in
+  a new process (`eco/repair_route.tcl`).
+- B3 routed to 0 markers so, but its second pass undid a resize, counted
+  no changed net and left two nets open. Its sign-off also found one
+  capacitance pin over, which the repair stage did not look at.
+- B4 (every unrouted net routed, capacitance repaired) failed one slew
+  pin, whose INVx2 the hold guard undid in both passes. A buffer beside
+  such a driver now takes the long wire (B5).
 
-**The block is not released.** The release run (`make signoff` from a
-clean checkout) has not run, and ECO B has no sign-off. `signoff/pending`
-lists the open items.
+**The block is not released.** The three revisions each pass `signoff`
+on databases that the cache kept, but the release run (`make signoff`
+from a clean checkout of one commit) has not finished: it was started at
+`8821cd9` and takes more than a session. `signoff/pending` lists the open
+items.
 
 How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
 [runs/f8_eco_full_route.rst](runs/f8_eco_full_route.rst),
@@ -141,31 +152,31 @@ sizing stage, `make signoff-full` with the flow of `7f5e0fa`,
 [runs/f12_signoff.txt](runs/f12_signoff.txt)) unless a row names another
 run; F12's timing, power and IR figures equal F11's. The ECO A column is from run A3's sign-off (`make eco-a-signoff`, `SIGNOFF PASS`,
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) with the stages after the
-patch of the commit that records it; ECO B's column is from run B1's
-route and slew stage unless a row names another run.
+patch of the commit that records it; ECO B's column is from run B5's sign-off (`make eco-b-signoff`, `SIGNOFF PASS`,
+[runs/b5_signoff.txt](runs/b5_signoff.txt)) with the stages after the patch of `5a98ff7`.
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +14.7 ps at SS, +185.6 at TT, +274.7 at FF (F9: +13.1 at SS; F4: -70.5 ps on 38 endpoints) | A3: setup +11.1 ps at SS, +200.8 at TT, +288.6 at FF (A2: -8.8 ps at SS; A1: -554.4 ps); loop +266.2 ps at SS | B1: -55.1 ps at SS on 2 endpoints extracted after the route, -0.3 ps after the slew stage; no repair stage yet | met |
-| through-bus clock 1.0 GHz, 30 ps | setup +238.1 ps (final stage, extracted) | A3: +251.3 ps (final stage, extracted) | B1: +248.6 ps (extracted) | met |
-| fabric clock 400 MHz, 75 ps | setup +588.0 ps (final stage, extracted) | A3: +588.9 ps (final stage, extracted) | B1: +589.1 ps (extracted) | met |
-| hold, 8 ps, at SS, TT and FF | +29.2 / +19.6 / +5.8 ps in func and in shift (F9: +6.9 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,494 hold buffers (4,492 at the tree, 2,002 in the ECO stage), 6.5% of the cells | A3: +28.0 / +18.0 / +5.0 ps in both modes (A2: -2.7 ps at FF); 3 hold buffers in the repair stage | B1: +1.8 ps `clk` at FF (flow's extraction); no sign-off | met |
-| port registers within 5% of the period of the mean clock arrival | `clk` 42.2 ps at SS (limit 58.8), `dma_clk` 27.2 ps (limit 50), `hclk` 5.4 ps (F4: `clk` 63.8 ps) | A3: `clk` 48.4 ps, `dma_clk` 32.8 ps, `hclk` 5.7 ps at SS | no sign-off | met |
-| clock-pin slew 60 ps at TT | 33.7 ps at worst | A3: 33.3 ps | no sign-off | met |
-| slew and capacitance limits | no pin over at any corner: worst slew 309.1 ps at SS (limit 320), 291.2 at TT, 297.9 at FF (F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 18.4 fF worst at SS (limit 23.0) | A3: no pin over at any corner, worst slew 309.7 ps at SS, 296.7 at TT, 298.6 at FF (A2: 10 pins at SS, 377.8 ps); capacitance 21.3 fF worst | B1: the slew stage left 17 pins over 320 ps on 9 nets at SS on the flow's extraction; no repair stage yet | met (sixth attempt, F12) |
-| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,402 standard cells in the final database | A3: +263 cells added (limit 300), 73 removed, 147 resized, 14 moved (limit 1,500); 100,592 standard cells | B1: +85 cells and 7 repair cells in the patch, 100,493 standard cells; no sign-off | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +14.7 ps at SS, +185.6 at TT, +274.7 at FF (F9: +13.1 at SS; F4: -70.5 ps on 38 endpoints) | A3: setup +11.1 ps at SS, +200.8 at TT, +288.6 at FF (A2: -8.8 ps at SS; A1: -554.4 ps); loop +266.2 ps at SS | B5: setup +10.7 ps at SS, +203.2 at TT, +290.9 at FF (B1: -55.1 ps at SS extracted after the route, -0.3 ps after the slew stage) | met |
+| through-bus clock 1.0 GHz, 30 ps | setup +238.1 ps (final stage, extracted) | A3: +251.3 ps (final stage, extracted) | B5: +248.6 ps (final stage, extracted) | met |
+| fabric clock 400 MHz, 75 ps | setup +588.0 ps (final stage, extracted) | A3: +588.9 ps (final stage, extracted) | B5: +588.6 ps (final stage, extracted) | met |
+| hold, 8 ps, at SS, TT and FF | +29.2 / +19.6 / +5.8 ps in func and in shift (F9: +6.9 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,494 hold buffers (4,492 at the tree, 2,002 in the ECO stage), 6.5% of the cells | A3: +28.0 / +18.0 / +5.0 ps in both modes (A2: -2.7 ps at FF); 3 hold buffers in the repair stage | B5: +23.5 / +15.4 / +4.5 ps in both modes (B3: -9.5 ps at FF on an open net); 2 hold buffers in the repair stages | met |
+| port registers within 5% of the period of the mean clock arrival | `clk` 42.2 ps at SS (limit 58.8), `dma_clk` 27.2 ps (limit 50), `hclk` 5.4 ps (F4: `clk` 63.8 ps) | A3: `clk` 48.4 ps, `dma_clk` 32.8 ps, `hclk` 5.7 ps at SS | B5: `clk` 50.6 ps, `dma_clk` 22.8 ps, `hclk` 4.7 ps at SS | met |
+| clock-pin slew 60 ps at TT | 33.7 ps at worst | A3: 33.3 ps | B5: 34.0 ps | met |
+| slew and capacitance limits | no pin over at any corner: worst slew 309.1 ps at SS (limit 320), 291.2 at TT, 297.9 at FF (F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 18.4 fF worst at SS (limit 23.0) | A3: no pin over at any corner, worst slew 309.7 ps at SS, 296.7 at TT, 298.6 at FF (A2: 10 pins at SS, 377.8 ps); capacitance 21.3 fF worst | B5: no pin over at any corner, worst slew 297.7 ps at SS, 274.5 at TT, 285.5 at FF; capacitance 18.99 fF worst (B4: 1 slew pin at 324.6 ps; B3: 1 capacitance pin at 23.93 fF) | met (sixth attempt, F12) |
+| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,402 standard cells in the final database | A3: +263 cells added (limit 300), 73 removed, 147 resized, 14 moved (limit 1,500); 100,592 standard cells | B5: +99 cells added (limit 300), 3 removed, 118 resized, 11 moved (limit 1,500), 67,282 nets rerouted | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench, `make eco-a-bench`) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
-| a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | 129 cycles in prefix lookups, 126 in full ones (row `eco_a_prefix_hold`, open) | bench passes (`make eco-b-bench`); its lane-hold figure was not recorded | met in simulation |
-| SLVT at most 25% of cells | 11.7% in F12's final database | A3: 11.8% | B1: 11.8% after the slew stage | met |
-| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (40,634 um2 of cells and macros) | A3: outline and pins unchanged (`frozen` passes) | B1: outline and pins fixed by the ECO script; no sign-off | met |
-| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's 12 passes; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B1: 0 router violations after the full reroute | met |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | A3: 2.17% VDD, 2.16% VSS | no sign-off | met |
-| power at the workload | 139.0 mW at TT (bench workload) | A3: 139.0 mW at TT | no sign-off | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B1: the 9 new flops joined chains of their own clocks; not simulated on a final netlist yet | met in simulation |
+| a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | 129 cycles in prefix lookups, 126 in full ones (row `eco_a_prefix_hold`, open) | B5: 126 cycles at most (bench in the sign-off) | met in simulation |
+| SLVT at most 25% of cells | 11.7% in F12's final database | A3: 11.8% | B5: 11.8% (final stage) | met |
+| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (40,634 um2 of cells and macros) | A3: outline and pins unchanged (`frozen` passes) | B5: outline and pins unchanged (`frozen` passes) | met |
+| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's 12 passes; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | A3: 2.17% VDD, 2.16% VSS | B5: 2.17% VDD, 2.15% VSS | met |
+| power at the workload | 139.0 mW at TT (bench workload) | A3: 139.0 mW at TT | B5: 139.0 mW at TT | reported |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | passes on the revision's RTL (`make eco-a-reset-x`, 2,512 samples) | passes on the revision's RTL (`make eco-b-reset-x`, 2,512 samples) | met in simulation |
-| coverage 90% of lines and branches | 100% of lines and branches | A3: coverage passes in the full sign-off (100% of lines and branches) | not run on the revision (CI runs lock, design and bench) | met |
-| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A3: 26 of 30 (86.7%), 17 of 20 in control logic, in the full sign-off (A2 failed on a configuration entry since removed) | not run on the revision | met |
+| coverage 90% of lines and branches | 100% of lines and branches | A3: coverage passes in the full sign-off (100% of lines and branches) | B5: 100% of lines and branches in the full sign-off | met |
+| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A3: 26 of 30 (86.7%), 17 of 20 in control logic, in the full sign-off (A2 failed on a configuration entry since removed) | B5: 26 of 30 (86.7%), 16 of 20 in control logic (B4: 27 of 30) | met |
 
 ## Tools
 
@@ -234,24 +245,32 @@ four-state reset check with its bad case.
 
 The full list is in `signoff/pending`. From run F12 and this checkout:
 
-- **ECO B.** Run B1 routed the patch on F12 (0 violations) and its slew
-  stage left clk setup at -0.3 ps on the flow's extraction and 17 slew
-  pins over 320 ps on 9 nets. Run B2's repair route left 375 markers in
-  the shared units; with the route judged by its report, the repair stage
-  (twice), final stage, GDS and sign-off come next (`make eco-b-layout`,
-  `make eco-b-signoff`). Its
-  `[frozen]` except list names the eight scan followers that B1's log
-  printed, the same as those of its first layout; no frozen check has run
-  on a finished ECO B layout yet. Each layout's full reroute peaks at
-  41.5 GB of the machine's 47, and each repair route at 41.4 GB, so
-  layouts and sign-offs run one after the other.
+- **ECO B's first repair route stops once on DRT-1231** at
+  `gen_lane[1].u_lane/fetch_data[29]$_DFFE_PP_/SE`, in runs B3, B4 and
+  B5 alike, about 15 minutes into its first pass; the next process, with
+  that cell's nets freed, routes clean. Why that pin loses its access
+  point after the repair's legalisation was not looked into.
+- **In-session route retries of the base stages.** `flow/route_eco.tcl`
+  and `flow/route_slew_size.tcl` still retry a DRT-1231 stop in the same
+  OpenROAD session, which run B2 showed to keep the stopped route's
+  markers. Neither stopped so in the base's runs F8 to F12 or ECO A's
+  layouts; changing them reruns the base's stages, so they wait for the
+  next change there.
+- **`report_check_types -max_capacitance -violators`** lists no pin in
+  this OpenSTA even with one over its limit (a probe on B3's repair
+  database). `flow/route_eco.tcl` reads capacitance through it; the
+  base's sign-off passes capacitance (18.4 fF at worst), so nothing was
+  missed there, but that repair step does not see capacitance.
 - **Release run.** `make signoff` from an empty build folder takes longer
   than a session: about 5.5 hours to the base's GDS (F11 and F12 stage
-  times), then two ECO layouts of about 2.5 hours each, which the
+  times), then two ECO layouts of about 1.5 to 2.5 hours each, which the
   machine's memory allows only one after the other, and three sign-offs
-  of about 40 minutes. It has not run on this flow; the stages redo
-  themselves by content, so a run that stops goes on from its last
-  finished stage with the same build folder.
+  of about 35 minutes. It was started from a clean clone of `8821cd9`
+  with an empty build folder (`make -k signoff THREADS=10`); its
+  synthesis equals the cache's byte for byte, and it had reached the
+  floorplan when this README was written. The stages redo themselves by
+  content, so a run that stops goes on from its last finished stage with
+  the same build folder. No figure in this README comes from it yet.
 - ECO A holds a lane for up to 129 cycles in a prefix lookup (row
   `eco_a_prefix_hold`).
 - ECO equivalence. Each revision's `equiv` proves its layout against the
@@ -266,8 +285,7 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
   - the dont_touch loops of `flow/slew_procs.tcl` with those of
     `eco/apply.tcl`;
   - the detailed-route retry loop of `flow/route_slew_size.tcl` with the
-    one in `flow/route_eco.tcl`, and both with the one in
-    `eco/repair.tcl`.
+    one in `flow/route_eco.tcl`.
 
   Sharing one procedure changes a stage's inputs and reruns it (the tree
   stage, or the ECO stage's 85 minutes), so each waits for the next change

@@ -79,6 +79,9 @@ netlist; area is standard cells and macros after the stage.
 | A3 | stages after the patch of this commit, on A2's `12_eco.odb` | ECO A, slew stage, repair stage twice, final stage, GDS | +11.1 (extracted) | 0 | +5.0 ps `clk` at FF | | 0 router violations after each changed-net route | 263 cells added, 147 resized, 14 moved; 100,592 standard cells | 14,128 cells | [a3_eco_a_repair.rst](a3_eco_a_repair.rst) |
 | A3 | this commit, `make eco-a-signoff` | ECO A full sign-off | +11.1 at SS | 0 | +5.0 ps at FF, both modes | | routing, DRC, LVS pass | | | **SIGNOFF PASS**, 29 checks; no slew pin over (309.7 ps at SS); mutants 26 of 30; loop +266.2 ps; [a3_signoff.txt](a3_signoff.txt), `signoff.csv` |
 | B2 | `a438052`, `make eco-b-layout` on B1's slew stage | ECO B, repair stage, stopped in its final stage | +10.7 (flow, before the route) | 0 | +4.5 ps `clk` at FF on the extraction after the route | | 375 markers from the fourth to the tenth pass of the changed-net route (202 shorts, 119 end-of-line keep-outs), between x = 150 and 250 um in the shared units, on the long nets of the resized OR3 `_14103_` and neighbours' kept wires; the stage saved the database all the same | 4 cells added, 14 resized | | the repair stage now judges the route by its report and routes again (`db847cd`); run again with it: 375 markers after the changed-net route, 375 after the 173 named nets were routed again, and the full reroute was running at the stop |
+| B3 | `f76eb86`, `make eco-b-layout` on B1's slew stage, then `make eco-b-signoff` | ECO B, repair stage with its route in processes of its own, final stage, GDS, sign-off | +10.7 at SS | 0 | -9.5 ps at FF on an open net | | 0 markers after the DRT-1231 retry in a new process; 2 nets open | 96 added, 11 moved | | SIGNOFF FAIL, 24 pass (routing, lvs, parasitics, slack, electrical); 1 capacitance pin at 23.93 fF; [b4_eco_b_repair.rst](b4_eco_b_repair.rst), [b3_signoff.txt](b3_signoff.txt) |
+| B4 | `cf6f3bc`, as B3 | ECO B, every unrouted net routed, capacitance step | +10.7 at SS | 0 | +4.5 ps at FF | | routing, DRC, LVS pass | 97 added, 11 moved | | SIGNOFF FAIL, 28 pass; 1 slew pin at 324.6 ps (the undone INVx2); [b4_signoff.txt](b4_signoff.txt) |
+| B5 | `5a98ff7`, as B3 | ECO B, buffer where a resize cannot serve, full sign-off | +10.7 at SS | 0 | +4.5 ps at FF, both modes | | routing, DRC, LVS pass | 99 added, 11 moved | | **SIGNOFF PASS**, 29 checks; slew 297.7 ps, capacitance 18.99 fF worst; IR 2.17% / 2.15%; 139.0 mW; scan shift and views pass; [b5_signoff.txt](b5_signoff.txt), [b5_layout.png](b5_layout.png) |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
