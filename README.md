@@ -267,8 +267,9 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
   machine's memory allows only one after the other, and three sign-offs
   of about 35 minutes. It was started from a clean clone of `8821cd9`
   with an empty build folder (`make -k signoff THREADS=10`); its
-  synthesis equals the cache's byte for byte, and it had reached the
-  floorplan when this README was written. The stages redo themselves by
+  synthesis (`1_synth.v`) and its clock-tree database (`10_clocked.odb`)
+  equal the cache's byte for byte, and it was in the first repair on the
+  global route when this README was written. The stages redo themselves by
   content, so a run that stops goes on from its last finished stage with
   the same build folder. No figure in this README comes from it yet.
 - ECO A holds a lane for up to 129 cycles in a prefix lookup (row
