@@ -71,6 +71,7 @@ clock tree kept (99 cells added against 300, 11 moved against 1,500),
 drop. Its scan shift (16 chains, 14,607 flops) and views pass, and its
 four-state reset check passes on the revision's RTL. Runs B2 to B4 came
 before it:
+
 - B2's repair route held 375 markers. Its first `detailed_route` had
   stopped on DRT-1231, and every later route in that OpenROAD session
   began with the stopped one's 375 markers, the full reroute from no
