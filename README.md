@@ -43,7 +43,7 @@ not run on this flow.
 
 **ECO A: `SIGNOFF PASS`.** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
-revision through the stages after the patch of this commit: the slew
+revision through the stages after the patch of `a438052`: the slew
 stage, the repair stage (`eco/repair.tcl`) twice, the final stage and the
 GDS. `make eco-a-signoff` passes all 29 checks that have something to
 judge: setup +11.1 ps at SS, hold +5.0 ps at FF in both modes, no slew pin
@@ -57,13 +57,15 @@ before it ([runs/a1_eco_a_layout.rst](runs/a1_eco_a_layout.rst),
 global route cost 554.4 ps of setup, and a fresh one left small setup,
 hold and slew misses after the full reroute, which the repair stage now
 mends. ECO A's prefix lookups hold a lane for 129 cycles against 128 (row
-`eco_a_prefix_hold`, open).
+`eco_a_prefix_hold`, open). A3's databases come from the repair stage of `a438052`; the later
+form (route in processes of its own, capacitance step, buffer fallback)
+has not been run on ECO A outside the release run.
 
 **ECO B: `SIGNOFF PASS`.** Run B5 ([runs/b4_eco_b_repair.rst](runs/b4_eco_b_repair.rst),
 [runs/b5_signoff.txt](runs/b5_signoff.txt)) takes run B1's routed
 revision (the patch on F12, routed in full with no violation, clk setup
--0.3 ps after the slew stage) through the stages after the patch of this
-commit. `make eco-b-signoff` passes all 29 checks that have something to
+-0.3 ps after the slew stage) through the stages after the patch of
+`5a98ff7`, which `eco/` and the Makefile still hold. `make eco-b-signoff` passes all 29 checks that have something to
 judge: setup +10.7 ps at SS, hold +4.5 ps at FF in both modes, no slew
 or capacitance pin over its limit, `frozen` with logic, pins, outline and
 clock tree kept (99 cells added against 300, 11 moved against 1,500),
