@@ -899,12 +899,27 @@ A prefix lookup may read one entry more than a full lookup, the next
 restart's entry, which takes 2 or 3 cycles. In the worst format of the cycle
 budget this gives 129 cycles, one over the specification's 128, and the
 bench measures 129 on a block built for that case. Full lookups keep their
-bound of 126 cycles. The bound of 128 for prefix lookups could be kept by
-holding the next restart's value position from the restart search, but in
-a plain Yosys and ABC mapping of the searcher that came to about 190 cells a
-lane against about 40 for the scheme above, which is beyond the ECO's 300
-added cells for three lanes. The 129-cycle bound goes to the customer with
-the command field for approval.
+bound of 126 cycles. Three ways to keep 128 were tried
+(record ``runs/a4_prefix_hold.rst``):
+
+* Hold the next restart's value position from the restart search, so that
+  the scan never reads that entry. In a plain Yosys and ABC mapping of the
+  searcher this came to about 190 cells a lane, against about 40 for the
+  scheme above.
+* Let the restart search record whether the restart that it rejected last
+  begins with the cut key. The scan then stops at that restart's header,
+  which gives the value's offset and length, and does not rebuild its
+  key. The bench measured 127 cycles in two forms of this change: one
+  releases the sequencer past the interval's end, and the other adds a
+  register beside ``no_more``. The ECO patch (``eco/patch.py``) then copies
+  938 and 800 cells.
+
+Each is beyond the ECO's 300 added cells for three lanes. A change that
+ends the scan earlier changes the next state of the searcher's mode
+register, and the patch copies that register's cone from the revision's
+synthesis, reusing only the base's nets of the same function (9 to 98
+cells a lane in the third form). The 129-cycle bound stays open as row
+``eco_a_prefix_hold`` of ``signoff/pending``.
 
 ECO B: shared-length check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -413,7 +413,12 @@ revision answers, and every ``STICKY`` check covers bit 4.
        lengths (a restart entry with a two-byte length, entries with 200-
        and 130-byte values, a two-byte length inside an interval, and a stop
        at the next restart's key with a two-byte length), and prefix
-       lengths 1 to 16, each once found and once stopped. Every case has
+       lengths 1 to 16, each once found and once stopped. A block of
+       two-entry intervals whose restarts hold 16-byte keys at byte 15 and
+       14 of a word in turn, so that key bytes 14 and 15 come with the
+       entry's third word: 15-byte cut keys found at seven such restarts
+       after an interval below them, and seven that differ from them in byte
+       14 alone (``NOT_FOUND``). Every case has
        its outcome written in the bench, and the model must agree. Flag
        with a length of 0, 17 and 17 to 31, a length above the key length,
        a length without the flag, the flag on a LOAD_INDEX and on a key
@@ -462,9 +467,12 @@ each). The Verilator build takes almost all of that time.
      - 126
      -
 
-Each new run was seen to fail on a bad design. We built each copy's bench
+Each new run was seen to fail on a bad design. Each copy's bench was built
 over the base RTL, and over the revision's RTL with one part of the change
-taken out, and ran the new run alone.
+taken out, and the new run was run alone. The case of restarts at bytes 14
+and 15 was seen to fail on the second form of record A4 (a stop at the next
+restart's header) with the compare's plain byte equality in place of the
+late bytes; on the revision's RTL it passes.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +495,9 @@ taken out, and ran the new run alone.
    * - ``test=prefix``
      - the key is not cut
      - a longer key gives ``NOT_FOUND``
+   * - ``test=prefix``
+     - record A4's second form, byte equality without the late bytes
+     - a 15-byte cut key at a restart at byte 15 gives ``NOT_FOUND``
    * - ``test=shared``
      - base RTL
      - the shared length beyond the previous key is not ``CORRUPT_BLOCK``

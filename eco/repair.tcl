@@ -98,11 +98,16 @@ proc endpoint_hold_slack {pin} {
   return $worst
 }
 
+# The buffer goes at the pin itself, so that a macro input's buffer stands by the macro's pin edge rather than at
+# the macro's origin (run B5's second pass put one there); the legaliser then takes it to the nearest free site.
 proc buffer_at {master pin prefix} {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set place [$inst getLocation]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
   insert_buffer -buffer_cell $master -load_pins $pin \
-    -location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name $prefix -net_name ${prefix}_net
 }
 

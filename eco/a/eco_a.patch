@@ -225,7 +225,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      return $sformatf("LOOKUP table %0d key %s", item.data[135:133],
                       key_text(key_from_command(item.data[127:0], length)));
    endfunction
-@@ -2885,6 +2888,398 @@
+@@ -2885,6 +2888,462 @@
      check_sticky("long_values");
    endtask
  
@@ -562,6 +562,70 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    foreach (items[i]) expect_status(items[i], STATUS_BAD_COMMAND, $sformatf("bad prefix command %0d", i));
 +    check_sticky("directed prefix lookups");
 +
++    // Restarts whose 16-byte keys start at byte 15 or 14 of a word, in turn, so that their bytes 14 and 15 come
++    // with the entry's third word. A 15-byte cut key that such a restart begins with, after an interval of keys
++    // below it, is found at that restart; one that differs from it in byte 14 alone is not.
++    begin
++      table_content late;
++      kv_list pairs;
++      entry_list entries;
++      block_info blocks[$];
++      key_t separators[$];
++      int offset;
++      writer = new(model.files[3], 16);
++      for (int r = 0; r < 8; r++) begin
++        for (int n = 0; n < 2; n++) begin
++          bytes_t text;
++          for (int b = 0; b < 14; b++) text.push_back(base[b]);
++          text.push_back(8'h20 + 2 * r);
++          text.push_back(8'h41 + n);
++          pairs.push_back(make_pair(make_key(text), random_bytes(1 + n)));
++        end
++      end
++      entries = data_entries(pairs, 2);
++      offset = 0;
++      foreach (entries[i]) begin
++        if (i % 2 == 1) begin
++          int target;
++          target = ((i / 2) % 2 == 0) ? 15 : 14;
++          entries[i].value = random_bytes(((target - (offset + 3 + entries[i].delta.size())) % 16 + 16) % 16);
++        end
++        pairs[i].value = entries[i].value;
++        offset += 3 + entries[i].delta.size() + entries[i].value.size();
++      end
++      blocks.push_back(writer.add_data_layout(layout_block(entries), pairs, 2));
++      separators.push_back(pairs[pairs.size() - 1].key);
++      void'(writer.add_partition(blocks, separators, separators[0]));
++      void'(writer.add_top_index());
++      late = writer.content;
++      install_table(3, late, 300);
++      items = {};
++      intended = {};
++      values = {};
++      names = {};
++      for (int r = 1; r < 8; r++) begin
++        for (int miss = 0; miss < 2; miss++) begin
++          bytes_t text;
++          for (int b = 0; b < 14; b++) text.push_back(base[b]);
++          text.push_back(8'h20 + 2 * r - miss);
++          text.push_back($urandom_range(255, 0));
++          items.push_back(make_prefix(3, make_key(text), 15));
++          intended.push_back(miss ? STATUS_NOT_FOUND : STATUS_FOUND);
++          values.push_back(miss ? none : pairs[2 * r].value);
++          names.push_back($sformatf("restart %0d at byte %0d, late bytes, %s", r, (r % 2 == 1) ? 15 : 14,
++                                    miss ? "byte 14 differs" : "found"));
++        end
++      end
++      foreach (items[i]) begin
++        expected outcome;
++        outcome = model.execute(items[i].data);
++        if (outcome.status != intended[i])
++          fail($sformatf("reference model: %s gives %s", names[i], outcome.describe()));
++      end
++      foreach (items[i]) send(items[i]);
++      foreach (items[i]) expect_prefix(items[i], intended[i], values[i], names[i]);
++    end
++
 +    // Keys that differ from a base in a single byte, with separators that are their blocks' last keys, so the
 +    // first key that begins with the cut key is the answer. The cut keys are taken from keys and from near
 +    // misses, at every length, and the filter does not know them.
@@ -624,7 +688,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
    // FETCH PORT ORDER
  
    int  granted_lanes[$];
-@@ -3126,8 +3521,24 @@
+@@ -3126,8 +3585,24 @@
        "dma":          run_dma();
        "review":       run_review();
        "long_values":  run_long_values();

@@ -251,8 +251,11 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
 - **ECO B's first repair route stops once on DRT-1231** at
   `gen_lane[1].u_lane/fetch_data[29]$_DFFE_PP_/SE`, in runs B3, B4 and
   B5 alike, about 15 minutes into its first pass; the next process, with
-  that cell's nets freed, routes clean. Why that pin loses its access
-  point after the repair's legalisation was not looked into.
+  that cell's nets freed, routes clean. A probe of B5's legalised
+  repair database against the base's final database found no cell added,
+  moved or resized within 3 um of that flop, only fillers taken out, and
+  the stop comes from a worker at 80 to 90% of the first pass, not from
+  the pin access step. The cause was not found.
 - **In-session route retries of the base stages.** `flow/route_eco.tcl`
   and `flow/route_slew_size.tcl` still retry a DRT-1231 stop in the same
   OpenROAD session, which run B2 showed to keep the stopped route's
@@ -271,12 +274,20 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
   of about 35 minutes. It was started from a clean clone of `8821cd9`
   with an empty build folder (`make -k signoff THREADS=10`); its
   synthesis (`1_synth.v`) and its clock-tree database (`10_clocked.odb`)
-  equal the cache's byte for byte, and it was in the first repair on the
-  global route when this README was written. The stages redo themselves by
-  content, so a run that stops goes on from its last finished stage with
-  the same build folder. No figure in this README comes from it yet.
+  equal the cache's byte for byte. The stages redo themselves by content,
+  so a run that stops goes on from its last finished stage with the same
+  build folder. It went on in a later session from the first repair on
+  the global route, and is to be moved to the commit that adds record A4
+  once the base's detailed route is done: that commit changes only ECO
+  stages (the repair stage's buffers at the pin, ECO A's bench) and
+  documents. No figure in this README comes from it yet.
 - ECO A holds a lane for up to 129 cycles in a prefix lookup (row
-  `eco_a_prefix_hold`).
+  `eco_a_prefix_hold`). Three attempts at 128 missed the ECO's 300 added
+  cells ([runs/a4_prefix_hold.rst](runs/a4_prefix_hold.rst)): the next
+  restart's value position held from the restart search (about 190 cells
+  a lane), and a stop at the next restart's header in two forms, which the
+  bench measured at 127 cycles and `eco/patch.py` put at 938 and 800
+  added cells.
 - ECO equivalence. Each revision's `equiv` proves its layout against the
   base's synthesis with the patch in it, not against the revision's own
   synthesis. The link to the revision's RTL rests on `rtl` and on a

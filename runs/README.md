@@ -82,6 +82,7 @@ netlist; area is standard cells and macros after the stage.
 | B3 | `f76eb86`, `make eco-b-layout` on B1's slew stage, then `make eco-b-signoff` | ECO B, repair stage with its route in processes of its own, final stage, GDS, sign-off | +10.7 at SS | 0 | -9.5 ps at FF on an open net | | 0 markers after the DRT-1231 retry in a new process; 2 nets open | 96 added, 11 moved | | SIGNOFF FAIL, 24 pass (routing, lvs, parasitics, slack, electrical); 1 capacitance pin at 23.93 fF; [b4_eco_b_repair.rst](b4_eco_b_repair.rst), [b3_signoff.txt](b3_signoff.txt) |
 | B4 | `cf6f3bc`, as B3 | ECO B, every unrouted net routed, capacitance step | +10.7 at SS | 0 | +4.5 ps at FF | | routing, DRC, LVS pass | 97 added, 11 moved | | SIGNOFF FAIL, 28 pass; 1 slew pin at 324.6 ps (the undone INVx2); [b4_signoff.txt](b4_signoff.txt) |
 | B5 | `5a98ff7`, as B3 | ECO B, buffer where a resize cannot serve, full sign-off | +10.7 at SS | 0 | +4.5 ps at FF, both modes | | routing, DRC, LVS pass | 99 added, 11 moved | | **SIGNOFF PASS**, 29 checks; slew 297.7 ps, capacitance 18.99 fF worst; IR 2.17% / 2.15%; 139.0 mW; scan shift and views pass; [b5_signoff.txt](b5_signoff.txt), [b5_layout.png](b5_layout.png) |
+| A4 | the commit that adds the record, with its two attempt patches over the ECO A tree | bench and `eco/patch.py`, no layout | | | | | | 938 and 800 added (goal 300) | | [a4_prefix_hold.rst](a4_prefix_hold.rst); both forms at `prefix_hold_max` 127 in the bench; the revision stays at 129 |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
