@@ -313,4 +313,7 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
   the tie that drove `scan_out[15:0]` before stitching, which the stitch
   script meant to remove, and 8 repair buffers whose nets lost their
   loads. F11's ECO stage removes the 32 buffers and one tie that its
-  local ties leave without a load; F11's database was not counted.
+  local ties leave without a load. F12's final database, from which the
+  figures above come, still holds 91 of the same three kinds (67, 16 and
+  8; the same probe). Removing them changes the stitch or the ECO stage,
+  and so the base's layout.
