@@ -92,6 +92,7 @@ foreach net [slew_nets_over [expr {0.95 * 320}] 320] {
 }
 set resized 0
 set undone 0
+set undone_names {}
 dict for {name inst} $drivers {
   set old [$inst getMaster]
   set new [stronger_master $old]
@@ -105,6 +106,7 @@ dict for {name inst} $drivers {
   if {$after < $before && $after < $eco_hold_margin} {
     $inst swapMaster $old
     incr undone
+    lappend undone_names $name
     puts [format "SIZE undone %s %s hold_ps %.1f to %.1f" $name [$new getName] $before $after]
   } else {
     incr resized
@@ -112,14 +114,107 @@ dict for {name inst} $drivers {
   }
 }
 puts "SIZE drivers [dict size $drivers] resized $resized undone $undone"
+
+# LOAD SPLIT
+# A driver that has no stronger master, or whose resize the hold guard undid, keeps its near loads, and a buffer
+# placed at the centre of its far half drives the rest. The release run of 1475bb5 left 17 pins over the limit at SS
+# (345 ps) on one such net: wire13212, a BUFx16f that drives the test enables of 64 clock gates of the block
+# router and the fetch arbiter, spread over 35 by 40 um, whose far gates (x below 222 um or y below 14 um) took the
+# slow edges. That net is constant in both sign-off modes; on a timed net the split is made only where the worst
+# path through the driver keeps split_setup_floor at SS, since the buffer adds a stage for the far loads.
+set split_setup_floor 40.0
+proc setup_through {inst} {
+  set worst inf
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach path [find_timing_paths -path_delay max -corner slow -through $pin -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc split_loads {inst} {
+  global split_setup_floor
+  set name [$inst getName]
+  set setup [setup_through $inst]
+  if {$setup < $split_setup_floor} {
+    puts [format "SPLIT %s setup %.1f ps is under the floor, no buffer" $name $setup]
+    return 0
+  }
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+    puts "SPLIT $name [[$inst getMaster] getName] has no flavour, no buffer"
+    return 0
+  }
+  set master BUFx12f_ASAP7_75t_$vt
+  if {![llength [get_lib_cells -quiet */$master]]} {
+    error "split_loads: no library cell $master"
+  }
+  set out NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out $iterm
+    }
+  }
+  lassign [$out getAvgXY] found x0 y0
+  set loads {}
+  foreach iterm [[$out getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y \
+      [$iterm getInst] [[$iterm getMTerm] getName]]
+  }
+  if {[llength $loads] < 2} {
+    puts "SPLIT $name has [llength $loads] load, no buffer"
+    return 0
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load distance x y load_inst mterm
+    set pin [get_pins -quiet [$load_inst getName]/$mterm]
+    if {![llength $pin]} {
+      error "split_loads: no timing pin [$load_inst getName]/$mterm"
+    }
+    lappend pins $pin
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $far]
+  insert_buffer -buffer_cell $master -load_pins $pins \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+    -buffer_name slew_split -net_name slew_split_net
+  puts [format "SPLIT %s %d of %d loads to a %s at (%.1f, %.1f) um, setup %.1f ps" $name $count [llength $loads] \
+    $master [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]] $setup]
+  return 1
+}
+
+# The setup floor is judged with scan_mode held low again, as in the functional mode, so that a net that is constant
+# there (the clock gates' test enables) has no path; the case stays lifted for the slew counts.
+set_case_analysis 0 [get_ports scan_mode]
+set split 0
+dict for {name inst} $drivers {
+  if {[stronger_master [$inst getMaster]] eq "NULL" || [lsearch -exact $undone_names $name] >= 0} {
+    incr split [split_loads $inst]
+  }
+}
+unset_case_analysis [get_ports scan_mode]
+puts "SPLIT buffers $split"
 slew_nets_over 320 320
 read_port_budgets
 report_setup_by_clock
 report_hold_by_clock
 
-if {$resized} {
+if {$resized || $split} {
   # LEGALISATION
-  # Only the resized cells may move, so that every other net keeps its wires.
+  # Only the resized and new cells may move, so that every other net keeps its wires.
   set locked [lock_unchanged $placement_before]
   detailed_placement
   unlock $locked
