@@ -9,9 +9,13 @@ a register. These notes give what the top needs to place, power, clock and
 time the block. The ports and their behaviour are specified in
 :doc:`interface`, and the function in :doc:`spec`.
 
-Figures name the run that made them. Run F12 is the base revision's
-closing run, signed off by ``make signoff-full`` (``SIGNOFF PASS``, see
-the README). ECO A's run A3 is signed off too (``make eco-a-signoff``,
+Figures name the run that made them. Run F12 was the base revision's
+closing run on the cache's databases, signed off by ``make signoff-full``
+(``SIGNOFF PASS``, see the README). Run RL1, the release run, rebuilt the
+base from a clean checkout and signed it off (``SIGNOFF PASS``; port
+windows at SS ``clk`` 44.2 ps, ``dma_clk`` 28.7 ps, ``hclk`` 4.2 ps; IR drop
+2.19% and 2.16%; 139.0 mW); its views are those that the release hands
+off. ECO A's run A3 is signed off too (``make eco-a-signoff``,
 ``SIGNOFF PASS``); its figures at the ports equal the base's within a few
 picoseconds (port windows at SS: ``clk`` 48.4 ps against the base's 42.2,
 ``dma_clk`` 32.8 against 27.2). ECO B's run B5 is signed off too
@@ -249,7 +253,8 @@ The static drop inside the block is held to 3% of the supply on each rail,
 counted from the bumps. The top's own drop to the bumps adds to it. Run F3
 dropped 3.26% on ``VDD`` and 3.03% on ``VSS``. With M7 at the pitch of M8
 and 2 um top straps, run F4 dropped 2.22% and 2.23%, run F9 2.23% and
-2.22%, and run F12 2.17% and 2.16%, at the power below.
+2.22%, run F12 2.17% and 2.16%, and run RL1 2.19% and 2.16%, at the power
+below.
 
 Power
 -----
@@ -266,6 +271,8 @@ Power
    * - F9
      - 139.0 mW
    * - F12
+     - 139.0 mW
+   * - RL1
      - 139.0 mW
 
 The figure is the sign-off's power at TT in functional mode, with the

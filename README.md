@@ -10,7 +10,7 @@ scans the block's prefix-compressed entries and returns the value on a
 fetch port. A 288-bit DMA bus crosses the block in exactly three register
 stages on its own clock. The block has 19 SRAM macros.
 
-![routed layout, run F12 (final database of the base revision): lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/f12_layout.png)
+![routed layout, run RL1 (the release run's final database of the base revision): lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/rl1_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan in
@@ -21,25 +21,29 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Base revision: `SIGNOFF PASS`.** Run F12 is the closing run of the base
-revision: run F11's databases (the RTL of `5b62544` through the flow of
-`8be443d`) with the sizing stage of `5f19807` (`make slew_size`, then
-`make gds`), signed off by `make signoff-full` with the flow of `7f5e0fa`
-and the pending row of the slew class removed
-([runs/f12_slew_size.rst](runs/f12_slew_size.rst),
-[runs/f12_signoff.txt](runs/f12_signoff.txt), `runs/signoff.csv` from
-`--record`). All 28 checks that have something to judge pass: setup at
-SS, TT and FF in both modes (worst +14.7 ps at SS), hold in both modes at
-every corner (worst +5.8 ps at FF), the port windows, the clock-pin slew,
-slew and capacitance at every corner (worst slew 309.1 ps at SS against
-320), routing, DRC, LVS, IR drop, power, the bench, mutants, coverage,
-equivalence, the RTL comparison, gate-level simulation and the crossings.
-The own scripts pass on F12's database and netlist (floorplan check, bump
-points, scan shift through all 16 chains, the four-state reset check, the
-views' read-back), and each fails on its bad case. The bench at four
-lanes passes (run L6). These figures come from the final database that
-the cache kept from F11 and F12; `make signoff` from a clean checkout has
-not run on this flow.
+**Base revision: `SIGNOFF PASS` from a clean checkout.** Run RL1 is the
+release run's base revision: `make -k signoff THREADS=10` from a clean
+clone with an empty build folder, whose stages from the sizing stage on ran
+at `a96b336` ([runs/rl1_release.rst](runs/rl1_release.rst),
+[runs/rl1_signoff.txt](runs/rl1_signoff.txt), the `sst_lookup` rows of
+`runs/signoff.csv` from `--record`). All 27 checks that have something to
+judge pass: setup at SS, TT and FF in both modes (worst +8.0 ps at SS),
+hold in both modes at every corner (worst +8.8 ps at FF), the port
+windows, the clock-pin slew, slew and capacitance at every corner (worst
+slew 316.1 ps at SS against 320), routing, DRC, LVS, IR drop, power, the
+bench, mutants, coverage, equivalence, the RTL comparison, gate-level
+simulation and the crossings. The clone had no copy of the locked limits
+beside it, so `lock` read N/A there; `--only lock` on the same clone with
+the copy beside it passed. The own scripts pass on the same build (views
+and their read-back, bump points, floorplan check, scan shift through all
+16 chains, the four-state reset check, the bench at four lanes), and each
+fails on its bad case. The run's layout is its own from the first repair
+on the global route on, where its database first differs from the
+cache's. Its sizing stage left 17 pins over the slew limit on one net at
+`1475bb5`, which `a96b336` mends by splitting a driver's loads. Run F12,
+on the cache's databases, was the base's earlier sign-off
+([runs/f12_signoff.txt](runs/f12_signoff.txt): setup +14.7 ps, hold
++5.8 ps).
 
 **ECO A: `SIGNOFF PASS`.** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
@@ -86,11 +90,11 @@ before it:
   pin, whose INVx2 the hold guard undid in both passes. A buffer beside
   such a driver now takes the long wire (B5).
 
-**The block is not released.** The three revisions each pass `signoff`
-on databases that the cache kept, but the release run (`make signoff`
-from a clean checkout of one commit) has not finished: it was started at
-`8821cd9` and takes more than a session. `signoff/pending` lists the open
-items.
+**The block is not released.** The base revision passes `signoff` in
+the release run (RL1). ECO A and ECO B pass on databases that the cache
+kept (A3, B5), and the release run goes on with their synthesis, patch,
+layout and sign-off at `a96b336`; it takes more than this session.
+`signoff/pending` lists the open items.
 
 How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
 [runs/f8_eco_full_route.rst](runs/f8_eco_full_route.rst),
@@ -150,33 +154,33 @@ At the RTL of `5b62544` synthesis gives 10,390.8 um2 of standard cells
 (73,448 logic cells, 14,598 flops, 51 clock gates), 46.8% of the frozen
 core.
 
-The base column is from run F12's sign-off (F11's databases with the
-sizing stage, `make signoff-full` with the flow of `7f5e0fa`,
-[runs/f12_signoff.txt](runs/f12_signoff.txt)) unless a row names another
-run; F12's timing, power and IR figures equal F11's. The ECO A column is from run A3's sign-off (`make eco-a-signoff`, `SIGNOFF PASS`,
+The base column is from run RL1's sign-off (the release run, `make
+signoff` from a clean checkout, stages from the sizing stage on at
+`a96b336`, [runs/rl1_signoff.txt](runs/rl1_signoff.txt)) unless a row names
+another run. The ECO A column is from run A3's sign-off (`make eco-a-signoff`, `SIGNOFF PASS`,
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) with the stages after the
 patch of the commit that records it; ECO B's column is from run B5's sign-off (`make eco-b-signoff`, `SIGNOFF PASS`,
 [runs/b5_signoff.txt](runs/b5_signoff.txt)) with the stages after the patch of `5a98ff7`.
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +14.7 ps at SS, +185.6 at TT, +274.7 at FF (F9: +13.1 at SS; F4: -70.5 ps on 38 endpoints) | A3: setup +11.1 ps at SS, +200.8 at TT, +288.6 at FF (A2: -8.8 ps at SS; A1: -554.4 ps); loop +266.2 ps at SS | B5: setup +10.7 ps at SS, +203.2 at TT, +290.9 at FF (B1: -55.1 ps at SS extracted after the route, -0.3 ps after the slew stage) | met |
-| through-bus clock 1.0 GHz, 30 ps | setup +238.1 ps (final stage, extracted) | A3: +251.3 ps (final stage, extracted) | B5: +248.6 ps (final stage, extracted) | met |
-| fabric clock 400 MHz, 75 ps | setup +588.0 ps (final stage, extracted) | A3: +588.9 ps (final stage, extracted) | B5: +588.6 ps (final stage, extracted) | met |
-| hold, 8 ps, at SS, TT and FF | +29.2 / +19.6 / +5.8 ps in func and in shift (F9: +6.9 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,494 hold buffers (4,492 at the tree, 2,002 in the ECO stage), 6.5% of the cells | A3: +28.0 / +18.0 / +5.0 ps in both modes (A2: -2.7 ps at FF); 3 hold buffers in the repair stage | B5: +23.5 / +15.4 / +4.5 ps in both modes (B3: -9.5 ps at FF on an open net); 2 hold buffers in the repair stages | met |
-| port registers within 5% of the period of the mean clock arrival | `clk` 42.2 ps at SS (limit 58.8), `dma_clk` 27.2 ps (limit 50), `hclk` 5.4 ps (F4: `clk` 63.8 ps) | A3: `clk` 48.4 ps, `dma_clk` 32.8 ps, `hclk` 5.7 ps at SS | B5: `clk` 50.6 ps, `dma_clk` 22.8 ps, `hclk` 4.7 ps at SS | met |
-| clock-pin slew 60 ps at TT | 33.7 ps at worst | A3: 33.3 ps | B5: 34.0 ps | met |
-| slew and capacitance limits | no pin over at any corner: worst slew 309.1 ps at SS (limit 320), 291.2 at TT, 297.9 at FF (F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 18.4 fF worst at SS (limit 23.0) | A3: no pin over at any corner, worst slew 309.7 ps at SS, 296.7 at TT, 298.6 at FF (A2: 10 pins at SS, 377.8 ps); capacitance 21.3 fF worst | B5: no pin over at any corner, worst slew 297.7 ps at SS, 274.5 at TT, 285.5 at FF; capacitance 18.99 fF worst (B4: 1 slew pin at 324.6 ps; B3: 1 capacitance pin at 23.93 fF) | met (sixth attempt, F12) |
-| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,402 standard cells in the final database | A3: +263 cells added (limit 300), 73 removed, 147 resized, 14 moved (limit 1,500); 100,592 standard cells | B5: +99 cells added (limit 300), 3 removed, 118 resized, 11 moved (limit 1,500), 67,282 nets rerouted | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +8.0 ps at SS, +198.0 at TT, +286.2 at FF (F12: +14.7 at SS; F4: -70.5 ps on 38 endpoints) | A3: setup +11.1 ps at SS, +200.8 at TT, +288.6 at FF (A2: -8.8 ps at SS; A1: -554.4 ps); loop +266.2 ps at SS | B5: setup +10.7 ps at SS, +203.2 at TT, +290.9 at FF (B1: -55.1 ps at SS extracted after the route, -0.3 ps after the slew stage) | met |
+| through-bus clock 1.0 GHz, 30 ps | setup +244.4 ps (final stage, extracted) | A3: +251.3 ps (final stage, extracted) | B5: +248.6 ps (final stage, extracted) | met |
+| fabric clock 400 MHz, 75 ps | setup +595.0 ps (final stage, extracted) | A3: +588.9 ps (final stage, extracted) | B5: +588.6 ps (final stage, extracted) | met |
+| hold, 8 ps, at SS, TT and FF | +27.5 / +15.9 / +8.8 ps in func and in shift (F12: +5.8 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,472 hold buffers (4,492 at the tree, 1,980 in the ECO stage), 6.4% of the cells | A3: +28.0 / +18.0 / +5.0 ps in both modes (A2: -2.7 ps at FF); 3 hold buffers in the repair stage | B5: +23.5 / +15.4 / +4.5 ps in both modes (B3: -9.5 ps at FF on an open net); 2 hold buffers in the repair stages | met |
+| port registers within 5% of the period of the mean clock arrival | `clk` 44.2 ps at SS (limit 58.8), `dma_clk` 28.7 ps (limit 50), `hclk` 4.2 ps (F4: `clk` 63.8 ps) | A3: `clk` 48.4 ps, `dma_clk` 32.8 ps, `hclk` 5.7 ps at SS | B5: `clk` 50.6 ps, `dma_clk` 22.8 ps, `hclk` 4.7 ps at SS | met |
+| clock-pin slew 60 ps at TT | 33.9 ps at worst | A3: 33.3 ps | B5: 34.0 ps | met |
+| slew and capacitance limits | no pin over at any corner: worst slew 316.1 ps at SS (limit 320), 261.4 at TT, 273.9 at FF (RL1 at `1475bb5`: 17 pins at SS by the flow's count, 345 ps; F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 19.24 fF worst, at FF (limit 23.04) | A3: no pin over at any corner, worst slew 309.7 ps at SS, 296.7 at TT, 298.6 at FF (A2: 10 pins at SS, 377.8 ps); capacitance 21.3 fF worst | B5: no pin over at any corner, worst slew 297.7 ps at SS, 274.5 at TT, 285.5 at FF; capacitance 18.99 fF worst (B4: 1 slew pin at 324.6 ps; B3: 1 capacitance pin at 23.93 fF) | met (F12; RL1 with the load split of `a96b336`) |
+| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,361 standard cells in the final database | A3: +263 cells added (limit 300), 73 removed, 147 resized, 14 moved (limit 1,500); 100,592 standard cells | B5: +99 cells added (limit 300), 3 removed, 118 resized, 11 moved (limit 1,500), 67,282 nets rerouted | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench, `make eco-a-bench`) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
 | a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | 129 cycles in prefix lookups, 126 in full ones (row `eco_a_prefix_hold`, open) | B5: 126 cycles at most (bench in the sign-off) | met in simulation |
-| SLVT at most 25% of cells | 11.7% in F12's final database | A3: 11.8% | B5: 11.8% (final stage) | met |
-| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (40,634 um2 of cells and macros) | A3: outline and pins unchanged (`frozen` passes) | B5: outline and pins unchanged (`frozen` passes) | met |
-| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's 12 passes; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.16% VSS | A3: 2.17% VDD, 2.16% VSS | B5: 2.17% VDD, 2.15% VSS | met |
+| SLVT at most 25% of cells | 11.7% in the final database | A3: 11.8% | B5: 11.8% (final stage) | met |
+| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (signoff's utilisation) | A3: outline and pins unchanged (`frozen` passes) | B5: outline and pins unchanged (`frozen` passes) | met |
+| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's full reroute; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 2.19% VDD, 2.16% VSS | A3: 2.17% VDD, 2.16% VSS | B5: 2.17% VDD, 2.15% VSS | met |
 | power at the workload | 139.0 mW at TT (bench workload) | A3: 139.0 mW at TT | B5: 139.0 mW at TT | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain shifts in the own simulation on F12's final netlist, and the swapped-chain case fails | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain (14,598 flops) shifts in the own simulation on the final netlist, and the swapped-chain case fails | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | passes on the revision's RTL (`make eco-a-reset-x`, 2,512 samples) | passes on the revision's RTL (`make eco-b-reset-x`, 2,512 samples) | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | A3: coverage passes in the full sign-off (100% of lines and branches) | B5: 100% of lines and branches in the full sign-off | met |
 | mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A3: 26 of 30 (86.7%), 17 of 20 in control logic, in the full sign-off (A2 failed on a configuration entry since removed) | B5: 26 of 30 (86.7%), 16 of 20 in control logic (B4: 27 of 30) | met |
@@ -246,7 +250,7 @@ four-state reset check with its bad case.
 
 ## Open items
 
-The full list is in `signoff/pending`. From run F12 and this checkout:
+The full list is in `signoff/pending`. From runs F12 and RL1 and this checkout:
 
 - **ECO B's first repair route stops once on DRT-1231** at
   `gen_lane[1].u_lane/fetch_data[29]$_DFFE_PP_/SE`, in runs B3, B4 and
@@ -265,22 +269,23 @@ The full list is in `signoff/pending`. From run F12 and this checkout:
 - **`report_check_types -max_capacitance -violators`** lists no pin in
   this OpenSTA even with one over its limit (a probe on B3's repair
   database). `flow/route_eco.tcl` reads capacitance through it; the
-  base's sign-off passes capacitance (18.4 fF at worst), so nothing was
+  base's sign-off passes capacitance (18.4 fF at worst in F12, 19.24 fF in RL1), so nothing was
   missed there, but that repair step does not see capacitance.
 - **Release run.** `make signoff` from an empty build folder takes longer
-  than a session: about 5.5 hours to the base's GDS (F11 and F12 stage
-  times), then two ECO layouts of about 1.5 to 2.5 hours each, which the
-  machine's memory allows only one after the other, and three sign-offs
-  of about 35 minutes. It was started from a clean clone of `8821cd9`
-  with an empty build folder (`make -k signoff THREADS=10`); its
-  synthesis (`1_synth.v`) and its clock-tree database (`10_clocked.odb`)
-  equal the cache's byte for byte. The stages redo themselves by content,
-  so a run that stops goes on from its last finished stage with the same
-  build folder. It went on in a later session from the first repair on
-  the global route, and is to be moved to the commit that adds record A4
-  once the base's detailed route is done: that commit changes only ECO
-  stages (the repair stage's buffers at the pin, ECO A's bench) and
-  documents. No figure in this README comes from it yet.
+  than a session: about 4.5 hours to the base's GDS in RL1, its sign-off
+  and own scripts in about 1.5 hours more, then two ECO layouts of about
+  1.5 to 2.5 hours each, which the machine's memory allows only one after
+  the other, and their sign-offs of about 35 minutes. RL1 began at
+  `8821cd9` and moved between stages to `1475bb5` and `a96b336`, each of
+  which changed only stages that had not run yet
+  ([runs/rl1_release.rst](runs/rl1_release.rst)). Its base revision
+  passes; its ECO revisions were in their synthesis and layout when this
+  README was written. The stages redo themselves by content, so the run
+  goes on from its last finished stage with the same build folder.
+- **The repair stage's buffers at the pin** (`1475bb5`): a hold or
+  scan-guard buffer now goes at the pin that it serves, where run B5 put a
+  macro input's buffer at the macro's origin. It has not run on either
+  revision outside the release run.
 - ECO A holds a lane for up to 129 cycles in a prefix lookup (row
   `eco_a_prefix_hold`). Three attempts at 128 missed the ECO's 300 added
   cells ([runs/a4_prefix_hold.rst](runs/a4_prefix_hold.rst)): the next

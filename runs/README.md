@@ -83,9 +83,11 @@ netlist; area is standard cells and macros after the stage.
 | B4 | `cf6f3bc`, as B3 | ECO B, every unrouted net routed, capacitance step | +10.7 at SS | 0 | +4.5 ps at FF | | routing, DRC, LVS pass | 97 added, 11 moved | | SIGNOFF FAIL, 28 pass; 1 slew pin at 324.6 ps (the undone INVx2); [b4_signoff.txt](b4_signoff.txt) |
 | B5 | `5a98ff7`, as B3 | ECO B, buffer where a resize cannot serve, full sign-off | +10.7 at SS | 0 | +4.5 ps at FF, both modes | | routing, DRC, LVS pass | 99 added, 11 moved | | **SIGNOFF PASS**, 29 checks; slew 297.7 ps, capacitance 18.99 fF worst; IR 2.17% / 2.15%; 139.0 mW; scan shift and views pass; [b5_signoff.txt](b5_signoff.txt), [b5_layout.png](b5_layout.png) |
 | A4 | the commit that adds the record, with its two attempt patches over the ECO A tree | bench and `eco/patch.py`, no layout | | | | | | 938 and 800 added (goal 300) | | [a4_prefix_hold.rst](a4_prefix_hold.rst); both forms at `prefix_hold_max` 127 in the bench; the revision stays at 129 |
+| RL1 | release run: `8821cd9` to the detailed route, `1475bb5` to the first views, `a96b336` from the sizing stage on | base sign-off and own scripts (ECO revisions still running) | +8.0 at SS | 0 | +8.8 ps at FF, both modes; 6,472 hold buffers | | 0 router violations; DRC, LVS pass | 100,361 standard cells | 40,293 cells and macros | **SIGNOFF PASS**, 27 checks (lock passed on its own); slew 316.1 ps worst; IR 2.19% / 2.16%; 139.0 mW; mutants 27 of 30; at `1475bb5` 17 slew pins over by the flow's count, mended by the load split; [rl1_release.rst](rl1_release.rst), [rl1_signoff.txt](rl1_signoff.txt), [rl1_layout.png](rl1_layout.png) |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
-`signoff.csv` holds the figures of the last full sign-off run. It is
-written by `make signoff` (`signoff run --record`) and committed with it.
+`signoff.csv` holds the figures of the last full sign-off of each
+configuration, written by `signoff run --record` and committed with it:
+the `sst_lookup` rows from RL1, the ECO rows from A3 and B5.
 
