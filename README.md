@@ -305,7 +305,13 @@ The full list is in `signoff/pending`. From runs F12 and RL1 and this checkout:
   - the dont_touch loops of `flow/slew_procs.tcl` with those of
     `eco/apply.tcl`;
   - the detailed-route retry loop of `flow/route_slew_size.tcl` with the
-    one in `flow/route_eco.tcl`.
+    one in `flow/route_eco.tcl`;
+  - `setup_through` in `flow/route_slew_size.tcl` (`a96b336`) with
+    `hold_through` in `flow/slew_hold_procs.tcl`. A form without the
+    shared shape (one `find_timing_paths` over all the cell's outputs)
+    gave the same splits and slack in a probe on RL1's `12_slew_vt.odb`,
+    but it would rerun the release run's base stages from the sizing
+    stage on, so it waits with the others.
 
   Sharing one procedure changes a stage's inputs and reruns it (the tree
   stage, or the ECO stage's 85 minutes), so each waits for the next change
