@@ -45,7 +45,8 @@ endef
 SETTINGS := $(LANES) | $(ASAP7_USE_VT) | $(PLATFORM_DONT_USE)
 
 # SYNTHESIS
-$(eval $(call stamp,synth,$(RTL) flow/config.mk flow/synth_keep_lanes.tcl flow/synth_figures.py constraints/func.sdc,$(SETTINGS)))
+# design.json counts through its list of sources alone, so that a change to the bench's runs does not redo the layout.
+$(eval $(call stamp,synth,$(filter-out design.json,$(RTL)) flow/config.mk flow/synth_keep_lanes.tcl flow/synth_figures.py constraints/func.sdc,$(SETTINGS)))
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha | $(RESULTS) $(LOGS)
 	rm -rf $(ORFS_WORK)
 	taskset -c $(CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \

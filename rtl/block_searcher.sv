@@ -180,6 +180,7 @@ module block_searcher
   logic [7:0]   shared_used;
   logic [8:0]   rebuild_len;
   logic         rebuild_wide;            // key delta starts at byte 4
+  logic         late_header;             // search step at byte 14 or 15: value length arrives with the key
   logic [3:0]   shift;
   logic         take_next;               // restart entry with a wide header, delta moved down a byte
   logic [127:0] delta;
@@ -195,15 +196,14 @@ module block_searcher
   logic [15:0]  room_left;               // the same after a two-byte value length
 
   // COMPARE
-  logic [15:0]  late_bytes;
+  logic [23:0]  late_bytes;
+  logic         late_13;
   logic         late_14;
   logic         late_15;
   logic         key_lt;
   logic         key_eq;
   logic         test_lt;
   logic         test_eq;
-  logic         test_again;              // the key is complete only with the third word
-  logic         again_q;
   logic         search_load;
 
   // RESTART SEARCH
@@ -426,12 +426,14 @@ module block_searcher
   // A two-byte value length moves the key delta up a byte. The shift then takes
   // one byte less, and a restart entry, which is not shifted, takes the delta
   // from byte 4 instead. Both selects come from the registered header to keep
-  // them off the arriving word's path. A search step at byte 14 or 15 loads its
-  // key before that byte is registered, so it assumes a one-byte length there
-  // and loads the key again with its third word when the length is wide.
-  assign rebuild_wide = entry_q[2][7] && !(mode == MODE_SEARCH && arrive_index == 3'd1 && arrive_align >= 4'd14);
+  // them off the arriving word's path, except in a search step at byte 14 or
+  // 15, whose value length arrives in the word that holds its key. Such a step
+  // loads a restart entry, which is never shifted, so only the choice between
+  // byte 3 and byte 4 waits for the arriving length.
+  assign late_header  = mode == MODE_SEARCH && arrive_index == 3'd1 && arrive_align >= 4'd14;
+  assign rebuild_wide = entry_q[2][7] && !late_header;
   assign shift        = shared_used[3:0] - 4'(rebuild_wide);
-  assign take_next    = rebuild_wide && shared_used == 8'd0;
+  assign take_next    = late_header ? entry_d[2][7] : (rebuild_wide && shared_used == 8'd0);
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -474,21 +476,23 @@ module block_searcher
   // COMPARE AND ADVANCE
   // ------------------------------------------------------------------
 
-  // A search step compares in the cycle its third word arrives. Key bytes 14
-  // and 15 of an entry at byte 14 or 15 are only in that word, so they are
-  // taken from it directly. That order is a second output of the compare, and
-  // the scan's advance never sees the arriving word.
+  // A search step compares in the cycle its third word arrives. Key byte k of
+  // an entry at byte a with an h-byte header lies in that word when
+  // a + h + k >= 32, which is bytes 13 to 15 at most (byte 15 at byte 15 with a
+  // two-byte value length). Those bytes are taken from the word directly, at
+  // entry byte h + k. The header is in the register by then, so the selects
+  // are registered. That order is a second output of the compare, and the
+  // scan's advance never sees the arriving word.
   assign test_now = mode == MODE_SEARCH && arrive_entry && arrive_index == 3'd2;
-  assign late_14  = test_now && arrive_align == 4'd15 && entry_q[1] >= 8'd15;
-  assign late_15  = test_now && arrive_align >= 4'd14 && entry_q[1] >= 8'd16;
+  assign late_13  = test_now && arrive_align == 4'd15 && entry_q[2][7] && entry_q[1] >= 8'd14;
+  assign late_14  = test_now && (arrive_align == 4'd15 || (arrive_align == 4'd14 && entry_q[2][7])) &&
+                    entry_q[1] >= 8'd15;
+  assign late_15  = test_now && (arrive_align >= 4'd14 || (arrive_align == 4'd13 && entry_q[2][7])) &&
+                    entry_q[1] >= 8'd16;
 
-  // A two-byte value length at byte 13 to 15 puts more key bytes in the third
-  // word than the two late ones. Such a step loads the whole key with that word
-  // and compares in the next cycle, which makes it one cycle longer.
-  assign test_again = test_now && entry_q[2][7] && arrive_align >= 4'd13;
-
-  assign late_bytes[7:0]  = late_14 ? entry_d[17] : key_q[119:112];
-  assign late_bytes[15:8] = late_15 ? entry_d[18] : key_q[127:120];
+  assign late_bytes[7:0]   = late_13 ? entry_d[17] : key_q[111:104];
+  assign late_bytes[15:8]  = late_14 ? (entry_q[2][7] ? entry_d[18] : entry_d[17]) : key_q[119:112];
+  assign late_bytes[23:16] = late_15 ? (entry_q[2][7] ? entry_d[19] : entry_d[18]) : key_q[127:120];
 
   key_compare u_key_compare (
     .a_key     (key_q),
@@ -509,7 +513,7 @@ module block_searcher
   // The scan loop. The compare of the rebuilt key decides in its own cycle
   // whether the next entry is rebuilt into the register.
   assign advance     = scan_ready && (scan_first || (key_lt && !key_bad_q));
-  assign search_load = mode == MODE_SEARCH && arrive_entry && (arrive_index == 3'd1 || test_again);
+  assign search_load = mode == MODE_SEARCH && arrive_entry && arrive_index == 3'd1;
   assign key_load    = advance || search_load;
 
   assign stop_bad  = scan_live && key_bad_q;
@@ -990,11 +994,9 @@ module block_searcher
       pending        <= 1'b0;
       no_more        <= 1'b0;
       done_q         <= 1'b0;
-      again_q        <= 1'b0;
       header_pending <= 1'b0;
     end else begin
       done_q  <= finish;
-      again_q <= test_again;
       stage_q <= (mode == MODE_IDLE) ? 3'd0 : {stage_q[1:0], sel_step};
 
       if (finish) begin
@@ -1046,7 +1048,7 @@ module block_searcher
         end
 
         MODE_SEARCH: begin
-          if ((test_now && !test_again) || again_q) begin
+          if (test_now) begin
             step_q <= 1'b1;
             keep_q <= index_search ? test_lt : (test_lt || test_eq);
           end else if (sel_step) begin

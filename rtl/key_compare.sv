@@ -2,12 +2,12 @@
 module key_compare (
   input  logic [127:0] a_key,      // zero beyond a_len
   input  logic [4:0]   a_len,
-  input  logic [15:0]  a_late,     // bytes 14 and 15 of a, when they arrive late
+  input  logic [23:0]  a_late,     // bytes 13 to 15 of a, when they arrive late
   input  logic [127:0] b_key,      // zero beyond b_len
   input  logic [4:0]   b_len,
   output logic         a_lt_b,
   output logic         a_eq_b,
-  output logic         late_lt_b,  // order with a_late in place of a's bytes 14 and 15
+  output logic         late_lt_b,  // order with a_late in place of a's bytes 13 to 15
   output logic         late_eq_b,
   output logic [15:0]  byte_eq
 );
@@ -23,10 +23,10 @@ module key_compare (
   logic        key_eq;
   logic        head_lt;
   logic        head_eq;
-  logic [1:0]  late_byte_lt;
-  logic [1:0]  late_byte_eq;
-  logic        late_pair_lt;
-  logic        late_pair_eq;
+  logic [2:0]  late_byte_lt;
+  logic [2:0]  late_byte_eq;
+  logic        late_part_lt;
+  logic        late_part_eq;
   logic        late_lt;
   logic        late_eq;
   logic        len_lt;
@@ -39,9 +39,9 @@ module key_compare (
       byte_lt[i] = a_key[8*i +: 8] < b_key[8*i +: 8];
     end
 
-    for (int i = 0; i < 2; i++) begin
-      late_byte_eq[i] = a_late[8*i +: 8] == b_key[8*(14+i) +: 8];
-      late_byte_lt[i] = a_late[8*i +: 8] < b_key[8*(14+i) +: 8];
+    for (int i = 0; i < 3; i++) begin
+      late_byte_eq[i] = a_late[8*i +: 8] == b_key[8*(13+i) +: 8];
+      late_byte_lt[i] = a_late[8*i +: 8] < b_key[8*(13+i) +: 8];
     end
   end
 
@@ -69,15 +69,16 @@ module key_compare (
   end
 
   // LATE BYTES
-  // Bytes 0 to 13 are shared with the full compare, and the late pair takes the place of
-  // pair 7. The full compare keeps its own tree, so the late bytes never reach a_lt_b.
+  // Bytes 0 to 12 are shared with the full compare, and the three late bytes take the
+  // place of bytes 13 to 15. The full compare keeps its own tree, so the late bytes
+  // never reach a_lt_b.
   always_comb begin
-    head_lt      = half_lt[0] | (half_eq[0] & (quad_lt[2] | (quad_eq[2] & pair_lt[6])));
-    head_eq      = half_eq[0] & quad_eq[2] & pair_eq[6];
-    late_pair_lt = late_byte_lt[0] | (late_byte_eq[0] & late_byte_lt[1]);
-    late_pair_eq = late_byte_eq[0] & late_byte_eq[1];
-    late_lt      = head_lt | (head_eq & late_pair_lt);
-    late_eq      = head_eq & late_pair_eq;
+    head_lt      = half_lt[0] | (half_eq[0] & (quad_lt[2] | (quad_eq[2] & byte_lt[12])));
+    head_eq      = half_eq[0] & quad_eq[2] & byte_eq[12];
+    late_part_lt = late_byte_lt[0] | (late_byte_eq[0] & (late_byte_lt[1] | (late_byte_eq[1] & late_byte_lt[2])));
+    late_part_eq = &late_byte_eq;
+    late_lt      = head_lt | (head_eq & late_part_lt);
+    late_eq      = head_eq & late_part_eq;
   end
 
   // LENGTHS
