@@ -56,6 +56,11 @@ another, so the top needs no phase relation between them. Hold uncertainty
 is 8 ps on every clock. In scan shift every clock runs at 100 MHz with
 ``scan_mode`` and ``scan_en`` high.
 
+``hclk`` may stop while ``rst_n`` is high and ``CONFIG_STATUS`` reads bit 1
+set and bit 0 clear, so that the core holds the descriptors last written.
+Lookups go on, and ``STICKY``, ``LOOKUPS`` and ``FOUND`` catch up when
+``hclk`` runs again.
+
 The top sees each clock's insertion delay through the timing models, which
 give it as the clock pin's minimum and maximum clock tree path. On the
 routed layout of run F3 the mean arrival of ``clk`` at its registers was
@@ -199,23 +204,26 @@ Resets
      - Least length
    * - ``rst_n``
      - ``clk``
-     - asynchronous at the pin, synchronised by ``reset_sync``
-     - 40 ns (34 ``clk`` and 16 ``hclk`` cycles)
+     - any time at the pin, synchronised by ``reset_sync`` on assertion
+       and on release
+     - 34 ``clk`` and 16 ``hclk`` cycles (40 ns at the rated periods)
    * - ``hresetn``
      - ``hclk``
      - synchronous to ``hclk`` (AHB-Lite rules), with the AHB-Lite budget
-     - 4 ``hclk`` cycles (10 ns)
+     - 4 ``hclk`` and 6 ``clk`` cycles (10 ns at the rated periods)
 
-Both lengths hold with ``clk`` and ``hclk`` running. At power-up both
-resets are applied, each for at least its length. The resets need no
-order. Either one may be applied alone at any time, and both together, and
-each alone has the single outcome given in :doc:`spec`. Note that after a
-core reset ``cmd_ready`` stays low until the fabric side has sent its table
-descriptors once more, so ``hclk`` must run for the block to take
-commands. While ``rst_n`` is low,
-upstream must drop every outstanding fetch request and any partly sent
-block. ``dma_clk`` has no reset, and ``dma_out`` is undefined for the first
-three ``dma_clk`` cycles.
+Both lengths hold with ``clk`` and ``hclk`` running, at the rated periods
+or slower. The assertion of ``rst_n`` is synchronised too, and :doc:`spec`
+(Resets) gives the first ``clk`` edge at which the ports see it. At
+power-up both resets are applied, each for at least its length. The resets
+need no order. Either one may be applied alone at any time, and both
+together, and each alone has the single outcome given in :doc:`spec`. Note
+that after a core reset ``cmd_ready`` stays low until the fabric side has
+sent its table descriptors once more, so ``hclk`` must run for the block to
+take commands. While ``rst_n`` is low, upstream must drop every fetch
+request that was outstanding when it fell or was taken since, and any
+partly sent block. ``dma_clk`` has no reset, and ``dma_out`` is undefined
+for the first three ``dma_clk`` cycles.
 
 Through bus
 -----------

@@ -139,7 +139,8 @@ Commands
    * - 127:0
      - key, byte ``i`` in bits ``8i+7:8i``, byte 0 first in key order.
        Bytes at and beyond the key length are ignored. A LOAD_INDEX
-       carries the top-level index block's byte offset in bits 39:0.
+       carries the top-level index block's byte offset in bits 39:0 and
+       ignores bits 127:40.
    * - 132:128
      - key length, 1 to 16 (ignored by LOAD_INDEX)
    * - 135:133
@@ -161,8 +162,10 @@ zero, completes with ``BAD_COMMAND`` and sets the sticky flag
 ``BAD_COMMAND``. Reserved bits must be zero, so a prefix command of ECO A
 sent to the base revision or to ECO B is a ``BAD_COMMAND``. ECO A's rules
 for bits 159:154 are under `Revisions`_. A lookup takes its table's base
-and count when the top index accepts it. ``cmd_ready`` is low during a core reset and
-afterwards until the first configuration transfer has arrived.
+and count when the top index accepts it. ``cmd_ready`` is low in a core
+reset, from the third ``clk`` edge after ``rst_n`` falls (:doc:`spec`,
+Resets), and afterwards until the first configuration transfer has
+arrived.
 
 Results
 -------
@@ -189,8 +192,8 @@ up to 64 bytes give packets of at most three beats.
    * - 5
      - value length in bytes, bits 15:8 (zero unless ``FOUND``)
    * - 7:6
-     - cycles the lookup held its lane, zero for results that no lane
-       produced
+     - cycles the lookup held its lane, 65535 for a longer hold, zero for
+       results that no lane produced
    * - 31:8
      - zero
 
@@ -241,8 +244,8 @@ of a value over 64 bytes stream from the lane's 128-bit data buffer, and
 ``res_tvalid`` may be low between them. Results of other lanes wait behind
 such a packet until its last beat has moved, which is at least one cycle a
 beat and a few hundred cycles for a 4 KB value, plus every cycle with
-``res_tready`` low. The 128-cycle hold bound of :doc:`spec` applies to
-traffic whose values are all of up to 64 bytes.
+``res_tready`` low. The bound on the hold is given in :doc:`spec`, Cycle
+budget.
 
 Fetch requests
 --------------
@@ -290,17 +293,21 @@ The router takes a block's destination from its first beat. A block whose
 ``blk_tdest`` no lane or index load is waiting for is accepted and
 discarded, as are the remaining beats of a block whose waiter has stopped
 waiting. A lane waits for a request id from the cycle its request is sent
-until the block's last beat, the error that ends the wait, or a reset.
+until the block's last beat, the error that ends the wait, or a reset. A
+lane waits for both blocks of a claim, a bad one too, before it completes
+the lookup with ``BLOCK_ERROR``.
 
 A block that ends early (``blk_tlast`` before the beat that its size
 gives) or late (no ``blk_tlast`` on that beat) fails with
 ``BLOCK_ERROR``. Beats that follow a late block's expected end, up to its
 ``blk_tlast``, are discarded.
 
-While ``rst_n`` is low ``blk_tready`` is low, and upstream must drop every
-outstanding request and any partly sent block. A block sent after the
-reset for a request from before it would otherwise be taken for a new
-request with the same id.
+``blk_tready`` is low in a core reset, from the third ``clk`` edge after
+``rst_n`` falls (:doc:`spec`, Resets). While ``rst_n`` is low, upstream
+must drop every request that was outstanding when it fell or was taken
+since, and any partly sent block. A block sent after the reset for a
+request from before it would otherwise be taken for a new request with the
+same id.
 
 The stream runs at full rate into the filter and the top-level index, and
 at half rate into a 128-bit buffer.
@@ -342,9 +349,10 @@ the slave takes a transfer in the first cycle after ``hresetn`` rises.
      - ``CONFIG_STATUS``
      - read
      - 0
-     - bit 0: a configuration transfer is pending (zero while the core is
-       in reset, so that descriptor writes do not wait for the whole
-       reset). Bit 1: the core holds a configuration sent since it or the
+     - bit 0: a configuration transfer is pending. A read right behind a
+       descriptor write shows it set. Otherwise it is zero while the core
+       is in reset, so that descriptor writes do not wait for the whole
+       reset. Bit 1: the core holds a configuration sent since it or the
        fabric last left reset.
    * - ``0x00c``
      - ``STICKY``
@@ -373,9 +381,19 @@ the slave takes a transfer in the first cycle after ``hresetn`` rises.
 Each write to a ``TABLE_DESC`` register starts a transfer of all eight
 descriptors to the core when its data phase completes. A ``STICKY`` write
 clears the bits written as one, and a bit that a snapshot sets in the same
-cycle stays set. ``LOOKUPS`` and ``FOUND`` follow the core's counters with
-the delay of a status transfer, a few ``hclk`` cycles, and are cleared by
-a core reset (the next snapshot reports zero) and by a fabric reset.
+cycle stays set. ``LOOKUPS`` and ``FOUND`` follow the core's counters and
+are cleared by a core reset (the next snapshot reports zero) and by a
+fabric reset. At the rated clocks a result is counted in them at most
+17 ``hclk`` cycles after its last beat leaves the result port, and a read
+whose address phase starts after that returns it. The core counts the
+result two ``clk`` cycles after the beat. When a snapshot is taken at that
+edge, the count waits for the four-phase handshake of that snapshot in
+``status_sync`` and for the next request. These are five crossings, three
+to ``hclk`` and two to ``clk``, each taken as one cycle of the sending
+clock and three of the receiving clock (to the first edge, the second
+synchroniser flop and the register that acts). The bound is
+``2 Tc + 3 (Tc + 3 Th) + 2 (Th + 3 Tc) = 11 Tc + 11 Th``, 40.4 ns or 16.2
+``hclk`` cycles.
 
 Where requests meet
 -------------------
@@ -398,8 +416,8 @@ Where requests meet
      - both run in the lane that holds it, in dispatch order; results in
        completion order
    * - LOAD_INDEX behind lookups
-     - waits until every earlier command's result has entered the result
-       arbiter
+     - waits until the result arbiter has taken the last beat of every
+       earlier command's result (:doc:`spec`, Index load)
    * - lookups behind a LOAD_INDEX
      - wait until it completes, and search the new separators
    * - a block that nobody waits for
@@ -414,6 +432,10 @@ Where requests meet
    * - a lookup in a table whose descriptor changes
      - a lookup already past the top-level search completes in its old
        partition; later lookups see ``NOT_LOADED`` until a LOAD_INDEX
+   * - a LOAD_INDEX whose table's descriptor changes while it runs
+     - the LOAD_INDEX takes its table's descriptor when the top index
+       accepts it. If the descriptor changes after that, the load completes
+       with ``INDEX_LOADED`` and leaves the table not loaded
 
 Revisions
 ---------

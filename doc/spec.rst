@@ -27,8 +27,8 @@ Clocks
      - Logic
    * - ``clk``
      - 1.176 ns (850 MHz)
-     - ``rst_n``, asynchronous assertion at the pin, synchronised by
-       ``reset_sync``
+     - ``rst_n``, synchronised by ``reset_sync`` on assertion and on
+       release
      - everything but the through bus and the AHB-Lite slave
    * - ``dma_clk``
      - 1.0 ns
@@ -48,32 +48,39 @@ asynchronous reset. The through bus has no reset.
 Resets
 ------
 
-``rst_n`` must be held low for at least 40 ns (34 ``clk`` cycles and 16
-``hclk`` cycles) with ``clk`` and ``hclk`` running. The fabric must see
-the core-alive flag low through its two-flop synchroniser, and must drop a
-pending request before the core samples it again, which takes
-``Tc + 3Th`` plus three flop delays, about 9 ns. The 40 ns figure leaves a
-margin of four over that. ``hresetn`` must be held low for at least
-4 ``hclk`` cycles (10 ns) with both clocks running. The core must see the
-fabric-alive flag fall and drop its status request and configuration
-acknowledge within three ``clk`` cycles, so two ``hclk`` cycles are the
-least, and four leave a margin of two.
+``rst_n`` must be held low for at least 34 ``clk`` cycles and 16 ``hclk``
+cycles with ``clk`` and ``hclk`` running, which is 40 ns at the rated
+periods. The fabric must see the core-alive flag low through its two-flop
+synchroniser, and must drop a pending request before the core samples it
+again, which takes ``Tc + 3Th`` plus three flop delays, about 9 ns at the
+rated periods. The two counts leave a margin of four over that at any
+ratio of the periods. ``hresetn`` must be held low for at least 4 ``hclk``
+cycles and 6 ``clk`` cycles with both clocks running, 10 ns at the rated
+periods. The core must see the fabric-alive flag fall and drop its status
+request and configuration acknowledge within three ``clk`` cycles, which
+two ``hclk`` cycles cover at the rated periods, and the two counts leave a
+margin of two. Either clock may run slower than its rated period, and the
+least lengths are then still the cycle counts above.
+
+``rst_n`` is synchronised on assertion and on release. ``cmd_ready``,
+``blk_tready``, ``res_tvalid`` and ``fetch_valid`` are low from the third
+``clk`` edge after ``rst_n`` falls until the core leaves reset, and
+transfers on the edges before are dropped with the reset.
 
 A reset of the core alone (``rst_n``):
 
 * clears every lane's resident blocks and every table's loaded bit, drops
   held and running lookups without results, and discards a partly sent
   result packet (``res_tvalid`` falls);
-* holds ``cmd_ready`` and ``blk_tready`` low during reset and keeps
-  ``cmd_ready`` low afterwards until the fabric side has sent its held
-  table descriptors once more;
+* keeps ``cmd_ready`` low after the reset until the fabric side has sent
+  its held table descriptors once more;
 * does not change the AHB-Lite registers. The fabric side sees the
   core-alive flag fall and rise, and transfers its descriptors again.
 
-Upstream must drop every outstanding fetch request, including a partly
-sent block, while ``rst_n`` is low. Request ids restart after a core
-reset, so a block from before the reset could otherwise match a new
-request (see :doc:`interface`).
+While ``rst_n`` is low, upstream must drop every fetch request that was
+outstanding when it fell or was taken since, and any partly sent block.
+Request ids restart after a core reset, so a block from before the reset
+could otherwise match a new request (see :doc:`interface`).
 
 A reset of the fabric alone (``hresetn``):
 
@@ -172,7 +179,7 @@ key at or above it and below the next partition's first key. Partition
 ``i`` therefore holds the keys above separator ``i-1`` up to separator
 ``i``. A LOAD_INDEX writes entry ``e`` of the block to slot
 ``base + e`` (modulo 512) of the shared memories, where ``base`` is the
-table's descriptor.
+table's descriptor. The slot ranges of two tables must not overlap.
 
 Index partition
 ~~~~~~~~~~~~~~~
@@ -267,7 +274,9 @@ A search stops with ``CORRUPT_BLOCK`` and sets the sticky flag
   a block handle whose size field is 4096 or more; in a data block, a
   restart entry with a shared length other than zero.
 
-Only what the search reads is checked. An unsorted block is not detected.
+Only what the search reads is checked. The size field is checked in the
+entry that an index search takes, and a restart offset when the search
+tests or scans from its restart. An unsorted block is not detected.
 In the base revision a shared length larger than the previous key's length
 is not an error. The rebuilt key takes the previous key's bytes, which are
 zero beyond its length, so the outcome is defined. ECO B makes such an entry
@@ -358,9 +367,10 @@ Lanes
 
 A lane runs one lookup at a time:
 
-1. If the partition is not resident, the lane fetches the filter partition
-   and then the index partition, waits for both blocks and builds the
-   index partition's restart cache (below).
+1. If the partition is not resident, the lane claims it and drops its data
+   buffers, which are tagged by offset alone. It fetches the filter
+   partition and then the index partition, waits for both blocks and
+   builds the index partition's restart cache (below).
 2. The filter unit hashes the key, reads the line and tests the six probe
    bits. A clear bit completes the lookup with ``NOT_FOUND``. The test
    overlaps the index search.
@@ -368,8 +378,9 @@ A lane runs one lookup at a time:
    whose key is at or above the lookup key, and reads that entry's block
    handle. None completes the lookup with ``NOT_FOUND``.
 4. If neither data buffer holds that block (by its offset), the lane
-   fetches it into the buffer used less recently (an invalid one first),
-   waits for it and builds its restart cache.
+   fetches it into the buffer used less recently (an invalid one first,
+   and buffer 2 of the request id before buffer 3), waits for it and
+   builds its restart cache.
 5. The searcher finds the last restart whose key is at or below the lookup
    key (none completes with ``NOT_FOUND``), then scans the entries from
    there: it rebuilds each key from the one before and compares it with the
@@ -385,24 +396,25 @@ A lane runs one lookup at a time:
 
 A block that arrives flagged by ``blk_tuser``, or whose last beat does not
 fall where its size says, leaves its buffer invalid, completes the lookup
-with ``BLOCK_ERROR`` and sets the sticky flag ``BLOCK_ERROR``. A LOAD_INDEX
+with ``BLOCK_ERROR`` and sets the sticky flag ``BLOCK_ERROR``. The next
+lookup fetches only the blocks of the lane that are not valid, such as the
+index partition alone after a bad index partition. A LOAD_INDEX
 invalidates every lane's buffers.
 
 Index load
 ~~~~~~~~~~
 
-A LOAD_INDEX waits until every earlier command has completed (its result
-has entered the result arbiter), clears its table's loaded bit, makes every
-lane drop its resident blocks, fetches the top-level index block (``count``
-entries of 32 bytes) and writes each beat's separator and handle word to
-the shared memories. After an error-free last beat it sets the table's
-loaded bit and completes with ``INDEX_LOADED``. A lookup that streams a
-long value has completed for this rule once its header has entered the
-result arbiter. Its value beats still come from the data buffer, which the
-load leaves unwritten, since it drops only the lanes' residency tags. A
-flagged block or a last beat in the wrong place completes it with
-``BLOCK_ERROR``, sets the sticky flag ``INDEX_ERROR`` and leaves the table
-not loaded. Commands behind a
+A LOAD_INDEX waits until every earlier command has completed, which is when
+the result arbiter has taken the last beat of its result. A LOAD_INDEX
+behind a long value therefore waits for its last beat, and one behind
+results that wait at a stalled result port waits for the port. The load
+then clears its table's loaded bit, makes every lane drop its resident
+blocks, fetches the top-level index block (``count`` entries of 32 bytes)
+and writes each beat's separator and handle word to the shared memories.
+After an error-free last beat it sets the table's loaded bit and completes
+with ``INDEX_LOADED``. A flagged block or a last beat in the wrong place
+completes it with ``BLOCK_ERROR``, leaves the table not loaded and sets the
+sticky flag ``INDEX_ERROR`` (not ``BLOCK_ERROR``). Commands behind a
 LOAD_INDEX wait for it. A LOAD_INDEX of a table whose count is zero
 completes with ``BAD_COMMAND``.
 
@@ -470,10 +482,11 @@ restarts) is handled the same way, by reading its restart array word first.
 Search step
 ~~~~~~~~~~~
 
-A step tests one restart in 4 cycles. The offset ``o`` of the tested restart
-is in a register when the step starts, and the offsets that either outcome
-will test next are worked out while the step's words are read, so that the
-compare only selects one of them.
+A step tests one restart in 4 cycles, with a value length of either width.
+The offset ``o`` of the tested restart is in a register when the step
+starts, and the offsets that either outcome will test next are worked out
+while the step's words are read, so that the compare only selects one of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -499,12 +512,32 @@ compare only selects one of them.
      - the outcome selects the next offset; a rejected index entry's handle
        is kept
 
-Key bytes that lie in the third word go to the compare directly from that
-word in cycle 3. For an entry at byte ``a`` with an ``h``-byte header these
-are key bytes ``32 - a - h`` to 15, for example byte 15 alone at byte 13
-with a two-byte varint, and bytes 13 to 15 at byte 15 with one. A step that
-first reads a restart array word takes one more cycle: the word is read in
-its cycle 0 and its offset addresses the entry in the cycle it arrives.
+In a step at byte 14 or 15 the first byte of the value length arrives in
+the second word, with the key. As the key is loaded, that byte chooses
+whether the key delta starts at entry byte 3 or 4, since a restart entry's
+delta is not shifted. Key byte ``k`` of an entry at byte ``a`` with an
+``h``-byte header lies in the third word when ``a + h + k`` is 32 or more,
+and such bytes go to the compare directly from that word in cycle 3.
+
+.. list-table:: Key bytes in the third word
+   :header-rows: 1
+
+   * - Entry at byte
+     - One-byte value length
+     - Two-byte value length
+   * - 13
+     - none
+     - 15
+   * - 14
+     - 15
+     - 14 and 15
+   * - 15
+     - 14 and 15
+     - 13 to 15
+
+A step that first reads a restart array word takes one
+more cycle: the word is read in its cycle 0 and its offset addresses the
+entry in the cycle it arrives.
 
 The entry that an index search takes is restart ``cur + 1``, which the walk
 tested and rejected, or restart 0 after its own step. Either way it was the
@@ -540,12 +573,14 @@ starts.
 Cycle budget
 ------------
 
-With its blocks resident and values of up to 64 bytes a lookup holds a lane
-for at most 128 cycles, counted from the cycle the lane starts it through
-the cycle its header is written into the lane's result buffer. The header
-reports this count. The bound and the throughput below are stated for
-traffic whose values are all of up to 64 bytes. The worst legal format
-gives:
+With its blocks resident, a lookup that returns a value of up to 64 bytes
+holds a lane for at most 128 cycles. This holds in every legal format,
+including two-byte value lengths and blocks whose other entries hold
+longer values. The hold is counted from the cycle the lane starts the
+lookup through the cycle its header is written into the lane's result
+buffer, and the header reports it. That write waits for the lane's earlier
+result to leave the buffer, so the bound needs a result port that keeps up
+(see `Long values`_). The worst legal format gives:
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +597,8 @@ gives:
      - 41
    * - handle kept and data buffer checked, data search started
      - 2
-   * - data block: 6 restart search steps of 4, one of them 5
+   * - data block: 6 restart search steps of 4 with either width of value
+       length, one of them 5
      - 25
    * - scan: the restart entry and 15 entries of at most 3 cycles, and the
        last rebuild
@@ -581,7 +617,13 @@ The top-level search takes at most 30 cycles a lookup, so one unit feeds
 three lanes at about 28 million lookups a second against the 21 million
 that they take. The next-command register hides the dispatch, and the next
 lookup starts in the cycle the header is written. Three lanes at 126 cycles
-give 20.2 lookups a microsecond.
+give 20.2 lookups a microsecond when every lane has its next lookup waiting
+and every value is of up to 64 bytes, as when lookups visit partitions
+resident in different lanes in turn. A partition is resident in one lane
+only and the dispatcher holds four lookups, so in a random stream a lane
+can idle while the held lookups wait for another. A uniform random stream
+of worst-format lookups over three resident partitions was measured at
+17.0 to 18.2 lookups a microsecond.
 
 Long values
 ~~~~~~~~~~~
@@ -963,6 +1005,8 @@ register. In a search step it acts in the cycle after the compare, and in
 the scan it is loaded with the key into the rebuild register, so the
 compare-and-advance loop is unchanged. Only entries that the search reads
 are checked. An entry that also fails another check still sets ``SHARED``.
+A restart offset at or beyond the end of entries points at no entry, so it
+gives ``CORRUPT_BLOCK`` with ``CORRUPT`` alone, whatever byte lies there.
 The shared length is the header's first byte with either size of value
 length, and a two-byte varint moves only the key delta, so the check is the
 same for both.

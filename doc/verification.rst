@@ -220,7 +220,14 @@ Runs
        within 4,000 cycles. A data block of 260 restarts. Three index
        partitions of 289 entries, looked up at once so that each runs in
        its own lane, and three partitions of keys that differ in one byte,
-       likewise.
+       likewise. Worst-format partitions whose tested restart entries
+       start at byte 15 with two-byte value lengths, in three shapes
+       (those entries alone, the scanned interval too, and minimal
+       lengths with 128-byte values there), resident with holds of 128
+       cycles or less. Restart entries at bytes 13, 14 and 15 with
+       two-byte lengths whose keys differ from the lookup key only in byte
+       13, 14 or 15. Three such partitions, one a lane, at 19.9 lookups a
+       microsecond or more.
      - R1, R11, S2
    * - ``test=long_values``
      - Values of 65, 96, 127, 128, 129, 200, 300, 500 and 1,000 bytes
@@ -291,32 +298,24 @@ the block would expect.
 * When the filter rejects a key and the index partition is corrupt on the
   key's path, ``NOT_FOUND`` and ``CORRUPT_BLOCK`` are both accepted, since
   the filter test overlaps the index search.
-* A failed LOAD_INDEX must set ``INDEX_ERROR``. Whether it also sets
-  ``BLOCK_ERROR`` is left open.
-* A read of ``CONFIG_STATUS`` issued right after a descriptor write must
-  show the transfer pending, since AHB-Lite orders the two transfers.
 * Which entries a search reads depends on its path, so each corrupt lookup
   is aimed at the entry or offset that every path must read: the entry it
   finds, the restart it scans from, or the trailer.
 * In the workload, rounds of three lookups visit the three partitions in
   random order, so that every lane has work. A uniform random stream
   measures the dispatcher's queueing instead of the lanes.
-* A LOAD_INDEX carries zero in key bits 127:40, and random bits in its key
-  length field, which the interface says is ignored.
+* A LOAD_INDEX carries random bits in its key length field, which the
+  interface says is ignored.
 * A fabric reset must not drop a status snapshot that the core has sent
   but the fabric has not taken: a sticky event must show in ``STICKY``
   before the reset or after it. The specification sends snapshots
   continuously and ORs each one into ``STICKY``, which we read as no
   event being lost.
-* A lookup that holds its lane for more than 65,535 cycles must report a
-  hold of 65,535. The field cannot count further, and a count that wraps
-  would report a long hold as a short one.
 * A lookup that returns a value over 64 bytes only has to report a hold
   that is not zero. The specification ends its count at the header write,
   whose cycle the design chooses, and the streaming that follows is not
-  counted. Holds are held to 128 cycles only in blocks whose values are all
-  of up to 64 bytes, and not in mixed traffic, where a long packet delays
-  the other lanes.
+  counted. The hold bound of the cycle budget is not checked in mixed
+  traffic, where a long packet delays the other lanes.
 * The time that a long packet keeps the result port is printed for the
   4,075-byte value and not checked, since the specification fixes only its
   least value of one cycle a beat.
@@ -339,6 +338,9 @@ Not tested
   from the ports.
 * Counters wrapping at 2^32, and the request-id sequence wrapping while
   eight requests to one destination are outstanding.
+* That a failed LOAD_INDEX leaves ``BLOCK_ERROR`` clear, since the model
+  accepts the flag either way, and a LOAD_INDEX with key bits 127:40 other
+  than zero.
 * Tables whose slot ranges overlap, unaligned AHB-Lite addresses, and an
   upstream that breaks the reset rule.
 * A descriptor written over AHB-Lite while lookups in that table run,

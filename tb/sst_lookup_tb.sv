@@ -2514,6 +2514,184 @@ module sst_lookup_tb;
     run_all(items);
     check_counters("review");
     check_sticky("review");
+    run_wide_lengths();
+  endtask
+
+  // WIDE VALUE LENGTHS
+  // Restarts that the walk tests at byte 13 to 15 of a word with two-byte value lengths, in the budget's
+  // longest lookup and where a late key byte alone decides the step. Every step takes 4 cycles whatever the
+  // varint's width, so the longest lookup keeps to the bound. The run follows the review run, since a bench
+  // holds at most twelve runs.
+
+  // the worst key, every restart key, the last key of every interval, all of interval WORST_RESTART, and a
+  // key above the worst that scans the whole interval
+  function automatic command_list wide_length_lookups(block_info block, ref int wanted[$]);
+    command_list items;
+    key_t worst_key;
+    worst_key = block.pairs[16 * WORST_RESTART + 15].key;
+    repeat (4) items.push_back(make_lookup(7, worst_key));
+    for (int r = 0; r < WIDE_RESTARTS; r++) begin
+      items.push_back(make_lookup(7, block.pairs[16 * r].key));
+      items.push_back(make_lookup(7, block.pairs[16 * r + 15].key));
+    end
+    for (int j = 1; j < 15; j++) items.push_back(make_lookup(7, block.pairs[16 * WORST_RESTART + j].key));
+    wanted = {};
+    foreach (items[i]) wanted.push_back(STATUS_FOUND);
+    items.push_back(make_lookup(7, key_append(worst_key, 8'h00)));
+    wanted.push_back(STATUS_NOT_FOUND);
+    return items;
+  endfunction
+
+  // For each tested restart of the late-byte block: its key, the key whose byte is one above it, the key of
+  // the interval before whose byte is one below it (all found), and two that are not keys.
+  function automatic command_list late_byte_lookups(block_info block, ref int wanted[$]);
+    command_list items;
+    wanted = {};
+    for (int r = 1; 3 * r < block.pairs.size(); r++) begin
+      key_t restart_key;
+      key_t other;
+      int position;
+      restart_key = block.pairs[3 * r].key;
+      position = common_prefix(restart_key, block.pairs[3 * r + 1].key);
+      items.push_back(make_lookup(7, restart_key));
+      items.push_back(make_lookup(7, block.pairs[3 * r + 1].key));
+      items.push_back(make_lookup(7, block.pairs[3 * r - 1].key));
+      repeat (3) wanted.push_back(STATUS_FOUND);
+      other = restart_key;
+      other.data[8*position +: 8] = 8'h82;
+      items.push_back(make_lookup(7, other));
+      other.data[8*position +: 8] = 8'h7e;
+      items.push_back(make_lookup(7, other));
+      repeat (2) wanted.push_back(STATUS_NOT_FOUND);
+    end
+    return items;
+  endfunction
+
+  // statuses, and holds against the bound when check_holds is set; gives the largest hold
+  function automatic int check_outcomes(command_list items, int wanted[$], bit check_holds, string what);
+    int hold_max;
+    hold_max = 0;
+    foreach (items[i]) begin
+      if (items[i].status != wanted[i])
+        fail($sformatf("%s: %s gave %s", what, command_text(items[i]), status_name(items[i].status)));
+      if (check_holds && items[i].hold > HOLD_LIMIT)
+        fail($sformatf("%s: %s held its lane for %0d cycles", what, command_text(items[i]), items[i].hold));
+      if (items[i].hold > hold_max) hold_max = items[i].hold;
+    end
+    return hold_max;
+  endfunction
+
+  // the workload's measure: results 31 on over their core cycles, at the signed-off period
+  function automatic real lookup_rate(command_list items);
+    longint done_cycles[$];
+    int skip;
+    foreach (items[i]) done_cycles.push_back(items[i].done_cycle);
+    done_cycles.sort();
+    skip = 30;
+    return 1000.0 / 1.176 * (done_cycles.size() - 1 - skip) / (done_cycles[done_cycles.size() - 1] - done_cycles[skip]);
+  endfunction
+
+  task automatic run_wide_lengths();
+    table_writer writer;
+    table_content content;
+    block_info block;
+    command items[$];
+    command warm;
+    int wanted[$];
+    int partition_of[$];
+    int lane_of[3];
+    int fetches;
+    int hold_max;
+    real rate;
+
+    result_ready_percent = 100;
+    fetch_ready_percent = 100;
+
+    // one worst-format partition of each shape, resident in its lane after a first lookup
+    for (int shape = 0; shape < 3; shape++) begin
+      partition_info partition;
+      writer = new(model.files[7], 1024 + 64 * shape);
+      partition = wide_length_partition(writer, 8'h10, shape);
+      void'(writer.add_top_index());
+      content = writer.content;
+      if (partition.index_layout.restarts() != WIDE_INDEX_ENTRIES)
+        fail($sformatf("wide-length index partition has %0d entries", partition.index_layout.restarts()));
+      install_table(7, content, 480);
+      block = partition.blocks[0];
+      warm = make_lookup(7, block.pairs[16 * WORST_RESTART + 15].key);
+      run_command(warm);
+      drain();
+      fetches = fetch_count;
+      items = wide_length_lookups(block, wanted);
+      run_all(items);
+      hold_max = check_outcomes(items, wanted, 1, $sformatf("wide lengths, shape %0d", shape));
+      if (fetch_count != fetches) fail($sformatf("wide lengths, shape %0d: fetched with its blocks resident", shape));
+      $display("wide lengths, shape %0d: hold %0d for %s, largest %0d", shape, items[0].hold,
+               key_text(block.pairs[16 * WORST_RESTART + 15].key), hold_max);
+    end
+
+    // restarts at bytes 13 to 15 whose key differs from the lookup key in byte 13, 14 or 15 alone
+    writer = new(model.files[7], 1280);
+    begin
+      block_info blocks[$];
+      key_t separators[$];
+      blocks.push_back(late_byte_block(writer, bytes_of(8'h10, 8'h40)));
+      separators.push_back(blocks[0].pairs[blocks[0].pairs.size() - 1].key);
+      void'(writer.add_partition(blocks, separators, separators[0]));
+    end
+    void'(writer.add_top_index());
+    content = writer.content;
+    install_table(7, content, 480);
+    block = content.partitions[0].blocks[0];
+    for (int pass = 0; pass < 2; pass++) begin
+      fetches = fetch_count;
+      items = late_byte_lookups(block, wanted);
+      run_all(items);
+      void'(check_outcomes(items, wanted, pass == 1, "late key bytes"));
+      if (pass == 1 && fetch_count != fetches) fail("late key bytes: fetched with the block resident");
+    end
+
+    // three shape 1 partitions, a lane each, given the worst key in rounds of three
+    writer = new(model.files[7], 1536);
+    for (int p = 0; p < 3; p++) void'(wide_length_partition(writer, 8'h10 + 8'h10 * p, 1));
+    void'(writer.add_top_index());
+    content = writer.content;
+    install_table(7, content, 480);
+    for (int p = 0; p < 3; p++) begin
+      warm = make_lookup(7, content.partitions[p].blocks[0].pairs[16 * WORST_RESTART + 15].key);
+      run_command(warm);
+      if (warm.status != STATUS_FOUND) fail("wide lengths: warm-up lookup not found");
+      lane_of[p] = warm.lane;
+    end
+    if (!(lane_of[0] != lane_of[1] && lane_of[1] != lane_of[2] && lane_of[0] != lane_of[2]))
+      fail("wide lengths: the three partitions do not hold three lanes");
+    drain();
+    fetches = fetch_count;
+    items = {};
+    wanted = {};
+    for (int round = 0; round < 100; round++) begin
+      int order[$];
+      order = '{0, 1, 2};
+      order.shuffle();
+      foreach (order[i]) begin
+        items.push_back(make_lookup(7, content.partitions[order[i]].blocks[0].pairs[16 * WORST_RESTART + 15].key));
+        partition_of.push_back(order[i]);
+        wanted.push_back(STATUS_FOUND);
+      end
+    end
+    run_all(items);
+    hold_max = check_outcomes(items, wanted, 1, "wide lengths, three lanes");
+    foreach (items[i])
+      if (items[i].lane != lane_of[partition_of[i]])
+        fail($sformatf("tag %0d: partition %0d ran in lane %0d, not %0d", items[i].tag, partition_of[i],
+                       items[i].lane, lane_of[partition_of[i]]));
+    if (fetch_count != fetches) fail($sformatf("wide lengths: %0d fetches with every block resident",
+                                               fetch_count - fetches));
+    rate = lookup_rate(items);
+    $display("wide lengths, three lanes: %0.2f lookups a microsecond, largest hold %0d", rate, hold_max);
+    if (rate < 19.9) fail($sformatf("wide lengths: %0.2f lookups a microsecond, below 19.9", rate));
+    check_counters("wide lengths");
+    check_sticky("wide lengths");
   endtask
 
   // Long values and two-byte value lengths. Holds are held to the bound only in blocks whose values are all of

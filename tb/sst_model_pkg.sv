@@ -1543,4 +1543,185 @@ package sst_model_pkg;
     return keys;
   endfunction
 
+  // WIDE VALUE LENGTHS
+
+  localparam int WIDE_RESTARTS      = 36;
+  localparam int WIDE_INDEX_ENTRIES = 290;
+
+  // whether the restart walk over restarts, on its way to restart target, tests restart
+  function automatic bit walk_tests(int restarts, int target, int restart);
+    int bits;
+    int current;
+    bits = 0;
+    while ((1 << bits) < restarts) bits++;
+    current = 0;
+    for (int j = bits - 1; j >= 0; j--) begin
+      int candidate;
+      candidate = current + (1 << j);
+      if (candidate < restarts) begin
+        if (candidate == restart) return 1;
+        if (candidate <= target) current = candidate;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Separators of an index partition that starts with first: the two-byte keys prefix + x above it, the
+  // one-byte keys up to the next multiple of 16, then three-byte keys prefix + x + 80 up to entries.
+  function automatic kv_list wide_index_keys(int prefix, key_t first, int entries);
+    key_set keys;
+    bytes_t empty;
+    keys = new();
+    void'(keys.insert(make_pair(first, empty)));
+    for (int x = 1; x < 256; x++) void'(keys.insert(make_pair(key_of(prefix, x), empty)));
+    for (int x = prefix + 1; x % 16 != 0; x++) void'(keys.insert(make_pair(key_of(x), empty)));
+    for (int x = 1; keys.items.size() < entries; x++) void'(keys.insert(make_pair(key_of(prefix, x, 8'h80), empty)));
+    return keys.items;
+  endfunction
+
+  // The budget's worst data block with two-byte value lengths at the restarts that the walk to interval
+  // WORST_RESTART tests: 36 restarts of 16 entries, restart r keyed prefix + r and its others prefix + r + j.
+  // The entry before each tested restart up to WORST_RESTART is sized so that the restart starts at byte 15
+  // of a word, and every entry of interval WORST_RESTART starts there too; its last has a 64-byte value.
+  // Shape 0 writes the tested restarts' value lengths in two bytes (80 00 when empty), shape 1 also those of
+  // interval WORST_RESTART, and shape 2 writes shortest lengths and gives the tested restarts values of 128
+  // bytes. Restart WORST_RESTART then holds 137, so that the entry behind it still starts at byte 15.
+  function automatic block_info wide_length_block(table_writer writer, bytes_t prefix, int shape);
+    kv_list pairs;
+    entry_list entries;
+    bytes_t empty;
+    int offset;
+    int size;
+
+    // keys and length forms
+    for (int r = 0; r < WIDE_RESTARTS; r++) begin
+      for (int j = 0; j < 16; j++) begin
+        bytes_t text;
+        kv_pair pair;
+        text = prefix;
+        text.push_back(r);
+        if (j > 0) text.push_back(j);
+        pair = make_pair(make_key(text), empty);
+        if (j == 0 && walk_tests(WIDE_RESTARTS, WORST_RESTART, r)) begin
+          if (shape == 2) pair.value = random_bytes(128);
+          else pair.length_size = 2;
+        end
+        if (shape == 1 && r == WORST_RESTART) pair.length_size = 2;
+        pairs.push_back(pair);
+      end
+    end
+
+    // values that place the next entry at byte 15
+    entries = data_entries(pairs, 16);
+    offset = 0;
+    foreach (entries[i]) begin
+      int next;
+      int header;
+      bit tested;
+      next = i + 1;
+      header = 2 + varint_bytes(entries[i].value.size(), entries[i].length_size).size();
+      tested = next % 16 == 0 && next / 16 <= WORST_RESTART && walk_tests(WIDE_RESTARTS, WORST_RESTART, next / 16);
+      if (i == 16 * WORST_RESTART + 15) entries[i].value = random_bytes(64);
+      else if (tested || (next / 16 == WORST_RESTART && next % 16 != 0)) begin
+        size = entries[i].value.size();
+        size += ((15 - (offset + header + entries[i].delta.size() + size)) % 16 + 16) % 16;
+        entries[i].value = random_bytes(size);
+      end
+      pairs[i].value = entries[i].value;
+      offset += header + entries[i].delta.size() + entries[i].value.size();
+    end
+    if (block_bytes(entries) > PAGE_BYTES) $fatal(1, "wide-length data block of %0d bytes", block_bytes(entries));
+    return writer.add_data_layout(layout_block(entries), pairs, 16);
+  endfunction
+
+  // One wide-length data block behind the first of WIDE_INDEX_ENTRIES separators, prefix 00 FF, so that a
+  // lookup in the block is below every separator and the index search also tests restart 0.
+  function automatic partition_info wide_length_partition(table_writer writer, int prefix, int shape);
+    kv_list separators;
+    key_t keys[$];
+    bytes_t handles[$];
+    block_info blocks[$];
+    partition_info partition;
+    blocks.push_back(wide_length_block(writer, bytes_of(prefix, 8'h00), shape));
+    separators = wide_index_keys(prefix, key_of(prefix, 8'h00, 8'hff), WIDE_INDEX_ENTRIES);
+    foreach (separators[i]) begin
+      keys.push_back(separators[i].key);
+      if (i == 0) handles.push_back(handle_bytes(blocks[0].offset, blocks[0].image.request_bytes));
+      else handles.push_back(handle_bytes(40'hff_0000_0000 + 4096 * i, 4096));
+    end
+    if (block_bytes(index_entries(keys, handles)) > PAGE_BYTES) $fatal(1, "wide-length index partition over 4 KB");
+    partition = writer.add_partition_layout(layout_block(index_entries(keys, handles)), blocks[0].pairs,
+                                            keys[keys.size() - 1], 0);
+    partition.blocks = blocks;
+    return partition;
+  endfunction
+
+  // Restart entries at byte 13, 14 or 15 of a word with two-byte value lengths and keys of 14 to 16 bytes,
+  // one for each byte b from 13 to the key's last, whose byte b is 80. Interval r holds restart key K(r),
+  // K(r) with byte b at 81, and K(r + 1) with its byte b at 7f, in restarts of three entries, so that a
+  // lookup of any of them is found only when the walk orders byte b of the restart it tests. Restart 0 has a
+  // short key, since the walk never tests it.
+  function automatic block_info late_byte_block(table_writer writer, bytes_t prefix);
+    key_t restart_keys[$];
+    int positions[$];
+    int alignments[$];
+    kv_list pairs;
+    entry_list entries;
+    bytes_t text;
+    bytes_t empty;
+    int offset;
+
+    // restart keys
+    text = prefix;
+    text.push_back(8'h00);
+    restart_keys.push_back(make_key(text));
+    positions.push_back(-1);
+    alignments.push_back(0);
+    for (int alignment = 13; alignment <= 15; alignment++)
+      for (int length = 14; length <= 16; length++)
+        for (int b = 13; b < length; b++) begin
+          text = prefix;
+          text.push_back(restart_keys.size());
+          while (text.size() < length) text.push_back($urandom_range(255, 0));
+          text[b] = 8'h80;
+          restart_keys.push_back(make_key(text));
+          positions.push_back(b);
+          alignments.push_back(alignment);
+        end
+
+    // intervals of three
+    foreach (restart_keys[r]) begin
+      kv_pair pair;
+      key_t other;
+      pair = make_pair(restart_keys[r], random_bytes($urandom_range(20, 0)));
+      if (r > 0) pair.length_size = 2;
+      pairs.push_back(pair);
+      other = (r == 0) ? key_append(restart_keys[0], 8'h01) : restart_keys[r];
+      if (r > 0) other.data[8*positions[r] +: 8] = 8'h81;
+      pairs.push_back(make_pair(other, random_bytes($urandom_range(20, 0))));
+      if (r + 1 < restart_keys.size()) begin
+        other = restart_keys[r + 1];
+        other.data[8*positions[r + 1] +: 8] = 8'h7f;
+        pairs.push_back(make_pair(other, empty));
+      end
+    end
+
+    // the entry before each restart sized to place it
+    entries = data_entries(pairs, 3);
+    offset = 0;
+    foreach (entries[i]) begin
+      int header;
+      header = 2 + varint_bytes(entries[i].value.size(), entries[i].length_size).size();
+      if ((i + 1) % 3 == 0 && i + 1 < entries.size()) begin
+        int size;
+        size = ((alignments[(i + 1) / 3] - (offset + header + entries[i].delta.size())) % 16 + 16) % 16;
+        entries[i].value = random_bytes(size + 16 * $urandom_range(1, 0));
+      end
+      pairs[i].value = entries[i].value;
+      offset += header + entries[i].delta.size() + entries[i].value.size();
+    end
+    if (block_bytes(entries) > PAGE_BYTES) $fatal(1, "late-byte data block of %0d bytes", block_bytes(entries));
+    return writer.add_data_layout(layout_block(entries), pairs, 3);
+  endfunction
+
 endpackage
