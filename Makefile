@@ -364,7 +364,7 @@ ECO_BASE_ODB ?= $(RESULTS)/final.odb
 ECO_BASE_CHAINS ?= $(RESULTS)/scan_chains_leaf.txt
 ECO_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_64x256.lib fakeram_256x128.lib fakeram_256x64.lib)
-ECO_SCRIPTS := eco/base_netlist.tcl eco/patch.py eco/apply.tcl $(COMMON) flow/late_stages.tcl flow/late_settings.tcl
+ECO_SCRIPTS := eco/base_netlist.tcl eco/patch.py eco/apply.tcl eco/clock_wires.tcl $(COMMON) flow/late_stages.tcl flow/late_settings.tcl
 eco_flatten = taskset -c $(CPUS) yosys -q -l $(3) -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) \
   read_verilog $(1); hierarchy -top sst_lookup; setattr -mod -unset keep_hierarchy; flatten -separator /; \
   write_json $(2)" > /dev/null
@@ -449,11 +449,11 @@ $(call eco_stage,$(1),slew_vt,flow/route_slew_vt.tcl,12_slew_vt.odb,build/eco_$(
   flow/vt_procs.tcl flow/slew_procs.tcl flow/slew_hold_procs.tcl,)
 $(call eco_stage,$(1),repair,eco/repair.tcl,12_repair_placed.odb,build/eco_$(1)/flow/results/12_slew_vt.odb build/eco_$(1)/flow/results/12_eco_rc.spef flow/vt_procs.tcl \
   flow/slew_procs.tcl flow/slew_hold_procs.tcl,)
-$(call eco_stage,$(1),repair_route,eco/repair_route.tcl,12_repair.odb,build/eco_$(1)/flow/results/12_repair_placed.odb,ROUTE_FROM=12_repair_placed.odb ROUTE_TO=12_repair.odb)
+$(call eco_stage,$(1),repair_route,eco/repair_route.tcl,12_repair.odb,build/eco_$(1)/flow/results/12_repair_placed.odb eco/clock_wires.tcl,ROUTE_FROM=12_repair_placed.odb ROUTE_TO=12_repair.odb)
 $(call eco_stage,$(1),repair_rc,flow/route_eco_rc.tcl,12_repair_rc.spef,build/eco_$(1)/flow/results/12_repair.odb,RC_FROM=12_repair.odb RC_SPEF=12_repair_rc.spef)
 $(call eco_stage,$(1),repair_second,eco/repair.tcl,12_repair_second_placed.odb,build/eco_$(1)/flow/results/12_repair.odb \
   build/eco_$(1)/flow/results/12_repair_rc.spef flow/vt_procs.tcl flow/slew_procs.tcl flow/slew_hold_procs.tcl,REPAIR_FROM=12_repair.odb REPAIR_SPEF=12_repair_rc.spef REPAIR_TO=12_repair_second.odb)
-$(call eco_stage,$(1),repair_second_route,eco/repair_route.tcl,12_repair_second.odb,build/eco_$(1)/flow/results/12_repair_second_placed.odb,ROUTE_FROM=12_repair_second_placed.odb ROUTE_TO=12_repair_second.odb)
+$(call eco_stage,$(1),repair_second_route,eco/repair_route.tcl,12_repair_second.odb,build/eco_$(1)/flow/results/12_repair_second_placed.odb eco/clock_wires.tcl,ROUTE_FROM=12_repair_second_placed.odb ROUTE_TO=12_repair_second.odb)
 $(call eco_stage,$(1),final,flow/final.tcl,final.odb,build/eco_$(1)/flow/results/12_repair_second.odb,FINAL_FROM=12_repair_second.odb)
 endef
 

@@ -3,6 +3,7 @@ set clock_tree_built 1
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname $eco_dir] flow common.tcl]
 source [file join [file dirname $eco_dir] flow late_stages.tcl]
+source [file join $eco_dir clock_wires.tcl]
 set eco_route_setup_floor -50.0   ;# ps of clk setup on the global route below which detailed routing does not start
 read_db $::env(ECO_BASE_ODB)
 read_constraints
@@ -439,14 +440,19 @@ if {$guided && !$routed} {
 if {$routed} {
   # A router that keeps the other nets' wires stopped on pins without an access point (DRT-1231) at untouched
   # cells in the base's ECO runs F5 and F7, so every signal wire goes, as in the base's ECO stage. Cells, pins, the
-  # clock tree's cells and the supply mesh stay where they are. The block is then global-routed from scratch, as in
+  # clock tree with its wires and the supply mesh stay where they are. The block is then global-routed from scratch, as in
   # the base's route stage. ECO A's first layout took the incremental global route instead: it finished with
   # congestion by the command ingress at the north edge, where the patch put most of its cells, and sent new nets
   # round long detours (eco_a_net_393's guide ran 140 um south and back on M5 for loads 14 um apart), which the
   # router followed, so that clk missed setup by 554.4 ps on 195 endpoints.
+  set fixed_clock_nets [fix_clock_wires]
+  set kept [dict create]
+  foreach net $fixed_clock_nets {
+    dict set kept [$net getName] 1
+  }
   set rerouted 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && ![dict exists $kept [$net getName]] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
@@ -472,6 +478,7 @@ if {$routed} {
   }
   detailed_route -output_drc $reports_dir/route_eco_drc.rpt -droute_end_iter $route_end_iteration \
     -drc_report_iter_step 1 -verbose 1
+  free_clock_wires $fixed_clock_nets
   save_stage 12_eco.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results_dir/12_eco.spef

@@ -35,15 +35,17 @@ if {[info exists ::env(ROUTE_STEP)]} {
   # name a line), route, and write the outcome to ROUTE_STEP_STATUS.
   source $flow_dir/settings.tcl
   source $flow_dir/late_settings.tcl
+  source $eco_dir/clock_wires.tcl
   set_thread_count $::env(THREADS)
   read_db $results_dir/$::env(ROUTE_STEP_FROM)
   set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
   set block [ord::get_db_block]
 
   proc free_wires {nets} {
+    global kept
     set freed 0
     foreach net $nets {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {![$net isSpecial] && ![dict exists $kept [$net getName]] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr freed
       }
@@ -51,6 +53,11 @@ if {[info exists ::env(ROUTE_STEP)]} {
     return $freed
   }
 
+  set fixed_clock_nets [fix_clock_wires]
+  set kept [dict create]
+  foreach net $fixed_clock_nets {
+    dict set kept [$net getName] 1
+  }
   set free $::env(ROUTE_STEP_FREE)
   if {$free eq "all"} {
     set freed [free_wires [$block getNets]]
@@ -89,6 +96,7 @@ if {[info exists ::env(ROUTE_STEP)]} {
       }
     }
     set freed [free_wires $nets]
+    free_clock_wires $fixed_clock_nets
     # The stopped route wrote nothing back, so this database is the step's input with the pin's nets freed.
     write_db $results_dir/$::env(ROUTE_STEP_RETRY).tmp
     file rename -force $results_dir/$::env(ROUTE_STEP_RETRY).tmp $results_dir/$::env(ROUTE_STEP_RETRY)
@@ -99,6 +107,7 @@ if {[info exists ::env(ROUTE_STEP)]} {
     error "detailed route: no report $report"
   }
   set markers [regexp -all {violation type:} [read_lines $report]]
+  free_clock_wires $fixed_clock_nets
   write_db $results_dir/$::env(ROUTE_STEP_TO).tmp
   file rename -force $results_dir/$::env(ROUTE_STEP_TO).tmp $results_dir/$::env(ROUTE_STEP_TO)
   write_text $::env(ROUTE_STEP_STATUS) "markers $markers\n"
