@@ -137,7 +137,10 @@ Runs
        an offset past the end, and handles whose size field is 4096 or
        65535. Filter, index and data blocks flagged by ``blk_tuser`` or with
        ``blk_tlast`` early or late. ``STICKY`` after each group, and two
-       corrupt aborts 0 to 3 cycles apart in two lanes.
+       corrupt aborts 0 to 3 cycles apart in two lanes. Last, legal data
+       blocks of exactly 4,096 bytes, one a partition, looked up together
+       so that every lane fills one, then at every restart key while
+       resident.
      - R5, R9, S5
    * - ``test=backpressure``
      - 300 mixed commands with ``res_tready`` and ``fetch_ready`` changing
@@ -163,7 +166,10 @@ Runs
        commands. Partitions of 1 to 40 index entries whose separator lies
        above the last separator of the index partition, with all-ones
        filters. Keys between the two must give ``NOT_FOUND`` from a lane,
-       after an index search that runs past its last entry. Three
+       after an index search that runs past its last entry. Single claims
+       after a reload, until lane 0 has run the latest. After the next
+       reload that partition must claim the least recently used lane and
+       fetch again. Three
        partitions whose index entries name blocks that upstream does not
        hold, one a lane, looked up with keys that their filters reject:
        ``NOT_FOUND`` with no data block fetched.
@@ -518,8 +524,8 @@ late bytes; on the revision's RTL it passes.
 
 The ECO configurations draw mutants from the units that their patch
 changes, and list every other unit under ``mutants.keep``: ECO A from
-``cmd_ingress``, ``top_index``, ``lane``, ``block_searcher`` and
-``key_compare``, and ECO B from ``block_searcher``, ``lane``,
+``cmd_ingress``, ``top_index``, ``dispatcher``, ``lane``, ``block_searcher``
+and ``key_compare``, and ECO B from ``block_searcher``, ``lane``,
 ``status_sync`` and ``ahb_regs``. The top, ``sst_lookup``, is drawn from
 in both, since ``signoff`` refuses to keep the top. The draw is made from the
 text of those whole units, not from the patched lines alone. ECO B keeps
@@ -527,13 +533,25 @@ text of those whole units, not from the patched lines alone. ECO B keeps
 only ``top_index`` holds, so that wrapper is not listed, since ``signoff``
 fails a keep entry for a module that the drawn design does not contain.
 
-With ``--only mutants`` on one core, ECO A's draw caught 25 of 30 (3 others
-proved equivalent), one short of the bar of 26, and 16 of 20 in control
-logic. No mutant fell on the patched lines. The five survivors are in logic
-that ECO A leaves as it is: the index partition's restart cache read (6),
-the top bit of the data block size (26), the lane's partition register
-enable stuck at one (27), and two in the top-level index load (2 and 32).
-They need better tests in the base bench.
+With ``--only mutants``, ECO A's draw on the revision before the
+searcher's two-byte repair caught 26 of 30 and 17 of 20 in control logic,
+three mutants of ``dispatcher`` among them. No mutant fell on the patched
+lines. Its survivors lie in logic that ECO A leaves as it is:
+
+* the top bit of the data block size in lane 0 (30) and lane 0's partition
+  register held valid (31), which the base bench now catches with a legal
+  4,096-byte data block in every lane (``test=corrupt``) and with the lane
+  that a partition takes after a reload (``test=index``);
+* a stuck bit of one index cache slot's term of the restart offset (8), the
+  handle load on a walk's first step (104), and two extra reads or slot
+  loads in the top index's search phases (3 and 99), which change no
+  result: the slot's term is zero whenever it is selected, the handle is
+  loaded again by every later rejection before the lane reads it, and the
+  extra reads and loads are overwritten before use;
+* the top index checking the loaded bit in every search phase (101), which
+  shows only for a lookup that the top index has taken when its table's
+  descriptor changes, a case that the interface leaves open.
+
 ECO B's draw passed, with 26 of 30 caught, one more that hangs the bench,
 and 16 of 20 in control logic, again with none on the patched lines. Its
 control survivors include the fabric's snapshot capture inverted (94), which

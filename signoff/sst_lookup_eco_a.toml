@@ -130,63 +130,59 @@ reason = "status snapshot held by the core from the request until the acknowledg
 # MUTANTS
 [[mutants.keep]]
 module = "sram_64x256"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "sram_256x128"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "sram_256x64"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "clock_gate"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "reset_sync"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "filter_unit"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "value_reader"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
-
-[[mutants.keep]]
-module = "dispatcher"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "block_router"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "fetch_arbiter"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "result_arbiter"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "ahb_regs"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "config_sync"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "status_sync"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 [[mutants.keep]]
 module = "dma_pipe"
-reason = "ECO A leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes"
+reason = "ECO A leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes"
 
 # COVERAGE
 [[coverage.exclude]]

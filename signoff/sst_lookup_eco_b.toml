@@ -130,63 +130,63 @@ reason = "status snapshot held by the core from the request until the acknowledg
 # MUTANTS
 [[mutants.keep]]
 module = "sram_64x256"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "sram_256x128"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "clock_gate"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "reset_sync"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "key_compare"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "filter_unit"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "value_reader"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "cmd_ingress"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "top_index"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "dispatcher"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "block_router"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "fetch_arbiter"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "result_arbiter"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "config_sync"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 [[mutants.keep]]
 module = "dma_pipe"
-reason = "ECO B leaves this unit as in the base revision, whose bench already answers its mutants, so the draw falls on the units that the patch changes and on the sticky crossing"
+reason = "ECO B leaves this unit as in the base revision, whose own sign-off draws mutants from every unit, so this draw falls on the units that the patch changes and on the sticky crossing"
 
 # COVERAGE
 [[coverage.exclude]]

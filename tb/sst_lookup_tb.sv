@@ -1210,6 +1210,7 @@ module sst_lookup_tb;
     string names[$];
     command items[$];
     bytes_t empty;
+    partition_info full_pages[$];
 
     writer = new(model.files[2], 16);
 
@@ -1384,6 +1385,19 @@ module sst_lookup_tb;
         end
       endcase
     end
+
+    // legal data blocks of exactly 4 KB, one a partition
+    for (int p = 0; p < 4; p++) begin
+      kv_list pairs;
+      block_info full_blocks[$];
+      key_t full_separators[$];
+      pairs = full_page_pairs(bytes_of(8'hc0 + p));
+      full_blocks.push_back(writer.add_data_block(pairs, 16));
+      full_separators.push_back(pairs[pairs.size() - 1].key);
+      if (full_blocks[0].image.request_bytes != PAGE_BYTES)
+        fail($sformatf("the full data block is %0d bytes", full_blocks[0].image.request_bytes));
+      full_pages.push_back(writer.add_partition(full_blocks, full_separators, full_separators[0]));
+    end
     void'(writer.add_top_index());
     content = writer.content;
     install_table(2, content, 40, 0);
@@ -1433,6 +1447,32 @@ module sst_lookup_tb;
       wait_for(second);
       if (first.lane == second.lane) fail("the two corrupt partitions ran in one lane");
       check_sticky($sformatf("two aborts %0d cycles apart", gap));
+    end
+
+    // a 4 KB data block in every lane
+    // The partitions are new, so lookups sent together while every lane is idle claim a lane each. The second
+    // round reads every restart key with the blocks resident.
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      int lane_used[int];
+      int fetches;
+      fetches = fetch_count;
+      items = {};
+      for (int p = 0; p < lanes; p++) begin
+        kv_list pairs;
+        pairs = full_pages[p].pairs;
+        if (round == 0) items.push_back(make_lookup(2, pairs[pairs.size() - 1].key));
+        else for (int k = 0; k < pairs.size(); k += 16) items.push_back(make_lookup(2, pairs[k].key));
+      end
+      run_all(items);
+      foreach (items[i]) begin
+        if (items[i].status != STATUS_FOUND)
+          fail($sformatf("4 KB data block: %s gave %s in lane %0d", command_text(items[i]),
+                         status_name(items[i].status), items[i].lane));
+        lane_used[items[i].lane] = 1;
+      end
+      if (lane_used.size() != lanes) fail($sformatf("4 KB data blocks ran in %0d lanes", lane_used.size()));
+      if (round == 1 && fetch_count != fetches) fail("4 KB data blocks fetched again while resident");
     end
     check_counters("corrupt");
   endtask
@@ -1778,6 +1818,39 @@ module sst_lookup_tb;
         end
         if (lane_used.size() != lanes)
           fail($sformatf("past-the-end claims reached %0d of %0d lanes", lane_used.size(), lanes));
+      end
+
+      // after a reload no lane holds a partition, not even the one that lane 0 ran last
+      // Single claims after a reload rotate through the lanes until lane 0 has taken the latest, which leaves
+      // every lane's last use known. After the next reload that partition must claim the least recently used
+      // lane and fetch again.
+      begin
+        int last_use[int];
+        int least;
+        int partition;
+        int fetches;
+        command item;
+        load_table(6, beyond.top_offset, "before the rotation");
+        for (int turn = 0; turn < 4 * lanes; turn++) begin
+          partition = 1 + turn % (sizes.size() - 1);
+          item = make_lookup(6, key_of(8'h20 + partition, 8'hff));
+          run_command(item);
+          last_use[item.lane] = turn;
+          if (item.lane == 0 && last_use.size() == lanes) break;
+        end
+        if (!(item.lane == 0 && last_use.size() == lanes))
+          fail($sformatf("single claims reached %0d lanes and ended in lane %0d", last_use.size(), item.lane));
+        least = 0;
+        foreach (last_use[l]) if (last_use[l] < last_use[least]) least = l;
+        load_table(6, beyond.top_offset, "after the rotation");
+        drain();
+        fetches = fetch_count;
+        item = make_lookup(6, key_of(8'h20 + partition, 8'hff));
+        run_command(item);
+        drain();
+        if (!(item.status == STATUS_NOT_FOUND && item.lane == least && fetch_count - fetches == 2))
+          fail($sformatf("%s, last run in lane 0, after a reload: %s in lane %0d after %0d fetches, expected lane %0d",
+                         command_text(item), status_name(item.status), item.lane, fetch_count - fetches, least));
       end
     end
 

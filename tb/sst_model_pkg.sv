@@ -1323,6 +1323,27 @@ package sst_model_pkg;
     end
   endfunction
 
+  // A data block of exactly 4 KB at 16 entries a restart. Its 90 keys, the prefix and one more byte, give six
+  // restarts, so the restart array and trailer take 16 bytes. The values share the rest so that the entries end
+  // at byte 4,077 (41 or 42 bytes each behind a one-byte prefix).
+  function automatic kv_list full_page_pairs(bytes_t prefix);
+    kv_list pairs;
+    entry_list entries;
+    bytes_t empty;
+    int spare;
+    for (int i = 0; i < 90; i++) begin
+      bytes_t text;
+      text = prefix;
+      text.push_back(i + 1);
+      pairs.push_back(make_pair(make_key(text), empty));
+    end
+    entries = data_entries(pairs, 16);
+    spare = PAGE_BYTES - 16 - 3;
+    foreach (entries[i]) spare -= 3 + entries[i].delta.size();
+    foreach (pairs[i]) pairs[i].value = random_bytes(spare / 90 + ((i < spare % 90) ? 1 : 0));
+    return pairs;
+  endfunction
+
   // The cycle budget's worst data block: restarts of minimum entries, except interval slow_restart, whose
   // entries have 16-byte keys and start at byte 14 or 15 of a word, and whose last entry has a 64-byte value.
   function automatic block_info worst_hold_block(table_writer writer, bytes_t prefix, int restarts, int slow_restart);

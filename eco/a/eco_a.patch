@@ -21,17 +21,17 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
    input  logic         value_go,         // result buffer empty
    input  logic         value_room,       // result buffer takes the next word of a long value
  
-@@ -202,6 +203,9 @@
+@@ -204,6 +205,9 @@
    logic         key_eq;
    logic         test_lt;
    logic         test_eq;
 +  logic [15:0]  byte_eq;
 +  logic [15:0]  prefix_mask;
 +  logic         prefix_eq;
-   logic         test_again;              // the key is complete only with the third word
-   logic         again_q;
    logic         search_load;
-@@ -500,9 +504,21 @@
+ 
+   // RESTART SEARCH
+@@ -504,9 +508,21 @@
      .a_eq_b    (key_eq),
      .late_lt_b (test_lt),
      .late_eq_b (test_eq),
@@ -54,7 +54,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
    assign scan_ready = mode == MODE_SCAN && arrive_entry && arrive_last;
    assign scan_live  = mode == MODE_SCAN && !scan_first;
  
-@@ -1063,7 +1079,9 @@
+@@ -1065,7 +1081,9 @@
              if (!first_q && keep_q) begin
                low_offset <= tested;
              end
@@ -65,7 +65,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
                high_offset <= tested;
              end
            end
-@@ -1109,7 +1127,7 @@
+@@ -1111,7 +1129,7 @@
              mode <= MODE_STOP;
              if (stop_bad) begin
                stop_status_q <= ST_CORRUPT_BLOCK;
@@ -225,7 +225,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      return $sformatf("LOOKUP table %0d key %s", item.data[135:133],
                       key_text(key_from_command(item.data[127:0], length)));
    endfunction
-@@ -2885,6 +2888,462 @@
+@@ -3063,6 +3066,536 @@
      check_sticky("long_values");
    endtask
  
@@ -329,11 +329,80 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +      fail($sformatf("%s: %s found another key's value", what, command_text(item)));
 +  endtask
 +
++  // Four partitions of one block each, holding the keys 68+p 30+j 41 (hex). Their two-byte cuts are not keys,
++  // so a prefix lookup of a cut is found and a full lookup of the same cut is not.
++  function automatic table_content held_table(table_image file);
++    table_writer writer;
++    writer = new(file, 16);
++    for (int p = 0; p < 4; p++) begin
++      kv_list pairs;
++      block_info blocks[$];
++      key_t separators[$];
++      for (int j = 0; j < 6; j++)
++        pairs.push_back(make_pair(key_of(8'h68 + p, 8'h30 + j, 8'h41), random_bytes(1 + j)));
++      blocks.push_back(writer.add_data_block(pairs, 2));
++      separators.push_back(pairs[pairs.size() - 1].key);
++      void'(writer.add_partition(blocks, separators, separators[0]));
++    end
++    void'(writer.add_top_index());
++    return writer.content;
++  endfunction
++
++  // Bursts that wait in the dispatcher's held slots, first on one partition whose lane is busy with the lookups
++  // before them, then on four partitions that keep every lane busy. Prefix and full lookups of the same cut key
++  // repeat with a period of three against the four slots, and every slot holds both kinds. A prefix flag lost or
++  // set in a held slot turns FOUND into NOT_FOUND or back.
++  task automatic held_prefix_lookups(int table_number, table_content content);
++    int spreads[2];
++    bytes_t none;
++    spreads = '{1, 4};
++    foreach (spreads[s]) begin
++      command items[$];
++      int intended[$];
++      bytes_t values[$];
++      string names[$];
++      for (int r = 0; r < 36; r++) begin
++        int p;
++        int j;
++        bit prefix;
++        key_t cut;
++        key_t key;
++        expected outcome;
++        expected flipped;
++        p = r % spreads[s];
++        j = (r / spreads[s]) % 6;
++        prefix = (r % 3 != 2);
++        cut = key_of(8'h68 + p, 8'h30 + j);
++        if (prefix) begin
++          key = random_key(2, 16);
++          key.data[15:0] = cut.data[15:0];
++          items.push_back(make_prefix(table_number, key, 2));
++          intended.push_back(STATUS_FOUND);
++          values.push_back(content.partitions[p].pairs[j].value);
++        end
++        else begin
++          items.push_back(make_lookup(table_number, cut));
++          intended.push_back(STATUS_NOT_FOUND);
++          values.push_back(none);
++        end
++        names.push_back($sformatf("held lookup %0d over %0d partitions", r, spreads[s]));
++        outcome = model.lookup(table_number, cut, prefix);
++        flipped = model.lookup(table_number, cut, !prefix);
++        if (outcome.status != intended[r] || flipped.status == intended[r])
++          fail($sformatf("reference model: %s gives %s, and %s with the flag flipped", names[r], outcome.describe(),
++                         flipped.describe()));
++      end
++      foreach (items[i]) send(items[i]);
++      foreach (items[i]) expect_prefix(items[i], intended[i], values[i], names[i]);
++    end
++  endtask
++
 +  task automatic run_prefix();
 +    table_writer writer;
 +    table_content directed;
 +    table_content one_byte;
 +    table_content worst;
++    table_content held;
 +    command items[$];
 +    int intended[$];
 +    bytes_t values[$];
@@ -656,6 +725,11 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +                                                                            : any_key(one_byte)));
 +    run_all(items);
 +
++    // prefix and full lookups that wait in the dispatcher
++    held = held_table(model.files[4]);
++    install_table(4, held, 400);
++    held_prefix_lookups(4, held);
++
 +    // the longest prefix lookup: the index search tests restart 0, the data search takes six steps, and the
 +    // scan reads interval 31 and restart 32, whose 64-byte value is returned
 +    writer = new(model.files[2], 16);
@@ -688,7 +762,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
    // FETCH PORT ORDER
  
    int  granted_lanes[$];
-@@ -3126,8 +3585,24 @@
+@@ -3304,8 +3837,24 @@
        "dma":          run_dma();
        "review":       run_review();
        "long_values":  run_long_values();

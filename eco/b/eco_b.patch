@@ -29,15 +29,16 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
    logic [11:0]  key_value_q;             // value offset
    logic [11:0]  key_vlen_q;
    logic         key_clk;
-@@ -189,6 +191,7 @@
+@@ -190,6 +192,8 @@
    logic         entry_wide;
    logic [13:0]  entry_length;
    logic         entry_bad;
 +  logic         shared_over;             // shared length beyond the previous key, or any at a restart
++  logic         shared_flag;             // shared_over at an offset below the end of entries
    logic [14:0]  entry_end;
    logic [8:0]   entry_key_len;
    logic [15:0]  room;                    // bytes of header tail and value left before the interval ends
-@@ -210,6 +213,7 @@
+@@ -210,6 +214,7 @@
    logic         step_q;                  // a step was decided last cycle
    logic         keep_q;
    logic         bad_q;
@@ -45,7 +46,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
    logic         first_q;                 // no restart tested yet
    logic         zero_q;                  // the step decided tested restart 0
    logic [2:0]   stage_q;                 // option stage 2, then stage 3 for each outcome
-@@ -314,11 +318,13 @@
+@@ -314,11 +319,13 @@
    // RESULT
    logic         done_q;
    logic [3:0]   status_q;
@@ -59,7 +60,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
  
    // ------------------------------------------------------------------
    // BUFFER SELECT
-@@ -417,8 +423,8 @@
+@@ -417,8 +424,8 @@
    // KEY REBUILD
    // ------------------------------------------------------------------
  
@@ -70,7 +71,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
    assign restart_entry = mode == MODE_SEARCH || scan_first;
    assign shared_used   = restart_entry ? 8'd0 : entry_q[0];
    assign rebuild_len   = 9'(shared_used) + 9'(head_unshared);
-@@ -463,11 +469,12 @@
+@@ -465,13 +472,18 @@
    assign entry_length  = entry_wide ? {entry_q[3][6:0], entry_q[2][6:0]} : {7'd0, entry_q[2][6:0]};
    assign entry_end     = 15'(arrive_offset) + 15'd3 + 15'(entry_wide) + 15'(entry_q[1]) + 15'(entry_length);
    assign entry_key_len = 9'(shared_used) + 9'(entry_q[1]);
@@ -83,16 +84,22 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
 +                         shared_over ||
                           (index_search && entry_q[2] != 8'd7);
  
++  // A restart offset at or beyond the end of entries is corrupt by itself and
++  // no entry starts there, so its header bytes do not set the SHARED flag.
++  assign shared_flag   = shared_over && arrive_offset < entries_end;
++
    // ------------------------------------------------------------------
-@@ -528,6 +535,7 @@
+   // COMPARE AND ADVANCE
+   // ------------------------------------------------------------------
+@@ -532,6 +544,7 @@
      key_q       <= rebuild;
      key_len_q   <= rebuild_len[4:0];
      key_bad_q   <= entry_bad;
-+    key_shared_q <= shared_over;
++    key_shared_q <= shared_flag;
      key_value_q <= stop_base + 12'(head_unshared);
      key_vlen_q  <= head_length[11:0];
    end
-@@ -954,6 +962,7 @@
+@@ -958,6 +971,7 @@
    always_comb begin
      finish        = 1'b0;
      finish_status = ST_NOT_FOUND;
@@ -100,7 +107,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
  
      if (mode == MODE_IDLE && op_search && meta_bad[op_slot]) begin
        finish        = 1'b1;
-@@ -965,12 +974,14 @@
+@@ -969,12 +983,14 @@
      end else if (sel_bad) begin
        finish        = 1'b1;
        finish_status = ST_CORRUPT_BLOCK;
@@ -115,7 +122,7 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
      end else if (mode == MODE_VALUE && header_pending && seq_issue &&
                   (seq_count == 9'd1 || (value_long && seq_index == 3'd3))) begin
        // Done rises with the last value word, or with the fourth word of a value
-@@ -998,7 +1009,8 @@
+@@ -1000,7 +1016,8 @@
        stage_q <= (mode == MODE_IDLE) ? 3'd0 : {stage_q[1:0], sel_step};
  
        if (finish) begin
@@ -125,17 +132,17 @@ diff -ruN a/rtl/block_searcher.sv b/rtl/block_searcher.sv
        end
  
        case (mode)
-@@ -1054,7 +1066,8 @@
+@@ -1056,7 +1073,8 @@
            end
  
            if (test_now) begin
 -            bad_q <= entry_bad;
 +            bad_q        <= entry_bad;
-+            bad_shared_q <= shared_over;
++            bad_shared_q <= shared_flag;
            end
  
            if (sel_step) begin
-@@ -1149,6 +1162,7 @@
+@@ -1151,6 +1169,7 @@
    assign busy        = mode != MODE_IDLE;
    assign done        = done_q;
    assign status      = status_q;
@@ -228,7 +235,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
        names.push_back("shared length beyond the previous key, shorter key");
      end
      void'(writer.add_partition(blocks, separators, separators[separators.size() - 1], 1));
-@@ -3002,7 +3002,7 @@
+@@ -3180,7 +3180,7 @@
      while (last.alternative != null) last = last.alternative;
      last.alternative = new(STATUS_NOT_FOUND, 1);
      last.alternative.alternative = new(STATUS_CORRUPT_BLOCK, 1);
@@ -237,7 +244,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      repeat (pulse) @(negedge clk);
      scan_mode = 1;
      @(negedge clk);
-@@ -3064,10 +3064,201 @@
+@@ -3242,10 +3242,337 @@
      check_counters("scan_mode");
    endtask
  
@@ -274,6 +281,69 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    return writer.add_data_layout(layout, pairs, 4);
 +  endfunction
 +
++  // Data blocks of 40 restarts with a restart at every entry, each with one restart offset at or beyond the end
++  // of entries. An entry takes 8 bytes, so the restart array holds restart 1's offset as 08 00, and a header
++  // read there has a shared length of 8. The last value is a byte longer, which leaves padding after the
++  // entries, and block 4 has a padding byte of 05 at the end of entries.
++  function automatic block_info offset_block(table_writer writer, int c, output kv_list pairs);
++    block_layout layout;
++    pairs = {};
++    for (int i = 0; i < 40; i++) pairs.push_back(make_pair(key_of(8'h80 + c, i), random_bytes((i == 39) ? 4 : 3)));
++    layout = layout_block(data_entries(pairs, 1));
++    case (c)
++      0: layout.set16(layout.array_start + 2 * 16, layout.array_start + 2);
++      1: layout.set16(layout.array_start + 2 * 24, layout.array_start + 2);
++      2: layout.set16(layout.array_start + 2 * 28, layout.array_start + 2);
++      3: layout.set16(layout.array_start, layout.array_start + 2);
++      default: begin
++        layout.set_byte(layout.end_of_entries, 5);
++        layout.set16(layout.array_start + 2 * 16, layout.end_of_entries);
++      end
++    endcase
++    return writer.add_data_layout(layout, pairs, 1);
++  endfunction
++
++  // A data block of exactly 4 KB with 302 restarts, so that its last byte, the high byte of the restart count,
++  // is 01. Restart 256, the first that the walk tests, has the offset 4096, which the searcher holds at 4095.
++  function automatic block_info page_block(table_writer writer, output kv_list pairs);
++    block_layout layout;
++    pairs = {};
++    for (int i = 0; i < 302; i++)
++      pairs.push_back(make_pair(key_of(8'h85, i / 16, i % 16), random_bytes((i < 160) ? 6 : 5)));
++    layout = layout_block(data_entries(pairs, 1));
++    layout.set16(layout.array_start + 2 * 256, 4096);
++    if (layout.data.size() != PAGE_BYTES) fail($sformatf("4 KB offset block has %0d bytes", layout.data.size()));
++    return writer.add_data_layout(layout, pairs, 1);
++  endfunction
++
++  // Data blocks of 12 entries with a restart every four entries, each with a header that starts one byte below
++  // the end of entries, so that only its shared length lies inside. Blocks 0 and 1 point restart 1 there, on a
++  // byte of 05 and of 00. Block 2 shortens its last value by a byte, so the scan reads a header there after
++  // key 11 of 2 bytes, with a shared length of 3.
++  function automatic block_info end_block(table_writer writer, int c, output kv_list pairs);
++    block_layout layout;
++    int last;
++    pairs = {};
++    for (int i = 0; i < 12; i++) pairs.push_back(make_pair(key_of(8'h86 + c, 2 * i + 1), random_bytes(4 + i)));
++    layout = layout_block(data_entries(pairs, 4));
++    last = layout.end_of_entries - 1;
++    case (c)
++      0: begin
++        layout.set16(layout.array_start + 2, last);
++        layout.set_byte(last, 5);
++      end
++      1: begin
++        layout.set16(layout.array_start + 2, last);
++        layout.set_byte(last, 0);
++      end
++      default: begin
++        layout.set_byte(layout.entry_offset[11] + 2, pairs[11].value.size() - 1);
++        layout.set_byte(last, 3);
++      end
++    endcase
++    return writer.add_data_layout(layout, pairs, 4);
++  endfunction
++
 +  task automatic expect_sticky(logic [31:0] wanted, string what);
 +    settle_status();
 +    expect_register(ADDRESS_STICKY, wanted, what);
@@ -285,6 +355,9 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    block_info blocks[$];
 +    key_t separators[$];
 +    kv_list block_pairs[9];
++    kv_list offset_pairs[5];
++    kv_list page_pairs;
++    kv_list end_pairs[3];
 +    command items[$];
 +    int intended[$];
 +    int flags[$];
@@ -309,6 +382,36 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +      end
 +      layout = layout_block(index_entries(index_keys, handles));
 +      layout.set_byte(layout.entry_offset[7], 1);
++      void'(writer.add_partition_layout(layout, none, index_keys[15], 1));
++    end
++
++    // restart offsets at or beyond the end of entries, which set CORRUPT alone
++    blocks = {};
++    separators = {};
++    for (int c = 0; c < 5; c++) begin
++      blocks.push_back(offset_block(writer, c, offset_pairs[c]));
++      separators.push_back(offset_pairs[c][39].key);
++    end
++    blocks.push_back(page_block(writer, page_pairs));
++    separators.push_back(page_pairs[301].key);
++
++    // headers one byte below the end of entries
++    for (int c = 0; c < 3; c++) begin
++      blocks.push_back(end_block(writer, c, end_pairs[c]));
++      separators.push_back((c == 2) ? key_of(8'h88, 24) : end_pairs[c][11].key);
++    end
++    void'(writer.add_partition(blocks, separators, separators[8], 1));
++    begin
++      key_t index_keys[$];
++      bytes_t handles[$];
++      block_layout layout;
++      kv_list none;
++      for (int i = 0; i < 16; i++) begin
++        index_keys.push_back(key_of(8'h90, i));
++        handles.push_back(handle_bytes(40'hfd_0000_0000 + 4096 * i, 4096));
++      end
++      layout = layout_block(index_entries(index_keys, handles));
++      layout.set16(layout.array_start + 2 * 8, layout.array_start + 2);
 +      void'(writer.add_partition_layout(layout, none, index_keys[15], 1));
 +    end
 +    void'(writer.add_top_index());
@@ -355,6 +458,46 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    intended.push_back(STATUS_CORRUPT_BLOCK);
 +    flags.push_back(STICKY_BOTH);
 +    names.push_back("restart entry with a shared length and a two-byte value length, in the restart search");
++    items.push_back(make_lookup(3, offset_pairs[0][16].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_CORRUPT);
++    names.push_back("restart 16 at an offset in the restart array, from the restart cache");
++    items.push_back(make_lookup(3, offset_pairs[1][24].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_CORRUPT);
++    names.push_back("restart 24 at an offset in the restart array, from the restart cache");
++    items.push_back(make_lookup(3, offset_pairs[2][28].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_CORRUPT);
++    names.push_back("restart 28 at an offset in the restart array, from a restart array read");
++    items.push_back(make_lookup(3, offset_pairs[3][0].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_CORRUPT);
++    names.push_back("restart 0 at an offset in the restart array, first entry of the scan");
++    items.push_back(make_lookup(3, offset_pairs[4][16].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_CORRUPT);
++    names.push_back("restart 16 at the end of entries, on a padding byte of 05");
++    items.push_back(make_lookup(3, page_pairs[256].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_CORRUPT);
++    names.push_back("restart 256 at an offset above 4095, in a 4 KB block");
++    items.push_back(make_lookup(3, end_pairs[0][4].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_BOTH);
++    names.push_back("restart 1 one byte below the end of entries, on a byte of 05");
++    items.push_back(make_lookup(3, end_pairs[1][4].key));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_CORRUPT);
++    names.push_back("restart 1 one byte below the end of entries, on a byte of 00");
++    items.push_back(make_lookup(3, key_of(8'h88, 24)));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_BOTH);
++    names.push_back("scan header one byte below the end of entries, shared length 3 after a 2-byte key");
++    items.push_back(make_lookup(3, key_of(8'h90, 8)));
++    intended.push_back(STATUS_CORRUPT_BLOCK);
++    flags.push_back(STICKY_CORRUPT);
++    names.push_back("index restart 8 at an offset in the restart array");
 +
 +    foreach (items[i]) begin
 +      expected outcome;
@@ -439,7 +582,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      errors = 0;
      lanes = 3;
      next_tag = 0;
-@@ -3126,8 +3317,21 @@
+@@ -3304,8 +3631,21 @@
        "dma":          run_dma();
        "review":       run_review();
        "long_values":  run_long_values();
@@ -488,14 +631,27 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
        if (size < 4) begin
          corrupt = 1;
          return;
-@@ -835,10 +838,13 @@
-       if (is_index && (shared != 0 || low != 7)) corrupt = 1;
-       if (is_index && block.le16(offset + 3 + unshared + 5) >= PAGE_BYTES) corrupt = 1;
-       if (!is_index && restart_entry && shared != 0) corrupt = 1;
-+      if (shared > (restart_entry ? 0 : previous.len)) begin
+@@ -817,11 +820,18 @@
+       int header;
+       byte unsigned low;
+       byte unsigned high;
++
++      // The shared length is checked before the header's room, because an entry whose header runs past the end
++      // of entries still sets SHARED when its first byte lies inside.
++      shared = block.at(offset);
++      if (offset < end_of_entries && shared > (restart_entry ? 0 : previous.len)) begin
 +        corrupt = 1;
 +        shared_fault = 1;
 +      end
+       if (offset + 3 > end_of_entries) begin
+         corrupt = 1;
+         return;
+       end
+-      shared = block.at(offset);
+       unshared = block.at(offset + 1);
+ 
+       // value-length varint of one or two bytes
+@@ -838,7 +848,6 @@
        if (offset + header + unshared + value_length > end_of_entries) corrupt = 1;
        if (corrupt) return;
  
@@ -503,7 +659,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
        entry_key = '0;
        for (int i = 0; i < shared; i++) entry_key.data[8*i +: 8] = previous.data[8*i +: 8];
        for (int i = 0; i < unshared; i++) entry_key.data[8*(shared + i) +: 8] = block.at(offset + header + i);
-@@ -1050,6 +1056,10 @@
+@@ -1050,6 +1059,10 @@
        return lane_lookup(table_number, slot_word[found_slot], key);
      endfunction
  
@@ -514,7 +670,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
      function expected lane_lookup(int table_number, logic [63:0] word, key_t key);
        expected outcome;
        block_image filter;
-@@ -1091,13 +1101,13 @@
+@@ -1091,13 +1104,13 @@
          if (index_status == STATUS_CORRUPT_BLOCK) begin
            outcome.alternative = new(STATUS_CORRUPT_BLOCK, 1);
            outcome.alternative.partition = outcome.partition;
@@ -530,7 +686,7 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
          return outcome;
        end
  
-@@ -1115,7 +1125,7 @@
+@@ -1115,7 +1128,7 @@
        data_status = data_reader.search_data(key, value);
        outcome.status = data_status;
        if (data_status == STATUS_FOUND) outcome.value = value;
