@@ -225,7 +225,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      return $sformatf("LOOKUP table %0d key %s", item.data[135:133],
                       key_text(key_from_command(item.data[127:0], length)));
    endfunction
-@@ -3063,6 +3066,536 @@
+@@ -3136,6 +3139,644 @@
      check_sticky("long_values");
    endtask
  
@@ -329,6 +329,14 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +      fail($sformatf("%s: %s found another key's value", what, command_text(item)));
 +  endtask
 +
++  // a 16-byte command key that begins with the cut key, whose other bytes the prefix length drops
++  function automatic key_t key_with_tail(key_t cut);
++    key_t key;
++    key = random_key(16, 16);
++    for (int b = 0; b < cut.len; b++) key.data[8*b +: 8] = cut.data[8*b +: 8];
++    return key;
++  endfunction
++
 +  // Four partitions of one block each, holding the keys 68+p 30+j 41 (hex). Their two-byte cuts are not keys,
 +  // so a prefix lookup of a cut is found and a full lookup of the same cut is not.
 +  function automatic table_content held_table(table_image file);
@@ -403,6 +411,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +    table_content one_byte;
 +    table_content worst;
 +    table_content held;
++    table_content wide;
 +    command items[$];
 +    int intended[$];
 +    bytes_t values[$];
@@ -753,6 +762,105 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +      if (i % 3 != 0 && items[i].hold > hold_max) hold_max = items[i].hold;
 +    end
 +    if (fetch_count != fetches) fail("the longest prefix lookups fetched with their blocks resident");
++
++    // The review run's worst wide-length format, with a prefix range that opens at restart 32 (P 00 20 00,
++    // a 64-byte value). The walk tests restarts 32, 16, 24, 28, 30 and 31, all at byte 15, and the scan reads
++    // interval 31 at byte 15 and then restart 32, so the cut key P 00 20 is found in the longest prefix
++    // lookup. Shape 3 has two-byte value lengths at the tested restarts and in interval 31, shape 4 one-byte
++    // lengths. Cut keys inside interval 31 are found in the interval itself.
++    for (int shape = 3; shape <= 4; shape++) begin
++      partition_info partition;
++      block_info block;
++      key_t cut;
++      bit prefix_of[$];
++      int wide_hold_max;
++      writer = new(model.files[5], 1024 + 64 * shape);
++      partition = wide_length_partition(writer, 8'h10, shape);
++      void'(writer.add_top_index());
++      wide = writer.content;
++      install_table(5, wide, 480);
++      block = partition.blocks[0];
++
++      // tested restarts and interval 31 at byte 15, with the shape's value-length width
++      foreach (block.layout.entry_offset[i]) begin
++        int offset;
++        bit placed;
++        offset = block.layout.entry_offset[i];
++        placed = (i % 16 == 0) ? walk_tests(WIDE_RESTARTS, WORST_RESTART, i / 16) : i / 16 == WORST_RESTART;
++        if (placed && !(offset % 16 == 15 && block.layout.data[offset + 2][7] == (shape == 3)))
++          fail($sformatf("wide-length prefix block, shape %0d: entry %0d at byte %0d, length byte %02x", shape, i,
++                         offset, block.layout.data[offset + 2]));
++      end
++      run_command(make_lookup(5, block.pairs[16 * (WORST_RESTART + 1)].key));
++      fetches = fetch_count;
++      items = {};
++      prefix_of = {};
++      intended = {};
++      values = {};
++      names = {};
++
++      // the range at the next restart
++      cut = key_of(8'h10, 8'h00, WORST_RESTART + 1);
++      repeat (4) begin
++        items.push_back(make_prefix(5, key_with_tail(cut), 3));
++        prefix_of.push_back(1);
++        intended.push_back(STATUS_FOUND);
++        values.push_back(block.pairs[16 * (WORST_RESTART + 1)].value);
++        names.push_back($sformatf("shape %0d, the range opens at restart 32", shape));
++      end
++      items.push_back(make_prefix(5, key_with_tail(block.pairs[16 * (WORST_RESTART + 1)].key), 4));
++      prefix_of.push_back(1);
++      intended.push_back(STATUS_FOUND);
++      values.push_back(block.pairs[16 * (WORST_RESTART + 1)].value);
++      names.push_back($sformatf("shape %0d, restart 32 as its own prefix", shape));
++      items.push_back(make_lookup(5, cut));
++      prefix_of.push_back(0);
++      intended.push_back(STATUS_NOT_FOUND);
++      values.push_back(none);
++      names.push_back($sformatf("shape %0d, the cut key as a full key", shape));
++
++      // ranges inside interval 31
++      for (int j = 0; j < 16; j += 5) begin
++        key_t member;
++        member = block.pairs[16 * WORST_RESTART + j].key;
++        items.push_back(make_prefix(5, key_with_tail(member), member.len));
++        prefix_of.push_back(1);
++        intended.push_back(STATUS_FOUND);
++        values.push_back(block.pairs[16 * WORST_RESTART + j].value);
++        names.push_back($sformatf("shape %0d, entry %0d of interval 31", shape, j));
++      end
++      items.push_back(make_prefix(5, key_with_tail(key_of(8'h10, 8'h00, WORST_RESTART, 16)), 4));
++      prefix_of.push_back(1);
++      intended.push_back(STATUS_NOT_FOUND);
++      values.push_back(none);
++      names.push_back($sformatf("shape %0d, a range between interval 31 and restart 32", shape));
++      items.push_back(make_lookup(5, block.pairs[16 * WORST_RESTART + 15].key));
++      prefix_of.push_back(0);
++      intended.push_back(STATUS_FOUND);
++      values.push_back(block.pairs[16 * WORST_RESTART + 15].value);
++      names.push_back($sformatf("shape %0d, the last key of interval 31 as a full lookup", shape));
++
++      foreach (items[i]) begin
++        expected outcome;
++        outcome = model.execute(items[i].data);
++        if (outcome.status != intended[i])
++          fail($sformatf("reference model: %s gives %s", names[i], outcome.describe()));
++      end
++      wide_hold_max = 0;
++      foreach (items[i]) begin
++        run_command(items[i]);
++        expect_prefix(items[i], intended[i], values[i], names[i]);
++        if (items[i].hold > (prefix_of[i] ? PREFIX_HOLD_LIMIT : HOLD_LIMIT))
++          fail($sformatf("%s: %s held its lane for %0d cycles", names[i], command_text(items[i]), items[i].hold));
++        if (prefix_of[i] && items[i].hold > wide_hold_max) wide_hold_max = items[i].hold;
++      end
++      if (fetch_count != fetches)
++        fail($sformatf("wide-length prefix lookups, shape %0d: fetched with the block resident", shape));
++      $display("wide-length prefix range, shape %0d: hold %0d at restart 32, largest %0d", shape, items[0].hold,
++               wide_hold_max);
++      if (wide_hold_max > hold_max) hold_max = wide_hold_max;
++    end
++
 +    $display("FIGURE prefix_hold_max %0d", hold_max);
 +    check_counters("prefix");
 +    check_sticky("prefix");
@@ -762,7 +870,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
    // FETCH PORT ORDER
  
    int  granted_lanes[$];
-@@ -3304,8 +3837,24 @@
+@@ -3377,8 +4018,24 @@
        "dma":          run_dma();
        "review":       run_review();
        "long_values":  run_long_values();
@@ -888,3 +996,52 @@ diff -ruN a/tb/sst_model_pkg.sv b/tb/sst_model_pkg.sv
        outcome.status = data_status;
        if (data_status == STATUS_FOUND) outcome.value = value;
        if (data_status == STATUS_CORRUPT_BLOCK) outcome.sticky = STICKY_CORRUPT;
+@@ -1607,12 +1622,20 @@
+   // Shape 0 writes the tested restarts' value lengths in two bytes (80 00 when empty), shape 1 also those of
+   // interval WORST_RESTART, and shape 2 writes shortest lengths and gives the tested restarts values of 128
+   // bytes. Restart WORST_RESTART then holds 137, so that the entry behind it still starts at byte 15.
++  // Shapes 3 and 4 open a prefix range at the next restart, keyed prefix + r + 00, which starts at byte 15
++  // and holds the 64-byte value in place of the interval's last entry. Shape 3 writes lengths as shape 1 does,
++  // and shape 4 in one byte.
+   function automatic block_info wide_length_block(table_writer writer, bytes_t prefix, int shape);
+     kv_list pairs;
+     entry_list entries;
+     bytes_t empty;
+     int offset;
+     int size;
++    int last_sized;
++    int long_entry;
++
++    last_sized = (shape >= 3) ? WORST_RESTART + 1 : WORST_RESTART;
++    long_entry = (shape >= 3) ? 16 * (WORST_RESTART + 1) : 16 * WORST_RESTART + 15;
+ 
+     // keys and length forms
+     for (int r = 0; r < WIDE_RESTARTS; r++) begin
+@@ -1621,13 +1644,13 @@
+         kv_pair pair;
+         text = prefix;
+         text.push_back(r);
+-        if (j > 0) text.push_back(j);
++        if (j > 0 || (shape >= 3 && r == WORST_RESTART + 1)) text.push_back(j);
+         pair = make_pair(make_key(text), empty);
+         if (j == 0 && walk_tests(WIDE_RESTARTS, WORST_RESTART, r)) begin
+           if (shape == 2) pair.value = random_bytes(128);
+-          else pair.length_size = 2;
++          else if (shape != 4) pair.length_size = 2;
+         end
+-        if (shape == 1 && r == WORST_RESTART) pair.length_size = 2;
++        if ((shape == 1 || shape == 3) && r == WORST_RESTART) pair.length_size = 2;
+         pairs.push_back(pair);
+       end
+     end
+@@ -1641,8 +1664,8 @@
+       bit tested;
+       next = i + 1;
+       header = 2 + varint_bytes(entries[i].value.size(), entries[i].length_size).size();
+-      tested = next % 16 == 0 && next / 16 <= WORST_RESTART && walk_tests(WIDE_RESTARTS, WORST_RESTART, next / 16);
+-      if (i == 16 * WORST_RESTART + 15) entries[i].value = random_bytes(64);
++      tested = next % 16 == 0 && next / 16 <= last_sized && walk_tests(WIDE_RESTARTS, WORST_RESTART, next / 16);
++      if (i == long_entry) entries[i].value = random_bytes(64);
+       else if (tested || (next / 16 == WORST_RESTART && next % 16 != 0)) begin
+         size = entries[i].value.size();
+         size += ((15 - (offset + header + entries[i].delta.size() + size)) % 16 + 16) % 16;

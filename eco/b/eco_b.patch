@@ -213,7 +213,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
                       sticky_unknown));
      if (clear) begin
        write_register(ADDRESS_STICKY, 32'hff);
-@@ -1279,7 +1279,7 @@
+@@ -1280,7 +1280,7 @@
        intended.push_back((c == 6 || c == 9) ? STATUS_FOUND : STATUS_CORRUPT_BLOCK);
      end
  
@@ -222,7 +222,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      begin
        entry_list entries;
        kv_list pairs;
-@@ -1298,10 +1298,10 @@
+@@ -1299,10 +1299,10 @@
        blocks.push_back(block);
        separators.push_back(key_of('h62));
        targets.push_back(key_of('h61, 'h62, 0, 0, 'h63));
@@ -235,7 +235,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
        names.push_back("shared length beyond the previous key, shorter key");
      end
      void'(writer.add_partition(blocks, separators, separators[separators.size() - 1], 1));
-@@ -3180,7 +3180,7 @@
+@@ -3253,7 +3253,7 @@
      while (last.alternative != null) last = last.alternative;
      last.alternative = new(STATUS_NOT_FOUND, 1);
      last.alternative.alternative = new(STATUS_CORRUPT_BLOCK, 1);
@@ -244,7 +244,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      repeat (pulse) @(negedge clk);
      scan_mode = 1;
      @(negedge clk);
-@@ -3242,10 +3242,337 @@
+@@ -3315,10 +3315,337 @@
      check_counters("scan_mode");
    endtask
  
@@ -582,7 +582,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      errors = 0;
      lanes = 3;
      next_tag = 0;
-@@ -3304,8 +3631,21 @@
+@@ -3377,8 +3704,21 @@
        "dma":          run_dma();
        "review":       run_review();
        "long_values":  run_long_values();

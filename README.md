@@ -21,7 +21,30 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Base revision: `SIGNOFF PASS` from a clean checkout.** Run RL1 is the
+**The block is being laid out again and is not released.** Three repairs
+came after the signed-off runs below:
+
+- The block searcher takes every restart test in 4 cycles with either
+  width of value length (`775bc51`). A tested restart entry at byte 13 to
+  15 with a two-byte length used to take 5, so the worst format held a
+  lane for 131 cycles and ECO A's prefix lookups for 135. In the bench's
+  review run such formats now hold a lane for 126 cycles, three lanes give
+  20.37 lookups a microsecond, and ECO A's prefix case holds for 129.
+- ECO B sets `SHARED` only for an entry whose offset lies below the end of
+  entries, so a bad restart offset gives `CORRUPT` alone (`3190ca7`).
+- The ECO flow keeps the clock nets' wires through the revisions' routes
+  (`9e93eae`). Runs A3 and B5 routed them again, so their `frozen` pass
+  held for the tree's cells, places and sinks but not for its wires.
+
+The searcher repair changes the base's synthesis, so all three revisions
+are laid out again. Run F13 (`make gds THREADS=10` from `775bc51`; the
+later commits change no base stage) was in its STAGE_PLACEHOLDER when this
+README was written ([runs/f13_searcher_repair.rst](runs/f13_searcher_repair.rst)).
+The paragraphs and the table below give runs RL1, A3 and B5, made before
+these repairs. Their figures hold for the RTL and scripts of their own
+commits, not for this checkout.
+
+**Base revision at `a96b336`: `SIGNOFF PASS` from a clean checkout.** Run RL1 is the
 release run's base revision: `make -k signoff THREADS=10` from a clean
 clone with an empty build folder, whose stages from the sizing stage on ran
 at `a96b336` ([runs/rl1_release.rst](runs/rl1_release.rst),
@@ -45,7 +68,7 @@ on the cache's databases, was the base's earlier sign-off
 ([runs/f12_signoff.txt](runs/f12_signoff.txt): setup +14.7 ps, hold
 +5.8 ps).
 
-**ECO A: `SIGNOFF PASS`.** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
+**ECO A before the repairs: `SIGNOFF PASS`.** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
 revision through the stages after the patch of `a438052`: the slew
 stage, the repair stage (`eco/repair.tcl`) twice, the final stage and the
@@ -65,7 +88,7 @@ mends. ECO A's prefix lookups hold a lane for 129 cycles against 128 (row
 form (route in processes of its own, capacitance step, buffer fallback)
 has not been run on ECO A outside the release run.
 
-**ECO B: `SIGNOFF PASS`.** Run B5 ([runs/b4_eco_b_repair.rst](runs/b4_eco_b_repair.rst),
+**ECO B before the repairs: `SIGNOFF PASS`.** Run B5 ([runs/b4_eco_b_repair.rst](runs/b4_eco_b_repair.rst),
 [runs/b5_signoff.txt](runs/b5_signoff.txt)) takes run B1's routed
 revision (the patch on F12, routed in full with no violation, clk setup
 -0.3 ps after the slew stage) through the stages after the patch of
@@ -90,10 +113,8 @@ before it:
   pin, whose INVx2 the hold guard undid in both passes. A buffer beside
   such a driver now takes the long wire (B5).
 
-**The block is not released.** The base revision passes `signoff` in
-the release run (RL1). ECO A and ECO B pass on databases that the cache
-kept (A3, B5), and the release run goes on with their synthesis, patch,
-layout and sign-off at `a96b336`; it takes more than this session.
+The release run of `a96b336` did not reach its ECO revisions before the
+session that ran it stopped, and the repairs above replace it.
 `signoff/pending` lists the open items.
 
 How the runs came there ([runs/f6_route_passes.rst](runs/f6_route_passes.rst),
@@ -154,7 +175,8 @@ At the RTL of `5b62544` synthesis gives 10,390.8 um2 of standard cells
 (73,448 logic cells, 14,598 flops, 51 clock gates), 46.8% of the frozen
 core.
 
-The base column is from run RL1's sign-off (the release run, `make
+Every column below comes from runs made before the repairs at the top of
+this section. The base column is from run RL1's sign-off (the release run, `make
 signoff` from a clean checkout, stages from the sizing stage on at
 `a96b336`, [runs/rl1_signoff.txt](runs/rl1_signoff.txt)) unless a row names
 another run. The ECO A column is from run A3's sign-off (`make eco-a-signoff`, `SIGNOFF PASS`,
@@ -174,7 +196,7 @@ patch of the commit that records it; ECO B's column is from run B5's sign-off (`
 | about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,361 standard cells in the final database | A3: +263 cells added (limit 300), 73 removed, 147 resized, 14 moved (limit 1,500); 100,592 standard cells | B5: +99 cells added (limit 300), 3 removed, 118 resized, 11 moved (limit 1,500), 67,282 nets rerouted | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench, `make eco-a-bench`) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
-| a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload | 129 cycles in prefix lookups, 126 in full ones (row `eco_a_prefix_hold`, open) | B5: 126 cycles at most (bench in the sign-off) | met in simulation |
+| a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload; RL1's RTL held 131 with two-byte value lengths at the tested restarts, and `775bc51` holds 126 there (review run) | 129 cycles in prefix lookups (135 with two-byte lengths before `775bc51`), 126 in full ones (row `eco_a_prefix_hold`, open) | B5: 126 cycles at most (bench in the sign-off) | met in simulation |
 | SLVT at most 25% of cells | 11.7% in the final database | A3: 11.8% | B5: 11.8% (final stage) | met |
 | outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (signoff's utilisation) | A3: outline and pins unchanged (`frozen` passes) | B5: outline and pins unchanged (`frozen` passes) | met |
 | routing on M1 to M7, supply to M9 | no router violation after the ECO stage's full reroute; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
@@ -250,7 +272,28 @@ four-state reset check with its bad case.
 
 ## Open items
 
-The full list is in `signoff/pending`. From runs F12 and RL1 and this checkout:
+The full list is in `signoff/pending`. From runs F12, RL1 and F13 and this checkout:
+
+- **The revisions' layouts at this checkout.** Run F13 lays the base out
+  again after the searcher repair. ECO A and ECO B then need their patch,
+  layout and sign-off on F13's database, with the clock wires kept, and
+  the `[frozen]` except list of `signoff/sst_lookup_eco_a.toml`, which names
+  the registers that `eco/patch.py` listed for the old base, made again
+  from the new patch. The clock-wire step has run on this block only as a
+  round trip without a route: on F13's `12_routed.odb` all 5,437 clock
+  nets were re-encoded as FIXED and back, opcode for opcode identical.
+- **ECO A mutant 101** (the top index re-reading a table's loaded bit in
+  every search phase) survives. It shows only for a lookup that the top
+  index has taken when its table's descriptor changes, which the interface
+  leaves open, so no test can judge it yet.
+- **ECO B's model at a stop offset beyond the end of entries.** When the
+  scan's stop offset (restart `cur + 1`) lies at or beyond the end of
+  entries, the reference model returns `CORRUPT_BLOCK` before it reads the
+  restart entry, so a nonzero shared length there gives `CORRUPT` alone in
+  the model. No case checks the RTL there.
+- **ECO A's one-byte prefix shape** holds for 129 cycles on the searcher
+  before and after `775bc51`, so it checks the bound but does not tell the
+  two apart; the two-byte shape does (135 before, 129 after).
 
 - **ECO B's first repair route stops once on DRT-1231** at
   `gen_lane[1].u_lane/fetch_data[29]$_DFFE_PP_/SE`, in runs B3, B4 and
@@ -292,7 +335,8 @@ The full list is in `signoff/pending`. From runs F12 and RL1 and this checkout:
   restart's value position held from the restart search (about 190 cells
   a lane), and a stop at the next restart's header in two forms, which the
   bench measured at 127 cycles and `eco/patch.py` put at 938 and 800
-  added cells.
+  added cells. The two header-stop patches in `runs/` apply over the ECO A
+  tree of `1475bb5`, not over this checkout's.
 - ECO equivalence. Each revision's `equiv` proves its layout against the
   base's synthesis with the patch in it, not against the revision's own
   synthesis. The link to the revision's RTL rests on `rtl` and on a
