@@ -49,7 +49,7 @@ flow's own reading (SS for setup, FF for hold):
      - clk hold WNS (ps)
      - notes
    * - floorplan to timing repair
-     - about 300
+     - 505
      - +50.1 (ideal clocks)
      -
      - 87,514 standard cells
@@ -84,14 +84,56 @@ flow's own reading (SS for setup, FF for hold):
      - +11.7
      - -15.8, 138 endpoints
      - 165 setup swaps, SLVT 12.4%
-   * - ECO stage and after
-     - STAGES_PLACEHOLDER
-     -
-     -
-     -
+   * - ECO stage
+     - 6,142
+     - +11.7 (extracted, before its reroute)
+     - +15.0 after repair (estimate)
+     - 2,858 hold buffers, 181 slew buffers on 97 of 233 nets; full
+       reroute of 5,919 changed nets' block: 37,627 markers after the
+       first pass, 0 after the 17th
+   * - slew stage
+     - 328 (with extraction 98)
+     - +5.6
+     - -1.3, 1 endpoint
+     - 109 pins over 288 ps on 44 nets, 45 swaps to SLVT; 36 pins over
+       320 ps left on 4 nets
+   * - sizing stage
+     - 2,731
+     - +5.6
+     - -1.3, 1 endpoint
+     - 2 drivers resized, 2 loads split to a BUFx12f; 4 pins over 320 ps
+       left on 1 net by the flow's estimate; route of the 8 changed nets:
+       50 markers, then 0
+   * - final stage and GDS
+     - 344 and about 120
+     - +5.6
+     - -1.3, 1 endpoint
+     - 101,292 standard cells, SLVT 12.1%; hold buffers 7,072 in all
 
-The ECO stage mends hold on the extracted wires and routes the block again
-in full, as in RL1. The run was still in it when this record was written.
+``dma_clk`` keeps +250.1 ps of setup and +11.6 ps of hold, ``hclk``
++596.4 and +15.5 ps (final stage, extracted).
+
+Two misses by the flow's own reading
+------------------------------------
+
+- Hold at FF, -1.3 ps, on one scan input::
+
+    Startpoint: gen_lane[1].u_lane/u_value_reader.value_q[411]$_DFFE_PP_
+    Endpoint: u_result_arbiter.skid_data_q[71]$_DFF_P_ (SI)
+      clock network delay 239.2 (launch) and 321.2 (capture)
+      three hold buffers on the path, data arrival 323.7, required 325.1
+
+  The capture register sits 82 ps later on the tree than the lane's
+  register. The ECO stage's hold repair left it at +15.0 ps on its
+  estimate, and the extraction of the full reroute took 16 ps from it.
+- Slew: the sizing stage's estimate leaves 4 pins over 320 ps on one net
+  after the load split. RL1's estimate left none and sign-off read 316.1 ps
+  at worst.
+
+Both come after the last stage that repairs hold or slew on extracted
+wires. The revisions have such a stage (``eco/repair.tcl`` and its route),
+the base does not yet. Sign-off judges both: it was started on the final
+database as this record was committed.
 
 Clock wires for the revisions
 -----------------------------
@@ -107,5 +149,8 @@ yet.
 Not done in this run
 --------------------
 
-The base's sign-off, views and own scripts, and both revisions' patches,
-layouts and sign-offs, wait for the end of this layout.
+The base's sign-off was running at this record's commit. Its views and own
+scripts, and both revisions' patches, layouts and sign-offs, wait for it.
+Each revision's synthesis at this commit is done (``make eco-a-synth
+eco-b-synth``) and waits for the base's final database. Picture:
+`f13_layout.png <f13_layout.png>`_.

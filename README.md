@@ -38,8 +38,14 @@ came after the signed-off runs below:
 
 The searcher repair changes the base's synthesis, so all three revisions
 are laid out again. Run F13 (`make gds THREADS=10` from `775bc51`; the
-later commits change no base stage) was in its STAGE_PLACEHOLDER when this
-README was written ([runs/f13_searcher_repair.rst](runs/f13_searcher_repair.rst)).
+later commits change no base stage) reached its final database and GDS in
+about 5.5 hours ([runs/f13_searcher_repair.rst](runs/f13_searcher_repair.rst),
+[runs/f13_layout.png](runs/f13_layout.png)): 0 router violations after the
+ECO stage's full reroute and the sizing stage's route, clk setup +5.6 ps
+at SS and hold -1.3 ps at FF on one scan input by the flow's reading,
+101,292 standard cells. The sizing stage's estimate leaves 4 pins over the
+slew limit on one net. Its sign-off was running when this README was
+written.
 The paragraphs and the table below give runs RL1, A3 and B5, made before
 these repairs. Their figures hold for the RTL and scripts of their own
 commits, not for this checkout.
@@ -356,6 +362,10 @@ The full list is in `signoff/pending`. From runs F12, RL1 and F13 and this check
     gave the same splits and slack in a probe on RL1's `12_slew_vt.odb`,
     but it would rerun the release run's base stages from the sizing
     stage on, so it waits with the others.
+
+  - `walk_tests` in `tb/sst_model_pkg.sv`, which the two-byte review case
+    uses to place the tested restarts, repeats the restart walk of the
+    model's `find_restart` over restart numbers instead of keys.
 
   Sharing one procedure changes a stage's inputs and reruns it (the tree
   stage, or the ECO stage's 85 minutes), so each waits for the next change
