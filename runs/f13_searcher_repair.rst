@@ -132,8 +132,20 @@ Two misses by the flow's own reading
 
 Both come after the last stage that repairs hold or slew on extracted
 wires. The revisions have such a stage (``eco/repair.tcl`` and its route),
-the base does not yet. Sign-off judges both: it was started on the final
-database as this record was committed.
+the base does not yet. Sign-off judged both the same way. Its run was still going when this record
+was committed, and had printed (`f13_signoff_partial.txt
+<f13_signoff_partial.txt>`_)::
+
+    FAIL  electrical   11 of 13 items passed
+      slew/func/SS and slew/shift/SS: 4 pins over; worst
+      u_dispatcher.entry[459]$_DFF_P_/SI 0.3383 ns, gen_lane[2].u_lane/_33816_/B 0.3245 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+      hold/func/FF and hold/shift/FF: -0.001339 ns, value_q[411] to
+      u_result_arbiter.skid_data_q[71]$_DFF_P_/SI, 1 of 33,348 endpoints
+
+Setup at every corner, lock, size, placement, structure, design,
+crossings, grid, equiv, bench, LVS, coverage, power, parasitics and
+corners passed. DRC, routing, IR drop, clocks and the rest had not printed.
 
 Clock wires for the revisions
 -----------------------------
@@ -149,7 +161,7 @@ yet.
 Not done in this run
 --------------------
 
-The base's sign-off was running at this record's commit. Its views and own
+The base's sign-off was partial at this record's commit (above). Its views and own
 scripts, and both revisions' patches, layouts and sign-offs, wait for it.
 Each revision's synthesis at this commit is done (``make eco-a-synth
 eco-b-synth``) and waits for the base's final database. Picture:

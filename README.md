@@ -44,8 +44,13 @@ about 5.5 hours ([runs/f13_searcher_repair.rst](runs/f13_searcher_repair.rst),
 ECO stage's full reroute and the sizing stage's route, clk setup +5.6 ps
 at SS and hold -1.3 ps at FF on one scan input by the flow's reading,
 101,292 standard cells. The sizing stage's estimate leaves 4 pins over the
-slew limit on one net. Its sign-off was running when this README was
-written.
+slew limit on one net. Its sign-off, still running when this README was
+written ([runs/f13_signoff_partial.txt](runs/f13_signoff_partial.txt)),
+had failed both: hold -1.3 ps at FF in both modes on that scan input, and
+4 slew pins at SS (worst 338.3 ps at `u_dispatcher.entry[459]`'s scan
+input), with setup at every corner, LVS, equivalence, the bench, coverage
+and power passing. The base needs a closure stage after the sizing stage
+on the extracted wires, as the revisions have.
 The paragraphs and the table below give runs RL1, A3 and B5, made before
 these repairs. Their figures hold for the RTL and scripts of their own
 commits, not for this checkout.
