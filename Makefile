@@ -26,7 +26,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 OPENROAD = cd $(BUILD) && RESULTS_DIR=$(abspath $(RESULTS)) THREADS=$(THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   taskset -c $(CPUS) openroad -no_init -no_splash -exit
 
-.PHONY: views views-eco-a views-eco-b views-check-bad-spef unit-sizes eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt_repair_second grt route extract eco eco_vt eco_rc slew_vt slew_size final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE eco-a-synth eco-b-synth eco-a-patch eco-b-patch eco-a-layout eco-b-layout eco-a-scan-shift eco-b-scan-shift eco-a-signoff eco-b-signoff eco-a-reset-x eco-b-reset-x
+.PHONY: views views-eco-a views-eco-b views-check-bad-spef unit-sizes eco-a-tree eco-b-tree eco-a-bench eco-b-bench floorplan-check-bad-die port-paths layout-image-final bench-lanes scan-shift-bad floorplan-check-bad-slvt power-sources power-sources-check floorplan-check-final scan-shift signoff-full signoff all synth floorplan pdn taps scan global stitch place repair cts grt_repair grt_repair_second grt route extract eco eco_vt eco_rc slew_vt slew_size closure_rc closure closure_route final gds ci floorplan-check floorplan-check-bad signoff-bench signoff-early reset-x reset-x-bad layout-image clean FORCE eco-a-synth eco-b-synth eco-a-patch eco-b-patch eco-a-layout eco-b-layout eco-a-scan-shift eco-b-scan-shift eco-a-signoff eco-b-signoff eco-a-reset-x eco-b-reset-x
 all: gds
 
 # HASH STAMPS
@@ -95,13 +95,35 @@ $(eval $(call stage,slew_vt,route_slew_vt,12_eco_rc.spef,12_slew_vt.odb,flow/vt_
 # alone and routes their nets again.
 $(eval $(call stage,slew_size,route_slew_size,12_slew_vt.odb,12_slew_size.odb,flow/slew_procs.tcl \
   flow/slew_hold_procs.tcl flow/late_stages.tcl flow/late_settings.tcl $(RESULTS)/12_eco_rc.spef))
-# The final stage reads the sizing stage's database. FINAL_FROM=12_slew_vt.odb takes it from the slew stage,
-# FINAL_FROM=12_eco.odb from the ECO stage, which
-# repairs slew and hold on the routed block and routes it again in full, FINAL_FROM=12_eco_vt.odb from the
-# threshold-voltage stage, which mends setup without moving a cell, and FINAL_FROM=12_routed.odb straight from
-# detailed routing. An ECO revision runs the same slew and sizing stages on its own 12_eco.odb, so it needs the
-# default.
-export FINAL_FROM ?= 12_slew_size.odb
+# CLOSURE
+# The closure stage repairs what the sizing stage leaves on its own extraction: slew by a buffer beside a register
+# driver or a stronger driver elsewhere, hold at FF by an RVT buffer ahead of each endpoint below 4 ps, and
+# capacitance (eco/repair.tcl, which the revisions run too). Only the new and resized cells move, and only their nets
+# are routed again (eco/repair_route.tcl), with the clock nets' wires held. Run F13's sizing stage left hold -1.3 ps
+# at FF on one scan input and four slew pins over 320 ps at SS.
+# closure_stage(name, script, output, input files, environment)
+define closure_stage
+$(eval $(call stamp,$(1),$(2) $(COMMON) flow/late_stages.tcl flow/late_settings.tcl $(4),$(SETTINGS) | $(5),$(4)))
+$(RESULTS)/$(3): $(STAMPS)/$(1).sha | $(LOGS)
+	@date +%s > $(LOGS)/$(basename $(3)).start
+	export $(5); $$(OPENROAD) $(abspath $(2)) > $(abspath $(LOGS))/$(basename $(3)).log 2>&1 \
+	  || { rm -f $$@; tail -20 $(abspath $(LOGS))/$(basename $(3)).log; exit 1; }
+	@grep -h "^SLEW\|^SIZE\|^REPAIR\|^VT\|^TIMING\|^CELLS" $(LOGS)/$(basename $(3)).log || true
+	@echo "STAGE $(1) seconds $$$$(( $$$$(date +%s) - $$$$(cat $(LOGS)/$(basename $(3)).start) ))"
+$(1): $(RESULTS)/$(3)
+endef
+
+CLOSURE_PROCS := flow/vt_procs.tcl flow/slew_procs.tcl flow/slew_hold_procs.tcl
+$(eval $(call closure_stage,closure_rc,flow/route_eco_rc.tcl,12_slew_size_rc.spef,$(RESULTS)/12_slew_size.odb,\
+  RC_FROM=12_slew_size.odb RC_SPEF=12_slew_size_rc.spef))
+$(eval $(call closure_stage,closure,eco/repair.tcl,12_closure_placed.odb,$(RESULTS)/12_slew_size.odb \
+  $(RESULTS)/12_slew_size_rc.spef $(CLOSURE_PROCS),REPAIR_FROM=12_slew_size.odb REPAIR_SPEF=12_slew_size_rc.spef \
+  REPAIR_TO=12_closure.odb))
+$(eval $(call closure_stage,closure_route,eco/repair_route.tcl,12_closure.odb,$(RESULTS)/12_closure_placed.odb \
+  eco/clock_wires.tcl,ROUTE_FROM=12_closure_placed.odb ROUTE_TO=12_closure.odb))
+
+# The final stage reads the closure stage's database. FINAL_FROM can name an earlier stage's database instead.
+export FINAL_FROM ?= 12_closure.odb
 $(eval $(call stage,final,final,$(FINAL_FROM),final.odb,flow/late_stages.tcl flow/late_settings.tcl))
 
 # GDS

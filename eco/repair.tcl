@@ -1,4 +1,5 @@
-# REVISION REPAIR ON EXTRACTED WIRES
+# REPAIR ON EXTRACTED WIRES
+# The base's closure stage and each ECO revision's repair stages run this script (Makefile, CLOSURE and ECO LAYOUT).
 # An ECO revision's routed database is routed again in full after the patch (eco/apply.tcl), so the base's nets
 # take new wires too. Run A2 (ECO A on F12) then missed at sign-off what the base had met: clk setup by 8.8 ps at
 # SS on a lane 0 RAM-to-RAM path, dma_clk hold by 2.7 ps at FF on one scan input, and 10 slew pins at SS on four
@@ -13,9 +14,9 @@
 #   at SS can give the buffer's delay.
 # Only the new and resized cells may move in legalisation, and only their nets lose their wires. The stage saves
 # that database as REPAIR_TO's name with _placed, and the route stage (eco/repair_route.tcl) routes it to REPAIR_TO.
-# The router's passes can move neighbouring wires too, so both run a second time on the extraction of the first
-# route (REPAIR_FROM, REPAIR_SPEF and REPAIR_TO name the databases), and the final stage reads the second pass's
-# database.
+# The router's passes can move neighbouring wires too, so a revision runs both a second time on the extraction of
+# the first route (REPAIR_FROM, REPAIR_SPEF and REPAIR_TO name the databases), and its final stage reads the second
+# pass's database. The base's closure stage runs one pass, on the sizing stage's database and its extraction.
 set timing_corners {slow fast}
 set clock_tree_built 1
 set eco_dir [file dirname [file normalize [info script]]]
@@ -31,7 +32,7 @@ set repair_setup_margin 10.0         ;# ps at SS, as the base's threshold-voltag
 set repair_hold_target 4.0           ;# ps at FF; run A2's flow and sign-off read the same -2.7 ps there
 set repair_hold_setup_floor 40.0     ;# ps at SS that an endpoint must keep to take a hold buffer
 set repair_hold_master BUFx2_ASAP7_75t_R
-set repair_hold_cap 20               ;# hold buffers at most, of the revision's 300 new cells
+set repair_hold_cap 20               ;# hold buffers at most (a revision may add 300 cells in all)
 set repair_slew_pick 304.0           ;# ps at SS, 95% of the 320 ps limit, as the sizing stage's pick
 set repair_slvt_limit 25.0           ;# percent of the cells, the specification's limit
 set repair_slew_master BUFx4_ASAP7_75t_SL

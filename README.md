@@ -237,8 +237,9 @@ The project needs the machine's installed tools and no others:
 | `make repair` | floorplan, power grid, taps, scan replacement, global placement, chain stitching, detailed placement and timing repair |
 | `make cts` | clock gates copied to the leaf level, leaf drivers, one tree a clock, leaf balance, scan chains restitched by leaf, setup and hold repair |
 | `make grt_repair`, `make grt_repair_second`, `make grt` | two passes of a global route with electrical and setup repair on its parasitics and legalisation (the first also moves late `clk` port registers' leaves earlier and delays the reset input), then a fresh global route |
-| `make route`, `make extract`, `make eco_vt`, `make eco`, `make final` | detailed routing, extraction of the routed database, the threshold-voltage ECO stage (setup paths mended by swapping cells between flavours of one outline, with no cell moved and no wire changed), the ECO stage on its database (port register leaves, slew, setup and hold repair on the extracted wires, two more buffers ahead of the reset synchroniser, a slew repair of the nets near the limit on a scaled estimate, then the whole block routed again from updated guides), fill and the final database, DEF and netlist (from `12_slew_size.odb` unless `FINAL_FROM` names another stage's database) |
-| `make eco_rc`, `make slew_vt`, `make slew_size` | extraction of the ECO stage's database in a session of its own, the slew stage (the drivers of nets over 90% of the slew limit on the extracted wires swapped to SLVT, no cell moved), and the sizing stage (the drivers still over 95% of the limit given twice the drive; a driver with no stronger master, or whose resize the hold guard undid, keeps its near half of loads and a BUFx12f at the centre of the far half takes the rest where its paths keep 40 ps of setup at SS; the new and resized cells legalised alone, their nets routed again); the final stage reads `12_slew_size.odb` |
+| `make route`, `make extract`, `make eco_vt`, `make eco`, `make final` | detailed routing, extraction of the routed database, the threshold-voltage ECO stage (setup paths mended by swapping cells between flavours of one outline, with no cell moved and no wire changed), the ECO stage on its database (port register leaves, slew, setup and hold repair on the extracted wires, two more buffers ahead of the reset synchroniser, a slew repair of the nets near the limit on a scaled estimate, then the whole block routed again from updated guides), fill and the final database, DEF and netlist (from `12_closure.odb` unless `FINAL_FROM` names another stage's database) |
+| `make eco_rc`, `make slew_vt`, `make slew_size` | extraction of the ECO stage's database in a session of its own, the slew stage (the drivers of nets over 90% of the slew limit on the extracted wires swapped to SLVT, no cell moved), and the sizing stage (the drivers still over 95% of the limit given twice the drive; a driver with no stronger master, or whose resize the hold guard undid, keeps its near half of loads and a BUFx12f at the centre of the far half takes the rest where its paths keep 40 ps of setup at SS; the new and resized cells legalised alone, their nets routed again) |
+| `make closure_rc`, `make closure`, `make closure_route` | the closure stage on the sizing stage's database and its extraction (`eco/repair.tcl`, as the ECO revisions' repair stages): setup by flavour swaps, slew by a buffer beside a register driver or a stronger driver elsewhere, capacitance, hold at FF by an RVT buffer ahead of each endpoint under 4 ps; the new cells legalised alone and their nets routed with the clock nets' wires held (`eco/repair_route.tcl`); the final stage reads `12_closure.odb` |
 | `make port-paths` | the report of every data port's path to or from its register on the repaired database |
 | `make gds` (the default) | everything above, then the GDS |
 | `make views` | the hand-off views in `build/flow/views` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode at SS, TT and FF, and a Liberty timing model at each corner, each read back in a fresh session |
