@@ -1,20 +1,20 @@
 name,figure,value
 sst_lookup,bench_lane_hold_max,126
 sst_lookup,bench_lookup_mps,23.56
-sst_lookup,cell_area_um2,14102.5
+sst_lookup,cell_area_um2,14162.3
 sst_lookup,core_area_um2,78163.3
 sst_lookup,die_area_um2,80705.5
 sst_lookup,die_aspect,2
 sst_lookup,excepted_endpoints,954
 sst_lookup,exceptions,14
-sst_lookup,hold_slack_ns,0.008797
+sst_lookup,hold_slack_ns,0.006466
 sst_lookup,max_delays_ns,1.176
 sst_lookup,period_ns,1.176
-sst_lookup,power_mw,139.023
-sst_lookup,setup_slack_ns,0.007985
-sst_lookup,synth_cells,79534
-sst_lookup,timed_endpoints,68076
-sst_lookup,wire_length_um,1.22959e+06
+sst_lookup,power_mw,138.954
+sst_lookup,setup_slack_ns,0.015695
+sst_lookup,synth_cells,80104
+sst_lookup,timed_endpoints,68086
+sst_lookup,wire_length_um,1.23182e+06
 sst_lookup_eco_a,bench_lane_hold_max,126
 sst_lookup_eco_a,bench_lookup_mps,23.56
 sst_lookup_eco_a,bench_prefix_hold_max,129

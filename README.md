@@ -10,7 +10,7 @@ scans the block's prefix-compressed entries and returns the value on a
 fetch port. A 288-bit DMA bus crosses the block in exactly three register
 stages on its own clock. The block has 19 SRAM macros.
 
-![routed layout, run RL1 (the release run's final database of the base revision): lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/rl1_layout.png)
+![routed layout, run F13 (the base revision's final database before the closure stage of run F14, which adds 3 cells and moves none): lane 0 orange, lane 1 green, lane 2 purple, shared units blue, through-bus stages black, macros grey](runs/f13_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the floorplan in
@@ -21,8 +21,9 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The block is being laid out again and is not released.** Three repairs
-came after the signed-off runs below:
+**The block is not released.** The base revision is signed off at this
+RTL (run F14). ECO A and ECO B are being laid out again on F14's database;
+their last sign-offs (runs A3 and B5) came before three repairs:
 
 - The block searcher takes every restart test in 4 cycles with either
   width of value length (`775bc51`). A tested restart entry at byte 13 to
@@ -36,48 +37,30 @@ came after the signed-off runs below:
   (`9e93eae`). Runs A3 and B5 routed them again, so their `frozen` pass
   held for the tree's cells, places and sinks but not for its wires.
 
-The searcher repair changes the base's synthesis, so all three revisions
-are laid out again. Run F13 (`make gds THREADS=10` from `775bc51`; the
-later commits change no base stage) reached its final database and GDS in
-about 5.5 hours ([runs/f13_searcher_repair.rst](runs/f13_searcher_repair.rst),
-[runs/f13_layout.png](runs/f13_layout.png)): 0 router violations after the
-ECO stage's full reroute and the sizing stage's route, clk setup +5.6 ps
-at SS and hold -1.3 ps at FF on one scan input by the flow's reading,
-101,292 standard cells. The sizing stage's estimate leaves 4 pins over the
-slew limit on one net. Its sign-off, still running when this README was
-written ([runs/f13_signoff_partial.txt](runs/f13_signoff_partial.txt)),
-had failed both: hold -1.3 ps at FF in both modes on that scan input, and
-4 slew pins at SS (worst 338.3 ps at `u_dispatcher.entry[459]`'s scan
-input), with setup at every corner, LVS, equivalence, the bench, coverage
-and power passing. The base needs a closure stage after the sizing stage
-on the extracted wires, as the revisions have.
-The paragraphs and the table below give runs RL1, A3 and B5, made before
-these repairs. Their figures hold for the RTL and scripts of their own
-commits, not for this checkout.
+**Base revision at `c21856d`: `SIGNOFF PASS`.** Run F13 laid the base out
+from an empty build folder at `775bc51` (the later commits change no
+stage before the closure stage) and run F14 took its databases through
+the closure stage that `c21856d` adds, the final stage and the GDS
+([runs/f13_searcher_repair.rst](runs/f13_searcher_repair.rst),
+[runs/f14_closure.rst](runs/f14_closure.rst)). The closure stage is the
+revisions' repair script on the sizing stage's extraction: 2 slew buffers,
+1 hold buffer and 11 flavour swaps, 6 nets routed again with the clock
+wires held. `signoff run signoff/sst_lookup.toml -j 5 --record` passes
+all 28 checks that have something to judge
+([runs/f14_signoff.txt](runs/f14_signoff.txt), the `sst_lookup` rows of
+`runs/signoff.csv`): setup +15.7 ps at SS, hold +6.5 ps at FF, in both
+modes at every corner; no slew or capacitance pin over its limit (299.3
+ps at SS); routing, DRC, LVS, equivalence, the RTL comparison, gate-level
+simulation, crossings, clocks, IR drop (2.28%), power (138.95 mW), the
+bench, coverage (100%) and mutants (27 of 30). The project's own scripts
+(views, floorplan check, scan shift, bench at four lanes, bump points)
+have not yet run on F14's final database; run RL1 was the last on which
+they ran.
 
-**Base revision at `a96b336`: `SIGNOFF PASS` from a clean checkout.** Run RL1 is the
-release run's base revision: `make -k signoff THREADS=10` from a clean
-clone with an empty build folder, whose stages from the sizing stage on ran
-at `a96b336` ([runs/rl1_release.rst](runs/rl1_release.rst),
-[runs/rl1_signoff.txt](runs/rl1_signoff.txt), the `sst_lookup` rows of
-`runs/signoff.csv` from `--record`). All 27 checks that have something to
-judge pass: setup at SS, TT and FF in both modes (worst +8.0 ps at SS),
-hold in both modes at every corner (worst +8.8 ps at FF), the port
-windows, the clock-pin slew, slew and capacitance at every corner (worst
-slew 316.1 ps at SS against 320), routing, DRC, LVS, IR drop, power, the
-bench, mutants, coverage, equivalence, the RTL comparison, gate-level
-simulation and the crossings. The clone had no copy of the locked limits
-beside it, so `lock` read N/A there; `--only lock` on the same clone with
-the copy beside it passed. The own scripts pass on the same build (views
-and their read-back, bump points, floorplan check, scan shift through all
-16 chains, the four-state reset check, the bench at four lanes), and each
-fails on its bad case. The run's layout is its own from the first repair
-on the global route on, where its database first differs from the
-cache's. Its sizing stage left 17 pins over the slew limit on one net at
-`1475bb5`, which `a96b336` mends by splitting a driver's loads. Run F12,
-on the cache's databases, was the base's earlier sign-off
-([runs/f12_signoff.txt](runs/f12_signoff.txt): setup +14.7 ps, hold
-+5.8 ps).
+**ECO patches at `6565727`.** `eco/patch.py` may now rebuild a changed
+lane register's cone from a sibling lane's synthesis, where that adds
+fewer cells: on F14, ECO A's patch adds 277 cells (316 before, against the
+limit of 300) and ECO B's 141 (167 before).
 
 **ECO A before the repairs: `SIGNOFF PASS`.** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
@@ -186,37 +169,37 @@ At the RTL of `5b62544` synthesis gives 10,390.8 um2 of standard cells
 (73,448 logic cells, 14,598 flops, 51 clock gates), 46.8% of the frozen
 core.
 
-Every column below comes from runs made before the repairs at the top of
-this section. The base column is from run RL1's sign-off (the release run, `make
-signoff` from a clean checkout, stages from the sizing stage on at
-`a96b336`, [runs/rl1_signoff.txt](runs/rl1_signoff.txt)) unless a row names
-another run. The ECO A column is from run A3's sign-off (`make eco-a-signoff`, `SIGNOFF PASS`,
+The base column comes from run F14's sign-off (`signoff run
+signoff/sst_lookup.toml -j 5 --record` on F14's final database at
+`c21856d`, [runs/f14_signoff.txt](runs/f14_signoff.txt)) unless a row
+names another run. The ECO columns come from runs made before the repairs
+at the top of this section: ECO A's from run A3's sign-off (`make eco-a-signoff`, `SIGNOFF PASS`,
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) with the stages after the
-patch of the commit that records it; ECO B's column is from run B5's sign-off (`make eco-b-signoff`, `SIGNOFF PASS`,
+patch of the commit that records it, ECO B's from run B5's sign-off (`make eco-b-signoff`, `SIGNOFF PASS`,
 [runs/b5_signoff.txt](runs/b5_signoff.txt)) with the stages after the patch of `5a98ff7`.
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +8.0 ps at SS, +198.0 at TT, +286.2 at FF (F12: +14.7 at SS; F4: -70.5 ps on 38 endpoints) | A3: setup +11.1 ps at SS, +200.8 at TT, +288.6 at FF (A2: -8.8 ps at SS; A1: -554.4 ps); loop +266.2 ps at SS | B5: setup +10.7 ps at SS, +203.2 at TT, +290.9 at FF (B1: -55.1 ps at SS extracted after the route, -0.3 ps after the slew stage) | met |
-| through-bus clock 1.0 GHz, 30 ps | setup +244.4 ps (final stage, extracted) | A3: +251.3 ps (final stage, extracted) | B5: +248.6 ps (final stage, extracted) | met |
-| fabric clock 400 MHz, 75 ps | setup +595.0 ps (final stage, extracted) | A3: +588.9 ps (final stage, extracted) | B5: +588.6 ps (final stage, extracted) | met |
-| hold, 8 ps, at SS, TT and FF | +27.5 / +15.9 / +8.8 ps in func and in shift (F12: +5.8 at FF; F8: shift -3.7 ps at FF on `rst_n`; F4: -15.1 ps at FF on 56 endpoints); 6,472 hold buffers (4,492 at the tree, 1,980 in the ECO stage), 6.4% of the cells | A3: +28.0 / +18.0 / +5.0 ps in both modes (A2: -2.7 ps at FF); 3 hold buffers in the repair stage | B5: +23.5 / +15.4 / +4.5 ps in both modes (B3: -9.5 ps at FF on an open net); 2 hold buffers in the repair stages | met |
-| port registers within 5% of the period of the mean clock arrival | `clk` 44.2 ps at SS (limit 58.8), `dma_clk` 28.7 ps (limit 50), `hclk` 4.2 ps (F4: `clk` 63.8 ps) | A3: `clk` 48.4 ps, `dma_clk` 32.8 ps, `hclk` 5.7 ps at SS | B5: `clk` 50.6 ps, `dma_clk` 22.8 ps, `hclk` 4.7 ps at SS | met |
-| clock-pin slew 60 ps at TT | 33.9 ps at worst | A3: 33.3 ps | B5: 34.0 ps | met |
-| slew and capacitance limits | no pin over at any corner: worst slew 316.1 ps at SS (limit 320), 261.4 at TT, 273.9 at FF (RL1 at `1475bb5`: 17 pins at SS by the flow's count, 345 ps; F11: 3 pins at SS, 326.4 ps; F9: 14 at SS and 4 at FF; F8: 79, 39, 44; F6: 222 at SS); capacitance 19.24 fF worst, at FF (limit 23.04) | A3: no pin over at any corner, worst slew 309.7 ps at SS, 296.7 at TT, 298.6 at FF (A2: 10 pins at SS, 377.8 ps); capacitance 21.3 fF worst | B5: no pin over at any corner, worst slew 297.7 ps at SS, 274.5 at TT, 285.5 at FF; capacitance 18.99 fF worst (B4: 1 slew pin at 324.6 ps; B3: 1 capacitance pin at 23.93 fF) | met (F12; RL1 with the load split of `a96b336`) |
-| about 51,000 cells (an estimate) | 73,448 logic cells after synthesis (68,535 at freeze); 100,361 standard cells in the final database | A3: +263 cells added (limit 300), 73 removed, 147 resized, 14 moved (limit 1,500); 100,592 standard cells | B5: +99 cells added (limit 300), 3 removed, 118 resized, 11 moved (limit 1,500), 67,282 nets rerouted | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +15.7 ps at SS, +206.8 at TT, +292.9 at FF (F13 before the closure stage: +5.6 at SS; RL1: +8.0; F4: -70.5 ps on 38 endpoints) | A3: setup +11.1 ps at SS, +200.8 at TT, +288.6 at FF (A2: -8.8 ps at SS; A1: -554.4 ps); loop +266.2 ps at SS | B5: setup +10.7 ps at SS, +203.2 at TT, +290.9 at FF (B1: -55.1 ps at SS extracted after the route, -0.3 ps after the slew stage) | met |
+| through-bus clock 1.0 GHz, 30 ps | setup +250.1 ps (final stage, extracted) | A3: +251.3 ps (final stage, extracted) | B5: +248.6 ps (final stage, extracted) | met |
+| fabric clock 400 MHz, 75 ps | setup +596.4 ps (final stage, extracted) | A3: +588.9 ps (final stage, extracted) | B5: +588.6 ps (final stage, extracted) | met |
+| hold, 8 ps, at SS, TT and FF | +28.2 / +21.8 / +6.5 ps in func and in shift (F13 before the closure stage: -1.3 at FF on one scan input; RL1: +8.8 at FF; F4: -15.1 ps at FF on 56 endpoints); 7,073 hold buffers (4,214 at the tree, 2,858 in the ECO stage, 1 in the closure stage), 7.0% of the cells | A3: +28.0 / +18.0 / +5.0 ps in both modes (A2: -2.7 ps at FF); 3 hold buffers in the repair stage | B5: +23.5 / +15.4 / +4.5 ps in both modes (B3: -9.5 ps at FF on an open net); 2 hold buffers in the repair stages | met |
+| port registers within 5% of the period of the mean clock arrival | `clk` 38.6 ps at SS (limit 58.8), `dma_clk` 40.8 ps (limit 50), `hclk` 4.6 ps (F4: `clk` 63.8 ps) | A3: `clk` 48.4 ps, `dma_clk` 32.8 ps, `hclk` 5.7 ps at SS | B5: `clk` 50.6 ps, `dma_clk` 22.8 ps, `hclk` 4.7 ps at SS | met |
+| clock-pin slew 60 ps at TT | 37.2 ps at worst | A3: 33.3 ps | B5: 34.0 ps | met |
+| slew and capacitance limits | no pin over at any corner: worst slew 299.3 ps at SS (limit 320), 269.1 at TT, 273.4 at FF (F13 before the closure stage: 4 pins at SS, 338.3 ps; RL1 at `1475bb5`: 17 pins at SS by the flow's count; F6: 222 at SS); capacitance 17.54 fF worst, at FF (limit 23.04) | A3: no pin over at any corner, worst slew 309.7 ps at SS, 296.7 at TT, 298.6 at FF (A2: 10 pins at SS, 377.8 ps); capacitance 21.3 fF worst | B5: no pin over at any corner, worst slew 297.7 ps at SS, 274.5 at TT, 285.5 at FF; capacitance 18.99 fF worst (B4: 1 slew pin at 324.6 ps; B3: 1 capacitance pin at 23.93 fF) | met |
+| about 51,000 cells (an estimate) | 73,981 logic cells after synthesis (68,535 at freeze); 101,295 standard cells in the final database | A3: +263 cells added (limit 300), 73 removed, 147 resized, 14 moved (limit 1,500); 100,592 standard cells | B5: +99 cells added (limit 300), 3 removed, 118 resized, 11 moved (limit 1,500), 67,282 nets rerouted | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
 | 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench, `make eco-a-bench`) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
 | a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload; RL1's RTL held 131 with two-byte value lengths at the tested restarts, and `775bc51` holds 126 there (review run) | 129 cycles in prefix lookups (135 with two-byte lengths before `775bc51`), 126 in full ones (row `eco_a_prefix_hold`, open) | B5: 126 cycles at most (bench in the sign-off) | met in simulation |
-| SLVT at most 25% of cells | 11.7% in the final database | A3: 11.8% | B5: 11.8% (final stage) | met |
-| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.0% in the final database (signoff's utilisation) | A3: outline and pins unchanged (`frozen` passes) | B5: outline and pins unchanged (`frozen` passes) | met |
-| routing on M1 to M7, supply to M9 | no router violation after the ECO stage's full reroute; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 2.19% VDD, 2.16% VSS | A3: 2.17% VDD, 2.16% VSS | B5: 2.17% VDD, 2.15% VSS | met |
-| power at the workload | 139.0 mW at TT (bench workload) | A3: 139.0 mW at TT | B5: 139.0 mW at TT | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain (14,598 flops) shifts in the own simulation on the final netlist, and the swapped-chain case fails | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation |
+| SLVT at most 25% of cells | 12.1% in the final database | A3: 11.8% | B5: 11.8% (final stage) | met |
+| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.1% in the final database (signoff's utilisation) | A3: outline and pins unchanged (`frozen` passes) | B5: outline and pins unchanged (`frozen` passes) | met |
+| routing on M1 to M7, supply to M9 | 0 router violations after the ECO stage's full reroute and each later route; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens in 105,145 signal nets) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.28% VSS | A3: 2.17% VDD, 2.16% VSS | B5: 2.17% VDD, 2.15% VSS | met |
+| power at the workload | 138.95 mW at TT (bench workload) | A3: 139.0 mW at TT | B5: 139.0 mW at TT | reported |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; the own shift simulation has not run on F14's final netlist (RL1: every chain, 14,598 flops, shifted, and the swapped-chain case failed) | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation at RL1; not run on F14 |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | passes on the revision's RTL (`make eco-a-reset-x`, 2,512 samples) | passes on the revision's RTL (`make eco-b-reset-x`, 2,512 samples) | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | A3: coverage passes in the full sign-off (100% of lines and branches) | B5: 100% of lines and branches in the full sign-off | met |
-| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 in control logic | A3: 26 of 30 (86.7%), 17 of 20 in control logic, in the full sign-off (A2 failed on a configuration entry since removed) | B5: 26 of 30 (86.7%), 16 of 20 in control logic (B4: 27 of 30) | met |
+| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 in control logic | A3: 26 of 30 (86.7%), 17 of 20 in control logic, in the full sign-off (A2 failed on a configuration entry since removed) | B5: 26 of 30 (86.7%), 16 of 20 in control logic (B4: 27 of 30) | met |
 
 ## Tools
 
@@ -284,16 +267,22 @@ four-state reset check with its bad case.
 
 ## Open items
 
-The full list is in `signoff/pending`. From runs F12, RL1 and F13 and this checkout:
+The full list is in `signoff/pending`. From runs F12, RL1, F13 and F14 and this checkout:
 
-- **The revisions' layouts at this checkout.** Run F13 lays the base out
-  again after the searcher repair. ECO A and ECO B then need their patch,
-  layout and sign-off on F13's database, with the clock wires kept, and
-  the `[frozen]` except list of `signoff/sst_lookup_eco_a.toml`, which names
-  the registers that `eco/patch.py` listed for the old base, made again
-  from the new patch. The clock-wire step has run on this block only as a
-  round trip without a route: on F13's `12_routed.odb` all 5,437 clock
-  nets were re-encoded as FIXED and back, opcode for opcode identical.
+- **The revisions' layouts at this checkout.** ECO A and ECO B need their
+  patch, layout and sign-off on F14's database, with the clock wires kept,
+  and the `[frozen]` except lists of `signoff/sst_lookup_eco_a.toml` and
+  `signoff/sst_lookup_eco_b.toml` made again: they name the registers
+  whose scan input a new flop took in the layouts on the old base (the ECO
+  stage's `chain_follower` lines). The clock-wire step has run on this
+  block only in the base's closure route (6 nets, 0 markers) and as a round
+  trip without a route on F13's `12_routed.odb`. A detailed route of this
+  block holds 35 to 41 GB of the machine's 47, so a revision's layout runs
+  alone: ECO B's first attempt on F14 was killed for lack of memory beside
+  the base's sign-off ([runs/f14_closure.rst](runs/f14_closure.rst)).
+- **The base's own scripts on F14** (views and their read-back, floorplan
+  check, scan shift and its bad case, bench at four lanes, bump points)
+  have not run; RL1's passed at its RTL.
 - **ECO A mutant 101** (the top index re-reading a table's loaded bit in
   every search phase) survives. It shows only for a lookup that the top
   index has taken when its table's descriptor changes, which the interface

@@ -85,10 +85,11 @@ netlist; area is standard cells and macros after the stage.
 | A4 | the commit that adds the record, with its two attempt patches over the ECO A tree | bench and `eco/patch.py`, no layout | | | | | | 938 and 800 added (goal 300) | | [a4_prefix_hold.rst](a4_prefix_hold.rst); both forms at `prefix_hold_max` 127 in the bench; the revision stays at 129 |
 | RL1 | release run: `8821cd9` to the detailed route, `1475bb5` to the first views, `a96b336` from the sizing stage on | base sign-off and own scripts (ECO revisions still running) | +8.0 at SS | 0 | +8.8 ps at FF, both modes; 6,472 hold buffers | | 0 router violations; DRC, LVS pass | 100,361 standard cells | 40,293 cells and macros | **SIGNOFF PASS**, 27 checks (lock passed on its own); slew 316.1 ps worst; IR 2.19% / 2.16%; 139.0 mW; mutants 27 of 30; at `1475bb5` 17 slew pins over by the flow's count, mended by the load split; [rl1_release.rst](rl1_release.rst), [rl1_signoff.txt](rl1_signoff.txt), [rl1_layout.png](rl1_layout.png) |
 | F13 | `775bc51` (the searcher repair), `make gds THREADS=10` with an empty build folder | base layout to the final database and GDS; sign-off partial: hold -1.3 ps at FF and 4 slew pins (338.3 ps) fail | +5.6 (final stage, extracted) | 0 | -1.3 ps at FF on one scan input (final stage); 7,072 hold buffers | overflow 2 on the third global route | 0 router violations after the ECO stage's full reroute and the sizing route; 4 pins over 320 ps on one net by the sizing stage's estimate | 101,292 standard cells | | [f13_searcher_repair.rst](f13_searcher_repair.rst); the clock-wire round trip on its `12_routed.odb` left all 5,437 clock nets identical |
+| F14 | `c21856d`, `make gds THREADS=10` on F13's databases, then `signoff run signoff/sst_lookup.toml -j 5 --record` | closure stage (repair on the sizing stage's extraction, route of the changed nets), final stage, GDS, full sign-off | +15.7 at SS; met at every corner | 0 | +6.5 ps at FF, both modes; 1 hold buffer added | | 0 router violations after the route of 6 nets (44 minutes); routing, DRC, LVS pass | 101,295 standard cells, SLVT 12.1% | | **SIGNOFF PASS**, 28 checks; slew 299.3 ps worst; IR 2.28%; 138.95 mW; mutants 27 of 30; [f14_closure.rst](f14_closure.rst), [f14_signoff.txt](f14_signoff.txt), `signoff.csv` |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
 `signoff.csv` holds the figures of the last full sign-off of each
 configuration, written by `signoff run --record` and committed with it:
-the `sst_lookup` rows from RL1, the ECO rows from A3 and B5.
+the `sst_lookup` rows from F14, the ECO rows from A3 and B5.
 
