@@ -18,10 +18,11 @@ layers = ["M8", "V8", "M9"]
 except = ["*u_cmd_ingress.out_cmd*", "*u_cmd_ingress.skid_q*", "*u_top_index.disp_cmd[208]*",
           "*u_dispatcher.entry_prefix*", "*u_lane*next_cmd[208]*", "*u_lane*cur_cmd[208]*",
           "*u_searcher.high_offset*", "*u_searcher.stop_status_q[0]*", "*u_lane.filter_pass_q*",
-          "gen_lane[0].u_lane.cur_cmd[81]", "gen_lane[0].u_lane.next_cmd[97]", "gen_lane[1].u_lane.cur_cmd[100]",
-          "gen_lane[1].u_lane.next_cmd[37]", "gen_lane[2].u_lane.cur_cmd[70]", "gen_lane[2].u_lane.next_cmd[88]",
-          "u_dispatcher.entry[88]", "u_dispatcher.entry[301]", "u_dispatcher.entry[490]", "u_dispatcher.entry[710]"]
-reason = "ECO A goes onto the base revision's routed database with its macros, pins, supply mesh (M8, M9) and clock tree in place. The prefix flag adds one bit to each command register, dispatcher slot and lane command register, and these flops join the clock-gate leaves of their registers, so they are the only new clock-tree sinks. Logic may change only where the patch changes a register's next state, as eco/patch.py lists them for this base: the ingress skid and output registers, which carry the command's former reserved field, the searcher's stop status and high offset, which take the prefix stop, and the lane's filter result, which a prefix lookup forces to pass; and in the ten registers whose scan input now comes from a new flop (the ECO stage's chain_follower lines), which differ in scan mode only. The new flops and the ingress followers fall under the patterns of their registers."
+          "gen_lane[0].u_lane.cur_cmd[6]", "gen_lane[0].u_lane.next_cmd[107]", "gen_lane[1].u_lane.cur_cmd[5]",
+          "gen_lane[1].u_lane.next_cmd[27]", "gen_lane[2].u_lane.cur_cmd[18]", "gen_lane[2].u_lane.next_cmd[85]",
+          "u_dispatcher.entry[80]", "u_dispatcher.entry[288]", "u_dispatcher.entry[506]", "u_dispatcher.entry[712]",
+          "u_top_index.disp_cmd[181]"]
+reason = "ECO A goes onto the base revision's routed database with its macros, pins, supply mesh (M8, M9) and clock tree in place. The prefix flag adds one bit to each command register, dispatcher slot and lane command register, and these flops join the clock-gate leaves of their registers, so they are the only new clock-tree sinks. Logic may change only where the patch changes a register's next state, as eco/patch.py lists them for this base: the ingress skid and output registers, which carry the command's former reserved field, the searcher's stop status and high offset, which take the prefix stop, and the lane's filter result, which a prefix lookup forces to pass; and in the 13 registers whose scan input now comes from a new flop (the chain_follower lines of the ECO stage on run F14's database), which differ in scan mode only. The new flops and the two ingress followers fall under the patterns of their registers."
 
 [[goal]]
 figure = "cells_added"
