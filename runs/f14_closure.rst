@@ -92,11 +92,26 @@ sign-off ran, and let it go on when the sign-off ended: it was paused from
 03:50 to 04:06. A detailed route of this block takes 35 to 41 GB however
 few nets it routes, so a sign-off and a detailed route don't fit together.
 
-Not done in this run
---------------------
+Own scripts
+-----------
 
-The base's views and own scripts (``make views``, ``floorplan-check-final``,
-``scan-shift``, ``scan-shift-bad``, ``reset-x``, ``bench-lanes``,
-``power-sources-check``) have not run on F14's final database. The
-picture is F13's (`f13_layout.png <f13_layout.png>`_): F14 adds 3 cells to
-it and moves none.
+Run on F14's final database with ``make`` on cores 10 to 13 while ECO A's
+layout ran (`a5_eco_a_layout.rst <a5_eco_a_layout.rst>`_), each started
+only while the machine had memory to spare:
+
+- ``floorplan-check-final``: every rule passes (outline, utilisation at
+  freeze, aspect, margins, halos, macro orientation, pin sides, routing
+  layers, scan chains by clock, SLVT 12.1% of 101,295 cells);
+- ``power-sources-check``: the bump points made again from the grid equal
+  ``signoff/power_sources.toml``;
+- ``scan-shift``: 16 chains, 14,595 flops, two seeds, 0 mismatches;
+  ``scan-shift-bad`` fails on the swapped chain file, as it must;
+- ``views``: the GDS, LEF, netlist, SPEF, six SDC views and three timing
+  models, each read back in a fresh session; ``views-check-bad-spef``
+  fails on the SPEF without one loaded net, as it must;
+- ``bench-lanes``: the workload, index and review runs pass at four lanes.
+
+The four-state reset check and its bad case run on the RTL in CI.
+
+The picture is F13's (`f13_layout.png <f13_layout.png>`_): F14 adds 3
+cells to it and moves none.

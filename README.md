@@ -54,13 +54,27 @@ ps at SS); routing, DRC, LVS, equivalence, the RTL comparison, gate-level
 simulation, crossings, clocks, IR drop (2.28%), power (138.95 mW), the
 bench, coverage (100%) and mutants (27 of 30). The project's own scripts
 (views, floorplan check, scan shift, bench at four lanes, bump points)
-have not yet run on F14's final database; run RL1 was the last on which
-they ran.
+pass on F14's final database: the views (GDS, LEF, netlist, SPEF, six
+SDC views and three timing models, each read back in a fresh session) with
+the lost-net SPEF case failing as it must, the floorplan check, the bump
+points, the scan shift through all 16 chains (14,595 flops, two seeds, 0
+mismatches) with its swapped-chain case failing as it must, and the bench
+at four lanes (workload, index and review runs). The four-state reset
+check runs in CI.
 
 **ECO patches at `6565727`.** `eco/patch.py` may now rebuild a changed
 lane register's cone from a sibling lane's synthesis, where that adds
 fewer cells: on F14, ECO A's patch adds 277 cells (316 before, against the
 limit of 300) and ECO B's 141 (167 before).
+
+**ECO A on F14, in progress** (run A5,
+[runs/a5_eco_a_layout.rst](runs/a5_eco_a_layout.rst)). The ECO stage
+routed the block again with 5,424 clock nets held as they were (the 13
+that gained a flop routed with the rest) to 0 markers in 14 passes, and
+the first repair stage added 17 cells, so the revision stands at 294
+added cells of its 300 before the second repair pass. Its route, the
+second pass, the final stage and the sign-off are still to run. ECO B on
+F14 has its synthesis and patch (141 cells); its layout is still to run.
 
 **ECO A before the repairs: `SIGNOFF PASS`.** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
@@ -196,7 +210,7 @@ patch of the commit that records it, ECO B's from run B5's sign-off (`make eco-b
 | routing on M1 to M7, supply to M9 | 0 router violations after the ECO stage's full reroute and each later route; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens in 105,145 signal nets) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
 | static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.28% VSS | A3: 2.17% VDD, 2.16% VSS | B5: 2.17% VDD, 2.15% VSS | met |
 | power at the workload | 138.95 mW at TT (bench workload) | A3: 139.0 mW at TT | B5: 139.0 mW at TT | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; the own shift simulation has not run on F14's final netlist (RL1: every chain, 14,598 flops, shifted, and the swapped-chain case failed) | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation at RL1; not run on F14 |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain (14,595 flops) shifts in the own simulation on F14's final netlist, and the swapped-chain case fails | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | passes on the revision's RTL (`make eco-a-reset-x`, 2,512 samples) | passes on the revision's RTL (`make eco-b-reset-x`, 2,512 samples) | met in simulation |
 | coverage 90% of lines and branches | 100% of lines and branches | A3: coverage passes in the full sign-off (100% of lines and branches) | B5: 100% of lines and branches in the full sign-off | met |
 | mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 in control logic | A3: 26 of 30 (86.7%), 17 of 20 in control logic, in the full sign-off (A2 failed on a configuration entry since removed) | B5: 26 of 30 (86.7%), 16 of 20 in control logic (B4: 27 of 30) | met |
@@ -280,9 +294,6 @@ The full list is in `signoff/pending`. From runs F12, RL1, F13 and F14 and this 
   block holds 35 to 41 GB of the machine's 47, so a revision's layout runs
   alone: ECO B's first attempt on F14 was killed for lack of memory beside
   the base's sign-off ([runs/f14_closure.rst](runs/f14_closure.rst)).
-- **The base's own scripts on F14** (views and their read-back, floorplan
-  check, scan shift and its bad case, bench at four lanes, bump points)
-  have not run; RL1's passed at its RTL.
 - **ECO A mutant 101** (the top index re-reading a table's loaded bit in
   every search phase) survives. It shows only for a lookup that the top
   index has taken when its table's descriptor changes, which the interface
@@ -316,16 +327,15 @@ The full list is in `signoff/pending`. From runs F12, RL1, F13 and F14 and this 
   base's sign-off passes capacitance (18.4 fF at worst in F12, 19.24 fF in RL1), so nothing was
   missed there, but that repair step does not see capacitance.
 - **Release run.** `make signoff` from an empty build folder takes longer
-  than a session: about 4.5 hours to the base's GDS in RL1, its sign-off
-  and own scripts in about 1.5 hours more, then two ECO layouts of about
-  1.5 to 2.5 hours each, which the machine's memory allows only one after
-  the other, and their sign-offs of about 35 minutes. RL1 began at
-  `8821cd9` and moved between stages to `1475bb5` and `a96b336`, each of
-  which changed only stages that had not run yet
-  ([runs/rl1_release.rst](runs/rl1_release.rst)). Its base revision
-  passes; its ECO revisions were in their synthesis and layout when this
-  README was written. The stages redo themselves by content, so the run
-  goes on from its last finished stage with the same build folder.
+  than a session: about 5.5 hours to the base's sizing stage in F13 and
+  one more for F14's closure stage and GDS, 1.7 hours for the base's
+  sign-off at `-j 5`, then two ECO layouts of about 3.5 hours each on this
+  machine (A5's full reroute alone took 2 hours), which its memory allows
+  only one after the other and never beside a sign-off. RL1, the last run
+  from a clean clone, began at `8821cd9` and moved between stages to
+  `1475bb5` and `a96b336` ([runs/rl1_release.rst](runs/rl1_release.rst)).
+  The stages redo themselves by content, so a run goes on from its last
+  finished stage with the same build folder.
 - **The repair stage's buffers at the pin** (`1475bb5`): a hold or
   scan-guard buffer now goes at the pin that it serves, where run B5 put a
   macro input's buffer at the macro's origin. It has not run on either
