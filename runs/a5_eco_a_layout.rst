@@ -96,5 +96,6 @@ Slew and repair stages
   links. F14's base closure stage did not see the net over 304 ps.
 
 At the landing the route of the 44 nets (``make`` stage
-``repair_route``) was running; the second repair pass, its route, the
+``repair_route``) was in its second pass, with 377 markers after the
+first (25 minutes, 3 of them paused for a probe); the second repair pass, its route, the
 final stage, the GDS and the sign-off follow in the next session.
