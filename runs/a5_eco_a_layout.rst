@@ -6,9 +6,8 @@ final database (`f14_closure.rst <f14_closure.rst>`_). It is the first
 revision layout with the searcher repair of ``775bc51``, the patch of
 ``3190ca7`` rebased onto it, the clock wires held through every route
 (``9e93eae``) and the sibling-lane cones of ``eco/patch.py``
-(``6565727``). This record gives what the run had reached when the
-session's work was landed; the stages after it run in the next session
-from the same build folder.
+(``6565727``). This record gives what the run had reached when it was
+committed; the stages after it go on from the same build folder.
 
 Patch
 -----
@@ -95,7 +94,7 @@ Slew and repair stages
   pick still takes it because it lifts the case analysis to see the scan
   links. F14's base closure stage did not see the net over 304 ps.
 
-At the landing the route of the 44 nets (``make`` stage
+When this record was committed the route of the 44 nets (``make`` stage
 ``repair_route``) was in its second pass, with 377 markers after the
 first (25 minutes, 3 of them paused for a probe); the second repair pass, its route, the
-final stage, the GDS and the sign-off follow in the next session.
+final stage, the GDS and the sign-off follow from the same build folder.
