@@ -395,8 +395,13 @@ eco_flatten = taskset -c $(CPUS) yosys -q -l $(3) -p "$(foreach lib,$(ECO_LIBERT
 # content: extraction of the ECO route, the slew stage's flavour swaps, the repair stage (eco/repair.tcl: setup by
 # flavour swaps, slew by buffers on register-driven nets and stronger drivers on the others, hold by delay cells,
 # legalisation), the route of the changed nets (eco/repair_route.tcl, each detailed route in a process of its own),
-# extraction of its route, a second pass of both on that extraction, and the final stage with fill. The base's sizing stage is left out: the repair stage sizes the same
-# drivers.
+# extraction of its route, the mend stage on that extraction (eco/mend.tcl: buffers on nets of the static test
+# trees, scan_mode and scan_en, that are over the slew limit, and the wires of held clock nets that overlap a cell,
+# eco/clock_conflicts.tcl, freed, and in the first pass those of the nets that eco/REVISION/mend_free.txt names)
+# with its route and extraction, a second pass of the repair stage and of the mend
+# stage, each with its route, and the final stage with fill. The base's sizing stage is left out: the repair stage
+# sizes the same drivers.
+MEND_PROCS := flow/slew_procs.tcl eco/clock_wires.tcl eco/clock_conflicts.tcl
 # eco_stage(revision, stage, script, output, input files, environment)
 define eco_stage
 $$(ECO_FLOW_$(1))/stamps/$(2).sha: FORCE $(5)
@@ -473,10 +478,18 @@ $(call eco_stage,$(1),repair,eco/repair.tcl,12_repair_placed.odb,build/eco_$(1)/
   flow/slew_procs.tcl flow/slew_hold_procs.tcl,)
 $(call eco_stage,$(1),repair_route,eco/repair_route.tcl,12_repair.odb,build/eco_$(1)/flow/results/12_repair_placed.odb eco/clock_wires.tcl,ROUTE_FROM=12_repair_placed.odb ROUTE_TO=12_repair.odb)
 $(call eco_stage,$(1),repair_rc,flow/route_eco_rc.tcl,12_repair_rc.spef,build/eco_$(1)/flow/results/12_repair.odb,RC_FROM=12_repair.odb RC_SPEF=12_repair_rc.spef)
-$(call eco_stage,$(1),repair_second,eco/repair.tcl,12_repair_second_placed.odb,build/eco_$(1)/flow/results/12_repair.odb \
-  build/eco_$(1)/flow/results/12_repair_rc.spef flow/vt_procs.tcl flow/slew_procs.tcl flow/slew_hold_procs.tcl,REPAIR_FROM=12_repair.odb REPAIR_SPEF=12_repair_rc.spef REPAIR_TO=12_repair_second.odb)
+$(call eco_stage,$(1),mend,eco/mend.tcl,12_mend_placed.odb,build/eco_$(1)/flow/results/12_repair.odb \
+  build/eco_$(1)/flow/results/12_repair_rc.spef $(MEND_PROCS) eco/$(1)/mend_free.txt,MEND_FROM=12_repair.odb MEND_SPEF=12_repair_rc.spef MEND_TO=12_mend.odb MEND_FREE=$(abspath eco/$(1)/mend_free.txt))
+$(call eco_stage,$(1),mend_route,eco/repair_route.tcl,12_mend.odb,build/eco_$(1)/flow/results/12_mend_placed.odb eco/clock_wires.tcl,ROUTE_FROM=12_mend_placed.odb ROUTE_TO=12_mend.odb)
+$(call eco_stage,$(1),mend_rc,flow/route_eco_rc.tcl,12_mend_rc.spef,build/eco_$(1)/flow/results/12_mend.odb,RC_FROM=12_mend.odb RC_SPEF=12_mend_rc.spef)
+$(call eco_stage,$(1),repair_second,eco/repair.tcl,12_repair_second_placed.odb,build/eco_$(1)/flow/results/12_mend.odb \
+  build/eco_$(1)/flow/results/12_mend_rc.spef flow/vt_procs.tcl flow/slew_procs.tcl flow/slew_hold_procs.tcl,REPAIR_FROM=12_mend.odb REPAIR_SPEF=12_mend_rc.spef REPAIR_TO=12_repair_second.odb)
 $(call eco_stage,$(1),repair_second_route,eco/repair_route.tcl,12_repair_second.odb,build/eco_$(1)/flow/results/12_repair_second_placed.odb eco/clock_wires.tcl,ROUTE_FROM=12_repair_second_placed.odb ROUTE_TO=12_repair_second.odb)
-$(call eco_stage,$(1),final,flow/final.tcl,final.odb,build/eco_$(1)/flow/results/12_repair_second.odb,FINAL_FROM=12_repair_second.odb)
+$(call eco_stage,$(1),repair_second_rc,flow/route_eco_rc.tcl,12_repair_second_rc.spef,build/eco_$(1)/flow/results/12_repair_second.odb,RC_FROM=12_repair_second.odb RC_SPEF=12_repair_second_rc.spef)
+$(call eco_stage,$(1),mend_second,eco/mend.tcl,12_mend_second_placed.odb,build/eco_$(1)/flow/results/12_repair_second.odb \
+  build/eco_$(1)/flow/results/12_repair_second_rc.spef $(MEND_PROCS),MEND_FROM=12_repair_second.odb MEND_SPEF=12_repair_second_rc.spef MEND_TO=12_mend_second.odb)
+$(call eco_stage,$(1),mend_second_route,eco/repair_route.tcl,12_mend_second.odb,build/eco_$(1)/flow/results/12_mend_second_placed.odb eco/clock_wires.tcl,ROUTE_FROM=12_mend_second_placed.odb ROUTE_TO=12_mend_second.odb)
+$(call eco_stage,$(1),final,flow/final.tcl,final.odb,build/eco_$(1)/flow/results/12_mend_second.odb,FINAL_FROM=12_mend_second.odb)
 endef
 
 $(foreach revision,a b,$(eval $(call eco_stages,$(revision))))
