@@ -94,7 +94,41 @@ Slew and repair stages
   pick still takes it because it lifts the case analysis to see the scan
   links. F14's base closure stage did not see the net over 304 ps.
 
-When this record was committed the route of the 44 nets (``make`` stage
-``repair_route``) was in its second pass, with 377 markers after the
-first (25 minutes, 3 of them paused for a probe); the second repair pass, its route, the
-final stage, the GDS and the sign-off follow from the same build folder.
+Route, second pass and final stage
+----------------------------------
+
+The same build folder went on at ``053762d`` (``make eco-a-layout
+THREADS=10 CPUS=0-9``): the route of the 44 nets reached 0 markers in 6
+passes (377, 44, 24, 11, 11 and 0; 2,714 s, peak 39.9 GB), its extraction
+took 95 s, and the second repair pass (358 s) found no setup, slew, hold
+or capacitance to mend and added nothing. The final stage (290 s) read
+clk setup +12.6 ps at SS and hold +4.8 ps at FF; 101,538 standard cells,
+SLVT 12.1%. The revision stood at 294 added cells.
+
+Sign-off
+--------
+
+``make eco-a-signoff THREADS=12`` on that database: ``SIGNOFF FAIL``, 26
+checks passed, ``lvs``, ``routing`` and ``electrical`` failed
+(`a5_signoff.txt <a5_signoff.txt>`_). Setup +12.6 ps at SS and hold +4.8
+ps at FF passed, as did ``frozen`` (294 cells added), ``equiv``, ``rtl``,
+``drc``, ``gatesim``, the bench (prefix hold 129 cycles), coverage and
+mutants. The failures:
+
+- Four shorts on M2 between held clock leaf wires and four of the new
+  flops (``u_cmd_ingress.out_cmd[155]``, lane 0's ``cur_cmd[208]`` and
+  ``next_cmd[208]``, lane 2's ``cur_cmd[208]``): their internal M2 shapes
+  or their scan enable pins. The route held the clock wires as FIXED
+  paths and marked nothing there.
+- One corner spacing on M4 between ``clknet_0_clk`` and ``net5893``, which
+  the route had not marked either.
+- 60 pins over the slew limit at SS (59 at TT and FF), up to 659.5 ps: the
+  test enables of lane 2's clock gates on ``gen_lane[2].u_lane/net7078``,
+  the net that the repair stage had refused to buffer. Sign-off read
+  these pins in both modes, in which ``scan_mode`` and ``scan_en`` are
+  held constant.
+
+The scan shift (16 chains, 14,608 flops, two seeds, 0 mismatches), the
+views with their read-back and the four-state reset check passed on this
+database. Run A6 (`a6_eco_a_mend.rst <a6_eco_a_mend.rst>`_) takes it
+through the mend stage that ``0cd2080`` adds.

@@ -18,20 +18,20 @@ sst_lookup,wire_length_um,1.23182e+06
 sst_lookup_eco_a,bench_lane_hold_max,126
 sst_lookup_eco_a,bench_lookup_mps,23.56
 sst_lookup_eco_a,bench_prefix_hold_max,129
-sst_lookup_eco_a,cell_area_um2,14127.8
+sst_lookup_eco_a,cell_area_um2,14188.2
 sst_lookup_eco_a,core_area_um2,78163.3
 sst_lookup_eco_a,die_area_um2,80705.5
 sst_lookup_eco_a,die_aspect,2
 sst_lookup_eco_a,excepted_endpoints,954
 sst_lookup_eco_a,exceptions,14
-sst_lookup_eco_a,hold_slack_ns,0.005042
+sst_lookup_eco_a,hold_slack_ns,0.004442
 sst_lookup_eco_a,max_delays_ns,1.176
 sst_lookup_eco_a,period_ns,1.176
-sst_lookup_eco_a,power_mw,139.049
-sst_lookup_eco_a,setup_slack_ns,0.011128
-sst_lookup_eco_a,synth_cells,79714
-sst_lookup_eco_a,timed_endpoints,68128
-sst_lookup_eco_a,wire_length_um,1.23634e+06
+sst_lookup_eco_a,power_mw,138.947
+sst_lookup_eco_a,setup_slack_ns,0.012584
+sst_lookup_eco_a,synth_cells,80327
+sst_lookup_eco_a,timed_endpoints,68138
+sst_lookup_eco_a,wire_length_um,1.23317e+06
 sst_lookup_eco_b,bench_lane_hold_max,126
 sst_lookup_eco_b,bench_lookup_mps,23.56
 sst_lookup_eco_b,cell_area_um2,14118.3

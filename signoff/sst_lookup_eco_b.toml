@@ -17,11 +17,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["M8", "V8", "M9"]
 except = ["*u_searcher*key_shared_q*", "*u_searcher*bad_shared_q*", "*u_searcher*status_shared*",
           "*u_searcher.key_bad_q*", "u_status_sync.event_q[4]",
-          "gen_lane[0].u_lane.u_searcher.status[1]", "gen_lane[0].u_lane.u_searcher.key_value_q[7]",
-          "gen_lane[0].u_lane.part_id[13]", "gen_lane[1].u_lane.result_status[2]",
-          "gen_lane[1].u_lane.u_searcher.value_len[11]", "gen_lane[2].u_lane.filter_done_q",
-          "gen_lane[2].u_lane.u_searcher.arrive_offset[8]", "gen_lane[2].u_lane.u_searcher.seq_kind[1]"]
-reason = "ECO B goes onto the base revision's routed database with its macros, pins, supply mesh (M8, M9) and clock tree in place. The shared-length cause adds three flops to each lane's searcher, which are the only new clock-tree sinks. The sticky bit itself uses spare STICKY flops that the base layout already holds. Logic may change only where the patch changes a register's next state, as eco/patch.py lists them for this base (each lane's key_bad_q and the status crossing's event_q[4]), and in the eight registers whose scan input now comes from a new flop (the ECO stage's chain_follower lines of ECO B's first layout on F12, read before its detailed route; the list has not yet been through a frozen check on a finished layout), which differ in scan mode only."
+          "gen_lane[0].u_lane.u_searcher.arrive_valid", "gen_lane[0].u_lane.u_searcher.key_value_q[9]",
+          "gen_lane[0].u_lane.part_id[11]", "gen_lane[1].u_lane.u_searcher.arrive_valid",
+          "gen_lane[1].u_lane.u_searcher.value_len[6]", "gen_lane[1].u_lane.part_id[23]",
+          "gen_lane[2].u_lane.u_searcher.index_search", "gen_lane[2].u_lane.u_searcher.key_value_q[11]"]
+reason = "ECO B goes onto the base revision's routed database with its macros, pins, supply mesh (M8, M9) and clock tree in place. The shared-length cause adds three flops to each lane's searcher, which are the only new clock-tree sinks. The sticky bit itself uses spare STICKY flops that the base layout already holds. Logic may change only where the patch changes a register's next state, as eco/patch.py lists them for this base (each lane's key_bad_q and the status crossing's event_q[4]), and in the eight registers whose scan input now comes from a new flop (the chain_follower lines of the ECO stage on run F14's database), which differ in scan mode only. The new flops fall under the patterns of their registers."
 
 [[goal]]
 figure = "cells_added"

@@ -21,9 +21,9 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The block is not released.** The base revision is signed off at this
-RTL (run F14). ECO A and ECO B are being laid out again on F14's database;
-their last sign-offs (runs A3 and B5) came before three repairs:
+**The block is not released.** The base revision (run F14) and ECO A
+(run A6) are signed off at this RTL. ECO B is being laid out again on
+F14's database; its last sign-off (run B5) came before three repairs:
 
 - The block searcher takes every restart test in 4 cycles with either
   width of value length (`775bc51`). A tested restart entry at byte 13 to
@@ -35,7 +35,9 @@ their last sign-offs (runs A3 and B5) came before three repairs:
   entries, so a bad restart offset gives `CORRUPT` alone (`3190ca7`).
 - The ECO flow keeps the clock nets' wires through the revisions' routes
   (`9e93eae`). Runs A3 and B5 routed them again, so their `frozen` pass
-  held for the tree's cells, places and sinks but not for its wires.
+  held for the tree's cells, places and sinks but not for its wires. A
+  clock net whose wire a new cell overlaps, or that a revision names, is
+  routed again in the mend stage (`0cd2080`).
 
 **Base revision at `c21856d`: `SIGNOFF PASS`.** Run F13 laid the base out
 from an empty build folder at `775bc51` (the later commits change no
@@ -67,16 +69,42 @@ lane register's cone from a sibling lane's synthesis, where that adds
 fewer cells: on F14, ECO A's patch adds 277 cells (316 before, against the
 limit of 300) and ECO B's 141 (167 before).
 
-**ECO A on F14, in progress** (run A5,
-[runs/a5_eco_a_layout.rst](runs/a5_eco_a_layout.rst)). The ECO stage
-routed the block again with 5,424 clock nets held as they were (the 13
-that gained a flop routed with the rest) to 0 markers in 14 passes, and
-the first repair stage added 17 cells, so the revision stands at 294
-added cells of its 300 before the second repair pass. Its route, the
-second pass, the final stage and the sign-off are still to run. ECO B on
-F14 has its synthesis and patch (141 cells); its layout is still to run.
+**ECO A on F14: `SIGNOFF PASS` (run A6).** Run A5
+([runs/a5_eco_a_layout.rst](runs/a5_eco_a_layout.rst),
+[runs/a5_signoff.txt](runs/a5_signoff.txt)) laid the revision out on
+F14's database at `6565727` and `053762d`: the patch (277 cells), the ECO
+stage, which routed the block again with 5,424 clock nets held as they
+were (the 13 that gained a flop routed with the rest, 0 markers after 14
+passes), the slew stage and two repair passes (17 cells). Its sign-off
+failed three checks that the route with held clock wires does not see:
+four shorts between held clock wires and new flops, one corner spacing on
+M4 between `clknet_0_clk` and a signal net, and 60 test-enable pins of
+lane 2's clock gates at up to 659.5 ps on a net that `scan_en` and
+`scan_mode` set. The mend stage of `0cd2080` (`eco/mend.tcl`) split that
+net's loads under three buffers and routed the five clock nets and the
+signal net again (0 markers); run A6
+([runs/a6_eco_a_mend.rst](runs/a6_eco_a_mend.rst)) took A5's databases
+through it, the second repair and mend passes, the final stage and the
+GDS. `make eco-a-signoff THREADS=12` passes all 29 checks that have
+something to judge ([runs/a6_signoff.txt](runs/a6_signoff.txt), the
+`sst_lookup_eco_a` rows of `runs/signoff.csv`): setup +12.6 ps at SS and
+hold +4.4 ps at FF in both modes, no slew or capacitance pin over its
+limit (298.6 ps at SS), `frozen` with logic, pins, outline and clock tree
+kept (300 cells added by sign-off's count, the limit, and 1 moved),
+routing, DRC, LVS, equivalence, the RTL comparison, IR drop (2.33%), the
+bench (prefix lookups 129 cycles, full ones 126), coverage (100%) and
+mutants (28 of 30). Its scan shift (16 chains, 14,608 flops) and views
+pass on A6's final database; the four-state reset check passed on the
+revision's RTL in run A5.
 
-**ECO A before the repairs: `SIGNOFF PASS`.** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
+**ECO B on F14, in progress** (run B7). Its synthesis and patch (141
+cells) are made again with `eco/patch.py` of `6565727`, and its ECO stage
+was routing the block when this status was written; the slew, repair and
+mend stages, the final stage and the sign-off follow from the same build
+folder. `signoff/sst_lookup_eco_b.toml` names the 8 registers whose scan
+input a new flop took in that ECO stage.
+
+**ECO A before the repairs: `SIGNOFF PASS` (superseded by A6).** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
 revision through the stages after the patch of `a438052`: the slew
 stage, the repair stage (`eco/repair.tcl`) twice, the final stage and the
@@ -186,34 +214,34 @@ core.
 The base column comes from run F14's sign-off (`signoff run
 signoff/sst_lookup.toml -j 5 --record` on F14's final database at
 `c21856d`, [runs/f14_signoff.txt](runs/f14_signoff.txt)) unless a row
-names another run. The ECO columns come from runs made before the repairs
-at the top of this section: ECO A's from run A3's sign-off (`make eco-a-signoff`, `SIGNOFF PASS`,
-[runs/a3_signoff.txt](runs/a3_signoff.txt)) with the stages after the
-patch of the commit that records it, ECO B's from run B5's sign-off (`make eco-b-signoff`, `SIGNOFF PASS`,
+names another run. ECO A's column comes from run A6's sign-off (`make
+eco-a-signoff THREADS=12` on A6's final database at `0cd2080`, `SIGNOFF
+PASS`, [runs/a6_signoff.txt](runs/a6_signoff.txt)). ECO B's comes from a
+run made before the repairs at the top of this section, run B5's sign-off (`make eco-b-signoff`, `SIGNOFF PASS`,
 [runs/b5_signoff.txt](runs/b5_signoff.txt)) with the stages after the patch of `5a98ff7`.
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +15.7 ps at SS, +206.8 at TT, +292.9 at FF (F13 before the closure stage: +5.6 at SS; RL1: +8.0; F4: -70.5 ps on 38 endpoints) | A3: setup +11.1 ps at SS, +200.8 at TT, +288.6 at FF (A2: -8.8 ps at SS; A1: -554.4 ps); loop +266.2 ps at SS | B5: setup +10.7 ps at SS, +203.2 at TT, +290.9 at FF (B1: -55.1 ps at SS extracted after the route, -0.3 ps after the slew stage) | met |
-| through-bus clock 1.0 GHz, 30 ps | setup +250.1 ps (final stage, extracted) | A3: +251.3 ps (final stage, extracted) | B5: +248.6 ps (final stage, extracted) | met |
-| fabric clock 400 MHz, 75 ps | setup +596.4 ps (final stage, extracted) | A3: +588.9 ps (final stage, extracted) | B5: +588.6 ps (final stage, extracted) | met |
-| hold, 8 ps, at SS, TT and FF | +28.2 / +21.8 / +6.5 ps in func and in shift (F13 before the closure stage: -1.3 at FF on one scan input; RL1: +8.8 at FF; F4: -15.1 ps at FF on 56 endpoints); 7,073 hold buffers (4,214 at the tree, 2,858 in the ECO stage, 1 in the closure stage), 7.0% of the cells | A3: +28.0 / +18.0 / +5.0 ps in both modes (A2: -2.7 ps at FF); 3 hold buffers in the repair stage | B5: +23.5 / +15.4 / +4.5 ps in both modes (B3: -9.5 ps at FF on an open net); 2 hold buffers in the repair stages | met |
-| port registers within 5% of the period of the mean clock arrival | `clk` 38.6 ps at SS (limit 58.8), `dma_clk` 40.8 ps (limit 50), `hclk` 4.6 ps (F4: `clk` 63.8 ps) | A3: `clk` 48.4 ps, `dma_clk` 32.8 ps, `hclk` 5.7 ps at SS | B5: `clk` 50.6 ps, `dma_clk` 22.8 ps, `hclk` 4.7 ps at SS | met |
-| clock-pin slew 60 ps at TT | 37.2 ps at worst | A3: 33.3 ps | B5: 34.0 ps | met |
-| slew and capacitance limits | no pin over at any corner: worst slew 299.3 ps at SS (limit 320), 269.1 at TT, 273.4 at FF (F13 before the closure stage: 4 pins at SS, 338.3 ps; RL1 at `1475bb5`: 17 pins at SS by the flow's count; F6: 222 at SS); capacitance 17.54 fF worst, at FF (limit 23.04) | A3: no pin over at any corner, worst slew 309.7 ps at SS, 296.7 at TT, 298.6 at FF (A2: 10 pins at SS, 377.8 ps); capacitance 21.3 fF worst | B5: no pin over at any corner, worst slew 297.7 ps at SS, 274.5 at TT, 285.5 at FF; capacitance 18.99 fF worst (B4: 1 slew pin at 324.6 ps; B3: 1 capacitance pin at 23.93 fF) | met |
-| about 51,000 cells (an estimate) | 73,981 logic cells after synthesis (68,535 at freeze); 101,295 standard cells in the final database | A3: +263 cells added (limit 300), 73 removed, 147 resized, 14 moved (limit 1,500); 100,592 standard cells | B5: +99 cells added (limit 300), 3 removed, 118 resized, 11 moved (limit 1,500), 67,282 nets rerouted | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +15.7 ps at SS, +206.8 at TT, +292.9 at FF (F13 before the closure stage: +5.6 at SS; RL1: +8.0; F4: -70.5 ps on 38 endpoints) | A6: setup +12.6 ps at SS, +207.1 at TT, +291.3 at FF (A5 and A3 before it: +12.6 and +11.1 at SS) | B5: setup +10.7 ps at SS, +203.2 at TT, +290.9 at FF (B1: -55.1 ps at SS extracted after the route, -0.3 ps after the slew stage) | met |
+| through-bus clock 1.0 GHz, 30 ps | setup +250.1 ps (final stage, extracted) | A6: +247.3 ps (final stage, extracted) | B5: +248.6 ps (final stage, extracted) | met |
+| fabric clock 400 MHz, 75 ps | setup +596.4 ps (final stage, extracted) | A6: +596.1 ps (final stage, extracted) | B5: +588.6 ps (final stage, extracted) | met |
+| hold, 8 ps, at SS, TT and FF | +28.2 / +21.8 / +6.5 ps in func and in shift (F13 before the closure stage: -1.3 at FF on one scan input; RL1: +8.8 at FF; F4: -15.1 ps at FF on 56 endpoints); 7,073 hold buffers (4,214 at the tree, 2,858 in the ECO stage, 1 in the closure stage), 7.0% of the cells | A6: +27.9 / +15.8 / +4.4 ps in both modes; 7 hold buffers in the first repair pass | B5: +23.5 / +15.4 / +4.5 ps in both modes (B3: -9.5 ps at FF on an open net); 2 hold buffers in the repair stages | met |
+| port registers within 5% of the period of the mean clock arrival | `clk` 38.6 ps at SS (limit 58.8), `dma_clk` 40.8 ps (limit 50), `hclk` 4.6 ps (F4: `clk` 63.8 ps) | A6: `clk` 40.7 ps, `dma_clk` 39.8 ps, `hclk` 4.4 ps at SS | B5: `clk` 50.6 ps, `dma_clk` 22.8 ps, `hclk` 4.7 ps at SS | met |
+| clock-pin slew 60 ps at TT | 37.2 ps at worst | A6: 37.6 ps | B5: 34.0 ps | met |
+| slew and capacitance limits | no pin over at any corner: worst slew 299.3 ps at SS (limit 320), 269.1 at TT, 273.4 at FF (F13 before the closure stage: 4 pins at SS, 338.3 ps; RL1 at `1475bb5`: 17 pins at SS by the flow's count; F6: 222 at SS); capacitance 17.54 fF worst, at FF (limit 23.04) | A6: no pin over at any corner, worst slew 298.6 ps at SS, 284.7 at TT, 293.4 at FF (A5: 60 pins at SS, 659.5 ps, on one test-enable net); capacitance 19.86 fF worst | B5: no pin over at any corner, worst slew 297.7 ps at SS, 274.5 at TT, 285.5 at FF; capacitance 18.99 fF worst (B4: 1 slew pin at 324.6 ps; B3: 1 capacitance pin at 23.93 fF) | met |
+| about 51,000 cells (an estimate) | 73,981 logic cells after synthesis (68,535 at freeze); 101,295 standard cells in the final database | A6: +300 cells added by sign-off's count (limit 300; the patch, the first repair pass and the mend stage count 277, 17 and 3 by their own logs), 54 removed, 109 resized, 1 moved (limit 1,500); 101,541 standard cells | B5: +99 cells added (limit 300), 3 removed, 118 resized, 11 moved (limit 1,500), 67,282 nets rerouted | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
-| 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench, `make eco-a-bench`) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
+| 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench in A6's sign-off) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
 | a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload; RL1's RTL held 131 with two-byte value lengths at the tested restarts, and `775bc51` holds 126 there (review run) | 129 cycles in prefix lookups (135 with two-byte lengths before `775bc51`), 126 in full ones (row `eco_a_prefix_hold`, open) | B5: 126 cycles at most (bench in the sign-off) | met in simulation |
-| SLVT at most 25% of cells | 12.1% in the final database | A3: 11.8% | B5: 11.8% (final stage) | met |
-| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.1% in the final database (signoff's utilisation) | A3: outline and pins unchanged (`frozen` passes) | B5: outline and pins unchanged (`frozen` passes) | met |
-| routing on M1 to M7, supply to M9 | 0 router violations after the ECO stage's full reroute and each later route; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens in 105,145 signal nets) | A3: 0 router violations after the full reroute (A2) and after each repair route; routing, DRC and LVS pass | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.28% VSS | A3: 2.17% VDD, 2.16% VSS | B5: 2.17% VDD, 2.15% VSS | met |
-| power at the workload | 138.95 mW at TT (bench workload) | A3: 139.0 mW at TT | B5: 139.0 mW at TT | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain (14,595 flops) shifts in the own simulation on F14's final netlist, and the swapped-chain case fails | A3: the 13 new flops joined chains of their own clocks; all 16 chains (14,611 flops) shift in the own simulation on A3's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation |
+| SLVT at most 25% of cells | 12.1% in the final database | A6: 12.1% | B5: 11.8% (final stage) | met |
+| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.1% in the final database (signoff's utilisation) | A6: outline and pins unchanged (`frozen` passes) | B5: outline and pins unchanged (`frozen` passes) | met |
+| routing on M1 to M7, supply to M9 | 0 router violations after the ECO stage's full reroute and each later route; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens in 105,145 signal nets) | A6: 0 router violations after the full reroute and each later route; routing, DRC and LVS pass (A5: 4 shorts between held clock wires and new flops, 1 corner spacing on M4) | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.28% VSS | A6: 2.17% VDD, 2.33% VSS | B5: 2.17% VDD, 2.15% VSS | met |
+| power at the workload | 138.95 mW at TT (bench workload) | A6: 138.9 mW at TT | B5: 139.0 mW at TT | reported |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain (14,595 flops) shifts in the own simulation on F14's final netlist, and the swapped-chain case fails | A6: the 13 new flops joined chains of their own clocks; all 16 chains (14,608 flops) shift in the own simulation on A6's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | passes on the revision's RTL (`make eco-a-reset-x`, 2,512 samples) | passes on the revision's RTL (`make eco-b-reset-x`, 2,512 samples) | met in simulation |
-| coverage 90% of lines and branches | 100% of lines and branches | A3: coverage passes in the full sign-off (100% of lines and branches) | B5: 100% of lines and branches in the full sign-off | met |
-| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 in control logic | A3: 26 of 30 (86.7%), 17 of 20 in control logic, in the full sign-off (A2 failed on a configuration entry since removed) | B5: 26 of 30 (86.7%), 16 of 20 in control logic (B4: 27 of 30) | met |
+| coverage 90% of lines and branches | 100% of lines and branches | A6: 100% of lines and branches in the full sign-off | B5: 100% of lines and branches in the full sign-off | met |
+| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 in control logic | A6: 28 of 30 (93.3%), 16 of 20 in control logic, in the full sign-off | B5: 26 of 30 (86.7%), 16 of 20 in control logic (B4: 27 of 30) | met |
 
 ## Tools
 
@@ -251,7 +279,7 @@ The project needs the machine's installed tools and no others:
 | `make eco-a-bench`, `make eco-b-bench` | the revision's copy, then `signoff run` with its configuration `--only lock,design,bench` |
 | `make eco-a-synth`, `make eco-b-synth` | the revision's copy synthesised with the base's ORFS settings to `build/eco_NAME/flow/results/1_synth.v` |
 | `make eco-a-patch`, `make eco-b-patch` | the functional patch between the base's synthesis and the revision's (`eco/patch.py`), with `1_synth_patched.v`, the base's synthesis with the patch in it, which the revision's sign-off reads as its synthesised netlist, then the patch applied to the base database by `eco/apply.tcl`: new cells placed and legalised with the base locked, new flops on their own clock gate's nearest leaf and in the nearest chain (`scan_chains_leaf.txt` of the revision), repair of the patch's own nets and a full reroute from updated guides, to `12_eco.odb` |
-| `make eco-a-layout`, `make eco-b-layout` | the patch, then, each stamped by content: extraction of the revision's route, the slew stage, the repair stage (`eco/repair.tcl`: setup by flavour swaps; slew by a buffer beside each register that drives a net over 95% of the limit and a driver of twice the drive on the others; capacitance by the same for the worst pin until it stands within 95% of its limit; a buffer beside a driver that has no stronger master or whose resize the hold guard undid; hold by one RVT buffer ahead of each endpoint under 4 ps at FF; legalisation of the new and resized cells), the route of every net left without wires (`eco/repair_route.tcl`, each detailed route in an OpenROAD process of its own), extraction of that route, a second pass of both on it, the final stage and the GDS, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
+| `make eco-a-layout`, `make eco-b-layout` | the patch, then, each stamped by content: extraction of the revision's route, the slew stage, the repair stage (`eco/repair.tcl`: setup by flavour swaps; slew by a buffer beside each register that drives a net over 95% of the limit and a driver of twice the drive on the others; capacitance by the same for the worst pin until it stands within 95% of its limit; a buffer beside a driver that has no stronger master or whose resize the hold guard undid; hold by one RVT buffer ahead of each endpoint under 4 ps at FF; legalisation of the new and resized cells), the route of every net left without wires (`eco/repair_route.tcl`, each detailed route in an OpenROAD process of its own), extraction of that route, the mend stage (`eco/mend.tcl`: a net that `scan_en` and `scan_mode` set with a pin over 95% of the slew limit has its loads split by location and a BUFx6f at the centre of each part but the nearest; every held clock wire that overlaps a cell's shapes, by `eco/clock_conflicts.tcl`, and in the first pass each net that `eco/NAME/mend_free.txt` names, loses its wires) with its route and extraction, a second pass of the repair and mend stages, each with its route, the final stage and the GDS, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
 | `make eco-a-scan-shift`, `make eco-b-scan-shift`, `make eco-a-signoff`, `make eco-b-signoff` | the scan shift simulation through the revision's chains on its final netlist, and the revision's whole `signoff` run with `--record` |
 | `make eco-a-reset-x`, `make eco-b-reset-x` | the four-state reset check (`tests/reset_x`) on the revision's RTL copy; the revisions change no port, so the base's bench serves |
 
@@ -281,19 +309,35 @@ four-state reset check with its bad case.
 
 ## Open items
 
-The full list is in `signoff/pending`. From runs F12, RL1, F13 and F14 and this checkout:
+The full list is in `signoff/pending`. From runs F12, RL1, F13, F14, A5 and A6 and this checkout:
 
-- **The revisions' layouts at this checkout.** ECO A and ECO B need their
-  patch, layout and sign-off on F14's database, with the clock wires kept,
-  and the `[frozen]` except lists of `signoff/sst_lookup_eco_a.toml` and
-  `signoff/sst_lookup_eco_b.toml` made again: they name the registers
-  whose scan input a new flop took in the layouts on the old base (the ECO
-  stage's `chain_follower` lines). The clock-wire step has run on this
-  block only in the base's closure route (6 nets, 0 markers) and as a round
-  trip without a route on F13's `12_routed.odb`. A detailed route of this
-  block holds 35 to 41 GB of the machine's 47, so a revision's layout runs
-  alone: ECO B's first attempt on F14 was killed for lack of memory beside
-  the base's sign-off ([runs/f14_closure.rst](runs/f14_closure.rst)).
+- **ECO B's layout and sign-off on F14** (run B7, in progress). Its ECO
+  stage was routing when this was written; after it come the slew, repair
+  and mend stages, the final stage, `make eco-b-signoff`, its views, scan
+  shift and reset check, and ECO B's column of the table. A detailed route
+  of this block holds 35 to 42 GB of the machine's 47, so a revision's
+  layout runs alone, or beside a sign-off only once its route has ended.
+- **ECO A has no cell left to spend on F14.** Sign-off counts 300 added
+  cells against the limit of 300 (run A6).
+- **Rules broken against held clock wires show only at sign-off.** The
+  revisions' routes hold the kept clock wires as FIXED paths, and the
+  router marks no short or spacing between such a wire and a cell placed
+  under it or a wire routed beside it. The mend stage finds the overlaps
+  with cells (`eco/clock_conflicts.tcl`: on run A5's final database
+  exactly the four clock nets of its four shorts, on F14's none) and
+  frees those clock nets. It has no check for a wire routed too close: a
+  Tcl check by box distances marked 490 clock nets on F14's clean
+  database, so it was dropped, and the one corner spacing of run A5 is
+  named in `eco/a/mend_free.txt`. In ECO A, 18 of the 5,437 clock nets
+  have wires other than the base's: the 13 that gained a flop and the 5
+  of the mend stage, among them `clknet_0_clk`, the root of `clk` (row
+  `eco_clock_wires`).
+- **Repeated code.** `duplicates` finds the saving of a stage's database
+  and its count of nets to route in both `eco/mend.tcl` and
+  `eco/repair.tcl`, and the walk of a net's fan-out in `eco/mend.tcl` and
+  `eco/clock_wires.tcl`. Moving either into a shared file would change the
+  hash stamps of the base's closure stage and route it again, so they stay
+  until the base is laid out again.
 - **ECO A mutant 101** (the top index re-reading a table's loaded bit in
   every search phase) survives. It shows only for a lookup that the top
   index has taken when its table's descriptor changes, which the interface
