@@ -48,6 +48,13 @@ Second passes and final stage
   standard cells, SLVT 12.1%. The patch, the first repair pass and the
   mend stage log 277, 17 and 3 added cells.
 
+.. image:: a6_layout.png
+
+The final database, drawn by ``flow/layout_boxes.tcl`` and
+``flow/layout_image.py`` as ``make layout-image-final`` draws the base's
+(lane 0 orange, lane 1 green, lane 2 purple, shared units blue,
+through-bus stages black, macros grey).
+
 Sign-off
 --------
 
