@@ -97,12 +97,18 @@ mutants (28 of 30). Its scan shift (16 chains, 14,608 flops) and views
 pass on A6's final database; the four-state reset check passed on the
 revision's RTL in run A5.
 
-**ECO B on F14, in progress** (run B7). Its synthesis and patch (141
-cells) are made again with `eco/patch.py` of `6565727`, and its ECO stage
-was routing the block when this status was written; the slew, repair and
-mend stages, the final stage and the sign-off follow from the same build
-folder. `signoff/sst_lookup_eco_b.toml` names the 8 registers whose scan
-input a new flop took in that ECO stage.
+**ECO B on F14, in progress** (run B7,
+[runs/b7_eco_b_layout.rst](runs/b7_eco_b_layout.rst)). Its synthesis and
+patch (141 cells) are made again with `eco/patch.py` of `6565727`. Its ECO
+stage routed the block again with 5,429 clock nets held as they were (the
+8 that gained a flop routed with the rest) to 0 markers in 9 passes (1 h
+23 min), and read clk setup -35.7 ps at SS on 24 endpoints after the
+route; the slew stage left -18.2 ps on 2 endpoints, and the first repair
+stage's 33 flavour swaps read +14.1 ps (10 cells added, 35 nets to
+route). The route of those nets, the mend stages, the second repair pass,
+the final stage and the sign-off follow from the same build folder.
+`signoff/sst_lookup_eco_b.toml` names the 8 registers whose scan input a
+new flop took in that ECO stage.
 
 **ECO A before the repairs: `SIGNOFF PASS` (superseded by A6).** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
@@ -311,10 +317,11 @@ four-state reset check with its bad case.
 
 The full list is in `signoff/pending`. From runs F12, RL1, F13, F14, A5 and A6 and this checkout:
 
-- **ECO B's layout and sign-off on F14** (run B7, in progress). Its ECO
-  stage was routing when this was written; after it come the slew, repair
-  and mend stages, the final stage, `make eco-b-signoff`, its views, scan
-  shift and reset check, and ECO B's column of the table. A detailed route
+- **ECO B's layout and sign-off on F14** (run B7, in progress). Its ECO,
+  slew and first repair stages have run (clk setup +14.1 ps at SS on the
+  repair stage's reading); after them come the repair route, the mend
+  stages, the second repair pass, the final stage, `make eco-b-signoff`,
+  its views, scan shift and reset check, and ECO B's column of the table. A detailed route
   of this block holds 35 to 42 GB of the machine's 47, so a revision's
   layout runs alone, or beside a sign-off only once its route has ended.
 - **ECO A has no cell left to spend on F14.** Sign-off counts 300 added
