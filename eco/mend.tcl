@@ -12,6 +12,11 @@
 #   conflicts with a cell loses its wire here and is routed with the changed nets, keeping its guides.
 # - One corner spacing on M4 between the held wire of clknet_0_clk and a signal net, which the revision's route
 #   had not marked. No check of the stage finds such a case: the revision names both nets (MEND_FREE).
+# Run B7's sign-off (ECO B on F14) failed one slew pin more: lane_res_keep[4], a 155 um wire from lane 0 to the
+# result arbiter, 350.8 ps at its load at SS with 91 ps at its driver. Its first mend pass left the net to the
+# repair stage, whose second pass, finding no stronger master for the OR2x4 driver, put a BUFx4 beside it, as
+# weak as the driver, and the wire stayed as slow. Where the slew comes from the wire, not the driver, no driver
+# mends it: such a net gets a buffer halfway along the line from its driver to the loads over the pick.
 # Only the new buffers may move in legalisation. The stage saves MEND_TO's name with _placed and the count of
 # nets to route beside it, and the route stage (eco/repair_route.tcl) routes them to MEND_TO.
 set timing_corners {slow fast}
@@ -31,6 +36,8 @@ set mend_part_span 70.0                ;# um, half the perimeter of a part's box
 set mend_buffer_master BUFx6f_ASAP7_75t_R
 set mend_buffer_cap 4                  ;# buffers a pass at most (a revision may add 300 cells in all)
 set mend_static_ports {scan_mode scan_en}
+set mend_wire_share 0.5                ;# of the pick: a driver pin at a lower slew leaves the cause to the wire
+set mend_wire_setup_floor 40.0         ;# ps at SS that the worst path through the driver keeps for a wire buffer
 
 open_stage $mend_from
 set block [ord::get_db_block]
@@ -107,10 +114,81 @@ set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $rout
 set_global_routing_layer_adjustment M6 $over_macro_adjustment
 global_route -start_incremental
 
+# WIRE-BOUND NETS
+# A net that the static ports do not set, with a pin over the pick while its driver's pin stays under a share of
+# the pick, is slow in its wire. Its loads over the pick move to one buffer halfway between the driver's pin and
+# their centre, where the worst path through the driver keeps the setup floor at SS. Any other such net is the
+# repair stage's: a stronger driver or a buffer beside it.
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc mend_wire_net {net} {
+  global mend_slew_pick mend_wire_share mend_wire_setup_floor mend_buffer_master
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    error "mend: net [$net getName] has no driver"
+  }
+  set driver_pin [get_pins [pin_name $driver]]
+  set driver_slew [get_property $driver_pin slew_max]
+  if {$driver_slew >= $mend_wire_share * $mend_slew_pick} {
+    puts [format "MEND slew net %s driver %s at %.1f ps: left to the repair stage" [$net getName] \
+      [pin_name $driver] $driver_slew]
+    return 0
+  }
+  set setup inf
+  foreach path [find_timing_paths -path_delay max -corner slow -through $driver_pin -group_path_count 1] {
+    set setup [expr {min($setup, [get_property $path slack])}]
+  }
+  if {$setup < $mend_wire_setup_floor} {
+    puts [format "MEND slew net %s gets no wire buffer, setup %.1f ps" [$net getName] $setup]
+    return 0
+  }
+  set pins {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [pin_name $iterm]]
+    if {[llength $pin] != 1} {
+      error "mend: no timing pin for [pin_name $iterm]"
+    }
+    if {[get_property $pin slew_max] > $mend_slew_pick} {
+      lappend pins $pin
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+      }
+      incr x $load_x
+      incr y $load_y
+    }
+  }
+  if {![llength $pins]} {
+    error "mend: net [$net getName] has no load over the pick"
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {!$found} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+  }
+  set x [expr {($driver_x + $x / [llength $pins]) / 2}]
+  set y [expr {($driver_y + $y / [llength $pins]) / 2}]
+  insert_buffer -buffer_cell $mend_buffer_master -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name mend_wire \
+    -net_name mend_wire_net
+  puts [format "MEND wire buffer on %s for %d loads at (%.1f, %.1f) um, driver %.1f ps, setup %.1f ps" \
+    [$net getName] [llength $pins] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $driver_slew $setup]
+  return 1
+}
+
 set buffers 0
 foreach net [slew_nets_over $mend_slew_pick 320] {
   if {![dict exists $static_nets [$net getName]]} {
-    puts "MEND slew net [$net getName] is not set by the static ports: left to the repair stage"
+    if {$buffers >= $mend_buffer_cap} {
+      error "mend: net [$net getName] needs more than the $mend_buffer_cap buffers that the stage may add"
+    }
+    incr buffers [mend_wire_net $net]
     continue
   }
   set driver [net_driver $net]
