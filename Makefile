@@ -396,7 +396,8 @@ eco_flatten = taskset -c $(CPUS) yosys -q -l $(3) -p "$(foreach lib,$(ECO_LIBERT
 # flavour swaps, slew by buffers on register-driven nets and stronger drivers on the others, hold by delay cells,
 # legalisation), the route of the changed nets (eco/repair_route.tcl, each detailed route in a process of its own),
 # extraction of its route, the mend stage on that extraction (eco/mend.tcl: buffers on nets of the static test
-# trees, scan_mode and scan_en, that are over the slew limit, and the wires of held clock nets that overlap a cell,
+# trees, scan_mode and scan_en, that are over the slew limit, a buffer halfway along any other net over it whose
+# driver's pin is under half the pick, and the wires of held clock nets that overlap a cell,
 # eco/clock_conflicts.tcl, freed, and in the first pass those of the nets that eco/REVISION/mend_free.txt names)
 # with its route and extraction, a second pass of the repair stage and of the mend
 # stage, each with its route, and the final stage with fill. The base's sizing stage is left out: the repair stage

@@ -552,11 +552,15 @@ lines. Its survivors lie in logic that ECO A leaves as it is:
   shows only for a lookup that the top index has taken when its table's
   descriptor changes, a case that the interface leaves open.
 
-ECO B's draw passed, with 26 of 30 caught, one more that hangs the bench,
-and 16 of 20 in control logic, again with none on the patched lines. Its
-control survivors include the fabric's snapshot capture inverted (94), which
-loads the held snapshot in every other cycle instead, and that snapshot does
-not change while a transfer is pending.
+ECO B's draw in run B8's sign-off caught 29 of 30 (one of them by hanging
+the bench) and 16 of 20 in control logic. Its survivors are a bit of the
+searcher's ``room - 1`` for a wide header (28), the fabric's snapshot capture
+inverted (96), which loads the held snapshot in every other cycle instead,
+and that snapshot does not change while a transfer is pending, the handle
+load on a walk's first step (99), ``rst_n`` held high in the searcher's
+``arrive_valid`` (109) and the search-mode term of ``option_offset`` (111).
+The reading of the snapshot capture comes from an earlier draw, where the
+same change was numbered 94; the other four were not analysed.
 
 Equivalence of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

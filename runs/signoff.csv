@@ -34,17 +34,17 @@ sst_lookup_eco_a,timed_endpoints,68138
 sst_lookup_eco_a,wire_length_um,1.23317e+06
 sst_lookup_eco_b,bench_lane_hold_max,126
 sst_lookup_eco_b,bench_lookup_mps,23.56
-sst_lookup_eco_b,cell_area_um2,14118.3
+sst_lookup_eco_b,cell_area_um2,14179.9
 sst_lookup_eco_b,core_area_um2,78163.3
 sst_lookup_eco_b,die_area_um2,80705.5
 sst_lookup_eco_b,die_aspect,2
 sst_lookup_eco_b,excepted_endpoints,954
 sst_lookup_eco_b,exceptions,14
-sst_lookup_eco_b,hold_slack_ns,0.004477
+sst_lookup_eco_b,hold_slack_ns,0.004303
 sst_lookup_eco_b,max_delays_ns,1.176
 sst_lookup_eco_b,period_ns,1.176
-sst_lookup_eco_b,power_mw,139.035
-sst_lookup_eco_b,setup_slack_ns,0.010702
-sst_lookup_eco_b,synth_cells,79616
-sst_lookup_eco_b,timed_endpoints,68114
-sst_lookup_eco_b,wire_length_um,1.23302e+06
+sst_lookup_eco_b,power_mw,138.953
+sst_lookup_eco_b,setup_slack_ns,0.014131
+sst_lookup_eco_b,synth_cells,80242
+sst_lookup_eco_b,timed_endpoints,68124
+sst_lookup_eco_b,wire_length_um,1.23114e+06

@@ -21,9 +21,10 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The block is not released.** The base revision (run F14) and ECO A
-(run A6) are signed off at this RTL. ECO B is being laid out again on
-F14's database; its last sign-off (run B5) came before three repairs:
+**All three revisions are signed off at this RTL:** the base (run F14),
+ECO A (run A6) and ECO B (run B8), each with `SIGNOFF PASS`. No release
+run from an empty build folder has run at this commit (see Open items).
+The three repairs that came before these runs:
 
 - The block searcher takes every restart test in 4 cycles with either
   width of value length (`775bc51`). A tested restart entry at byte 13 to
@@ -97,18 +98,35 @@ mutants (28 of 30). Its scan shift (16 chains, 14,608 flops) and views
 pass on A6's final database; the four-state reset check passed on the
 revision's RTL in run A5.
 
-**ECO B on F14, in progress** (run B7,
-[runs/b7_eco_b_layout.rst](runs/b7_eco_b_layout.rst)). Its synthesis and
-patch (141 cells) are made again with `eco/patch.py` of `6565727`. Its ECO
-stage routed the block again with 5,429 clock nets held as they were (the
-8 that gained a flop routed with the rest) to 0 markers in 9 passes (1 h
-23 min), and read clk setup -35.7 ps at SS on 24 endpoints after the
-route; the slew stage left -18.2 ps on 2 endpoints, and the first repair
-stage's 33 flavour swaps read +14.1 ps (10 cells added, 35 nets to
-route). The route of those nets, the mend stages, the second repair pass,
-the final stage and the sign-off follow from the same build folder.
-`signoff/sst_lookup_eco_b.toml` names the 8 registers whose scan input a
-new flop took in that ECO stage.
+**ECO B on F14: `SIGNOFF PASS` (run B8).** Run B7
+([runs/b7_eco_b_layout.rst](runs/b7_eco_b_layout.rst),
+[runs/b7_signoff.txt](runs/b7_signoff.txt)) laid the revision out on
+F14's database at `0cd2080`: its synthesis and patch (141 cells) made
+again with `eco/patch.py` of `6565727`, the ECO stage, which routed the
+block again with 5,429 clock nets held as they were (the 8 that gained a
+flop routed with the rest) to 0 markers in 9 passes (1 h 23 min), the
+slew stage and two repair and mend passes (12 cells). Its sign-off failed
+one slew pin: `lane_res_keep[4]`, a 155 um wire from lane 0 to the result
+arbiter, read 350.8 ps at its load at SS, where the repair stage had put a
+BUFx4 beside its OR2x4 driver, no faster than the driver. `0b6e827` gives
+the mend stage a buffer halfway along such a net, where the driver's pin
+stays under half the slew pick; run B8
+([runs/b8_eco_b_mend.rst](runs/b8_eco_b_mend.rst)) took B7's databases
+through it (1 cell), the second passes (1 hold buffer), the final stage
+and the GDS. `make eco-b-signoff THREADS=12` passes all 29 checks that
+have something to judge ([runs/b8_signoff.txt](runs/b8_signoff.txt), the
+`sst_lookup_eco_b` rows of `runs/signoff.csv`): setup +14.1 ps at SS and
+hold +4.3 ps at FF in both modes, no slew or capacitance pin over its
+limit (301.8 ps at SS), `frozen` with logic, pins, outline and clock tree
+kept (157 cells added by sign-off's count against 300, 3 moved), routing,
+DRC, LVS, equivalence, the RTL comparison, IR drop (2.29%), the bench (126
+cycles at most), coverage (99.85% of lines) and mutants (29 of 30). Its
+views, scan shift (16 chains, 14,604 flops) and four-state reset check
+pass. `signoff/sst_lookup_eco_b.toml` names the 8 registers whose scan
+input a new flop took in its ECO stage. ECO A's run A6 came before
+`0b6e827`: its mend passes logged no net over the slew pick but the one
+that `scan_en` and `scan_mode` set, so the new rule has nothing to do
+there, but A6's databases were not made again with it.
 
 **ECO A before the repairs: `SIGNOFF PASS` (superseded by A6).** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
@@ -130,7 +148,7 @@ mends. ECO A's prefix lookups hold a lane for 129 cycles against 128 (row
 form (route in processes of its own, capacitance step, buffer fallback)
 has not been run on ECO A outside the release run.
 
-**ECO B before the repairs: `SIGNOFF PASS`.** Run B5 ([runs/b4_eco_b_repair.rst](runs/b4_eco_b_repair.rst),
+**ECO B before the repairs: `SIGNOFF PASS` (superseded by B8).** Run B5 ([runs/b4_eco_b_repair.rst](runs/b4_eco_b_repair.rst),
 [runs/b5_signoff.txt](runs/b5_signoff.txt)) takes run B1's routed
 revision (the patch on F12, routed in full with no violation, clk setup
 -0.3 ps after the slew stage) through the stages after the patch of
@@ -222,32 +240,32 @@ signoff/sst_lookup.toml -j 5 --record` on F14's final database at
 `c21856d`, [runs/f14_signoff.txt](runs/f14_signoff.txt)) unless a row
 names another run. ECO A's column comes from run A6's sign-off (`make
 eco-a-signoff THREADS=12` on A6's final database at `0cd2080`, `SIGNOFF
-PASS`, [runs/a6_signoff.txt](runs/a6_signoff.txt)). ECO B's comes from a
-run made before the repairs at the top of this section, run B5's sign-off (`make eco-b-signoff`, `SIGNOFF PASS`,
-[runs/b5_signoff.txt](runs/b5_signoff.txt)) with the stages after the patch of `5a98ff7`.
+PASS`, [runs/a6_signoff.txt](runs/a6_signoff.txt)). ECO B's comes from run
+B8's sign-off (`make eco-b-signoff THREADS=12` on B8's final database at
+`0b6e827`, `SIGNOFF PASS`, [runs/b8_signoff.txt](runs/b8_signoff.txt)).
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
-| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +15.7 ps at SS, +206.8 at TT, +292.9 at FF (F13 before the closure stage: +5.6 at SS; RL1: +8.0; F4: -70.5 ps on 38 endpoints) | A6: setup +12.6 ps at SS, +207.1 at TT, +291.3 at FF (A5 and A3 before it: +12.6 and +11.1 at SS) | B5: setup +10.7 ps at SS, +203.2 at TT, +290.9 at FF (B1: -55.1 ps at SS extracted after the route, -0.3 ps after the slew stage) | met |
-| through-bus clock 1.0 GHz, 30 ps | setup +250.1 ps (final stage, extracted) | A6: +247.3 ps (final stage, extracted) | B5: +248.6 ps (final stage, extracted) | met |
-| fabric clock 400 MHz, 75 ps | setup +596.4 ps (final stage, extracted) | A6: +596.1 ps (final stage, extracted) | B5: +588.6 ps (final stage, extracted) | met |
-| hold, 8 ps, at SS, TT and FF | +28.2 / +21.8 / +6.5 ps in func and in shift (F13 before the closure stage: -1.3 at FF on one scan input; RL1: +8.8 at FF; F4: -15.1 ps at FF on 56 endpoints); 7,073 hold buffers (4,214 at the tree, 2,858 in the ECO stage, 1 in the closure stage), 7.0% of the cells | A6: +27.9 / +15.8 / +4.4 ps in both modes; 7 hold buffers in the first repair pass | B5: +23.5 / +15.4 / +4.5 ps in both modes (B3: -9.5 ps at FF on an open net); 2 hold buffers in the repair stages | met |
-| port registers within 5% of the period of the mean clock arrival | `clk` 38.6 ps at SS (limit 58.8), `dma_clk` 40.8 ps (limit 50), `hclk` 4.6 ps (F4: `clk` 63.8 ps) | A6: `clk` 40.7 ps, `dma_clk` 39.8 ps, `hclk` 4.4 ps at SS | B5: `clk` 50.6 ps, `dma_clk` 22.8 ps, `hclk` 4.7 ps at SS | met |
-| clock-pin slew 60 ps at TT | 37.2 ps at worst | A6: 37.6 ps | B5: 34.0 ps | met |
-| slew and capacitance limits | no pin over at any corner: worst slew 299.3 ps at SS (limit 320), 269.1 at TT, 273.4 at FF (F13 before the closure stage: 4 pins at SS, 338.3 ps; RL1 at `1475bb5`: 17 pins at SS by the flow's count; F6: 222 at SS); capacitance 17.54 fF worst, at FF (limit 23.04) | A6: no pin over at any corner, worst slew 298.6 ps at SS, 284.7 at TT, 293.4 at FF (A5: 60 pins at SS, 659.5 ps, on one test-enable net); capacitance 19.86 fF worst | B5: no pin over at any corner, worst slew 297.7 ps at SS, 274.5 at TT, 285.5 at FF; capacitance 18.99 fF worst (B4: 1 slew pin at 324.6 ps; B3: 1 capacitance pin at 23.93 fF) | met |
-| about 51,000 cells (an estimate) | 73,981 logic cells after synthesis (68,535 at freeze); 101,295 standard cells in the final database | A6: +300 cells added by sign-off's count (limit 300; the patch, the first repair pass and the mend stage count 277, 17 and 3 by their own logs), 54 removed, 109 resized, 1 moved (limit 1,500); 101,541 standard cells | B5: +99 cells added (limit 300), 3 removed, 118 resized, 11 moved (limit 1,500), 67,282 nets rerouted | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
+| core clock 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | setup +15.7 ps at SS, +206.8 at TT, +292.9 at FF (F13 before the closure stage: +5.6 at SS; RL1: +8.0; F4: -70.5 ps on 38 endpoints) | A6: setup +12.6 ps at SS, +207.1 at TT, +291.3 at FF (A5 and A3 before it: +12.6 and +11.1 at SS) | B8: setup +14.1 ps at SS, +203.4 at TT, +289.3 at FF (B7: -35.7 ps at SS extracted after the ECO stage's route, +14.1 after the first repair pass) | met |
+| through-bus clock 1.0 GHz, 30 ps | setup +250.1 ps (final stage, extracted) | A6: +247.3 ps (final stage, extracted) | B8: +256.1 ps (final stage, extracted) | met |
+| fabric clock 400 MHz, 75 ps | setup +596.4 ps (final stage, extracted) | A6: +596.1 ps (final stage, extracted) | B8: +588.8 ps (final stage, extracted) | met |
+| hold, 8 ps, at SS, TT and FF | +28.2 / +21.8 / +6.5 ps in func and in shift (F13 before the closure stage: -1.3 at FF on one scan input; RL1: +8.8 at FF; F4: -15.1 ps at FF on 56 endpoints); 7,073 hold buffers (4,214 at the tree, 2,858 in the ECO stage, 1 in the closure stage), 7.0% of the cells | A6: +27.9 / +15.8 / +4.4 ps in both modes; 7 hold buffers in the first repair pass | B8: +29.0 / +21.6 / +4.3 ps in both modes; 4 hold buffers in the repair passes | met |
+| port registers within 5% of the period of the mean clock arrival | `clk` 38.6 ps at SS (limit 58.8), `dma_clk` 40.8 ps (limit 50), `hclk` 4.6 ps (F4: `clk` 63.8 ps) | A6: `clk` 40.7 ps, `dma_clk` 39.8 ps, `hclk` 4.4 ps at SS | B8: `clk` 40.7 ps, `dma_clk` 33.9 ps, `hclk` 4.8 ps at SS | met |
+| clock-pin slew 60 ps at TT | 37.2 ps at worst | A6: 37.6 ps | B8: 37.6 ps | met |
+| slew and capacitance limits | no pin over at any corner: worst slew 299.3 ps at SS (limit 320), 269.1 at TT, 273.4 at FF (F13 before the closure stage: 4 pins at SS, 338.3 ps; RL1 at `1475bb5`: 17 pins at SS by the flow's count; F6: 222 at SS); capacitance 17.54 fF worst, at FF (limit 23.04) | A6: no pin over at any corner, worst slew 298.6 ps at SS, 284.7 at TT, 293.4 at FF (A5: 60 pins at SS, 659.5 ps, on one test-enable net); capacitance 19.86 fF worst | B8: no pin over at any corner, worst slew 301.8 ps at SS, 258.0 at TT, 262.4 at FF (B7: 1 pin at 350.8 ps at SS, on a wire that its driver could not mend); capacitance 20.67 fF worst | met |
+| about 51,000 cells (an estimate) | 73,981 logic cells after synthesis (68,535 at freeze); 101,295 standard cells in the final database | A6: +300 cells added by sign-off's count (limit 300; the patch, the first repair pass and the mend stage count 277, 17 and 3 by their own logs), 54 removed, 109 resized, 1 moved (limit 1,500); 101,541 standard cells | B8: +157 cells added by sign-off's count (limit 300; the patch, the first repair pass, the mend stage and the second repair pass log 141, 10, 1 and 1), 3 removed, 108 resized, 3 moved (limit 1,500), 79,559 nets rerouted; 101,451 standard cells | planned size: three lanes, which the throughput needs, come to this count; the locked `cells` (102,000) is the basis of the size check, set at twice the first estimate; per-unit table in the specification |
 | 19 SRAM macros | 19 (6 of 64x256, 11 of 256x128, 2 of 256x64) | 19, frozen | 19, frozen | met |
-| 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench in A6's sign-off) | 23.56 lookups a microsecond (bench, `make eco-b-bench`) | met in simulation |
-| a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload; RL1's RTL held 131 with two-byte value lengths at the tested restarts, and `775bc51` holds 126 there (review run) | 129 cycles in prefix lookups (135 with two-byte lengths before `775bc51`), 126 in full ones (row `eco_a_prefix_hold`, open) | B5: 126 cycles at most (bench in the sign-off) | met in simulation |
-| SLVT at most 25% of cells | 12.1% in the final database | A6: 12.1% | B5: 11.8% (final stage) | met |
-| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.1% in the final database (signoff's utilisation) | A6: outline and pins unchanged (`frozen` passes) | B5: outline and pins unchanged (`frozen` passes) | met |
-| routing on M1 to M7, supply to M9 | 0 router violations after the ECO stage's full reroute and each later route; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens in 105,145 signal nets) | A6: 0 router violations after the full reroute and each later route; routing, DRC and LVS pass (A5: 4 shorts between held clock wires and new flops, 1 corner spacing on M4) | B5: 0 router violations after the full reroute (B1) and after each repair route; routing, DRC and LVS pass | met |
-| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.28% VSS | A6: 2.17% VDD, 2.33% VSS | B5: 2.17% VDD, 2.15% VSS | met |
-| power at the workload | 138.95 mW at TT (bench workload) | A6: 138.9 mW at TT | B5: 139.0 mW at TT | reported |
-| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain (14,595 flops) shifts in the own simulation on F14's final netlist, and the swapped-chain case fails | A6: the 13 new flops joined chains of their own clocks; all 16 chains (14,608 flops) shift in the own simulation on A6's final netlist | B5: the 9 new flops joined chains of their own clocks; all 16 chains (14,607 flops) shift in the own simulation on B5's final netlist (`make eco-b-scan-shift`) | met in simulation |
+| 3 lanes, about 20 million lookups a second | 23.56 lookups a microsecond at 1.176 ns (bench workload), goal 19.9 | 23.56 lookups a microsecond (bench in A6's sign-off) | B8: 23.56 lookups a microsecond (bench in the sign-off) | met in simulation |
+| a lookup holds a lane at most 128 cycles | 126 cycles at most in the worst-format workload; RL1's RTL held 131 with two-byte value lengths at the tested restarts, and `775bc51` holds 126 there (review run) | 129 cycles in prefix lookups (135 with two-byte lengths before `775bc51`), 126 in full ones (row `eco_a_prefix_hold`, open) | B8: 126 cycles at most (bench in the sign-off) | met in simulation |
+| SLVT at most 25% of cells | 12.1% in the final database | A6: 12.1% | B8: 12.2% (final stage) | met |
+| outline 2:1 at 46% starting utilization | die 401.760 x 200.880 um fixed at freeze, core 397.656 x 196.560 um, 46.1% at freeze (46.8% at the RTL of `5b62544`); 52.1% in the final database (signoff's utilisation) | A6: outline and pins unchanged (`frozen` passes) | B8: outline and pins unchanged (`frozen` passes) | met |
+| routing on M1 to M7, supply to M9 | 0 router violations after the ECO stage's full reroute and each later route; routing, DRC (258 rules) and LVS pass (0 shorts, 0 opens in 105,145 signal nets) | A6: 0 router violations after the full reroute and each later route; routing, DRC and LVS pass (A5: 4 shorts between held clock wires and new flops, 1 corner spacing on M4) | B8: 0 router violations after the full reroute (B7) and each later route; routing, DRC and LVS pass | met |
+| static IR drop 3% per rail, bumps on M9 at 50 um | 2.17% VDD, 2.28% VSS | A6: 2.17% VDD, 2.33% VSS | B8: 2.17% VDD, 2.29% VSS | met |
+| power at the workload | 138.95 mW at TT (bench workload) | A6: 138.9 mW at TT | B8: 139.0 mW at TT | reported |
+| scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain (14,595 flops) shifts in the own simulation on F14's final netlist, and the swapped-chain case fails | A6: the 13 new flops joined chains of their own clocks; all 16 chains (14,608 flops) shift in the own simulation on A6's final netlist | B8: the 9 new flops joined chains of their own clocks; all 16 chains (14,604 flops) shift in the own simulation on B8's final netlist (`make eco-b-scan-shift`) | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | passes on the revision's RTL (`make eco-a-reset-x`, 2,512 samples) | passes on the revision's RTL (`make eco-b-reset-x`, 2,512 samples) | met in simulation |
-| coverage 90% of lines and branches | 100% of lines and branches | A6: 100% of lines and branches in the full sign-off | B5: 100% of lines and branches in the full sign-off | met |
-| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 in control logic | A6: 28 of 30 (93.3%), 16 of 20 in control logic, in the full sign-off | B5: 26 of 30 (86.7%), 16 of 20 in control logic (B4: 27 of 30) | met |
+| coverage 90% of lines and branches | 100% of lines and branches | A6: 100% of lines and branches in the full sign-off | B8: 99.85% of lines and 99.83% of branches in the full sign-off (the scan stop's `NOT_FOUND` branch of ECO B's searcher is not reached) | met |
+| mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 in control logic | A6: 28 of 30 (93.3%), 16 of 20 in control logic, in the full sign-off | B8: 29 of 30 (96.7%), 16 of 20 in control logic | met |
 
 ## Tools
 
@@ -285,7 +303,7 @@ The project needs the machine's installed tools and no others:
 | `make eco-a-bench`, `make eco-b-bench` | the revision's copy, then `signoff run` with its configuration `--only lock,design,bench` |
 | `make eco-a-synth`, `make eco-b-synth` | the revision's copy synthesised with the base's ORFS settings to `build/eco_NAME/flow/results/1_synth.v` |
 | `make eco-a-patch`, `make eco-b-patch` | the functional patch between the base's synthesis and the revision's (`eco/patch.py`), with `1_synth_patched.v`, the base's synthesis with the patch in it, which the revision's sign-off reads as its synthesised netlist, then the patch applied to the base database by `eco/apply.tcl`: new cells placed and legalised with the base locked, new flops on their own clock gate's nearest leaf and in the nearest chain (`scan_chains_leaf.txt` of the revision), repair of the patch's own nets and a full reroute from updated guides, to `12_eco.odb` |
-| `make eco-a-layout`, `make eco-b-layout` | the patch, then, each stamped by content: extraction of the revision's route, the slew stage, the repair stage (`eco/repair.tcl`: setup by flavour swaps; slew by a buffer beside each register that drives a net over 95% of the limit and a driver of twice the drive on the others; capacitance by the same for the worst pin until it stands within 95% of its limit; a buffer beside a driver that has no stronger master or whose resize the hold guard undid; hold by one RVT buffer ahead of each endpoint under 4 ps at FF; legalisation of the new and resized cells), the route of every net left without wires (`eco/repair_route.tcl`, each detailed route in an OpenROAD process of its own), extraction of that route, the mend stage (`eco/mend.tcl`: a net that `scan_en` and `scan_mode` set with a pin over 95% of the slew limit has its loads split by location and a BUFx6f at the centre of each part but the nearest; every held clock wire that overlaps a cell's shapes, by `eco/clock_conflicts.tcl`, and in the first pass each net that `eco/NAME/mend_free.txt` names, loses its wires) with its route and extraction, a second pass of the repair and mend stages, each with its route, the final stage and the GDS, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
+| `make eco-a-layout`, `make eco-b-layout` | the patch, then, each stamped by content: extraction of the revision's route, the slew stage, the repair stage (`eco/repair.tcl`: setup by flavour swaps; slew by a buffer beside each register that drives a net over 95% of the limit and a driver of twice the drive on the others; capacitance by the same for the worst pin until it stands within 95% of its limit; a buffer beside a driver that has no stronger master or whose resize the hold guard undid; hold by one RVT buffer ahead of each endpoint under 4 ps at FF; legalisation of the new and resized cells), the route of every net left without wires (`eco/repair_route.tcl`, each detailed route in an OpenROAD process of its own), extraction of that route, the mend stage (`eco/mend.tcl`: a net that `scan_en` and `scan_mode` set with a pin over 95% of the slew limit has its loads split by location and a BUFx6f at the centre of each part but the nearest; any other net over that pick whose driver's pin stays under half of it, so that the wire is the cause, takes a BUFx6f halfway between the driver and its loads over the pick; every held clock wire that overlaps a cell's shapes, by `eco/clock_conflicts.tcl`, and in the first pass each net that `eco/NAME/mend_free.txt` names, loses its wires) with its route and extraction, a second pass of the repair and mend stages, each with its route, the final stage and the GDS, to `build/eco_NAME/flow/results/final.odb`, `final.def`, `final.v` and `final.gds`; `ECO_BASE_ODB` and `ECO_BASE_CHAINS` name the base database and chain file (default the base's `final.odb` and `scan_chains_leaf.txt`) |
 | `make eco-a-scan-shift`, `make eco-b-scan-shift`, `make eco-a-signoff`, `make eco-b-signoff` | the scan shift simulation through the revision's chains on its final netlist, and the revision's whole `signoff` run with `--record` |
 | `make eco-a-reset-x`, `make eco-b-reset-x` | the four-state reset check (`tests/reset_x`) on the revision's RTL copy; the revisions change no port, so the base's bench serves |
 
@@ -315,15 +333,8 @@ four-state reset check with its bad case.
 
 ## Open items
 
-The full list is in `signoff/pending`. From runs F12, RL1, F13, F14, A5 and A6 and this checkout:
+The full list is in `signoff/pending`. From runs F12, RL1, F13, F14, A5, A6, B7 and B8 and this checkout:
 
-- **ECO B's layout and sign-off on F14** (run B7, in progress). Its ECO,
-  slew and first repair stages have run (clk setup +14.1 ps at SS on the
-  repair stage's reading); after them come the repair route, the mend
-  stages, the second repair pass, the final stage, `make eco-b-signoff`,
-  its views, scan shift and reset check, and ECO B's column of the table. A detailed route
-  of this block holds 35 to 42 GB of the machine's 47, so a revision's
-  layout runs alone, or beside a sign-off only once its route has ended.
 - **ECO A has no cell left to spend on F14.** Sign-off counts 300 added
   cells against the limit of 300 (run A6).
 - **Rules broken against held clock wires show only at sign-off.** The
@@ -337,8 +348,21 @@ The full list is in `signoff/pending`. From runs F12, RL1, F13, F14, A5 and A6 a
   database, so it was dropped, and the one corner spacing of run A5 is
   named in `eco/a/mend_free.txt`. In ECO A, 18 of the 5,437 clock nets
   have wires other than the base's: the 13 that gained a flop and the 5
-  of the mend stage, among them `clknet_0_clk`, the root of `clk` (row
-  `eco_clock_wires`).
+  of the mend stage, among them `clknet_0_clk`, the root of `clk`; in ECO
+  B, the 8 that gained a flop (row `eco_clock_wires`). The port-register
+  windows differ from the base's in both revisions, ECO B's `dma_clk`
+  (33.9 ps against 40.8) too, with no `dma_clk` wire routed again; the
+  cause was not probed.
+- **ECO B's scan stop with `NOT_FOUND`** (run B8's coverage: lines 1134
+  and 1135 of the revision's `block_searcher.sv`, 99.85% of lines) is not
+  reached by ECO B's bench, where the base's bench reaches the same
+  branch. The coverage target (90%) is met; no case was added for it.
+- **ECO B's surviving mutants** in run B8's draw: 28 (a bit of the
+  searcher's `room - 1` for a wide header), 96 (the fabric's snapshot
+  capture inverted), 99 (the handle load on a walk's first step), 109
+  (`rst_n` held high in `arrive_valid`) and 111 (the search-mode term of
+  `option_offset`). The draw passes (29 of 30, 16 of 20 in control
+  logic), and these survivors were not analysed further in this run.
 - **Repeated code.** `duplicates` finds the saving of a stage's database
   and its count of nets to route in both `eco/mend.tcl` and
   `eco/repair.tcl`, and the walk of a net's fan-out in `eco/mend.tcl` and
@@ -360,8 +384,9 @@ The full list is in `signoff/pending`. From runs F12, RL1, F13, F14, A5 and A6 a
 
 - **ECO B's first repair route stops once on DRT-1231** at
   `gen_lane[1].u_lane/fetch_data[29]$_DFFE_PP_/SE`, in runs B3, B4 and
-  B5 alike, about 15 minutes into its first pass; the next process, with
-  that cell's nets freed, routes clean. A probe of B5's legalised
+  B5 alike, about 15 minutes into its first pass, and in run B7 at
+  `u_top_index.status_q[2]$_SDFFE_PN0P_/SE` after 18 minutes; the next
+  process, with that cell's nets freed, routes clean. A probe of B5's legalised
   repair database against the base's final database found no cell added,
   moved or resized within 3 um of that flop, only fillers taken out, and
   the stop comes from a worker at 80 to 90% of the first pass, not from
@@ -382,7 +407,8 @@ The full list is in `signoff/pending`. From runs F12, RL1, F13, F14, A5 and A6 a
   one more for F14's closure stage and GDS, 1.7 hours for the base's
   sign-off at `-j 5`, then two ECO layouts of about 3.5 hours each on this
   machine (A5's full reroute alone took 2 hours), which its memory allows
-  only one after the other and never beside a sign-off. RL1, the last run
+  only one after the other and never beside a sign-off: a detailed route
+  of this block holds 35 to 42 GB of the machine's 47. RL1, the last run
   from a clean clone, began at `8821cd9` and moved between stages to
   `1475bb5` and `a96b336` ([runs/rl1_release.rst](runs/rl1_release.rst)).
   The stages redo themselves by content, so a run goes on from its last
