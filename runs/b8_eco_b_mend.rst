@@ -88,4 +88,11 @@ the 8 that gained a new flop with the signal nets; the repair and mend
 passes held all 5,437 and freed none. The port-register windows still
 differ from the base's (``clk`` 40.7 ps and ``dma_clk`` 33.9 ps against
 38.6 and 40.8), with no new flop on ``dma_clk`` and no ``dma_clk`` wire
-routed again; the cause was not probed.
+routed again. A probe (Python over the two final DEFs and SPEFs, not a
+make target) found the routes of all 5,437 clock nets equal to the base's
+but those 8 (five ``clk`` leaves and three searcher key clocks), and the
+total capacitance of the ``dma_clk`` nets changed with the same wires:
+``clknet_3_2_0_dma_clk`` 16.4 to 20.3 fF, ``clknet_3_3_0_dma_clk`` 27.2 to
+22.6 fF, ``clknet_1_0_0_dma_clk`` 29.9 to 26.0 fF. That is the coupling to
+the signal wires that the ECO stage's full reroute laid beside the kept
+clock wires.

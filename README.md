@@ -351,8 +351,14 @@ The full list is in `signoff/pending`. From runs F12, RL1, F13, F14, A5, A6, B7 
   of the mend stage, among them `clknet_0_clk`, the root of `clk`; in ECO
   B, the 8 that gained a flop (row `eco_clock_wires`). The port-register
   windows differ from the base's in both revisions, ECO B's `dma_clk`
-  (33.9 ps against 40.8) too, with no `dma_clk` wire routed again; the
-  cause was not probed.
+  (33.9 ps against 40.8) too, with no `dma_clk` wire routed again. A probe
+  of B8's final DEF and SPEF against the base's found the same routes for
+  all but those 8 clock nets, and the total capacitance of
+  `clknet_3_2_0_dma_clk` at 20.3 fF against 16.4 and of
+  `clknet_3_3_0_dma_clk` at 22.6 against 27.2: the coupling to the signal
+  wires that the ECO stage's full reroute laid beside the kept clock
+  wires. Keeping every clock arrival the base's would need those signal
+  wires kept too, which the full reroute does not do.
 - **ECO B's scan stop with `NOT_FOUND`** (run B8's coverage: lines 1134
   and 1135 of the revision's `block_searcher.sv`, 99.85% of lines) is not
   reached by ECO B's bench, where the base's bench reaches the same
