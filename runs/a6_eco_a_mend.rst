@@ -91,3 +91,9 @@ count, so a further repair on this base has no cell to spend; and the
 route holds the clock wires as FIXED paths and marks no rule that they
 break against a wire routed beside them, so such a case shows only at
 sign-off and is named in ``eco/a/mend_free.txt``.
+
+After ``0b6e827`` (the mend stage's buffer halfway along a net that is
+slow in its wire), ``make eco-a-layout THREADS=10 CPUS=0-9`` on this build
+folder ran both mend stages again (182 and 184 s): they logged the same
+lines and wrote the same databases byte for byte, so no later stage ran
+again and this run's final database stands for that flow.

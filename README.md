@@ -124,9 +124,10 @@ cycles at most), coverage (99.85% of lines) and mutants (29 of 30). Its
 views, scan shift (16 chains, 14,604 flops) and four-state reset check
 pass. `signoff/sst_lookup_eco_b.toml` names the 8 registers whose scan
 input a new flop took in its ECO stage. ECO A's run A6 came before
-`0b6e827`: its mend passes logged no net over the slew pick but the one
-that `scan_en` and `scan_mode` set, so the new rule has nothing to do
-there, but A6's databases were not made again with it.
+`0b6e827`; `make eco-a-layout THREADS=10 CPUS=0-9` at `0b6e827` on A6's
+build folder ran both mend stages again, which wrote the same databases
+byte for byte, so no later stage ran and A6's final database stands for
+this flow.
 
 **ECO A before the repairs: `SIGNOFF PASS` (superseded by A6).** Run A3 ([runs/a3_eco_a_repair.rst](runs/a3_eco_a_repair.rst),
 [runs/a3_signoff.txt](runs/a3_signoff.txt)) takes run A2's routed
