@@ -398,7 +398,12 @@ model compares each shared length that it parses with the previous key's
 length (zero at a restart entry) and expects ``SHARED`` with ``CORRUPT``.
 ``test=corrupt`` there expects ``CORRUPT_BLOCK`` for the two lookups of the
 block whose shared length runs beyond the previous key, which the base
-revision answers, and every ``STICKY`` check covers bit 4.
+revision answers, and every ``STICKY`` check covers bit 4. In run B8's
+sign-off ECO B's bench reached no scan stop with ``NOT_FOUND`` (99.85% of
+lines), where the base's bench reaches it; the shorter of those two
+lookups, ``NOT_FOUND`` in the base, is corrupt here. ECO B's copy therefore
+adds a legal block after it, ``c``, ``ce`` (shared length 1) and ``d``, and
+looks up ``cd``, which the scan must answer ``NOT_FOUND`` at ``ce``.
 
 .. list-table::
    :header-rows: 1

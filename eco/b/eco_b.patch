@@ -222,7 +222,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      begin
        entry_list entries;
        kv_list pairs;
-@@ -1299,10 +1299,10 @@
+@@ -1299,12 +1299,34 @@
        blocks.push_back(block);
        separators.push_back(key_of('h62));
        targets.push_back(key_of('h61, 'h62, 0, 0, 'h63));
@@ -234,8 +234,32 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
 +      intended.push_back(STATUS_CORRUPT_BLOCK);
        names.push_back("shared length beyond the previous key, shorter key");
      end
++
++    // a key between two entries of one interval, "c" < "cd" < "ce": the scan stops at "ce" with NOT_FOUND. In the
++    // base the shorter-key case above ends the same way; in this revision it is corrupt.
++    begin
++      entry_list entries;
++      kv_list pairs;
++      key_t keys[3];
++      block_info block;
++      keys[0] = key_of('h63);
++      keys[1] = key_of('h63, 'h65);
++      keys[2] = key_of('h64);
++      foreach (keys[i]) pairs.push_back(make_pair(keys[i], random_bytes(3 + i)));
++      entries.push_back(make_entry(0, keys[0], pairs[0].value, 1));
++      entries.push_back(make_entry(1, keys[1], pairs[1].value, 0));
++      entries.push_back(make_entry(0, keys[2], pairs[2].value, 0));
++      block = writer.add_data_layout(layout_block(entries), pairs, 16);
++      blocks.push_back(block);
++      separators.push_back(keys[2]);
++      targets.push_back(key_of('h63, 'h64));
++      intended.push_back(STATUS_NOT_FOUND);
++      names.push_back("key between two entries of an interval");
++    end
      void'(writer.add_partition(blocks, separators, separators[separators.size() - 1], 1));
-@@ -3253,7 +3253,7 @@
+ 
+     // index partitions: 16 separators (prefix, i), entry 7 broken, data handles that are never fetched
+@@ -3253,7 +3275,7 @@
      while (last.alternative != null) last = last.alternative;
      last.alternative = new(STATUS_NOT_FOUND, 1);
      last.alternative.alternative = new(STATUS_CORRUPT_BLOCK, 1);
@@ -244,7 +268,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      repeat (pulse) @(negedge clk);
      scan_mode = 1;
      @(negedge clk);
-@@ -3315,10 +3315,337 @@
+@@ -3315,10 +3337,337 @@
      check_counters("scan_mode");
    endtask
  
@@ -582,7 +606,7 @@ diff -ruN a/tb/sst_lookup_tb.sv b/tb/sst_lookup_tb.sv
      errors = 0;
      lanes = 3;
      next_tag = 0;
-@@ -3377,8 +3704,21 @@
+@@ -3377,8 +3726,21 @@
        "dma":          run_dma();
        "review":       run_review();
        "long_values":  run_long_values();
