@@ -51,8 +51,13 @@ Sign-off
 --------
 
 ``make eco-b-signoff THREADS=12`` at ``0b6e827``: ``SIGNOFF PASS``, 29
+checks, in 1,980 s. Its coverage read 99.85% of lines and 99.83% of
+branches: ECO B's bench reached no scan stop with ``NOT_FOUND``.
+``bfe8f50`` adds a case for it to ECO B's ``test=corrupt``, and the same
+command on the same database at ``bfe8f50`` gives ``SIGNOFF PASS``, 29
 checks (`b8_signoff.txt <b8_signoff.txt>`_, the ``sst_lookup_eco_b`` rows
-of ``signoff.csv``), in 1,980 s.
+of ``signoff.csv``), in 1,879 s, with 100% of lines and branches; the
+figures below come from it and match the first where both have them.
 
 - Setup +14.1 ps at SS, +203.4 at TT, +289.3 at FF; hold +29.0, +21.6 and
   +4.3 ps at SS, TT and FF, the same in both modes.
@@ -70,12 +75,11 @@ of ``signoff.csv``), in 1,980 s.
   DRC (258 rules, 0 violations), equivalence (14,604 registers),
   the RTL comparison, gate-level simulation, crossings, IR drop (2.17%
   VDD, 2.29% VSS), power (139.0 mW at TT), the bench (23.56 lookups a
-  microsecond, lane hold 126 cycles at most), coverage (99.85% of lines,
-  99.83% of branches: the scan stop's ``NOT_FOUND`` branch of ECO B's
-  searcher is not reached) and mutants (29 of 30, 16 of 20 in control
-  logic; survivors 28, 96, 99, 109 and 111).
+  microsecond, lane hold 126 cycles at most), coverage (100% of lines
+  and branches) and mutants (29 of 30, 16 of 20 in control logic;
+  survivors 28, 96, 99, 109 and 111).
 
-Own scripts on this database, run beside the sign-off with ``make -k
+Own scripts on this database, run beside the first sign-off with ``make -k
 views-eco-b eco-b-scan-shift eco-b-reset-x THREADS=3 CPUS=12-14``: the
 views with their read-back and the scan shift through all 16 chains
 (14,604 flops, two seeds, 0 mismatches) pass, and the four-state reset

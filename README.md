@@ -120,7 +120,9 @@ hold +4.3 ps at FF in both modes, no slew or capacitance pin over its
 limit (301.8 ps at SS), `frozen` with logic, pins, outline and clock tree
 kept (157 cells added by sign-off's count against 300, 3 moved), routing,
 DRC, LVS, equivalence, the RTL comparison, IR drop (2.29%), the bench (126
-cycles at most), coverage (99.85% of lines) and mutants (29 of 30). Its
+cycles at most), coverage (100% of lines and branches, with the case that
+`bfe8f50` adds to ECO B's bench for a scan stop with `NOT_FOUND`) and
+mutants (29 of 30). Its
 views, scan shift (16 chains, 14,604 flops) and four-state reset check
 pass. `signoff/sst_lookup_eco_b.toml` names the 8 registers whose scan
 input a new flop took in its ECO stage. ECO A's run A6 came before
@@ -242,8 +244,9 @@ signoff/sst_lookup.toml -j 5 --record` on F14's final database at
 names another run. ECO A's column comes from run A6's sign-off (`make
 eco-a-signoff THREADS=12` on A6's final database at `0cd2080`, `SIGNOFF
 PASS`, [runs/a6_signoff.txt](runs/a6_signoff.txt)). ECO B's comes from run
-B8's sign-off (`make eco-b-signoff THREADS=12` on B8's final database at
-`0b6e827`, `SIGNOFF PASS`, [runs/b8_signoff.txt](runs/b8_signoff.txt)).
+B8's sign-off (`make eco-b-signoff THREADS=12` on B8's final database,
+made at `0b6e827`, with the ECO B bench of `bfe8f50`, `SIGNOFF PASS`,
+[runs/b8_signoff.txt](runs/b8_signoff.txt)).
 
 | target (specification) | base, measured | ECO A | ECO B | base status |
 | --- | --- | --- | --- | --- |
@@ -265,7 +268,7 @@ B8's sign-off (`make eco-b-signoff THREADS=12` on B8's final database at
 | power at the workload | 138.95 mW at TT (bench workload) | A6: 138.9 mW at TT | B8: 139.0 mW at TT | reported |
 | scan: 16 chains, none mixing clocks, every chain shifts | 13 on clk, 2 on dma_clk, 1 on hclk, restitched by clock leaf; every chain (14,595 flops) shifts in the own simulation on F14's final netlist, and the swapped-chain case fails | A6: the 13 new flops joined chains of their own clocks; all 16 chains (14,608 flops) shift in the own simulation on A6's final netlist | B8: the 9 new flops joined chains of their own clocks; all 16 chains (14,604 flops) shift in the own simulation on B8's final netlist (`make eco-b-scan-shift`) | met in simulation |
 | no control output unknown after reset | four-state Icarus check passes on the RTL, and its lost-reset case fails | passes on the revision's RTL (`make eco-a-reset-x`, 2,512 samples) | passes on the revision's RTL (`make eco-b-reset-x`, 2,512 samples) | met in simulation |
-| coverage 90% of lines and branches | 100% of lines and branches | A6: 100% of lines and branches in the full sign-off | B8: 99.85% of lines and 99.83% of branches in the full sign-off (the scan stop's `NOT_FOUND` branch of ECO B's searcher is not reached) | met |
+| coverage 90% of lines and branches | 100% of lines and branches | A6: 100% of lines and branches in the full sign-off | B8: 100% of lines and branches in the full sign-off (99.85% of lines before `bfe8f50`'s case for a scan stop with `NOT_FOUND`) | met |
 | mutants 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 in control logic | A6: 28 of 30 (93.3%), 16 of 20 in control logic, in the full sign-off | B8: 29 of 30 (96.7%), 16 of 20 in control logic | met |
 
 ## Tools
@@ -360,10 +363,6 @@ The full list is in `signoff/pending`. From runs F12, RL1, F13, F14, A5, A6, B7 
   wires that the ECO stage's full reroute laid beside the kept clock
   wires. Keeping every clock arrival the base's would need those signal
   wires kept too, which the full reroute does not do.
-- **ECO B's scan stop with `NOT_FOUND`** (run B8's coverage: lines 1134
-  and 1135 of the revision's `block_searcher.sv`, 99.85% of lines) is not
-  reached by ECO B's bench, where the base's bench reaches the same
-  branch. The coverage target (90%) is met; no case was added for it.
 - **ECO B's surviving mutants** in run B8's draw: 28 (a bit of the
   searcher's `room - 1` for a wide header), 96 (the fabric's snapshot
   capture inverted), 99 (the handle load on a walk's first step), 109

@@ -89,7 +89,7 @@ netlist; area is standard cells and macros after the stage.
 | A5 | `6565727`, then `053762d`, `make eco-a-layout THREADS=10 CPUS=0-9` on F14, then `make eco-a-signoff THREADS=12` | ECO A: patch (277 cells), ECO stage with the clock wires held, slew stage, two repair passes with their routes, final stage, GDS, full sign-off | +12.6 at SS | 0 | +4.8 ps at FF, both modes | | 0 router violations after the full reroute (14 passes, 2 h 6 min, peak 42.0 GB) and the repair route (6 passes); routing and LVS fail | 294 cells added (limit 300) | | SIGNOFF FAIL, 26 pass: 4 shorts between held clock wires and new flops, 1 corner spacing on M4 by `clknet_0_clk`, 60 slew pins at SS (659.5 ps) on a net of the test enables; [a5_eco_a_layout.rst](a5_eco_a_layout.rst), [a5_signoff.txt](a5_signoff.txt); 5,424 clock nets kept their wires, 13 rerouted |
 | A6 | `0cd2080`, `make eco-a-layout THREADS=10 CPUS=0-9` on A5's build folder, then `make eco-a-signoff THREADS=12` | ECO A: mend stage (3 buffers on a test-enable net, 5 clock nets routed again), second repair and mend passes, final stage, GDS, full sign-off | +12.6 at SS | 0 | +4.4 ps at FF, both modes | | 0 markers after the mend route (3 passes); routing, DRC, LVS pass | 300 cells added by sign-off's count (limit 300), 1 moved | | **SIGNOFF PASS**, 29 checks; slew 298.6 ps worst; IR 2.33%; 138.9 mW; mutants 28 of 30; scan shift and views pass; [a6_eco_a_mend.rst](a6_eco_a_mend.rst), [a6_signoff.txt](a6_signoff.txt), [a6_layout.png](a6_layout.png), `signoff.csv` |
 | B7 | `0cd2080`, `make eco-b-layout THREADS=10 CPUS=0-9` on F14, over two sessions | ECO B: patch (141 cells), ECO stage with the clock wires held, slew stage, two repair and two mend passes, final stage, GDS; `make eco-b-signoff` SIGNOFF FAIL on `electrical` | +14.1 (SS, sign-off) | 0 | +4.3 ps at FF (sign-off) | | 0 router violations after the full reroute (9 passes, 1 h 23 min, peak 42.0 GB) and each later route; routing, DRC and LVS pass | 157 cells added (sign-off) | | [b7_eco_b_layout.rst](b7_eco_b_layout.rst), [b7_signoff.txt](b7_signoff.txt); 1 slew pin, `_14158_/B1` 350.8 ps at SS, on a 155 um wire that a BUFx4 beside its OR2x4 driver did not mend |
-| B8 | `0b6e827`, `make eco-b-layout THREADS=10 CPUS=0-9` on B7's build folder | ECO B from the first mend pass (wire buffer on `lane_res_keep[4]`), second passes, final stage, GDS; `make eco-b-signoff` SIGNOFF PASS, 29 checks | +14.1 (SS, sign-off) | 0 | +4.3 ps at FF (sign-off) | | 0 router violations after each route; routing, DRC and LVS pass | 157 cells added (sign-off; limit 300) | | [b8_eco_b_mend.rst](b8_eco_b_mend.rst), [b8_signoff.txt](b8_signoff.txt), [b8_layout.png](b8_layout.png); worst slew 301.8 ps at SS; views, scan shift and reset check pass |
+| B8 | `0b6e827`, `make eco-b-layout THREADS=10 CPUS=0-9` on B7's build folder | ECO B from the first mend pass (wire buffer on `lane_res_keep[4]`), second passes, final stage, GDS; `make eco-b-signoff` SIGNOFF PASS, 29 checks, at `0b6e827` and again at `bfe8f50` with ECO B's new bench case (coverage 99.85% of lines, then 100%) | +14.1 (SS, sign-off) | 0 | +4.3 ps at FF (sign-off) | | 0 router violations after each route; routing, DRC and LVS pass | 157 cells added (sign-off; limit 300) | | [b8_eco_b_mend.rst](b8_eco_b_mend.rst), [b8_signoff.txt](b8_signoff.txt), [b8_layout.png](b8_layout.png); worst slew 301.8 ps at SS; views, scan shift and reset check pass |
 
 `dma_clk` and `hclk` met in every placed run (P4: +237.9 and +661.1 ps).
 
