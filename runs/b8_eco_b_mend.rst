@@ -57,7 +57,10 @@ branches: ECO B's bench reached no scan stop with ``NOT_FOUND``.
 command on the same database at ``bfe8f50`` gives ``SIGNOFF PASS``, 29
 checks (`b8_signoff.txt <b8_signoff.txt>`_, the ``sst_lookup_eco_b`` rows
 of ``signoff.csv``), in 1,879 s, with 100% of lines and branches; the
-figures below come from it and match the first where both have them.
+figures below come from it and match the first where both have them. The
+revision's synthesis stamp hashes ``eco/b/eco_b.patch``, so that command
+ran the synthesis again first; it wrote the same netlist, the patch stage's
+stamp stayed as it was, and no layout stage ran.
 
 - Setup +14.1 ps at SS, +203.4 at TT, +289.3 at FF; hold +29.0, +21.6 and
   +4.3 ps at SS, TT and FF, the same in both modes.
